@@ -12,8 +12,8 @@ Connections
 Neighbour              Connection
 =====================  ==========================================================
 Receive FIFOs          ``rx_*`` on the left edge, one 64-bit AXI4-Stream that
-                       carries the three links' A-MPDUs, link number in
-                       ``rx_tuser[1:0]``
+                       carries the three links' A-MPDUs in packets of whole
+                       subframes, link number in ``rx_tuser[1:0]``
 RX DMA                 ``pt_*`` and ``desc_*`` on the bottom edge
 Host register bus      ``reg_*`` on the notch edge, on its own 200 MHz clock
 MAC controller         owns the notch (the top-right corner of the rectangle)
@@ -23,6 +23,19 @@ Clock and reset unit   ``clk``, ``reg_clk``, ``rst_n``, ``reg_rst_n`` on the lef
 DFT controller         ``scan_en``, ``scan_in``, ``scan_out`` on the left and
                        bottom edges
 =====================  ==========================================================
+
+Receive stream
+--------------
+
+Each link's receive logic parses the A-MPDU delimiters for its block-ack
+scoreboard, and it must also cut its A-MPDU into packets at subframe
+boundaries. A packet holds one or more whole subframes (delimiter, MPDU and
+padding) of one link and ends with ``rx_tlast``. The stream can change link
+between any two packets, so an arbiter can interleave the three links'
+PPDUs subframe by subframe, and each receive FIFO needs to hold only a few
+subframes, never a whole PPDU. After a delimiter with a bad CRC, the words up
+to the next valid delimiter go in the same packet as the bad delimiter. A
+packet that ends inside an MPDU gives that MPDU as cut (``aborted``).
 
 Timing at the boundary
 ----------------------
@@ -58,6 +71,7 @@ the block's share; the chip's grid must keep its own drop within the rest.
 Hand-off views
 --------------
 
-``make handoff`` builds the GDS, the LEF abstract (with the L-shaped outline),
-Liberty models at SS, TT and FF (one session a corner), the final netlist, the
-SPEF and the SDC of each mode.
+The hand-off views are the GDS, the LEF abstract (with the L-shaped outline),
+Liberty models at SS, TT and FF, the final netlist, the SPEF and the SDC of
+each mode. No make target builds them yet. The flow leaves the GDS, the final
+netlist and the SPEF in the build folder.

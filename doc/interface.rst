@@ -24,7 +24,7 @@ Port             Dir  Width   Clock     Use
 ``rx_tdata``     in   64      clk       receive stream data
 ``rx_tkeep``     in   8       clk       byte enables, contiguous from bit 0
 ``rx_tuser``     in   4       clk       link and receive status, see below
-``rx_tlast``     in   1       clk       last beat of a PPDU's A-MPDU
+``rx_tlast``     in   1       clk       last beat of a packet
 ``rx_tvalid``    in   1       clk       beat valid
 ``rx_tready``    out  1       clk       beat accepted when both are high
 ``pt_tdata``     out  64      clk       plaintext stream data
@@ -54,8 +54,22 @@ stay stable until the beat is accepted. Only the last beat of a packet may have
 Receive stream
 --------------
 
-Each packet on the receive stream is the PSDU of one PPDU, that is one A-MPDU,
-from one link. ``rx_tuser`` is sampled on every accepted beat.
+The receive stream carries the A-MPDUs of the three links, interleaved. A
+packet (up to ``rx_tlast``) holds one or more whole A-MPDU subframes of one
+link, each a delimiter, an MPDU and its padding. The stream can change link
+between any two packets, so one link's A-MPDU normally spans many packets with
+the other links' packets between them. Each link's receive logic parses the
+delimiters for its block-ack scoreboard in any case, and it cuts its PSDU
+into packets at subframe boundaries. This keeps the receive FIFOs small,
+because no link has to hold a whole PPDU (up to about 5 ms of air time) while
+another link's PPDU is on the stream.
+
+Where the link's logic finds no boundary, after a delimiter with a bad CRC,
+the words up to the next valid delimiter stay in the packet that holds the bad
+delimiter. A packet that ends inside an MPDU gives a cut MPDU (``aborted``),
+whichever packet follows.
+
+``rx_tuser`` is sampled on every accepted beat.
 
 =============  ============================================================
 Bit            Meaning
@@ -67,7 +81,13 @@ Bit            Meaning
                aborted and the delimiter search starts again at this beat
 =============  ============================================================
 
-The link number is taken from the first beat of the packet.
+The link number is taken from the first beat of the packet. The block keeps
+nothing from one packet to the next. Each packet starts a delimiter search at
+its first word, ``rx_tuser[2]`` and ``[3]`` act only on the MPDU of the
+packet they arrive in, and ``rx_tlast`` closes any MPDU still open. The way
+the links are interleaved therefore changes no plaintext, no descriptor and no
+arrival order. Arrival order is the order in which MPDUs start on the stream,
+over all links.
 
 A-MPDU delimiters
 ~~~~~~~~~~~~~~~~~
@@ -103,7 +123,7 @@ The scanner handles delimiters as follows.
   one descriptor with ``length_error`` and no plaintext, and the search goes on
   at the next 4-byte boundary.
 * Any other length starts an MPDU of that many bytes, FCS included.
-* ``rx_tlast`` ends the A-MPDU. An MPDU still open then is aborted.
+* ``rx_tlast`` ends the packet. An MPDU still open then is aborted.
 
 FCS
 ~~~

@@ -66,6 +66,15 @@ last beat is where the cut fell. A delimiter with a bad length gives a single
 beat with ``mpdu_first``, ``mpdu_last``, ``mpdu_length_error`` and no bytes.
 The handshake is valid/ready.
 
+The links' packets interleave on the receive stream (interface specification,
+Receive stream), so the scanner keeps no state from one packet to the next. Its
+walk state (the open MPDU's word count, the odd-word flag and the held word)
+is cleared at ``rx_tlast``, and the link number is loaded from the first beat of
+every packet and travels with each record. The receive-error flag belongs to
+the open MPDU and is set again at each MPDU's start. The lost-data flag closes
+only the MPDU of its own packet. The parser and every later unit work per MPDU
+with the link that comes with it, and none of them looks at packet boundaries.
+
 Staging layout
 --------------
 
@@ -374,8 +383,8 @@ RTL conventions
 
 Every unit resets synchronously from its own registered copy of ``rst``. Kit
 cells and macros appear only inside the four wrappers. A part-select that is
-written takes a constant base: Yosys turns a variable-base write into a select
-at a negative offset, which Verilator evaluates wrongly, so the mutant check's
+written takes a constant base. The mutant check reads a variable-base write as
+a select at a negative offset, which Verilator evaluates wrongly, so its
 simulation of the RTL would differ from the RTL. Assertions wait for the first
 reset, because a four-state simulation starts with the reset unknown.
 
@@ -387,3 +396,12 @@ the routed design passed every function and logic check (bench, coverage,
 mutants, gate simulation, equivalence, structure and crossings) and met
 timing. A later RTL change needs a reason from a report, a review or a failing
 test, and goes through the same runs again.
+
+Changes after the freeze:
+
+* The lane's two staging-return assertions wait for the first reset. Under
+  Verilator's random initial values ``rst_q`` could read 0 before any reset,
+  and the assertions then fired on random state. They still check from the
+  first cycle after the reset. Synthesis gives the same netlist as before.
+* Two comments on constant part-selects now name the mutant check instead of
+  a tool. The netlist is unchanged.

@@ -261,7 +261,10 @@ class Block:
     # receive stream
 
     def receive(self, ampdu, link=0, error_at=None, lost_at=None):
-        """One A-MPDU packet on the receive stream.
+        """One packet on the receive stream: whole subframes of one link.
+
+        Nothing carries from one packet to the next, so a link's A-MPDU can be
+        given as many packets interleaved with the other links' packets.
 
         error_at and lost_at are byte offsets (an int or a list) into the
         packet; the beat holding each offset gets the receive error flag
