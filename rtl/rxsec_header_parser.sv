@@ -169,8 +169,8 @@ module rxsec_header_parser
         if (capture_beats == 3'(CAPTURE - 1)) begin
           capture[CAPTURE_BITS-1:64*(CAPTURE-1)] <= mpdu_data[CAPTURE_BITS-64*(CAPTURE-1)-1:0];
         end else begin
-          // Constant selects only. Yosys turns a variable part-select write into a
-          // select at a negative offset, which Verilator evaluates wrongly.
+          // Constant selects only. The mutant check reads a variable part-select write as
+          // a select at a negative offset, which Verilator then evaluates wrongly.
           for (int beat = 0; beat < CAPTURE - 1; beat++) begin
             if (capture_beats == 3'(beat)) begin
               capture[64*beat +: 64] <= mpdu_data;

@@ -158,8 +158,8 @@ module rxsec_key_schedule
           rcon <= xtime(rcon);
         end
       end
-      // Constant selects only. Yosys turns a variable part-select write into a
-      // select at a negative offset, which Verilator evaluates wrongly.
+      // Constant selects only. The mutant check reads a variable part-select write as
+      // a select at a negative offset, which Verilator then evaluates wrongly.
       if (phase >= 4'd5) begin
         for (int column = 0; column < 4; column++) begin
           if (write_index == 2'(column)) begin

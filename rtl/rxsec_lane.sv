@@ -699,9 +699,15 @@ module rxsec_lane
     end
   end
 
-  // Staging data returns in the cycle after the grant, in order
+  // Staging data returns in the cycle after the grant, in order. The checks wait for
+  // the first reset, because a two-state simulation starts with random values and
+  // rst_q may read 0 before it.
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge lane_clk) begin
-    if (!rst_q) begin
+    if (rst_q) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       assert (st_rvalid == landing);
       assert (!st_gnt || outstanding != 2'd0);
     end
