@@ -106,8 +106,10 @@ layout-picture: $(BUILD)/final.odb
 	  openroad -exit -no_splash scripts/layout_picture.tcl
 
 # Sign-off of the finished layout, then the project's own measures
+SIGNOFF_OUT := $(BUILD)/signoff
+
 signoff: $(BUILD)/final.gds
-	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j 4 --record
+	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j 4 --record --out $(SIGNOFF_OUT)/$(DESIGN)
 	$(MAKE) own-checks
 
 # The project's own scripts: floorplan and layout targets, equivalence, Vt mix, the
@@ -123,7 +125,7 @@ own-checks: $(BUILD)/final.gds
 # the placed design, and the equivalence of the final netlist
 ci:
 	python3 -m pytest -q model
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/ci-function
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage -j 4 --out $(SIGNOFF_OUT)/ci-function
 	tests/lane_tail/run.sh
 	tests/run_bench.sh four-state
 	tests/unit/run.sh
