@@ -147,6 +147,81 @@ Second review
        distribution register, and the synchronized acknowledge passes two
        more ``reg_clk`` stages, so the block acts first.
      - ``resets`` run
+   * - S6
+     - Each receive packet was one link's whole PPDU. Link 0's PPDU arrives
+       over up to about 5 ms, and while it is on the stream links 1 and 2
+       must hold their whole PPDUs (about 2.4 MB at a third of the peak). No
+       receive FIFO holds that, and a cut-through FIFO leaves the stream at
+       one link's rate for the PPDU's length.
+     - serious
+     - A packet holds whole subframes of one link, and the stream can change
+       link between any two packets. The links' receive logic cuts at
+       subframe boundaries with the scanner's own delimiter rules. The
+       scanner keeps nothing from one packet to the next, so the RTL needed
+       no change.
+     - ``interleave`` run
+
+Review of the receive-stream change
+-----------------------------------
+
+The change of S6 was reviewed against the requirements and the changed
+interface and design specifications alone. The findings and what became of
+them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 50
+
+   * - Ref.
+     - Finding
+     - Outcome
+   * - S6.1
+     - The text said that interleaving changes no arrival order. Across
+       links the stream order is the arrival order, so a context keyed on
+       two links sees a different replay (L0 PN 10, L1 PN 12, L0 PN 11 makes
+       PN 11 a replay; L0 PN 10 and 11, then L1 PN 12 does not), and a
+       session fed by two links can flush or drop a different MPDU.
+     - Fixed in the text: only the cutting of one link's A-MPDU into
+       packets changes nothing. Across links, ``arrival``, the windows and
+       the replay check follow the stream order.
+   * - S6.2
+     - A "subframe boundary" was not defined in the scanner's terms. A
+       delimiter with a good CRC and length 6 (a length error) followed 4
+       bytes later by a valid-looking delimiter of length 300 gives a
+       different result when the link cuts after 12 bytes than when it does
+       not.
+     - Fixed in the text: a legal cut is a 4-byte offset at which the
+       scanner's walk has no MPDU open, and the link walks with the
+       scanner's own rules.
+   * - S6.3
+     - Keeping everything up to the next valid delimiter in one packet
+       could hold the stream on one link for the rest of a long PPDU.
+     - Fixed in the text: while the walk is searching, every 4-byte offset
+       is a legal cut.
+   * - S6.4
+     - When a link may end a packet inside an MPDU, and where its next
+       packet starts, was not said. A next packet that started at the cut
+       byte would shift the 4-byte grid.
+     - Fixed in the text: only when the link cannot deliver the rest; the
+       next packet starts at a later legal cut or a new PSDU, and lost data
+       inside a packet is marked with ``rx_tuser[3]``.
+   * - S6.5
+     - The scanner paragraph left open where the held word of a cut MPDU
+       goes, and "set again" for the receive-error flag could be read as
+       set to 1, marking the next MPDU.
+     - Fixed in the text, matching the RTL's walk.
+   * - S6.6
+     - The longest time ``rx_tready`` stays low was not given. With small
+       receive FIFOs a stall holds all three links: staging full behind an
+       11,454-byte CCMP-128 MPDU (about 14,300 lane cycles), or a key
+       install that waits for every MPDU of its context to leave.
+     - Open. The integration notes give the measured stall figures where a
+       run has measured them.
+   * - S6.7
+     - ``rx_tuser[1:0]`` constant within a packet, packets of padding only,
+       "the block" where only the scanner keeps nothing, and step 1 of
+       normal operation still naming one A-MPDU.
+     - Fixed in the text.
 
 Found by the protocol models
 ----------------------------

@@ -28,14 +28,19 @@ Receive stream
 --------------
 
 Each link's receive logic parses the A-MPDU delimiters for its block-ack
-scoreboard, and it must also cut its A-MPDU into packets at subframe
-boundaries. A packet holds one or more whole subframes (delimiter, MPDU and
-padding) of one link and ends with ``rx_tlast``. The stream can change link
-between any two packets, so an arbiter can interleave the three links'
-PPDUs subframe by subframe, and each receive FIFO needs to hold only a few
-subframes, never a whole PPDU. After a delimiter with a bad CRC, the words up
-to the next valid delimiter go in the same packet as the bad delimiter. A
-packet that ends inside an MPDU gives that MPDU as cut (``aborted``).
+scoreboard, and it must also cut its A-MPDU into packets. A packet holds one
+or more whole subframes (delimiter, MPDU and padding) of one link and ends
+with ``rx_tlast``. The stream can change link between any two packets, so an
+arbiter can interleave the three links' PPDUs subframe by subframe, and each
+receive FIFO needs to hold only a few subframes, never a whole PPDU.
+
+The link's logic must walk the delimiters exactly as the block's scanner does
+(interface specification, A-MPDU delimiters), and may cut wherever that walk
+has no MPDU open. After a delimiter with a bad CRC every 4-byte offset is such
+a place, so the link need not wait for the next valid delimiter. A packet
+that ends inside an MPDU, because the PPDU ended early or the FIFO overflowed,
+gives that MPDU as cut (``aborted``), and the link's next packet starts at a
+later legal cut.
 
 Timing at the boundary
 ----------------------

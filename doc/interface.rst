@@ -60,14 +60,26 @@ link, each a delimiter, an MPDU and its padding. The stream can change link
 between any two packets, so one link's A-MPDU normally spans many packets with
 the other links' packets between them. Each link's receive logic parses the
 delimiters for its block-ack scoreboard in any case, and it cuts its PSDU
-into packets at subframe boundaries. This keeps the receive FIFOs small,
-because no link has to hold a whole PPDU (up to about 5 ms of air time) while
-another link's PPDU is on the stream.
+into packets. This keeps the receive FIFOs small, because no link has to hold
+a whole PPDU (up to about 5 ms of air time) while another link's PPDU is on
+the stream.
 
-Where the link's logic finds no boundary, after a delimiter with a bad CRC,
-the words up to the next valid delimiter stay in the packet that holds the bad
-delimiter. A packet that ends inside an MPDU gives a cut MPDU (``aborted``),
-whichever packet follows.
+A link may end a packet at any 4-byte offset of its PSDU at which the
+scanner's walk has no MPDU open. The link's logic must walk the PSDU with the
+scanner's own delimiter rules (below): a bad CRC or signature, a length of 0
+and a length error each advance the walk by 4 bytes, and any other valid
+length opens an MPDU of that many bytes, rounded up to 4. So while the walk is
+searching after a bad delimiter, every 4-byte offset is a legal cut, and the
+link should cut there as usual rather than hold the stream until the next
+valid delimiter. Every packet therefore starts at a 4-byte offset of the PSDU.
+A packet may hold only padding delimiters or pad bytes. It then gives nothing.
+
+A packet ends inside an MPDU only when the link cannot deliver the rest, that
+is when the PPDU ends early or the link's FIFO overflowed. That MPDU is cut
+(``aborted``). The rest of it is never sent, and the link's next packet starts
+at a later legal cut of the same PSDU or at the start of the next PSDU. Lost
+data inside a packet is marked with ``rx_tuser[3]`` on the first beat after the
+gap.
 
 ``rx_tuser`` is sampled on every accepted beat.
 
@@ -81,13 +93,17 @@ Bit            Meaning
                aborted and the delimiter search starts again at this beat
 =============  ============================================================
 
-The link number is taken from the first beat of the packet. The block keeps
-nothing from one packet to the next. Each packet starts a delimiter search at
-its first word, ``rx_tuser[2]`` and ``[3]`` act only on the MPDU of the
-packet they arrive in, and ``rx_tlast`` closes any MPDU still open. The way
-the links are interleaved therefore changes no plaintext, no descriptor and no
-arrival order. Arrival order is the order in which MPDUs start on the stream,
-over all links.
+``rx_tuser[1:0]`` must be the same on every beat of a packet. The block takes
+the link number from the first beat. The scanner keeps nothing from one packet
+to the next. Each packet starts a delimiter search at its first word,
+``rx_tuser[2]`` and ``[3]`` act only on an MPDU of the packet they arrive in,
+and ``rx_tlast`` closes any MPDU still open. How one link's A-MPDU is cut into
+packets therefore changes no plaintext and no descriptor. Across links,
+arrival order is the order in which MPDUs start on the stream, and the
+``arrival`` field, the reorder windows and the replay check follow it. Where
+one key context or one session takes MPDUs from more than one link, the
+interleaving can change which of two MPDUs is the replay or which one a
+window move flushes, exactly as two orders of arrival would.
 
 A-MPDU delimiters
 ~~~~~~~~~~~~~~~~~

@@ -36,8 +36,8 @@ before use.
 
 Normal operation, one MPDU at a time:
 
-1. The scanner finds each MPDU in the A-MPDU, aligns it to beat boundaries
-   and checks its FCS.
+1. The scanner finds each MPDU in each receive packet, aligns it to beat
+   boundaries and checks its FCS.
 2. The parser reads the MAC and CCMP or GCMP header, picks the key context,
    builds nonce and AAD, allocates the MPDU in staging, writes it there and
    issues it to a free lane.
@@ -67,11 +67,14 @@ beat with ``mpdu_first``, ``mpdu_last``, ``mpdu_length_error`` and no bytes.
 The handshake is valid/ready.
 
 The links' packets interleave on the receive stream (interface specification,
-Receive stream), so the scanner keeps no state from one packet to the next. Its
-walk state (the open MPDU's word count, the odd-word flag and the held word)
-is cleared at ``rx_tlast``, and the link number is loaded from the first beat of
-every packet and travels with each record. The receive-error flag belongs to
-the open MPDU and is set again at each MPDU's start. The lost-data flag closes
+Receive stream), so the scanner keeps no state from one packet to the next. At
+``rx_tlast`` an open MPDU is closed as aborted, its held word going out as the
+record's last beat, and then the walk state (the open MPDU's word count, the
+odd-word flag and the held word) is cleared. The link number is loaded from the
+first beat of every packet and travels with each record. The receive-error
+flag is cleared when a delimiter opens an MPDU and is set by ``rx_tuser[2]`` on
+any beat that holds one of that MPDU's bytes, so a beat that ends one MPDU and
+holds the next one's delimiter marks only the first. The lost-data flag closes
 only the MPDU of its own packet. The parser and every later unit work per MPDU
 with the link that comes with it, and none of them looks at packet boundaries.
 
