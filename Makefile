@@ -16,7 +16,7 @@ export RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(op
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn place cts route eco final gds early check-floorplan check-layout equivalence pictures layout-picture signoff own-checks ci clean FORCE
+.PHONY: all synth floorplan pdn place cts route eco final gds early check-floorplan check-layout equivalence pictures layout-picture signoff own-checks ci clean FORCE notch-case
 
 all: gds
 
@@ -138,6 +138,16 @@ ci:
 	python3 scripts/vt_mix.py $(BUILD)/final.def
 	tools/scan_shift.sh $(BUILD)/final.v $(BUILD)/scan
 	BUILD=$(BUILD) tests/own_checks_fail.sh
+
+# Router markers at M5 pins on the notch edge of a small L die, against a plain die and
+# the L with its notch obstructions redrawn
+notch-case:
+	@mkdir -p $(BUILD)/notch_pins
+	for case in l rect l_redrawn; do \
+	  NOTCH_DIR=$(BUILD)/notch_pins CASE=$$case $(call layout,tests/notch_pins/notch_case.tcl) \
+	    2>&1 | tee $(BUILD)/notch_pins/$$case.log > /dev/null || exit 1; \
+	done
+	grep -h '^MARKERS' $(BUILD)/notch_pins/{l,rect,l_redrawn}.log
 
 clean:
 	rm -rf $(BUILD)
