@@ -1140,7 +1140,8 @@ module rxsec_tb;
       load_case(test_name);
       power_on(lanes);
       play_case();
-      if (test_name == "workload") begin
+      // +throughput measures any case's steady state as the workload's is measured
+      if (test_name == "workload" || $test$plusargs("throughput")) begin
         $display("FIGURE lanes %0d", lanes);
         report_throughput(lanes);
       end

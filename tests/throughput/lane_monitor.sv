@@ -1,0 +1,36 @@
+// Crypto lane occupancy for the throughput runs, bound into every lane
+module throughput_lane_monitor (
+  input logic clk,
+  input logic issue_valid,
+  input logic busy,
+  input logic done
+);
+  longint cycle = 0;
+  longint busy_cycles = 0;
+  longint first_issue = -1;
+  longint last_done = -1;
+  int     jobs = 0;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (busy === 1'b1)
+      busy_cycles <= busy_cycles + 1;
+    if (issue_valid === 1'b1 && first_issue < 0)
+      first_issue <= cycle;
+    if (done === 1'b1) begin
+      jobs <= jobs + 1;
+      last_done <= cycle;
+    end
+  end
+
+  final
+    $display("LANE %m jobs %0d busy_cycles %0d first_issue %0d last_done %0d",
+             jobs, busy_cycles, first_issue, last_done);
+endmodule
+
+bind rxsec_lane throughput_lane_monitor u_throughput_monitor (
+  .clk         (clk),
+  .issue_valid (issue_valid),
+  .busy        (busy),
+  .done        (done)
+);
