@@ -29,8 +29,8 @@ Replay check                 rxsec_replay           ``u_replay``
 Registers                    rxsec_regs             ``u_regs``
 ===========================  =====================  ==========================
 
-``LANES`` is a parameter of the top (2 to 5, default 4). Shared widths and the
-two record types (``mpdu_info_t``, ``lane_job_t``) are in ``rxsec_pkg``. Every
+``LANES`` is a parameter of the top (2 to 5, default 2, the value built).
+Shared widths and the two record types (``mpdu_info_t``, ``lane_job_t``) are in ``rxsec_pkg``. Every
 unit has the active-high synchronous reset ``rst`` and registers it once
 before use.
 
@@ -201,6 +201,32 @@ Throughput
 A 1,500-byte CCMP-128 payload is 94 blocks. With B0 and two AAD blocks a lane
 needs (94 + 3) x 20 = 1,940 cycles and a few of set-up, about 765 bytes per
 1,000 cycles. The specification's limit is 750 per lane.
+
+The table gives the measured rate of both lanes with MPDUs of one length back
+to back on three links and no back-pressure (run throughput-01). The length
+is the delimiter's, from the MAC header to the FCS, and rates are bytes per
+1,000 cycles.
+
+========  ===========  ==============  ===========
+Cipher    MPDU bytes   Payload rate    MPDU rate
+========  ===========  ==============  ===========
+CCMP-128  64           336             1,196
+CCMP-128  256          1,210           1,475
+CCMP-128  1,500        1,536           1,585
+CCMP-128  11,454       795             798
+GCMP-256  64           400             2,560
+GCMP-256  256          1,828           2,316
+GCMP-256  1,500        2,202           2,284
+GCMP-256  11,454       1,136           1,141
+========  ===========  ==============  ===========
+
+Against the three links' peak of about 1,070 bytes per 1,000 cycles, two
+lanes fall short only with CCMP-128 MPDUs of 11,454 bytes. Such an MPDU takes
+1,432 of staging's 2,048 words, so the next one cannot be allocated until the
+drain has freed it, and one lane works while the other waits. Two MPDUs of up
+to about 8,160 bytes fit side by side. Short MPDUs spend most of their cycles
+on the nonce, AAD and MIC blocks, so a 64-byte MPDU carries only 336 (CCMP-128)
+or 400 (GCMP-256) payload bytes per 1,000 cycles.
 
 Staging ports
 -------------
