@@ -72,6 +72,7 @@ cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb
 eco: $(BUILD)/eco.odb
 final: $(BUILD)/final.odb
+$(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef: $(BUILD)/final.odb ;
 
 # Stream of the final layout, with the cells' layouts merged in
 $(BUILD)/final.gds: $(BUILD)/final.odb flow/merge_gds.sh
@@ -108,9 +109,9 @@ layout-picture: $(BUILD)/final.odb
 # Sign-off of the finished layout, then the project's own measures
 SIGNOFF_OUT := $(BUILD)/signoff
 
-signoff: $(BUILD)/final.gds
+signoff: $(BUILD)/final.gds handoff
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j 4 --record --out $(SIGNOFF_OUT)/$(DESIGN)
-	$(MAKE) own-checks
+	$(MAKE) own-checks handoff-check
 
 # The project's own scripts: floorplan and layout targets, equivalence, Vt mix, the
 # CCMP-128 tail, scan shift through every chain and the four-state reset check
@@ -153,3 +154,5 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+include flow/handoff.mk

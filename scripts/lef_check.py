@@ -1,0 +1,327 @@
+#!/usr/bin/env python3
+"""Compares a block's LEF abstract with the DEF of its layout."""
+
+import argparse
+import sys
+from fractions import Fraction
+
+SIGNAL_LAYERS = [f"M{number}" for number in range(1, 8)]
+SUPPLY_LAYERS = {"M8", "M9"}
+ORIENTATIONS = {
+    "N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y),
+    "W": lambda x, y: (-y, x), "E": lambda x, y: (y, -x),
+    "FN": lambda x, y: (-x, y), "FS": lambda x, y: (x, -y),
+    "FW": lambda x, y: (y, x), "FE": lambda x, y: (-y, -x),
+}
+
+
+class Unreadable(Exception):
+    pass
+
+
+def number(text):
+    return Fraction(text)
+
+
+def read_lef(path):
+    macro = {"pins": {}, "obs": [], "name": None, "size": None, "origin": (0, 0)}
+    with open(path) as lef_file:
+        words = [word for line in lef_file for word in line.split("#", 1)[0].replace(";", " ; ").split()]
+    at = 0
+
+    def statement():
+        nonlocal at
+        end = words.index(";", at)
+        found = words[at:end]
+        at = end + 1
+        return found
+
+    while at < len(words):
+        word = words[at]
+        if word == "MACRO":
+            if macro["name"] is not None:
+                raise Unreadable("more than one MACRO")
+            macro["name"] = words[at + 1]
+            at += 2
+        elif word == "SIZE" and macro["name"]:
+            found = statement()
+            if len(found) != 4 or found[2] != "BY":
+                raise Unreadable(f"SIZE {' '.join(found)}")
+            macro["size"] = (number(found[1]), number(found[3]))
+        elif word == "ORIGIN" and macro["name"]:
+            found = statement()
+            macro["origin"] = (number(found[1]), number(found[2]))
+        elif word == "PIN":
+            name = words[at + 1]
+            at += 2
+            pin = {"direction": None, "use": "SIGNAL", "shapes": []}
+            layer = None
+            while not (words[at] == "END" and words[at + 1] == name):
+                if words[at] in ("DIRECTION", "USE"):
+                    found = statement()
+                    pin[found[0].lower()] = found[1]
+                elif words[at] == "LAYER":
+                    layer = statement()[1]
+                elif words[at] == "RECT":
+                    found = statement()
+                    if layer is None or len(found) != 5:
+                        raise Unreadable(f"pin {name}: RECT {' '.join(found)}")
+                    pin["shapes"].append((layer, *sorted_rect(found[1:])))
+                elif words[at] in ("POLYGON", "VIA"):
+                    raise Unreadable(f"pin {name}: {words[at]} shapes are not read")
+                elif words[at] in ("PORT", "END"):
+                    at += 1
+                else:
+                    statement()
+            at += 2
+            if name in macro["pins"]:
+                raise Unreadable(f"pin {name} twice")
+            macro["pins"][name] = pin
+        elif word == "OBS":
+            at += 1
+            layer = None
+            while words[at] != "END":
+                if words[at] == "LAYER":
+                    layer = statement()[1]
+                elif words[at] == "RECT":
+                    found = statement()
+                    if layer is None or len(found) != 5:
+                        raise Unreadable(f"OBS RECT {' '.join(found)}")
+                    macro["obs"].append((layer, *sorted_rect(found[1:])))
+                elif words[at] in ("POLYGON", "VIA"):
+                    raise Unreadable(f"OBS {words[at]} shapes are not read")
+                else:
+                    statement()
+            at += 1
+        else:
+            at += 1
+    if macro["name"] is None or macro["size"] is None:
+        raise Unreadable("no MACRO with a SIZE")
+    return macro
+
+
+def sorted_rect(values):
+    x1, y1, x2, y2 = (number(value) for value in values)
+    return min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)
+
+
+def read_def(path):
+    layout = {"pins": {}, "die": None, "design": None}
+    dbu = None
+    declared = None
+    with open(path) as def_file:
+        text = []
+        for line in def_file:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "DESIGN":
+                layout["design"] = words[1]
+            elif words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                dbu = int(words[3])
+            elif words[0] == "DIEAREA":
+                values = [word for word in words[1:] if word not in "();"]
+                points = [(int(values[i]), int(values[i + 1])) for i in range(0, len(values), 2)]
+                if len(points) == 2:
+                    (x1, y1), (x2, y2) = points
+                    points = [(x1, y1), (x1, y2), (x2, y2), (x2, y1)]
+                layout["die"] = points
+            elif words[0] == "PINS":
+                declared = int(words[1])
+                text = []
+            elif words[:2] == ["END", "PINS"]:
+                break
+            elif declared is not None:
+                text.extend(words)
+    if dbu is None or layout["die"] is None or declared is None:
+        raise Unreadable("DEF has no UNITS, DIEAREA or PINS")
+    scale = Fraction(1, dbu)
+    layout["die"] = [(x * scale, y * scale) for x, y in layout["die"]]
+
+    for entry in " ".join(text).split(" ;"):
+        words = entry.split()
+        if not words:
+            continue
+        if words[0] != "-":
+            raise Unreadable(f"PINS entry {' '.join(words[:6])}")
+        name = words[1]
+        pin = {"direction": None, "use": "SIGNAL", "shapes": []}
+        ports = []
+        at = 2
+        while at < len(words):
+            if words[at] != "+":
+                at += 1
+                continue
+            key = words[at + 1]
+            if key == "DIRECTION":
+                pin["direction"] = words[at + 2]
+            elif key == "USE":
+                pin["use"] = words[at + 2]
+            elif key == "PORT":
+                ports.append({"shapes": [], "place": None})
+            elif key == "LAYER":
+                if not ports:
+                    ports.append({"shapes": [], "place": None})
+                layer = words[at + 2]
+                rest = words[at + 3:]
+                if rest[:1] == ["MASK"] or rest[:1] == ["SPACING"] or rest[:1] == ["DESIGNRULEWIDTH"]:
+                    rest = rest[2:]
+                values = [int(word) for word in rest[:8] if word not in "()"][:4]
+                ports[-1]["shapes"].append((layer, values))
+            elif key == "POLYGON":
+                raise Unreadable(f"pin {name}: POLYGON shapes are not read")
+            elif key in ("PLACED", "FIXED", "COVER"):
+                x, y, orientation = int(words[at + 3]), int(words[at + 4]), words[at + 6]
+                if orientation not in ORIENTATIONS:
+                    raise Unreadable(f"pin {name}: orientation {orientation}")
+                ports[-1]["place"] = (x, y, orientation)
+            at += 2
+        for port in ports:
+            if port["place"] is None:
+                raise Unreadable(f"pin {name} has an unplaced port")
+            x, y, orientation = port["place"]
+            turn = ORIENTATIONS[orientation]
+            for layer, (x1, y1, x2, y2) in port["shapes"]:
+                corners = [turn(x1, y1), turn(x2, y2)]
+                xs = [x + cx for cx, _ in corners]
+                ys = [y + cy for _, cy in corners]
+                pin["shapes"].append((layer, min(xs) * scale, min(ys) * scale, max(xs) * scale, max(ys) * scale))
+        layout["pins"][name] = pin
+    if len(layout["pins"]) != declared:
+        raise Unreadable(f"PINS declares {declared} and lists {len(layout['pins'])}")
+    return layout
+
+
+def polygon_area(points):
+    total = sum(x1 * y2 - x2 * y1 for (x1, y1), (x2, y2) in zip(points, points[1:] + points[:1]))
+    return abs(total) / 2
+
+
+def inside(points, x, y):
+    """Point strictly inside a rectilinear polygon, by crossings of its vertical edges."""
+    crossings = 0
+    for (x1, y1), (x2, y2) in zip(points, points[1:] + points[:1]):
+        if x1 == x2 and min(y1, y2) < y < max(y1, y2) and x1 > x:
+            crossings += 1
+    return crossings % 2 == 1
+
+
+def cells(rects, points):
+    """The grid of every rectangle's and corner's coordinates: each cell's centre, area and covering."""
+    xs = sorted({x for r in rects for x in (r[0], r[2])} | {x for x, _ in points})
+    ys = sorted({y for r in rects for y in (r[1], r[3])} | {y for _, y in points})
+    for x1, x2 in zip(xs, xs[1:]):
+        for y1, y2 in zip(ys, ys[1:]):
+            cx, cy = (x1 + x2) / 2, (y1 + y2) / 2
+            covered = any(r[0] <= cx <= r[2] and r[1] <= cy <= r[3] for r in rects)
+            yield cx, cy, (x2 - x1) * (y2 - y1), covered
+
+
+def on_edge(points, rect):
+    x1, y1, x2, y2 = rect
+    for (ax, ay), (bx, by) in zip(points, points[1:] + points[:1]):
+        if ax == bx and x1 <= ax <= x2 and max(y1, min(ay, by)) < min(y2, max(ay, by)):
+            return True
+        if ay == by and y1 <= ay <= y2 and max(x1, min(ax, bx)) < min(x2, max(ax, bx)):
+            return True
+    return False
+
+
+def compare(macro, layout):
+    faults = []
+    die = layout["die"]
+    left = min(x for x, _ in die)
+    bottom = min(y for _, y in die)
+    width = max(x for x, _ in die) - left
+    height = max(y for _, y in die) - bottom
+    shift = (left - macro["origin"][0], bottom - macro["origin"][1])
+    outline = [(x - shift[0], y - shift[1]) for x, y in die]
+
+    if macro["name"] != layout["design"]:
+        faults.append(f"macro {macro['name']} is not the layout's design {layout['design']}")
+    if macro["size"] != (width, height):
+        faults.append(f"SIZE {float(macro['size'][0]):g} BY {float(macro['size'][1]):g}, "
+                      f"die {float(width):g} BY {float(height):g}")
+
+    # Outline and notch
+    for layer in SIGNAL_LAYERS:
+        rects = [shape[1:] for shape in macro["obs"] if shape[0] == layer]
+        if not rects:
+            faults.append(f"no obstruction on {layer}")
+            continue
+        open_area = sum(area for cx, cy, area, covered in cells(rects, outline) if inside(outline, cx, cy) and not covered)
+        if open_area:
+            faults.append(f"{layer}: {float(open_area):.3f} um2 of the outline not blocked")
+    for layer, *rect in macro["obs"]:
+        if layer not in SIGNAL_LAYERS:
+            faults.append(f"obstruction on {layer}, outside M1 to M7: {fmt(rect)}")
+        outside = sum(area for cx, cy, area, covered in cells([rect], outline) if covered and not inside(outline, cx, cy))
+        if outside:
+            faults.append(f"obstruction on {layer} {fmt(rect)} lies {float(outside):.3f} um2 outside the outline (over the notch)")
+
+    # Pins
+    for name in sorted(set(layout["pins"]) - set(macro["pins"])):
+        faults.append(f"pin {name} of the layout is missing")
+    for name in sorted(set(macro["pins"]) - set(layout["pins"])):
+        faults.append(f"pin {name} is not in the layout")
+    for name in sorted(set(macro["pins"]) & set(layout["pins"])):
+        lef_pin, def_pin = macro["pins"][name], layout["pins"][name]
+        for key in ("direction", "use"):
+            if lef_pin[key] != def_pin[key]:
+                faults.append(f"pin {name}: {key} {lef_pin[key]}, layout {def_pin[key]}")
+        lef_shapes = sorted((layer, *(value + offset for value, offset in zip(rect, shift * 2)))
+                            for layer, *rect in lef_pin["shapes"])
+        def_shapes = sorted(def_pin["shapes"])
+        if lef_shapes != def_shapes:
+            extra = [shape for shape in lef_shapes if shape not in def_shapes]
+            missing = [shape for shape in def_shapes if shape not in lef_shapes]
+            faults.append(f"pin {name}: shapes differ, LEF has {describe(extra)}, layout has {describe(missing)}")
+        if def_pin["use"] in ("POWER", "GROUND"):
+            layers = {shape[0] for shape in lef_pin["shapes"]}
+            if not layers or not layers <= SUPPLY_LAYERS:
+                faults.append(f"supply pin {name} on {sorted(layers)}, not on M8 and M9")
+        elif not any(on_edge(outline, shape[1:]) for shape in lef_pin["shapes"]):
+            faults.append(f"pin {name} does not touch the outline")
+    if not any(pin["use"] == "POWER" for pin in macro["pins"].values()) or \
+            not any(pin["use"] == "GROUND" for pin in macro["pins"].values()):
+        faults.append("no power or no ground pin")
+    return faults, outline
+
+
+def fmt(rect):
+    return "(" + " ".join(f"{float(value):g}" for value in rect) + ")"
+
+
+def describe(shapes):
+    if not shapes:
+        return "nothing else"
+    return ", ".join(f"{shape[0]} {fmt(shape[1:])}" for shape in shapes[:3]) + (" ..." if len(shapes) > 3 else "")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("lef")
+    parser.add_argument("def_file")
+    args = parser.parse_args()
+    try:
+        macro = read_lef(args.lef)
+        layout = read_def(args.def_file)
+    except (OSError, ValueError, IndexError, Unreadable) as error:
+        print(f"lef_check FAIL: cannot read: {error}")
+        return 1
+    faults, outline = compare(macro, layout)
+    for fault in faults:
+        print(f"lef_check FAIL: {fault}")
+    signals = sum(pin["use"] not in ("POWER", "GROUND") for pin in macro["pins"].values())
+    print(f"lef_check: {macro['name']} {float(macro['size'][0]):g} x {float(macro['size'][1]):g} um, outline "
+          f"{' '.join(fmt(point) for point in outline)}, area {float(polygon_area(outline)):.1f} um2, "
+          f"{signals} signal pins, {len(macro['pins']) - signals} supply pins, {len(macro['obs'])} obstructions")
+    if faults:
+        print(f"lef_check FAIL: {len(faults)} faults")
+        return 1
+    print("lef_check PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
