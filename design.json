@@ -60,17 +60,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=vectors",
+      "+test=vectors_r8",
       "+test=mixed +gaps=20 +bp=30 +seed=3",
       "+test=r4 +bp=10",
       "+test=r5",
       "+test=r6 +gaps=5",
       "+test=r7 +install_hold=500",
-      "+test=r8",
       "+test=order +bp=20 +seed=2",
       "+test=errors +bp=5",
       "+test=resets +bp=10 +seed=4",
-      "+test=windows +gaps=10 +seed=5"
+      "+test=windows +gaps=10 +seed=5",
+      "+test=interleave +gaps=10 +bp=15 +seed=7"
     ],
     "timescale": "1ns/1ps"
   },

@@ -76,7 +76,7 @@ First review
      - serious
      - The starting PN is written before the install command; the context
        stays held until the counter writes retire.
-     - ``r8`` run
+     - ``r8`` scenario, in the ``vectors_r8`` run
    * - R9
      - With both toggles at 1, a core reset alone clears one toggle, which
        reads as an acknowledge of stale data, and the core then replays the

@@ -223,6 +223,9 @@ Record                                       Meaning
                                              been received.
 ``I cycles[8]``                              That many core cycles without a
                                              beat.
+``H cycles[8]``                              ``pt_tready`` low for that many
+                                             core cycles from here on. The
+                                             next record follows at once.
 ``E``                                        End of stimulus. The bench then
                                              waits for every expected output,
                                              under a watchdog.
@@ -244,6 +247,10 @@ of the access when beats have been sent since the last one. The access then
 meets the block in the state the model assumes. A scenario that wants an
 access in mid-traffic passes ``settle=False`` and must make sure that the
 outcome does not depend on timing.
+
+The model has no timing, so an H record changes no expected output. It lets a
+scenario fill the staging buffer while the drain is held (``hold_plaintext``
+in ``tests/gen_cases.py``).
 
 ``write_inside`` in ``tests/gen_cases.py`` puts a write between two beats of
 one A-MPDU, and the model still takes it after the whole A-MPDU. The ``r7``
@@ -275,7 +282,8 @@ order its drive before the design's sampling of the same edge.
 The bench plays NAME.stim in order. Beats go out back to back unless the run
 asks for gaps, register accesses follow the request and acknowledge protocol
 (one access at a time, ``reg_req`` dropped after ``reg_ack`` and sampled low
-before the next), and Q, I and E records wait as the case format says. The
+before the next), Q, I and E records wait as the case format says, and an H
+record holds ``pt_tready`` low beside any back-pressure the run asks for. The
 output side checks the following on every core clock edge.
 
 * Every accepted plaintext beat equals the next record of NAME.pt (the bytes
@@ -409,6 +417,54 @@ register holds the second word of the last payload block to the cycle of
 ``done``. The script prints ``FIGURE ccmp_tail_cycles`` (the largest tail)
 and fails above 25 cycles.
 
+Clock gating
+~~~~~~~~~~~~
+
+A clock gate that never closes changes no output, so the top-level testbench
+cannot tell it from one that works. ``tb/rxsec_gating_tb.sv`` (module
+``rxsec_gating_tb``) instantiates ``rxsec`` as ``dut``, plays a case of the
+top-level testbench with both outputs ready (H records still hold
+``pt_tready``), and watches the gated clocks through hierarchical names. It
+counts the outputs but does not compare them, since the top-level testbench
+does that for the same cases. Sign-off runs it as an extra bench
+(``[[extra_bench]]`` in ``signoff/rxsec.toml``) in its coverage and mutant
+checks, with ``+test=vectors_r8`` and ``+test=interleave``.
+
+A gate passes the clock edge that ends a cycle when its enable was high in
+that cycle. The bench decides at every falling edge of ``clk`` whether each
+unit may clock in that cycle, and reads the edge counters at the next falling
+edge.
+
+==============================================  ================================
+Gated clock                                     May run in a cycle with
+==============================================  ================================
+Lane i, ``g_lane[i].u_lane.lane_clk``           ``issue_valid``, ``busy``,
+                                                ``done`` or ``key_we`` of the
+                                                lane high
+Staging bank k, ``u_staging.g_bank[k].gclk``    the bank's SRAM enabled
+                                                (``u_sram.ce``)
+==============================================  ================================
+
+Reset keeps the lane clocks running, so checking starts 20 cycles after the
+resets are released. From then on, an edge in any other cycle fails the run.
+After the case the bench idles for 500 cycles, in which no gated clock may
+run. A run also fails unless every lane took at least two jobs with an idle
+stretch of at least 16 cycles between two of them, and every clock ran, so a
+probe on a dead net cannot pass.
+
+On the RTL, ``vectors_r8`` gives lanes 0 and 1 seven and six jobs (longest
+gaps 1,664 and 1,003 cycles) and ``interleave`` 23 and 19 (171 and 222
+cycles), with no edge in an idle cycle on any of the ten clocks. The two runs
+take 0.1 s and 0.4 s of simulation in Verilator, and pass in the four-state
+simulator too.
+
+The bench was built on two copies of the RTL. With the test enable of lane
+1's ``u_clock_gate`` tied high, both runs fail at cycle 88, the first checked
+idle cycle (lane 1 clock ran in an idle cycle), while the 12 runs of the
+top-level testbench pass. With the test enable of staging bank 3's gate tied
+high, both fail at the same cycle (staging bank 3 clock ran in a cycle
+without an access).
+
 Running
 ~~~~~~~
 
@@ -416,7 +472,9 @@ Running
 ``tests/run_bench.sh`` builds the testbench in Verilator and in the
 four-state simulator and runs every entry of ``bench.plusargs`` in each, one
 line per run, and fails if any run fails. ``tests/run_bench.sh verilator``
-runs Verilator only.
+runs Verilator only. The clock gating bench builds from the same sources with
+``tb/rxsec_gating_tb.sv`` in place of the testbench and top
+``rxsec_gating_tb``, and takes the same ``+test`` option.
 
 Test plan
 ---------
@@ -435,10 +493,13 @@ the design review, M1 and M2 those of the protocol models.
      - 40 CCMP-128 MPDUs of 1,500 payload bytes at full rate on three links,
        exact outputs, ``FIGURE ccmp_bytes_per_kcycle`` and ``FIGURE lanes``
      - R1, throughput limit, power activity
-   * - ``test=vectors``
+   * - ``test=vectors_r8``
      - The CCMP-128 test vector of IEEE Std 802.11-2020, J.6.4 and the GCMP-256
-       vector of IEEE P802.11ac, M.11.1, each once good and once as a replay
-     - bit-exact results
+       vector of IEEE P802.11ac, M.11.1, each once good and once as a replay.
+       Then the ``r8`` scenario on its own key map entries and contexts: group
+       key install with a starting PN of 1,000 while a replayed broadcast
+       frame with PN 500 waits at the parser, then PNs 1,001, 1,000 and 1,002
+     - bit-exact results, R8
    * - ``test=mixed +gaps=20 +bp=30``
      - Both ciphers, pairwise and group keys on three links, two sessions (one
        wrapping past SN 4,095), every MAC header shape, unprotected management
@@ -464,8 +525,12 @@ the design review, M1 and M2 those of the protocol models.
      - ``rx_tlast`` 800 bytes into a 1,546-byte MPDU (alone and behind
        another), delimiter lengths 1 to 13 and 11,455 to 16,383, padding
        delimiters, a 24-byte BlockAckReq, a 30-byte QoS Null, 14-byte Acks,
-       protected frames too short to decrypt, then good traffic
-     - R6
+       protected frames too short to decrypt, then good traffic. Last, staging
+       full to within 4 words while ``pt_tready`` is held (H record): a
+       33-byte unprotected MPDU (4 words), ten length-error delimiters, 1,432
+       and 608 words of unprotected MPDUs, then a 49-byte CCMP MPDU that needs
+       10 words and must wait for the 1,432-word MPDU to leave
+     - R6, staging allocation at the full mark
    * - ``test=r7 +install_hold=500``
      - Context 3 session on TID 0 with SN 100 lost and 101 to 120 held, a rekey
        with an old-key MPDU in flight, new-key frames. The three model
@@ -474,10 +539,6 @@ the design review, M1 and M2 those of the protocol models.
        seventh beat of an old-key MPDU whose MAC and CCMP headers are in the
        first six, which must still be decrypted with the old key
      - R7, M1, M2, header timing
-   * - ``test=r8``
-     - Group key install with a starting PN of 1,000 while a replayed broadcast
-       frame with PN 500 waits at the parser, then PNs 1,001, 1,000 and 1,002
-     - R8
    * - ``test=order +bp=20``
      - An 11,454-byte MPDU in session 0 before a 100-byte one in session 1, SN
        129 behind a long SN 1 still in its lane, an unprotected frame with the
@@ -498,6 +559,24 @@ the design review, M1 and M2 those of the protocol models.
        failed frames outside the session, an unprotected session while its
        context has no key, a session end
      - reorder rules
+   * - ``test=interleave +gaps=10 +bp=15``
+     - The A-MPDUs of the three links, 18 subframes each and a cut one on link
+       2, interleaved in 33 packets of one to three subframes, the link
+       changing at every packet. Each link has a CCMP-128 and a GCMP-256 key of
+       its own (six contexts), payloads from 1 to 3,000 bytes and some
+       unprotected frames. Link 1 has a delimiter with a bad CRC, whose MPDU
+       stays in that packet. Link 0 has one with a bad signature, and its
+       packet ends 12 bytes into the search that follows. Link 2 has a packet
+       that ends 37 bytes into a 754-byte GCMP-256 MPDU and a packet of three
+       padding delimiters, and the receive error flag is on the last beat of
+       one link 0 packet. Exact plaintext and descriptors in arrival order, 53
+       MPDUs
+     - interleaved receive stream
+   * - Clock gating (extra bench), ``test=vectors_r8`` and
+       ``test=interleave``
+     - Lane and staging bank clocks run only in the cycles their enables
+       allow, and none runs in the 500 idle cycles after the case
+     - clock gates
    * - Lane tail (own script)
      - The 25-cycle CCMP-128 tail of one lane
      - R3, tail target
@@ -508,18 +587,22 @@ old) has no run, since its fix is open.
 Mutant check
 ~~~~~~~~~~~~
 
-The sign-off's mutant check runs every entry of ``bench.plusargs`` on mutated
-RTL. Our last run (``--only mutants``) caught 27 of the 30 mutants drawn over
-all modules and 19 of the 20 in control logic, against bars of 26 and 14. One
-more control mutant was proved equivalent and replaced. The 12 runs take
-4.5 s together in Verilator and the check took 485 s.
+The sign-off's mutant check runs every entry of ``bench.plusargs`` and the
+runs of the clock gating bench on mutated RTL. Our last run (``--only
+mutants``) caught 27 of the 30 mutants drawn over all modules and 19 of the 20
+in control logic, against bars of 26 and 14. One more control mutant was
+proved equivalent and replaced. The 12 runs take 4.5 s together in Verilator
+and the check took 485 s. That run came before the ``vectors_r8`` and
+``interleave`` runs, the last ``r6`` scenario and the clock gating bench, and
+the check has not been run since.
 
-Two mutants that had survived are now caught by the scenarios added to
-``r4`` and ``r7``.
+Four mutants that had survived are now caught. The last two were shown on
+copies of the RTL with the one change made by hand, not yet by the mutant
+check.
 
 .. list-table::
    :header-rows: 1
-   :widths: 35 40 25
+   :widths: 30 40 30
 
    * - Mutant
      - Why it went unseen
@@ -535,6 +618,29 @@ Two mutants that had survived are now caught by the scenarios added to
        after traffic
      - ``r4``, every context installed again after a frame (the install
        hangs)
+   * - Lane 1's clock gate with its test enable stuck at 1
+     - The lane clock runs in every cycle. The registers on it that change
+       while the gate would be closed (the registered ``wr_ptr`` and the
+       available count, ``key_we_q``, the key copy's output register and the
+       grant bookkeeping) are loaded again at the issue edge or in the first
+       cycles of a job, before they are used, so no output changes. The 12
+       runs pass with it.
+     - The clock gating bench: both runs fail at cycle 88, the first checked
+       cycle, because lane 1's clock runs while the lane is idle
+   * - Parser, ``capture_length + 11`` read as ``+ 15`` in ``plain_words``
+     - A non-decrypted MPDU whose length is 1 to 4 above a multiple of 16 is
+       given two words more than it writes, so after the drain frees it
+       ``free_ptr`` stands two words inside the next MPDU until that one is
+       freed. It shows only if an allocation into a staging buffer full to
+       within those two words writes them before the drain has read the next
+       MPDU's first two words. The drain normally reads those within a few
+       cycles of the free.
+     - ``r6``, the last scenario. The drain completes the ten length-error
+       delimiters one at a time before it reads the long MPDU, and the
+       49-byte MPDU is written meanwhile. The run fails at plaintext beat
+       1,214, the long MPDU's first, which holds the 49-byte MPDU's MIC. It
+       fails with seeds 1 to 6 and with 10% and 30% back-pressure, and passes
+       on the RTL as it is.
 
 These survive, and we expect no test to catch them.
 
@@ -549,7 +655,7 @@ These survive, and we expect no test to catch them.
        four bits of the arrival count, so every write of that bit is a 1. With
        the write lost the flop keeps its power-up value, which is 1 in the
        mutant check. From a start of zeros, or with Verilator's random initial
-       values, the ``vectors`` run fails.
+       values, the ``vectors`` scenario (first in ``vectors_r8``) fails.
    * - Write enable of the second reorder SRAM (sessions 2 and 3) stuck at 1
      - A release read also writes into the row it reads. The macro model
        returns the old word, and the release clears that slot, so the row is
@@ -557,18 +663,3 @@ These survive, and we expect no test to catch them.
        releases in both SRAMs behind holes and passes with the mutant. With a
        macro that returned the new word on such a cycle, the released
        descriptor would be wrong.
-   * - Lane 1's clock gate with its test enable stuck at 1
-     - The lane clock runs in every cycle. The registers on it that change
-       while the gate would be closed (the registered ``wr_ptr`` and the
-       available count, ``key_we_q``, the key copy's output register and the
-       grant bookkeeping) are loaded again at the issue edge or in the first
-       cycles of a job, before they are used. This is from reading the lane
-       and was not proved.
-   * - Parser, ``capture_length + 11`` read as ``+ 15`` in ``plain_words``
-     - A non-decrypted MPDU whose length is 1 to 4 above a multiple of 16 is
-       given two words more than it writes, so after the drain frees it
-       ``free_ptr`` stands two words inside the next MPDU until that one is
-       freed. It shows only if an allocation into a staging buffer full to
-       within those two words writes them before the drain has read the next
-       MPDU's first two words. The drain reads them within a few cycles of the
-       free, and no run places an allocation there.

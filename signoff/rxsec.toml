@@ -63,3 +63,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped to scan flops after the floorplan and stitched after placement; the RTL ties scan_out low"
+
+# Clock gates: lane and staging bank clocks must stay still while their unit is idle
+[[extra_bench]]
+top = "rxsec_gating_tb"
+files = ["tb/rxsec_gating_tb.sv"]
+plusargs = ["+test=vectors_r8", "+test=interleave"]
+timescale = "1ns/1ps"

@@ -151,6 +151,7 @@ module rxsec_tb;
     bit      stop_reads;
     bit      failed;
     longint  descriptor_hold_end;
+    longint  plaintext_hold_end;
     int      accesses_since_reset;
     realtime last_ack_time;
     realtime core_fall_time;
@@ -275,7 +276,7 @@ module rxsec_tb;
           record.count = 32'(hex_value(line, starts[0], 8));
           record.word = 32'(hex_value(line, starts[1], 8));
         end
-        "I": begin
+        "I", "H": begin
           split_record(file, number, line, '{8}, starts);
           record.count = 32'(hex_value(line, starts[0], 8));
         end
@@ -413,7 +414,8 @@ module rxsec_tb;
     forever begin
       @(posedge clk);
       #(STREAM_SKEW_NS);
-      pt_tready = backpressure_percent == 0 || $urandom_range(99) >= backpressure_percent;
+      pt_tready = (backpressure_percent == 0 || $urandom_range(99) >= backpressure_percent)
+                  && cycle >= shared.plaintext_hold_end;
       desc_ready = (backpressure_percent == 0 || $urandom_range(99) >= backpressure_percent)
                    && cycle >= shared.descriptor_hold_end;
     end
@@ -730,6 +732,8 @@ module rxsec_tb;
           idle_stream();
           repeat (int'(stim[i].count)) clock_step();
         end
+        "H":
+          shared.plaintext_hold_end = cycle + longint'(stim[i].count);
         "E": begin
           idle_stream();
           wait_outputs(expect_pt.size(), expect_desc.size(), "end of case");

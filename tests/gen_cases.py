@@ -19,7 +19,7 @@ from model.rxsec_model import (BAR0, CNT_ABORT, CNT_FCS, CNT_GOOD, CNT_LENGTH,  
                                START_PN_LO, CaseWriter, Raw, ack_frame, add_fcs, ampdu,
                                build_aad, ccmp_nonce, data_frame, delimiter, frame_control,
                                install_sequence, key_copy_rows, management_frame,
-                               protect_ccmp, protect_gcmp)
+                               protect_ccmp, protect_gcmp, subframe)
 
 CASES = ROOT / "tests" / "cases"
 
@@ -91,6 +91,21 @@ def write_inside(case, data, offset, address, value, link=0):
     case.stimulus.insert(first + offset // 8, case.stimulus.pop())
 
 
+def hold_plaintext(case, cycles):
+    """H record: pt_tready low for that many cycles from here on, while the stimulus goes
+    on. The model has no timing, so only the staging and drain state depend on it."""
+    case.stimulus.append(f"H {cycles:08x}")
+
+
+def staging_words(mpdu, decrypted_header=None):
+    """Words of staging that an MPDU occupies (specification, Staging layout). For a
+    decrypted MPDU decrypted_header is its MAC header length; the MIC is CCMP's."""
+    if decrypted_header is None:
+        return -(-(len(mpdu) - 4) // 16) * 2
+    payload = len(mpdu) - decrypted_header - 8 - 8 - 4
+    return -(-(decrypted_header + 8) // 16) * 2 + -(-payload // 16) * 2 + 2
+
+
 def corrupt(mpdu, offset, mask=0x01):
     data = bytearray(mpdu)
     data[offset] ^= mask
@@ -120,11 +135,10 @@ def workload():
 
 # The standard's CCMP-128 and GCMP-256 test vectors, as received MPDUs
 
-def vectors():
+def vectors(case):
     from model.test_ccm import J_ENCRYPTED, J_TK
     from model.test_gcm import G_BODY, G_HEADER, G_TK
 
-    case = CaseWriter("vectors", lanes=LANES)
     case.write(keymap(0, 1, 0), 0x10 | 1)
     case.write(keymap(1, 1, 0), 0x10 | 2)
     case.install(1, J_TK)
@@ -135,7 +149,6 @@ def vectors():
     case.beats(ampdu([J_ENCRYPTED]), link=0)
     case.beats(ampdu([add_fcs(G_HEADER + G_BODY)]), link=1)
     read_counters(case)
-    return case.finish()
 
 
 # Both ciphers, four kinds of key, two sessions and frames of every header shape
@@ -444,6 +457,27 @@ def r6():
         frames.append(traffic.ccmp(traffic.qos(sn, 64 * sn, tid=1), key, pn))
         pn += 1
     case.beats(ampdu(frames))
+
+    # Staging full to within the last words while plaintext is held. An unprotected
+    # 33-byte MPDU (4 words) leads, then ten length-error delimiters, whose completions
+    # the drain issues one by one before it reads the next MPDU, then 1,432 and 608 words
+    # of unprotected MPDUs. That leaves 4 words free, and the 49-byte CCMP MPDU behind
+    # them needs all of its 10. Once the hold ends, the freed 4 words are still 2 short,
+    # so it must wait for the 1,432-word MPDU to leave. If the 33-byte MPDU were counted
+    # as 6 words, it would start at once and write its last 2 words over the first 2 of
+    # the long MPDU before the drain reads them.
+    case.quiesce()
+    short = add_fcs(traffic.qos(20, 3, tid=2))
+    longest = add_fcs(traffic.qos(21, 11454 - 30, tid=2))
+    filler = add_fcs(traffic.qos(22, 4865 - 30, tid=2))
+    last = traffic.ccmp(traffic.qos(23, 3, tid=1), key, pn)
+    pn += 1
+    assert [len(short), len(longest), len(filler), len(last)] == [33, 11454, 4865, 49]
+    assert staging_words(short) == 4 and staging_words(longest) + staging_words(filler) == 2040
+    assert staging_words(last, decrypted_header=26) == 10
+    hold_plaintext(case, 4000)
+    case.beats(ampdu([short] + [Raw(delimiter(7))] * 10 + [longest, filler], pad_last=True))
+    case.beats(ampdu([last]))
     read_counters(case)
     return case.finish()
 
@@ -519,9 +553,8 @@ def r7():
 
 # Group key with a starting PN of 1,000 and a replayed broadcast frame behind INSTALL
 
-def r8():
+def r8(case):
     traffic = Traffic(8)
-    case = CaseWriter("r8", lanes=LANES)
     old_key = traffic.key()
     new_key = traffic.key()
     pairwise = traffic.key()
@@ -548,6 +581,124 @@ def r8():
               traffic.ccmp(traffic.plain(13, 100, addr1=BROADCAST), new_key, 1002, key_id=1)]
     case.beats(ampdu(frames))
     case.read(CONTEXT0 + 5)
+    read_counters(case)
+
+
+# The two play in one run. Their key map entries and contexts are disjoint, so r8 sees
+# only the arrival numbers and counters that the vectors leave behind.
+
+def vectors_r8():
+    case = CaseWriter("vectors_r8", lanes=LANES)
+    vectors(case)
+    r8(case)
+    return case.finish()
+
+
+# The three links' A-MPDUs interleaved on the stream, a few subframes to a packet
+
+def interleave():
+    traffic = Traffic(14)
+    case = CaseWriter("interleave", lanes=LANES)
+
+    # Two keys on every link, one of each cipher, none shared: (context, key ID, key)
+    keys = {0: [(0, 0, traffic.key()), (3, 1, traffic.key(32))],
+            1: [(1, 0, traffic.key(32)), (4, 1, traffic.key())],
+            2: [(2, 0, traffic.key()), (5, 2, traffic.key(32))]}
+    for link, entries in keys.items():
+        for context, key_id, key in entries:
+            case.write(keymap(link, 0, key_id), 0x10 | context)
+            case.install(context, key)
+
+    sizes = [1, 15, 16, 17, 40, 100, 333, 700, 1500, 2304, 3000]
+    pn = {context: 1 for context in range(6)}
+    counts = {link: 0 for link in keys}
+
+    def mpdu(link, size, kind):
+        counts[link] += 1
+        sn = 100 * link + counts[link]
+        if kind == "plain":
+            return add_fcs(traffic.qos(sn, size, tid=link))
+        context, key_id, key = next(entry for entry in keys[link]
+                                    if (len(entry[2]) == 32) == (kind == "gcmp"))
+        frame = traffic.qos(sn, size, tid=(link + counts[link]) % 8)
+        pn[context] += traffic.random.randint(1, 3)
+        protect = traffic.gcmp if len(key) == 32 else traffic.ccmp
+        return protect(frame, key, pn[context], key_id=key_id)
+
+    # Each link's A-MPDU as subframes: both ciphers, short and long, a few unprotected
+    subframes = {}
+    for link in keys:
+        units = []
+        for number in range(18):
+            kind = traffic.random.choice(["ccmp", "gcmp", "ccmp", "gcmp", "plain"])
+            size = sizes[(number * 7 + link * 3) % len(sizes)]
+            units.append(subframe(mpdu(link, size, kind)))
+        subframes[link] = units
+
+    # Units that end their packet, and the number of MPDUs each unit starts
+    ends_packet = {link: set() for link in keys}
+    mpdus = {link: [1] * len(subframes[link]) for link in keys}
+
+    # Link 1: a delimiter with a bad CRC. Its MPDU and padding stay in the packet that
+    # holds the delimiter, up to the next valid delimiter.
+    lost = bytearray(subframes[1][6])
+    lost[2] ^= 0x5A
+    subframes[1][6] = bytes(lost)
+    mpdus[1][6] = 0
+
+    # Link 0: a delimiter with a bad signature, and the packet ends 12 bytes into the
+    # search that follows it. The link's next packet starts with the rest of the search.
+    lost = bytearray(subframes[0][4])
+    lost[3] = 0x4F
+    subframes[0][4:5] = [bytes(lost[:16]), bytes(lost[16:])]
+    mpdus[0][4:5] = [0, 0]
+    ends_packet[0].add(4)
+
+    # Link 2: one packet ends 37 bytes into a 754-byte GCMP MPDU, and the link goes on
+    # with its next subframe in a later packet. Later on, a packet of padding alone.
+    cut = subframe(traffic.gcmp(traffic.qos(299, 700, tid=5), keys[2][1][2], 900, key_id=2))
+    subframes[2].insert(9, cut[:4 + 37])
+    mpdus[2].insert(9, 1)
+    ends_packet[2].update({9, 13, 14})
+    subframes[2].insert(14, delimiter(0) * 3)
+    mpdus[2].insert(14, 0)
+
+    # Link 0: the receive error flag on the last beat of one packet marks only that packet
+    flagged = False
+
+    packets = 0
+    previous = None
+    position = {link: 0 for link in keys}
+    expected_mpdus = 0
+    while any(position[link] < len(subframes[link]) for link in keys):
+        choices = [link for link in keys if position[link] < len(subframes[link]) and link != previous]
+        if not choices:
+            choices = [previous]
+        # The link with the most subframes left goes next, so all three run to the end
+        link = max(choices, key=lambda other: (len(subframes[other]) - position[other], other))
+        start = position[link]
+        take = min(traffic.random.randint(1, 3), len(subframes[link]) - start)
+        for index in range(start, start + take):
+            if index in ends_packet[link]:
+                take = index - start + 1
+                break
+        position[link] += take
+        expected_mpdus += sum(mpdus[link][start:start + take])
+        data = b"".join(subframes[link][start:start + take])
+        error_at = None
+        if link == 0 and packets >= 5 and not flagged:
+            error_at = len(data) - 1
+            flagged = True
+        case.beats(data, link=link, error_at=error_at)
+        packets += 1
+        previous = link
+
+    # Every subframe gave one descriptor but those behind the bad delimiters
+    assert len(case.block.descriptors) == expected_mpdus
+    assert sum(packet.verdict & 0x08 != 0 for packet in case.block.plaintext) == 1
+    assert sum(packet.verdict & 0x02 != 0 for packet in case.block.plaintext) == 1
+    for context in range(6):
+        case.read(CONTEXT0 + context)
     read_counters(case)
     return case.finish()
 
@@ -770,9 +921,9 @@ def lane_tail():
 
 
 GENERATORS = {
-    "workload": workload, "vectors": vectors, "mixed": mixed, "r4": r4, "r5": r5, "r6": r6,
-    "r7": r7, "r8": r8, "order": order, "errors": errors, "windows": windows,
-    "resets": resets, "lane_tail": lane_tail,
+    "workload": workload, "vectors_r8": vectors_r8, "mixed": mixed, "r4": r4, "r5": r5,
+    "r6": r6, "r7": r7, "order": order, "errors": errors, "windows": windows,
+    "interleave": interleave, "resets": resets, "lane_tail": lane_tail,
 }
 
 
