@@ -34,3 +34,34 @@ bind rxsec_lane throughput_lane_monitor u_throughput_monitor (
   .busy        (busy),
   .done        (done)
 );
+
+// Longest run of cycles in which the receive stream offers a beat and the block holds it off
+module throughput_stall_monitor (
+  input logic clk,
+  input logic rx_tvalid,
+  input logic rx_tready
+);
+  longint run = 0;
+  longint longest = 0;
+  longint stalled = 0;
+
+  always @(posedge clk) begin
+    if (rx_tvalid === 1'b1 && rx_tready !== 1'b1) begin
+      run <= run + 1;
+      stalled <= stalled + 1;
+      if (run + 1 > longest)
+        longest <= run + 1;
+    end else begin
+      run <= 0;
+    end
+  end
+
+  final
+    $display("STALL longest %0d stalled %0d", longest, stalled);
+endmodule
+
+bind rxsec throughput_stall_monitor u_stall_monitor (
+  .clk       (clk),
+  .rx_tvalid (rx_tvalid),
+  .rx_tready (rx_tready)
+);

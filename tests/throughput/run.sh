@@ -72,7 +72,8 @@ while IFS=, read -r name _; do
   status=$?
   seconds=$(awk "BEGIN { printf \"%.1f\", $(date +%s.%N) - $start }")
 
-  last=$(grep -v '^- \|^LANE ' "$log" | grep -v '^\s*$' | tail -1)
+  last=$(grep -v '^- \|^LANE \|^STALL ' "$log" | grep -v '^\s*$' | tail -1)
+  stall=$(sed -n 's/^STALL longest \([0-9]\+\) stalled \([0-9]\+\)$/\1/p' "$log")
   lanes=$(sed -n 's/^FIGURE lanes \([0-9]\+\)$/\1/p' "$log")
   figure=$(sed -n 's/^FIGURE ccmp_bytes_per_kcycle \([0-9]\+\)$/\1/p' "$log")
   steady=$(sed -n 's/^steady state: packets \([0-9]\+\) to \([0-9]\+\), \([0-9]\+\) payload bytes in \([0-9]\+\) cycles$/\1,\2,\3,\4/p' "$log")
@@ -93,6 +94,8 @@ while IFS=, read -r name _; do
     reason="$last (exit $status)"
   elif [ -z "$figure" ] || [ -z "$lanes" ] || [ -z "$steady" ]; then
     reason="no throughput figure in the log"
+  elif [ -z "$stall" ]; then
+    reason="no stall monitor line in the log"
   elif [ "${occupancy%%,*}" != "$lanes" ]; then
     reason="lane monitor lines for ${occupancy%%,*} lanes, not $lanes"
   fi
@@ -102,8 +105,8 @@ while IFS=, read -r name _; do
     echo "$name,FAIL,,,,,,,,,,,$seconds" >> "$results"
     failed=$((failed + 1))
   else
-    printf '%-16s PASS %6s s  lanes %s, steady state %s, figure %s, lane jobs, by lane, busy, span %s\n' \
-      "$name" "$seconds" "$lanes" "$steady" "$figure" "${occupancy#*,}"
+    printf '%-16s PASS %6s s  lanes %s, steady state %s, figure %s, lane jobs, by lane, busy, span %s, longest rx_tready stall %s cycles\n' \
+      "$name" "$seconds" "$lanes" "$steady" "$figure" "${occupancy#*,}" "$stall"
     echo "$name,PASS,$lanes,$steady,$figure,${occupancy#*,},$seconds" >> "$results"
   fi
 done < "$manifest"
