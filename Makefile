@@ -123,7 +123,8 @@ own-checks: $(BUILD)/final.gds
 	tools/reset_xcheck.sh $(BUILD)/xcheck
 
 # Function, the lane tail, the layout through routing with its checks, the constraints on
-# the placed design, and the equivalence of the final netlist
+# the placed design, the equivalence of the final netlist, the hand-off views against the
+# committed ones, throughput by MPDU length and the notch case
 ci:
 	python3 -m pytest -q model
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage -j 4 --out $(SIGNOFF_OUT)/ci-function
@@ -138,6 +139,11 @@ ci:
 	$(MAKE) equivalence
 	python3 scripts/vt_mix.py $(BUILD)/final.def
 	tools/scan_shift.sh $(BUILD)/final.v $(BUILD)/scan
+	$(MAKE) handoff
+	signoff run signoff/$(DESIGN).toml --only rebuilt -D build=$(BUILD) --out $(SIGNOFF_OUT)/ci-rebuilt
+	flow/handoff/lef_bad_inputs.sh $(BUILD)/final.def
+	tests/throughput/run.sh $(BUILD)/throughput
+	$(MAKE) notch-case
 	BUILD=$(BUILD) tests/own_checks_fail.sh
 
 # Router markers at M5 pins on the notch edge of a small L die, against a plain die and

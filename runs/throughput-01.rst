@@ -121,3 +121,31 @@ figure by cipher, and the case files cannot say that they are generated, because
 file format has no comment record. ``tests/cases/throughput/cases.csv`` carries that
 mark instead. A comment record in the case reader and a figure name that follows the
 cipher would remove both gaps.
+
+throughput-02: receive-stream stalls
+------------------------------------
+
+Run throughput-02 played the same eight cases with a second monitor bound to the top,
+which counts the longest run of cycles in which ``rx_tvalid`` is high and ``rx_tready``
+low. Every figure of throughput-01 came out the same. The stream offered a beat in every
+cycle, eight times the three links' peak, so staging filled and these are the longest
+stalls that the block imposes when it is the bottleneck.
+
+========  ======  ==============
+Cipher    MPDU    Longest stall
+          bytes   (cycles)
+========  ======  ==============
+CCMP-128  64      83
+CCMP-128  256     276
+CCMP-128  1,500   1,509
+CCMP-128  11,454  12,907
+GCMP-256  64      98
+GCMP-256  256     151
+GCMP-256  1,500   931
+GCMP-256  11,454  8,599
+========  ======  ==============
+
+The longest, 12,907 cycles (9.6 us), is one CCMP-128 lane job of 11,454 bytes, during
+which staging holds the next MPDU's allocation back. At the links' peak of 1.07 bytes a
+cycle the three receive FIFOs fill by about 13.8 KB together in that time. Stalls during
+a key install, which waits for its context's MPDUs to leave, were not measured.

@@ -70,3 +70,12 @@ top = "rxsec_gating_tb"
 files = ["tb/rxsec_gating_tb.sv"]
 plusargs = ["+test=vectors_r8", "+test=interleave"]
 timescale = "1ns/1ps"
+
+# Hand-off views: the committed abstract and timing models equal those built from the final layout
+[[rebuilt]]
+committed = "views/rxsec.lef"
+built = "$build/handoff/rxsec.lef"
+
+[[rebuilt]]
+committed = "views/rxsec_*.lib"
+built = "$build/handoff/rxsec_*.lib"
