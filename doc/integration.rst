@@ -42,16 +42,70 @@ that ends inside an MPDU, because the PPDU ended early or the FIFO overflowed,
 gives that MPDU as cut (``aborted``), and the link's next packet starts at a
 later legal cut.
 
+Receive FIFOs
+~~~~~~~~~~~~~
+
+The block holds the stream off (``rx_tready`` low) while staging has no room
+for the next MPDU. With the stream offering a beat in every cycle, the longest
+such stall was 12,907 cycles (9.6 us) with 11,454-byte CCMP-128 MPDUs, one
+lane job of that length, and 1,509 cycles with 1,500-byte ones (run
+throughput-02). At the links' peak of 1.07 bytes a cycle the three receive
+FIFOs fill by about 13.8 KB together during the longest stall, so they must
+hold that much between them, or the links must drop. A key install also holds
+the stream until every MPDU of its context has left, and that stall depends on
+the output streams' back-pressure. It was not measured.
+
+Throughput
+~~~~~~~~~~
+
+Both lanes together, with MPDUs of one length back to back on three links and
+no back-pressure (run throughput-01). The length is the delimiter's, from the
+MAC header to the FCS. Rates are bytes per 1,000 cycles of the 740.7 ps clock.
+
+========  ===========  ==============  ===========  ===========================
+Cipher    MPDU bytes   Payload rate    MPDU rate    Against the peak of 1,070
+========  ===========  ==============  ===========  ===========================
+CCMP-128  64           336             1,196        above
+CCMP-128  256          1,210           1,475        above
+CCMP-128  1,500        1,536           1,585        above
+CCMP-128  11,454       795             798          below
+GCMP-256  64           400             2,560        above
+GCMP-256  256          1,828           2,316        above
+GCMP-256  1,500        2,202           2,284        above
+GCMP-256  11,454       1,136           1,141        above by 7%
+========  ===========  ==============  ===========  ===========================
+
+Two lanes fall below the three links' peak only with CCMP-128 MPDUs of 11,454
+bytes. Staging (2,048 words) holds one such MPDU at a time, so one lane works
+while the other waits, and more lanes would not help. Counted in payload bytes
+the 64-byte MPDUs are also below the peak, because most of their cycles go to
+the nonce, AAD and MIC blocks.
+
 Timing at the boundary
 ----------------------
 
-The port budgets are those of the specification's limits: the receive stream
+The port budgets are those of the specification's limits. The receive stream
 and the two ready inputs arrive 330 ps after the clock, the output streams and
 ``rx_tready`` must be captured 370 ps before the next edge outside, and the
-register port has 2.0 ns on each side of ``reg_clk``. Budgets count from the
-mean arrival of the clock at the block's registers, so the chip-level tree
-should balance ``clk`` to that arrival. Every input expects a driver no weaker
-than ``BUFx4_ASAP7_75t_R``, and every output is timed into 10 fF.
+register port has 2.0 ns on each side of ``reg_clk``. Every input expects a
+driver no weaker than ``BUFx4_ASAP7_75t_R``, and every output is timed into
+10 fF. In scan shift every port has 30% of the 10 ns period on each side.
+
+Budgets count from the mean arrival of the clock at the block's registers, so
+the chip-level tree should balance ``clk`` and ``reg_clk`` to these arrivals
+(the block's clock insertion delay, run signoff-02):
+
+===========  =========  =========  =========
+Clock        SS (ps)    TT (ps)    FF (ps)
+===========  =========  =========  =========
+``clk``      317.6      235.9      190.0
+``reg_clk``  161.6      123.5      103.0
+===========  =========  =========  =========
+
+The registers on port paths lie within 21.7 ps of the mean (signoff-02). The
+block met every budget, with +29.4 ps of setup at SS and +8.0 ps of hold at FF
+over the whole block (signoff-02). The port slack at each corner is in the
+wrapper check's table below.
 
 ``clk`` and ``reg_clk`` are asynchronous in functional mode. Only the register
 handshake and the two resets cross between them, through the block's own
@@ -60,10 +114,27 @@ synchronizers. In scan shift both clocks run in phase at 100 MHz.
 Resets
 ------
 
-Both resets are asynchronous at the port and active low. Hold each low for at
-least 20 ns with both clocks running. After a core reset the key contexts must
-be installed again, because the SRAM contents are not cleared but the
-installed flags are.
+Both resets are asynchronous at the port and active low. Assert both at power
+up and hold each low for at least 20 ns (four ``reg_clk`` cycles) with both
+clocks running. They can be released in either order: a register request that
+arrives while the core is in reset waits until the core reset ends. After a
+core reset the key contexts must be installed again, because the SRAM contents
+are not cleared but the installed flags are.
+
+Scan
+----
+
+The block has 16 scan chains, ``scan_in[i]`` to ``scan_out[i]``, of 852 or
+853 flops (13,636 in all). Each chain changes clock domain at most twice, and
+each change passes a ``DLLx1`` lockup latch clocked by the launching flop's
+clock (two in the block). In shift mode both clocks run in phase at 100 MHz.
+``scan_en`` is held constant by case analysis in each mode (1 in shift, 0 in
+functional mode), so it is not timed as data. The DFT controller must switch
+it with both clocks stopped, or at least one shift period before the next
+edge. It drives every scan flop's SE and every clock gate's test enable
+through its own buffer tree inside the block. Chains were shifted through in
+simulation of the final netlist (``tools/scan_shift.sh``), but no ATPG pattern
+was generated.
 
 Power
 -----
@@ -71,12 +142,144 @@ Power
 The block's supply pins are the straps of its top mesh on M8 and M9 (``VDD``
 and ``VSS``). Signals use M1 to M7 only, so the chip can route over the block
 on M8 and above where the mesh leaves room. The static IR drop limit of 3% is
-the block's share; the chip's grid must keep its own drop within the rest.
+the block's share. It was judged with a source at every M9 strap, because no
+bump map was given, and read 2.37% (run signoff-02). The chip grid's own drop
+to those straps adds to that figure, so the chip must keep its share within
+the rest of the supply budget. Power in the workload was 96.9 mW at TT.
 
 Hand-off views
 --------------
 
-The hand-off views are the GDS, the LEF abstract (with the L-shaped outline),
-Liberty models at SS, TT and FF, the final netlist, the SPEF and the SDC of
-each mode. No make target builds them yet. The flow leaves the GDS, the final
-netlist and the SPEF in the build folder.
+``make handoff`` builds every view from the final layout into
+``build/flow/handoff/``, and rebuilds only what is older than the layout or its
+scripts (``flow/handoff.mk``). ``make handoff-views`` copies the LEF and the
+three Liberty files into ``views/``, where the repository keeps them, and
+sign-off holds the kept files equal to a fresh build. ``make signoff`` builds
+the views first and runs the wrapper check after sign-off.
+
+=============  ==========================================  ============================
+View           Files                                       Made by
+=============  ==========================================  ============================
+Stream         ``rxsec.gds``                               copy of the flow's merged GDS
+Abstract       ``rxsec.lef``                               ``flow/handoff/lef.tcl``
+Timing models  ``rxsec_SS.lib``, ``_TT.lib``, ``_FF.lib``  ``flow/handoff/liberty.tcl``
+Netlists       ``rxsec.v``, ``rxsec_physical.v``           flow's final netlist;
+                                                           ``flow/handoff/netlist.tcl``
+Parasitics     ``rxsec_SS.spef``, ``_TT``, ``_FF``          the flow's extraction
+Constraints    ``rxsec_func.sdc``, ``rxsec_shift.sdc``     ``flow/handoff/sdc.tcl``
+Vt mix         ``vt_mix.rpt``                              ``scripts/handoff_vt_mix.py``
+=============  ==========================================  ============================
+
+The stream is the flow's merged GDS with the standard cells' layouts in it.
+The SRAMs stay empty cells, because the kit has no layout for them.
+
+The abstract holds the pins as drawn (M4 on the left edge, M5 on the bottom
+edge and on the notch's horizontal edge), ``VDD`` and ``VSS`` as the straps of
+the M8 and M9 mesh, and obstructions on M1 to M7 over the L only. Nothing is
+drawn over the notch on any layer. LEF cannot give a macro an L-shaped size
+without an overlap layer, which the kit's technology LEF does not have, so
+``SIZE`` is the bounding rectangle and a chip-level placer treats the whole
+rectangle as taken. The MAC controller's memories in the notch must be placed
+and fixed by hand. ``scripts/lef_check.py`` compares the LEF with the layout
+(size, the obstructions against the die's polygon, every pin's layer and
+shape) and fails on the two bad abstracts in ``tests/cases/handoff/``.
+
+Each timing model is written in a session that holds one corner alone, because
+with several corners loaded the fast model took the slow corner's
+clock-to-output delay. The clock-to-output delay of ``pt_tvalid`` shows the
+spread that the three files keep: 491.5 ps at SS, 357.5 at TT and 281.2 at FF.
+The models are written from the functional SDC without its
+``set_driving_cell`` line, since the model writer would otherwise count the
+clock port's driver into every arc. They cover the functional mode only, so
+``scan_en`` has no arcs. The block's 5% derates, and 10% on the SRAMs, are
+already in the arcs, so the chip should set no derate on the ``rxsec``
+instance. The SRAM delays rest on a typical-only SRAM model, so every figure
+through an SRAM is an estimate, and each file says so. The cell area is that
+of the L, 37,753.6 um2.
+
+``rxsec.v`` is the final netlist without fill and tap cells, and
+``rxsec_physical.v`` has the 386,814 fill and tap cells as well. The SPEF
+files are the flow's extraction of the final layout, one per corner. The kit
+has one set of extraction rules, so the three are the same. Each mode's SDC is
+read on the routed block with all three corners loaded and written out again,
+so that it stands alone. Its port budgets count from one named register per
+clock, the one nearest the clock's mean arrival.
+
+Vt mix
+~~~~~~
+
+From ``build/flow/handoff/vt_mix.rpt`` of the final layout (logic cells only;
+leakage from the power analysis at each corner with the block's parasitics):
+
+======  ======  ======  =========  ==============  ==============  ==============
+Vt      Cells   Share   Area, um2  Leakage SS, uW  Leakage TT, uW  Leakage FF, uW
+======  ======  ======  =========  ==============  ==============  ==============
+RVT     59,189  75.8%   9,578.0    100.04          7.33            5.47
+LVT     18,937  24.2%   2,170.7    186.38          19.15           10.39
+SLVT    0       0.0%    0.0        0.00            0.00            0.00
+SRAMs                              1,675.70        1,675.70        1,675.70
+======  ======  ======  =========  ==============  ==============  ==============
+
+The limits are met: SLVT at most 35% of cells, RVT at least 35%, and at most
+160,000 cells. No limit bounds leakage or LVT. The SRAMs' leakage is the same
+at every corner because they have a typical view only. As an opportunity, not
+taken, 10,874 LVT cells have at least 74.1 ps of setup slack at SS (10% of the
+period). Put back to RVT they would save about 9.5 uW at TT, but cells on one
+path share their slack, so each swap must be timed again. The 926 LVT cells of
+the clock trees are left out.
+
+Wrapper check
+~~~~~~~~~~~~~
+
+``make handoff-check`` loads each model into the timer with a wrapper that
+only instantiates ``rxsec``, gives the wrapper's ports the block's budgets at
+that corner (moved by the clock's arrival at sign-off's reference register),
+and compares the result with sign-off's port slack. It fails where a model is
+more than 5 ps optimistic, and it fails as it should with the SS model in
+place of the FF one. Slack in ps, worst over the data ports, from the views of
+the final layout against run signoff-02:
+
+======  ============  ========  ==========  =======  ==========
+Corner  Check         Sign-off  Flat, own   Model    Model less
+                                reading              sign-off
+======  ============  ========  ==========  =======  ==========
+SS      input setup   29.4      27.0        27.4     -2.0
+SS      input hold    45.4      46.2        43.8     -1.6
+SS      output setup  126.6     89.7        100.7    -25.9
+SS      output hold   119.2     83.7        90.5     -28.7
+TT      input setup   145.0     144.5       144.8    -0.2
+TT      input hold    23.5      23.5        20.4     -3.0
+TT      output setup  194.0     174.9       182.3    -11.8
+TT      output hold   78.8      59.6        64.8     -14.0
+FF      input setup   202.0     200.4       200.8    -1.3
+FF      input hold    9.9       10.6        7.7      -2.2
+FF      output setup  235.9     218.9       224.2    -11.7
+FF      output hold   59.0      38.4        42.7     -16.3
+======  ============  ========  ==========  =======  ==========
+
+The inputs agree within 3 ps, the models being slightly pessimistic because a
+numeric budget gets none of the common-path credit between the reference
+register and the capturing one. At the outputs the models read 12 to 29 ps
+less than sign-off. Most of that is how sign-off reads an output budget: it
+takes the reference register's late arrival for setup and its early one for
+hold, which is the optimistic side for a register outside. The flat block read
+on the pessimistic side ("Flat, own reading") is lower still, and against it
+the models are 4 to 11 ps optimistic at the outputs. That remainder was not
+traced. Every figure keeps at least 38 ps of margin at the outputs.
+
+Open and weak points
+--------------------
+
+* A replay of a captured frame more than 2,048 sequence numbers old can move
+  a session's window, as the standard's receive rule allows (design review,
+  M3). There is no fix in the block.
+* The router marks each register pin on the notch edge, because it checks
+  the pins against obstructions that its database lays over the notch.
+  Sign-off's routing and DRC checks find nothing there (runs notch-01 and
+  notch-02).
+* The SRAM views are typical-only, derated by 10%, so every path through an
+  SRAM, in the block and in the models, is an estimate.
+* CCMP-128 MPDUs of 11,454 bytes run at one lane's rate, below the three
+  links' peak, and the receive FIFOs must cover stalls of up to 9.6 us.
+* The LEF's ``SIZE`` is the bounding rectangle (see above).
+* IR drop was judged with a source at every M9 strap.
