@@ -16,7 +16,7 @@ export RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(op
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn place cts route eco final gds early check-floorplan check-layout equivalence pictures layout-picture signoff own-checks ci clean FORCE notch-case
+.PHONY: all synth floorplan pdn place cts route eco final gds early check-floorplan check-layout equivalence pictures layout-picture signoff own-checks ci clean FORCE notch-case unit-picture
 
 all: gds
 
@@ -105,6 +105,12 @@ pictures: $(BUILD)/place.png $(BUILD)/final.png
 layout-picture: $(BUILD)/final.odb
 	DEF_FILE=$(BUILD)/final.def PNG_FILE=doc/layout.png RESOLUTION=0.5 QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash scripts/layout_picture.tcl
+
+# The README's picture: final placement, cells coloured by unit, SRAMs darker, no wires
+unit-picture: $(BUILD)/final.odb scripts/unit_picture.py
+	python3 scripts/unit_picture.py $(BUILD)/final.def doc/units.png --um-per-pixel 0.35 \
+	  $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+	  $(wildcard $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x*.lef)
 
 # Sign-off of the finished layout, then the project's own measures
 SIGNOFF_OUT := $(BUILD)/signoff
