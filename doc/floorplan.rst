@@ -226,20 +226,23 @@ Synchronizers       7 (two stages each)
 Results
 -------
 
-These come from run route-03 at SS and FF with 5% OCV, on extracted parasitics. SRAM
-delays rest on their typical-only Liberty, derated by 10%.
+These come from run route-04, the layout that sign-off judged, at SS and FF with 5%
+OCV on extracted parasitics. SRAM delays rest on their typical-only Liberty, derated by
+10%. The flow rebuilt from the present scripts writes the same DEF and netlist, byte for byte.
 
 ====================  ====================  ===================
-Figure                Target                route-03
+Figure                Target                route-04
 ====================  ====================  ===================
-Setup WNS at SS       0 or better           +14.9 ps
-Hold WNS at FF        0 or better           +7.6 ps
-Hold WNS at SS        0 or better           +25.6 ps
-Cells placed                                79,005
-Standard-cell area                          12,002 um2
-Utilization           64% at floorplan      64.0%, 66.7% final
-Vt mix                RVT at least 35%,     72.8% RVT, 27.2% LVT,
+Setup WNS at SS       0 or better           +29.9 ps
+Hold WNS at FF        0 or better           +8.5 ps
+Hold WNS at SS        0 or better           +29.7 ps
+Cells placed                                78,126
+Standard-cell area                          11,898 um2
+Utilization           64% at floorplan      64.0%, 66.4% final
+Vt mix                RVT at least 35%,     75.8% RVT, 24.2% LVT,
                       SLVT at most 35%      no SLVT
 Global route                                no overflow
 Router markers                              154, all against the notch
+Scan flops                                  13,636 in 16 chains of
+                                            852 or 853
 ====================  ====================  ===================
