@@ -424,46 +424,71 @@ A clock gate that never closes changes no output, so the top-level testbench
 cannot tell it from one that works. ``tb/rxsec_gating_tb.sv`` (module
 ``rxsec_gating_tb``) instantiates ``rxsec`` as ``dut``, plays a case of the
 top-level testbench with both outputs ready (H records still hold
-``pt_tready``), and watches the gated clocks through hierarchical names. It
-counts the outputs but does not compare them, since the top-level testbench
-does that for the same cases. Sign-off runs it as an extra bench
-(``[[extra_bench]]`` in ``signoff/rxsec.toml``) in its coverage and mutant
-checks, with ``+test=vectors_r8`` and ``+test=interleave``.
+``pt_tready``), and watches the lane and staging bank clocks. It counts the
+outputs but does not compare them, since the top-level testbench does that
+for the same cases. Sign-off runs it as an extra bench (``[[extra_bench]]`` in
+``signoff/rxsec.toml``) in its coverage and mutant checks, with
+``+test=vectors_r8`` and ``+test=interleave``.
 
-A gate passes the clock edge that ends a cycle when its enable was high in
-that cycle. The bench decides at every falling edge of ``clk`` whether each
-unit may clock in that cycle, and reads the edge counters at the next falling
-edge.
+The bench names nothing inside ``dut``, because the mutant check builds every
+bench on the RTL as Yosys reads it, flattened. There ``g_lane[1].u_lane`` is no
+longer a scope, and only kit cells and macros remain instances, under flat
+names such as ``g_lane[1].u_lane.u_clock_gate.u_icg``. Every clock gate of the
+design is an ``rxsec_clock_gate``, which holds the kit cell
+``ICGx2_ASAP7_75t_R`` as ``u_icg``, so the bench binds a probe module,
+``rxsec_gate_probe``, into that cell. Each probe reads its own instance path
+with ``%m`` and watches its gate only if the path holds the names in the table
+below. The path reads the same in both builds, for example
+``rxsec_gating_tb.dut.u_staging.g_bank[3].u_clock_gate.u_icg.u_gate_probe``.
+The probes in the other gates do nothing. Probes and bench share their
+counters and the checking and tail flags through the package
+``rxsec_gating_pkg``.
 
-==============================================  ================================
-Gated clock                                     May run in a cycle with
-==============================================  ================================
-Lane i, ``g_lane[i].u_lane.lane_clk``           ``issue_valid``, ``busy``,
-                                                ``done`` or ``key_we`` of the
-                                                lane high
-Staging bank k, ``u_staging.g_bank[k].gclk``    the bank's SRAM enabled
-                                                (``u_sram.ce``)
-==============================================  ================================
+==============  ====================================  ==========================
+Gated clock     Probe path holds                      Gate enable (``ENA``)
+==============  ====================================  ==========================
+Lane i          ``g_lane[i]`` and                     ``rst | rst_q | busy |
+                ``u_lane.u_clock_gate``               done | issue_valid |
+                                                      key_we`` of the lane
+Staging bank k  ``u_staging.g_bank[k]`` and           the bank's SRAM access
+                ``u_clock_gate``                      (its ``ce``)
+==============  ====================================  ==========================
 
-Reset keeps the lane clocks running, so checking starts 20 cycles after the
-resets are released. From then on, an edge in any other cycle fails the run.
-After the case the bench idles for 500 cycles, in which no gated clock may
-run. A run also fails unless every lane took at least two jobs with an idle
-stretch of at least 16 cycles between two of them, and every clock ran, so a
-probe on a dead net cannot pass.
+The cell's latch holds ``ENA`` from before a rising edge of ``clk``, and the
+gate passes that edge when it was high. A probe samples ``ENA`` at every
+rising edge, counts the rising edges of the gated clock, and compares the two
+at the next falling edge. Reset keeps the lane clocks running, so checking
+starts 20 cycles after the resets are released. From then on, a gated edge in
+a cycle whose ``ENA`` was low fails the run. After the case the bench idles
+for 500 cycles, in which no watched clock may run. At the end the bench fails
+unless each of the two lanes and eight banks has exactly one probe, its clock
+ran, and it had an idle stretch of at least 16 cycles between two enabled
+ones. A gate that the probes no longer find, or a probe on a dead net, cannot
+pass.
 
-On the RTL, ``vectors_r8`` gives lanes 0 and 1 seven and six jobs (longest
-gaps 1,664 and 1,003 cycles) and ``interleave`` 23 and 19 (171 and 222
-cycles), with no edge in an idle cycle on any of the ten clocks. The two runs
-take 0.1 s and 0.4 s of simulation in Verilator, and pass in the four-state
-simulator too.
+The figures below are from both runs on the RTL in Verilator. The
+flattened build, made from the files of a mutant check run with no mutant
+selected, and the four-state simulator gave the same figures.
 
-The bench was built on two copies of the RTL. With the test enable of lane
-1's ``u_clock_gate`` tied high, both runs fail at cycle 88, the first checked
-idle cycle (lane 1 clock ran in an idle cycle), while the 12 runs of the
-top-level testbench pass. With the test enable of staging bank 3's gate tied
-high, both fail at the same cycle (staging bank 3 clock ran in a cycle
-without an access).
+==============  ==========================  ==========================
+Run             Lanes 0 and 1: enabled      Banks 0 to 7: longest gap
+                stretches, longest gap
+==============  ==========================  ==========================
+``vectors_r8``  51 and 65, 1,664 and        1,544 to 1,563 cycles
+                1,003 cycles
+``interleave``  80 and 85, 637 cycles each  46 to 48 cycles
+==============  ==========================  ==========================
+
+No watched clock ran in an idle cycle. The runs take 0.1 s and 0.4 s in
+Verilator.
+
+``tests/gating/mutants.sh BUILD_DIR`` builds the bench in Verilator on a copy
+of ``rtl/`` and on two copies with one change each, runs both tests on each,
+and passes only if the bench passes on the RTL and fails on both changes with
+the broken clock named. With the test enable of lane 1's ``u_clock_gate`` tied
+high, both runs fail at cycle 88, the first checked cycle (lane 1 clock ran in
+a cycle with its gate enable low). With the test enable of staging bank 3's
+gate tied high, both fail at the same cycle.
 
 Running
 ~~~~~~~

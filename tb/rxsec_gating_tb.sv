@@ -1,10 +1,166 @@
 // Clock gating testbench of rxsec: lane and staging bank clocks stay still while idle
-module rxsec_gating_tb;
+
+// State shared by the bench and the gate probes, which sit inside the design
+package rxsec_gating_pkg;
   timeunit 1ns;
   timeprecision 1ps;
 
   localparam int LANES = 2;
   localparam int BANKS = 8;
+
+  typedef struct {
+    longint enabled_cycles;
+    longint enabled_edges;
+    longint idle_cycles;
+    longint idle_edges;
+    longint tail_edges;
+    int     stretches;
+    longint gap;
+    longint gap_longest;
+  } unit_t;
+
+  // In a struct for the same reason as the shared state of the top-level testbench
+  typedef struct {
+    longint cycle;
+    bit     checking;
+    bit     tail;
+    bit     failed;
+    int     lane_probes [LANES];
+    int     bank_probes [BANKS];
+    unit_t  lane [LANES];
+    unit_t  bank [BANKS];
+  } gating_t;
+
+  gating_t gating = '{default: 0};
+
+  task automatic fail(input string message);
+    if (gating.failed)
+      return;
+    gating.failed = 1'b1;
+    $display("%0.3f ns, cycle %0d: %s", $realtime, gating.cycle, message);
+    $display("BENCH FAIL");
+    $finish;
+  endtask
+
+endpackage
+
+// Bound into every clock gate cell. Only a lane's u_clock_gate and a staging bank's
+// u_clock_gate are watched, and the probe tells them apart by its own instance path,
+// which holds the same names in the RTL and in a flattened netlist.
+module rxsec_gate_probe (
+  input wire CLK,
+  input wire ENA,
+  input wire SE,
+  input wire GCLK
+);
+  import rxsec_gating_pkg::*;
+
+  typedef enum int {OTHER, LANE, BANK} place_t;
+
+  place_t place = OTHER;
+  int     index = -1;
+  string  name = "";
+  unit_t  unit = '{default: 0};
+  bit     enabled = 1'b0;
+  longint edges = 0;
+  longint counted = 0;
+
+  function automatic int find(input string text, input string part);
+    for (int at = 0; at + part.len() <= text.len(); at++)
+      if (text.substr(at, at + part.len() - 1) == part)
+        return at;
+    return -1;
+  endfunction
+
+  // Decimal number that follows PART in TEXT, or -1
+  function automatic int number_after(input string text, input string part);
+    int at;
+    int value;
+    at = find(text, part);
+    if (at < 0)
+      return -1;
+    at += part.len();
+    if (at >= text.len() || text[at] < "0" || text[at] > "9")
+      return -1;
+    value = 0;
+    while (at < text.len() && text[at] >= "0" && text[at] <= "9") begin
+      value = value * 10 + int'(text[at] - "0");
+      at++;
+    end
+    return value;
+  endfunction
+
+  initial begin
+    string path;
+    path = $sformatf("%m");
+    if (find(path, "u_lane.u_clock_gate") >= 0) begin
+      place = LANE;
+      index = number_after(path, "g_lane[");
+      name = $sformatf("lane %0d", index);
+      if (index < 0 || index >= LANES)
+        fail({"lane clock gate with no lane number in range: ", path});
+      gating.lane_probes[index]++;
+    end else if (find(path, "u_staging.g_bank[") >= 0 && find(path, "u_clock_gate") >= 0) begin
+      place = BANK;
+      index = number_after(path, "u_staging.g_bank[");
+      name = $sformatf("staging bank %0d", index);
+      if (index < 0 || index >= BANKS)
+        fail({"staging bank clock gate with no bank number in range: ", path});
+      gating.bank_probes[index]++;
+    end
+  end
+
+  // The latch holds ENA from before the rising edge, and the gate passes that edge
+  // when it was high
+  always @(posedge CLK)
+    enabled <= ENA === 1'b1;
+
+  always @(posedge GCLK)
+    edges++;
+
+  // Gated edges of the cycle, counted at the falling edge after them
+  always @(negedge CLK) begin
+    longint ran;
+    if (place != OTHER) begin
+      ran = edges - counted;
+      counted = edges;
+      if (gating.checking) begin
+        if (gating.tail) begin
+          unit.tail_edges += ran;
+          if (ran != 0)
+            fail($sformatf("%s clock ran after the traffic ended", name));
+        end
+        if (enabled) begin
+          if (unit.stretches > 0 && unit.gap > unit.gap_longest)
+            unit.gap_longest = unit.gap;
+          if (unit.gap > 0 || unit.enabled_cycles == 0)
+            unit.stretches++;
+          unit.gap = 0;
+          unit.enabled_cycles++;
+          unit.enabled_edges += ran;
+        end else begin
+          unit.gap++;
+          unit.idle_cycles++;
+          unit.idle_edges += ran;
+          if (ran != 0)
+            fail($sformatf("%s clock ran in a cycle with its gate enable low", name));
+        end
+        if (place == LANE)
+          gating.lane[index] = unit;
+        else
+          gating.bank[index] = unit;
+      end
+    end
+  end
+
+endmodule
+
+module rxsec_gating_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import rxsec_gating_pkg::*;
+
   localparam real REG_PERIOD_NS = 5.0;
   localparam real STREAM_SKEW_NS = 0.1;
   localparam real REG_SKEW_NS = 1.0;
@@ -88,29 +244,25 @@ module rxsec_gating_tb;
     .scan_out   (scan_out)
   );
 
+  // Gate probes in every clock gate cell
+  bind ICGx2_ASAP7_75t_R rxsec_gate_probe u_gate_probe (
+    .CLK  (CLK),
+    .ENA  (ENA),
+    .SE   (SE),
+    .GCLK (GCLK)
+  );
+
   // Shared state, in a struct for the same reason as in the top-level testbench
   typedef struct {
-    longint cycle;
     int     pt_count;
     int     desc_count;
     longint hold_end;
-    bit     checking;
-    bit     failed;
   } shared_t;
 
   shared_t shared = '{default: 0};
 
-  task automatic fail(input string message);
-    if (shared.failed)
-      return;
-    shared.failed = 1'b1;
-    $display("%0.3f ns, cycle %0d: %s", $realtime, shared.cycle, message);
-    $display("BENCH FAIL");
-    $finish;
-  endtask
-
   always @(posedge clk)
-    shared.cycle <= shared.cycle + 1;
+    gating.cycle <= gating.cycle + 1;
 
   // Output side: the outputs are only counted here, the top-level testbench checks them
   always @(posedge clk) begin
@@ -119,133 +271,8 @@ module rxsec_gating_tb;
     if (desc_valid === 1'b1 && desc_ready)
       shared.desc_count++;
     #(STREAM_SKEW_NS);
-    pt_tready = shared.cycle >= shared.hold_end;
+    pt_tready = gating.cycle >= shared.hold_end;
     desc_ready = 1'b1;
-  end
-
-  // Gated clock edges. A gate passes the edge that ends a cycle when its enable was high
-  // in that cycle, so the enable is sampled at the falling edge, where it is settled, and
-  // the edge counters are read at the next falling edge.
-  longint lane_edges [LANES];
-  longint bank_edges [BANKS];
-  bit     lane_enabled [LANES];
-  bit     bank_enabled [BANKS];
-  bit     lane_active [LANES];
-  bit     lane_issue [LANES];
-  bit     bank_active [BANKS];
-
-  for (genvar i = 0; i < LANES; i++) begin : g_lane_probe
-    initial lane_edges[i] = 0;
-    always @(posedge dut.g_lane[i].u_lane.lane_clk)
-      lane_edges[i]++;
-    // A lane may clock while it is issued a job, while busy, in its done cycle and
-    // while it takes a key write
-    always @(negedge clk) begin
-      lane_issue[i] = dut.g_lane[i].u_lane.issue_valid === 1'b1;
-      lane_active[i] = lane_issue[i] || dut.g_lane[i].u_lane.busy === 1'b1
-                       || dut.g_lane[i].u_lane.done === 1'b1 || dut.g_lane[i].u_lane.key_we === 1'b1;
-    end
-  end
-
-  for (genvar k = 0; k < BANKS; k++) begin : g_bank_probe
-    initial bank_edges[k] = 0;
-    always @(posedge dut.u_staging.g_bank[k].gclk)
-      bank_edges[k]++;
-    // A bank may clock only in a cycle in which its SRAM is accessed
-    always @(negedge clk)
-      bank_active[k] = dut.u_staging.g_bank[k].u_sram.ce === 1'b1;
-  end
-
-  // Per lane: edges in job cycles, idle cycles, idle cycles with an edge, jobs, and the
-  // longest idle stretch between two jobs
-  longint lane_job_edges [LANES];
-  longint lane_idle_cycles [LANES];
-  longint lane_idle_edges [LANES];
-  int     lane_jobs [LANES];
-  int     lane_gap [LANES];
-  int     lane_gap_longest [LANES];
-  longint bank_access_edges [BANKS];
-  longint bank_idle_cycles [BANKS];
-  longint bank_idle_edges [BANKS];
-  longint lane_seen [LANES];
-  longint bank_seen [BANKS];
-  bit     in_tail;
-  longint tail_edges;
-
-  initial begin
-    in_tail = 1'b0;
-    tail_edges = 0;
-    for (int i = 0; i < LANES; i++) begin
-      lane_job_edges[i] = 0;
-      lane_idle_cycles[i] = 0;
-      lane_idle_edges[i] = 0;
-      lane_jobs[i] = 0;
-      lane_gap[i] = 0;
-      lane_gap_longest[i] = 0;
-      lane_seen[i] = 0;
-      lane_enabled[i] = 1'b0;
-    end
-    for (int k = 0; k < BANKS; k++) begin
-      bank_access_edges[k] = 0;
-      bank_idle_cycles[k] = 0;
-      bank_idle_edges[k] = 0;
-      bank_seen[k] = 0;
-      bank_enabled[k] = 1'b0;
-    end
-  end
-
-  always @(negedge clk) begin
-    longint edges;
-    #(0.01);
-    for (int i = 0; i < LANES; i++) begin
-      edges = lane_edges[i] - lane_seen[i];
-      lane_seen[i] = lane_edges[i];
-      if (shared.checking) begin
-        if (in_tail) begin
-          tail_edges += edges;
-          if (edges != 0)
-            fail($sformatf("lane %0d clock ran after the traffic ended", i));
-        end
-        if (lane_enabled[i]) begin
-          lane_job_edges[i] += edges;
-        end else begin
-          lane_idle_cycles[i]++;
-          lane_idle_edges[i] += edges;
-          if (edges != 0)
-            fail($sformatf("lane %0d clock ran in an idle cycle (no issue, job, done or key write)", i));
-        end
-        if (lane_active[i]) begin
-          if (lane_jobs[i] > 0 && lane_gap[i] > lane_gap_longest[i])
-            lane_gap_longest[i] = lane_gap[i];
-          lane_gap[i] = 0;
-        end else begin
-          lane_gap[i]++;
-        end
-        if (lane_issue[i])
-          lane_jobs[i]++;
-      end
-      lane_enabled[i] = lane_active[i];
-    end
-    for (int k = 0; k < BANKS; k++) begin
-      edges = bank_edges[k] - bank_seen[k];
-      bank_seen[k] = bank_edges[k];
-      if (shared.checking) begin
-        if (in_tail) begin
-          tail_edges += edges;
-          if (edges != 0)
-            fail($sformatf("staging bank %0d clock ran after the traffic ended", k));
-        end
-        if (bank_enabled[k]) begin
-          bank_access_edges[k] += edges;
-        end else begin
-          bank_idle_cycles[k]++;
-          bank_idle_edges[k] += edges;
-          if (edges != 0)
-            fail($sformatf("staging bank %0d clock ran in a cycle without an access", k));
-        end
-      end
-      bank_enabled[k] = bank_active[k];
-    end
   end
 
   // Register port, one access at a time
@@ -382,7 +409,7 @@ module rxsec_gating_tb;
           if (kind == "I")
             repeat (int'(first)) clock_step();
           else
-            shared.hold_end = shared.cycle + longint'(first);
+            shared.hold_end = gating.cycle + longint'(first);
         end
         "E": begin
           wait_outputs(total_beats, total_descs);
@@ -397,24 +424,27 @@ module rxsec_gating_tb;
       fail({name, ".stim does not end in E"});
   endtask
 
-  // Every probe must have seen its clock run, and every lane a gap between two jobs,
-  // or the run shows nothing
+  // Every watched gate must have one probe that saw its clock run and an idle stretch
+  // between two enabled ones, or the run shows nothing
+  task automatic check_unit(input string name, input int probes, input unit_t unit);
+    $display("%s: %0d enabled stretches, %0d enabled cycles with %0d edges, %0d idle cycles with %0d edges, longest gap %0d cycles, %0d tail edges",
+             name, unit.stretches, unit.enabled_cycles, unit.enabled_edges, unit.idle_cycles,
+             unit.idle_edges, unit.gap_longest, unit.tail_edges);
+    if (probes != 1)
+      fail($sformatf("%s: %0d gate probes, expected one", name, probes));
+    if (unit.enabled_edges == 0)
+      fail({name, " clock never ran"});
+    if (unit.gap_longest < GAP_MIN)
+      fail($sformatf("%s had no idle stretch of %0d cycles between two enabled ones", name, GAP_MIN));
+    if (unit.idle_edges != 0 || unit.tail_edges != 0)
+      fail({name, " clock ran while idle"});
+  endtask
+
   task automatic report();
-    for (int i = 0; i < LANES; i++) begin
-      $display("lane %0d: %0d jobs, %0d edges in job cycles, %0d idle cycles with %0d edges, longest gap between jobs %0d cycles",
-               i, lane_jobs[i], lane_job_edges[i], lane_idle_cycles[i], lane_idle_edges[i], lane_gap_longest[i]);
-      if (lane_jobs[i] < 2 || lane_job_edges[i] == 0)
-        fail($sformatf("lane %0d took fewer than two jobs or its clock never ran", i));
-      if (lane_gap_longest[i] < GAP_MIN)
-        fail($sformatf("lane %0d had no idle stretch of %0d cycles between jobs", i, GAP_MIN));
-    end
-    for (int k = 0; k < BANKS; k++) begin
-      $display("bank %0d: %0d edges in access cycles, %0d idle cycles with %0d edges",
-               k, bank_access_edges[k], bank_idle_cycles[k], bank_idle_edges[k]);
-      if (bank_access_edges[k] == 0)
-        fail($sformatf("staging bank %0d clock never ran", k));
-    end
-    $display("%0d cycles after the traffic: %0d gated edges", TAIL_CYCLES, tail_edges);
+    for (int i = 0; i < LANES; i++)
+      check_unit($sformatf("lane %0d", i), gating.lane_probes[i], gating.lane[i]);
+    for (int k = 0; k < BANKS; k++)
+      check_unit($sformatf("staging bank %0d", k), gating.bank_probes[k], gating.bank[k]);
   endtask
 
   initial begin
@@ -439,7 +469,7 @@ module rxsec_gating_tb;
     rst_n = 1'b1;
     reg_rst_n = 1'b1;
     repeat (RESET_SETTLE) @(posedge clk);
-    shared.checking = 1'b1;
+    gating.checking = 1'b1;
 
     reg_access(1'b0, 10'h000, 32'h0, rdata);
     if (rdata[3:0] != 4'(LANES))
@@ -448,10 +478,10 @@ module rxsec_gating_tb;
     play_case(test_name);
 
     // Nothing is in flight any more: every gated clock stays still
-    in_tail = 1'b1;
+    gating.tail = 1'b1;
     repeat (TAIL_CYCLES) clock_step();
     report();
-    if (!shared.failed)
+    if (!gating.failed)
       $display("BENCH PASS");
     $finish;
   end
