@@ -114,9 +114,11 @@ unit-picture: $(BUILD)/final.odb scripts/unit_picture.py
 
 # Sign-off of the finished layout, then the project's own measures
 SIGNOFF_OUT := $(BUILD)/signoff
+# SIGNOFF_FLAGS=--release applies the release bars
+SIGNOFF_FLAGS ?=
 
 signoff: $(BUILD)/final.gds handoff
-	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j 4 --record --out $(SIGNOFF_OUT)/$(DESIGN)
+	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j 4 --record $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(DESIGN)
 	$(MAKE) own-checks handoff-check
 
 # The project's own scripts: floorplan and layout targets, equivalence, Vt mix, the
