@@ -544,8 +544,10 @@ the design review, M1 and M2 those of the protocol models.
    * - ``test=r5``
      - FCS errors in the FCS, PN, SN and payload of 100- and 1,500-byte session
        MPDUs, in group frames and by the receive error flag, each followed by
-       its good retry, which must pass
-     - R5
+       its good retry, which must pass. Last, 48 trials in which a GCMP
+       MPDU's MIC read waits in lane 0's request queue behind a drain access
+       while the lane's write-back arrives
+     - R5, the lane request queue
    * - ``test=r6 +gaps=5``
      - ``rx_tlast`` 800 bytes into a 1,546-byte MPDU (alone and behind
        another), delimiter lengths 1 to 13 and 11,455 to 16,383, padding
@@ -614,16 +616,13 @@ Mutant check
 
 The sign-off's mutant check runs every entry of ``bench.plusargs`` and the
 runs of the clock gating bench on mutated RTL. Our last run (``--only
-mutants``) caught 27 of the 30 mutants drawn over all modules and 19 of the 20
-in control logic, against bars of 26 and 14. One more control mutant was
-proved equivalent and replaced. The 12 runs take 4.5 s together in Verilator
-and the check took 485 s. That run came before the ``vectors_r8`` and
-``interleave`` runs, the last ``r6`` scenario and the clock gating bench, and
-the check has not been run since.
+mutants``, with the lane request queue scenario in ``r5``) caught 29 of the 30
+mutants drawn over all modules, 28 of them with the 12 runs alone and one with
+the clock gating bench, and 19 of the 20 in control logic, against bars of 26
+and 14. One more control mutant was proved equivalent and replaced. The 12
+runs take 3.6 s together in Verilator and the check took 390 s.
 
-Four mutants that had survived are now caught. The last two were shown on
-copies of the RTL with the one change made by hand, not yet by the mutant
-check.
+Five mutants that had survived are now caught, each of them by that run.
 
 .. list-table::
    :header-rows: 1
@@ -666,6 +665,23 @@ check.
        1,214, the long MPDU's first, which holds the 49-byte MPDU's MIC. It
        fails with seeds 1 to 6 and with 10% and 30% back-pressure, and passes
        on the RTL as it is.
+   * - Lane 0's request queue, bit 1 of the ``entry_we`` write select stuck
+       at 1, so that every request of the lane also loads the write flag of
+       entry 1
+     - The flag changes a request only while it waits in entry 1 and the
+       lane's next request, of the other kind, arrives. A lane sends a
+       block's write-back after its reads have landed and the next reads
+       after the write-back, so in the 12 runs no request ever arrived while
+       one of the other kind was still queued (counted by a probe on a copy
+       of the RTL)
+     - ``r5``, the last scenario. The MIC words of a GCMP MPDU reach staging
+       58 to 60 cycles late, so the lane sends its first MIC read in the
+       cycle before the last block's write-back, and the drain, released
+       from a plaintext hold, takes the read's bank in the next cycle. The
+       mutant turns the queued read into a write, no read data returns and
+       the lane waits for it. The run stops at the watchdog two descriptors
+       short (the lane's staging assertion fires first when assertions are
+       on). 6 of the 48 trials reach the case, 3 of them in entry 1
 
 These survive, and we expect no test to catch them.
 

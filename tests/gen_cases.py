@@ -97,6 +97,13 @@ def hold_plaintext(case, cycles):
     case.stimulus.append(f"H {cycles:08x}")
 
 
+def stall_stream(case, data, beat, cycles, link=0):
+    """One A-MPDU whose receive stream pauses for that many cycles after the given beat."""
+    first = len(case.stimulus)
+    case.beats(data, link=link)
+    case.stimulus.insert(first + beat + 1, f"I {cycles:08x}")
+
+
 def staging_words(mpdu, decrypted_header=None):
     """Words of staging that an MPDU occupies (specification, Staging layout). For a
     decrypted MPDU decrypted_header is its MAC header length; the MIC is CCMP's."""
@@ -399,6 +406,31 @@ def r5():
     case.beats(ampdu([good]), error_at=400)
     case.beats(ampdu([traffic.ccmp(frame[:1] + bytes([frame[1] | 0x08]) + frame[2:], key, pn)]))
     case.read(SESSION0)
+
+    # Lane request queue. The MIC words of a GCMP MPDU reach staging late, so that the
+    # lane sends its first MIC read in the cycle before the write-back of the last block.
+    # The read waits in its queue entry while the drain takes its bank, and must stay a
+    # read once the write lands in the other entry. The plaintext hold sets the drain's
+    # place in the 1,000-byte MPDU ahead, and the trials cover eight bank phases, three
+    # MIC delays and both entries (a one-block CCMP MPDU moves the lane's entry by one).
+    # The stream stops after beat 9, which holds the first MIC word, because the parser
+    # writes a word once the beat after it is in.
+    gcmp_key = traffic.key(32)
+    case.write(keymap(0, 0, 2), 0x10 | 2)
+    case.install(2, gcmp_key)
+    gcmp_pn = 1
+    for hold in range(125, 133):
+        for delay in (58, 59, 60):
+            for _ in range(2):
+                pn += 1
+                case.beats(ampdu([traffic.ccmp(traffic.qos(sn, 16, tid=1), key, pn)]))
+                case.quiesce()
+                hold_plaintext(case, hold)
+                case.beats(ampdu([add_fcs(traffic.qos(sn, 1000, tid=2))]))
+                late_mic = traffic.gcmp(traffic.qos(sn, 34, tid=1), gcmp_key, gcmp_pn, key_id=2)
+                gcmp_pn += 1
+                stall_stream(case, ampdu([late_mic, add_fcs(traffic.qos(sn, 200, tid=2))]), 9, delay)
+                case.quiesce()
     read_counters(case)
     return case.finish()
 
