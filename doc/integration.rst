@@ -93,7 +93,7 @@ driver no weaker than ``BUFx4_ASAP7_75t_R``, and every output is timed into
 
 Budgets count from the mean arrival of the clock at the block's registers, so
 the chip-level tree should balance ``clk`` and ``reg_clk`` to these arrivals
-(the block's clock insertion delay, run signoff-02):
+(the block's clock insertion delay, run signoff-03):
 
 ===========  =========  =========  =========
 Clock        SS (ps)    TT (ps)    FF (ps)
@@ -102,9 +102,9 @@ Clock        SS (ps)    TT (ps)    FF (ps)
 ``reg_clk``  161.6      123.5      103.0
 ===========  =========  =========  =========
 
-The registers on port paths lie within 21.7 ps of the mean (signoff-02). The
+The registers on port paths lie within 21.7 ps of the mean (signoff-03). The
 block met every budget, with +29.4 ps of setup at SS and +8.0 ps of hold at FF
-over the whole block (signoff-02). The port slack at each corner is in the
+over the whole block (signoff-03). The port slack at each corner is in the
 wrapper check's table below.
 
 ``clk`` and ``reg_clk`` are asynchronous in functional mode. Only the register
@@ -143,7 +143,7 @@ The block's supply pins are the straps of its top mesh on M8 and M9 (``VDD``
 and ``VSS``). Signals use M1 to M7 only, so the chip can route over the block
 on M8 and above where the mesh leaves room. The static IR drop limit of 3% is
 the block's share. It was judged with a source at every M9 strap, because no
-bump map was given, and read 2.37% (run signoff-02). The chip grid's own drop
+bump map was given, and read 2.37% (run signoff-03). The chip grid's own drop
 to those straps adds to that figure, so the chip must keep its share within
 the rest of the supply budget. Power in the workload was 96.9 mW at TT.
 
@@ -237,7 +237,7 @@ that corner (moved by the clock's arrival at sign-off's reference register),
 and compares the result with sign-off's port slack. It fails where a model is
 more than 5 ps optimistic, and it fails as it should with the SS model in
 place of the FF one. Slack in ps, worst over the data ports, from the views of
-the final layout against run signoff-02:
+the final layout against run signoff-03 (make signoff, own scripts):
 
 ======  ============  ========  ==========  =======  ==========
 Corner  Check         Sign-off  Flat, own   Model    Model less
