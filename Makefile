@@ -114,11 +114,12 @@ unit-picture: $(BUILD)/final.odb scripts/unit_picture.py
 
 # Sign-off of the finished layout, then the project's own measures
 SIGNOFF_OUT := $(BUILD)/signoff
-# SIGNOFF_FLAGS=--release applies the release bars
-SIGNOFF_FLAGS ?=
+# SIGNOFF_FLAGS=--release applies the release bars, which compare the figures with the
+# record instead of writing it
+SIGNOFF_FLAGS ?= --record
 
 signoff: $(BUILD)/final.gds handoff
-	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j 4 --record $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(DESIGN)
+	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(DESIGN)
 	$(MAKE) own-checks handoff-check
 
 # The project's own scripts: floorplan and layout targets, equivalence, Vt mix, the

@@ -111,7 +111,7 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make place` (and `synth`, `floorplan`, `pdn`, `cts`, `route`, `final`, `gds`) | the flow up to that stage, in `build/flow` |
-| `make signoff` | rebuilds everything to GDS, builds the hand-off views, runs the whole sign-off and then the project's own scripts (`SIGNOFF_FLAGS=--release` applies the release bars) |
+| `make signoff` | rebuilds everything to GDS, builds the hand-off views, runs the whole sign-off and then the project's own scripts (`SIGNOFF_FLAGS=--release` applies the release bars in place of writing the record) |
 | `make handoff`, `make handoff-check`, `make handoff-views` | the hand-off views; their check against a sign-off run; the copy of the LEF and Liberty into `views/` |
 | `make unit-picture` | the picture above |
 | `make notch-case` | the router-marker case at the notch edge |
