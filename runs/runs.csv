@@ -20,3 +20,4 @@ signoff-01,sign-off of route-03 (FAIL: drc, electrical, record),20.1,0,9.7,0,0,1
 route-04,final,29.9,0,8.5,0,154,11898,66.4,78126,route-04.rst
 signoff-02,sign-off of route-04 (FAIL only on two stale pending rows),29.4,0,8.0,0,0,11749,66.4,78126,signoff-02.rst
 signoff-03,whole sign-off from a clean checkout of 06bae4f (PASS; layout equal to route-04),29.4,0,8.0,0,0,11749,66.4,78126,signoff-03.rst
+signoff-04,release sign-off from a clean checkout of 40515ce (PASS at the release bars),29.4,0,8.0,0,0,11749,66.4,78126,signoff-04.rst

@@ -48,6 +48,19 @@ Its layout is byte for byte that of run route-04. Records are in `runs/`.
 | Placed cells (plan: about 80,000) | | 78,126 with 13 SRAMs | signoff-03 |
 | Power in the workload at TT | | 96.9 mW | signoff-03 |
 
+## Release 1.0
+
+Release 1.0 is the design at commit 40515ce. Its release run, signoff-04, was
+`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of that commit
+with an empty build folder, and gave **SIGNOFF PASS** at the release bars
+(30 checks passed, the lock and the kept views among them), with every own
+script passing in the same make call (`runs/signoff-04.rst`). The same make
+call built every hand-off view (`make handoff`). The commit that carries this
+section adds only this README section and the run's records, so its build and
+sign-off inputs are those of 40515ce. At the release bars the mutant check
+counts the design's own bench alone: 28 of 30 mutants and 19 of 20 in control
+logic caught, against bars of 26 and 14. What stays open is listed below.
+
 ## What is closed and what is open
 
 Closed:
