@@ -24,29 +24,31 @@ layout is 262.44 by 174.96 um with a 104.98 by 77.76 um notch.
 
 ## Targets and results
 
-Figures from the whole sign-off run signoff-03, `make signoff` from a clean
-checkout of commit 06bae4f, which gave SIGNOFF PASS (`runs/signoff-03.rst`).
-Its layout is byte for byte that of run route-04. Records are in `runs/`.
+Figures from the release run signoff-04, `make signoff` at the release bars
+from a clean checkout of commit 40515ce, which gave SIGNOFF PASS
+(`runs/signoff-04.rst`). The recorded run signoff-03 (commit 06bae4f, SIGNOFF
+PASS) gave the same layout figures, and its layout is byte for byte that of
+run route-04. Records are in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 22 ps uncertainty | 0 ps or better | +29.4 ps | signoff-03 |
-| Hold at FF / SS, 8 ps uncertainty | 0 ps or better | +8.0 / +29.6 ps | signoff-03 |
-| Scan shift mode, setup at SS / hold at FF | 0 ps or better | +368.1 / +8.0 ps | signoff-03 |
-| Port budgets (330 ps in, 370 ps out, 2.0 ns register port) | met | met, port registers 21.7 ps from the mean | signoff-03 |
-| Die area of the bounding rectangle | at most 45,917 um2 | 45,916.5 um2 | signoff-03 |
+| Setup at SS, 5% OCV, 22 ps uncertainty | 0 ps or better | +29.4 ps | signoff-04 |
+| Hold at FF / SS, 8 ps uncertainty | 0 ps or better | +8.0 / +29.6 ps | signoff-04 |
+| Scan shift mode, setup at SS / hold at FF | 0 ps or better | +368.1 / +8.0 ps | signoff-04 |
+| Port budgets (330 ps in, 370 ps out, 2.0 ns register port) | met | met, port registers 21.7 ps from the mean | signoff-04 |
+| Die area of the bounding rectangle | at most 45,917 um2 | 45,916.5 um2 | signoff-04 |
 | Starting utilization on the L | 64% | 64.0% (66.4% routed) | route-04 |
-| Static IR drop | 3% | 2.37% (16.6 mV) | signoff-03 |
-| SLVT share / RVT share | at most 35% / at least 35% | 0% / 75.8% (LVT 24.2%) | signoff-03, Vt-mix report |
-| CCMP-128 tail, last block to MIC verdict | 25 cycles | 23 cycles | lane tail test, signoff-03 |
-| Sustained CCMP-128 throughput a lane | 750 bytes per 1,000 cycles | 768 | `workload` bench run, signoff-03 |
-| Signals | M1 to M7 | M2 to M7 | signoff-03 |
-| DRC, LVS, routing | no marker | 0, clean, 0 | signoff-03 |
-| Clock-pin slew at TT (sign-off's limit) | 60 ps | 46.6 ps | signoff-03 |
-| Coverage, lines / branches | 90% / 90% | 98.9% / 98.7% | signoff-03 |
-| Mutants caught, all / control logic | 26 of 30 / 14 of 20 | 29 / 18 | signoff-03 |
-| Placed cells (plan: about 80,000) | | 78,126 with 13 SRAMs | signoff-03 |
-| Power in the workload at TT | | 96.9 mW | signoff-03 |
+| Static IR drop | 3% | 2.37% (16.6 mV) | signoff-04 |
+| SLVT share / RVT share | at most 35% / at least 35% | 0% / 75.8% (LVT 24.2%) | signoff-04, Vt-mix report |
+| CCMP-128 tail, last block to MIC verdict | 25 cycles | 23 cycles | lane tail test, signoff-04 |
+| Sustained CCMP-128 throughput a lane | 750 bytes per 1,000 cycles | 768 | `workload` bench run, signoff-04 |
+| Signals | M1 to M7 | M2 to M7 | signoff-04 |
+| DRC, LVS, routing | no marker | 0, clean, 0 | signoff-04 |
+| Clock-pin slew at TT (sign-off's limit) | 60 ps | 46.6 ps | signoff-04 |
+| Coverage, lines / branches (design's bench) | 90% / 90% | 98.9% / 98.6% | signoff-04 |
+| Mutants caught by the design's bench, all / control logic | 26 of 30 / 14 of 20 | 28 / 19 | signoff-04 |
+| Placed cells (plan: about 80,000) | | 78,126 with 13 SRAMs | signoff-04 |
+| Power in the workload at TT | | 96.9 mW | signoff-04 |
 
 ## Release 1.0
 
@@ -72,7 +74,7 @@ Closed:
   subframe. A second bench shows that the lane and staging-bank clock gates
   gate.
 - The layout through GDS, signed off in both modes: SIGNOFF PASS in
-  signoff-03, with the project's own scripts passing in the same make call
+  signoff-03 and at the release bars in signoff-04, each with the project's own scripts passing in the same make call
   (floorplan and layout checks, equivalence, Vt mix, tail, scan shift through
   16 chains of 852 to 853 flops, four-state reset check, the timing models in
   a wrapper).
