@@ -1,6 +1,7 @@
 {
   "top": "rxsec",
   "files": [
+    "rtl/rxsec_config.sv",
     "rtl/rxsec_pkg.sv",
     "rtl/rxsec_sync.sv",
     "rtl/rxsec_clock_gate.sv",

@@ -2,7 +2,9 @@
 // queue; the first six beats of each MPDU are also captured, and a short
 // pipeline decodes the MAC and CCMP/GCMP header from the capture, looks up the
 // key context and sizes the MPDU while its beats wait in the queue. The writer
-// starts an MPDU once its worst-case size fits, copies the first four words as
+// starts an MPDU once its worst-case size fits (in rxsec_s32's larger staging, once
+// the smaller of that and a 256-word start window fits, and each later word then
+// waits for room), copies the first four words as
 // they are (they are header in every layout), and needs the allocation only
 // before word 4. It then lays out header, payload and MIC regions through a
 // byte shifter, one staging word a cycle, and fills in the MPDU table.
@@ -418,10 +420,17 @@ module rxsec_header_parser
     end
   end
 
-  // Space for the worst case, checked before the first word
+  // Space for the worst case, checked before the first word. A staging buffer that
+  // holds two MPDUs at their largest beside the start window lets the next MPDU start
+  // once the window is free, and each of its later words then waits for room.
+  localparam int WORST_WORDS = 1436;
+  localparam int START_WORDS = 256;
+  localparam bit EARLY_START = STAGING_WORDS >= 2 * WORST_WORDS + START_WORDS;
+
   logic [PTR_W-1:0] next_base;
   logic             fits;
   logic             fits_valid;
+  logic             room;
 
   // MPDU table bookkeeping
   logic [4:0]       tags_used;
@@ -480,17 +489,24 @@ module rxsec_header_parser
   assign next_base = (run && allocated) ? end_ptr : write_ptr;
 
   // The worst case comes from the delimiter length alone, so the check is ready one
-  // cycle after the first beat arrives. At most 2,048 words are in use and the worst
-  // case of a valid delimiter is at most 1,436, so used + worst - 1 never wraps 12
-  // bits, and its top bit is clear exactly when the MPDU fits. It is summed from both
-  // bases, and the writer's state only picks one.
+  // cycle after the first beat arrives. At most STAGING_WORDS words are in use and the
+  // worst case of a valid delimiter is at most 1,436, so used + worst - 1 never wraps
+  // PTR_W bits, and its top bit is clear exactly when the MPDU fits. It is summed from
+  // both bases, and the writer's state only picks one. Room for the next word is
+  // registered, so it asks for two free words.
   always_ff @(posedge clk) begin
+    logic [11:0]      start_words;
     logic [PTR_W-1:0] from_end;
     logic [PTR_W-1:0] from_write;
-    from_end = end_ptr + ~free_ptr + worst_words;
-    from_write = write_ptr + ~free_ptr + worst_words;
+    start_words = worst_words;
+    if (EARLY_START && worst_words > 12'(START_WORDS)) begin
+      start_words = 12'(START_WORDS);
+    end
+    from_end = end_ptr + ~free_ptr + PTR_W'(start_words);
+    from_write = write_ptr + ~free_ptr + PTR_W'(start_words);
     fits <= (run && allocated) ? !from_end[PTR_W-1] : !from_write[PTR_W-1];
     fits_valid <= capture_busy && !rst_q && !capture_new && !allocate && !allocate_error;
+    room <= !EARLY_START || (write_ptr - free_ptr < PTR_W'(STAGING_WORDS - 1));
   end
   assign complete = run && allocated && bytes_done && ended && !write_ptr[0] && status_available;
   assign idle = !run || complete;
@@ -508,9 +524,9 @@ module rxsec_header_parser
   assign byte_count = (remaining > 14'd7) ? 4'd8 : remaining[3:0];
   assign need_next = ({1'b0, cursor[2:0]} + byte_count) > 4'd8;
 
-  assign data_word = run && !complete && (remaining != 14'd0) && (allocated || cursor < 14'd32)
+  assign data_word = run && !complete && room && (remaining != 14'd0) && (allocated || cursor < 14'd32)
                      && (ended || (head_valid && (!need_next || head.last || next_valid)));
-  assign pad_word = run && !complete && (remaining == 14'd0) && allocated && write_ptr[0];
+  assign pad_word = run && !complete && room && (remaining == 14'd0) && allocated && write_ptr[0];
   assign write = start || data_word || pad_word;
 
   always_comb begin

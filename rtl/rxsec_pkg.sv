@@ -1,9 +1,14 @@
 package rxsec_pkg;
 
+  // Staging: 256 words of 8 bytes a bank, the bank count from the design's configuration
+  localparam int STAGING_BANKS = rxsec_config::STAGING_BANKS;
+  localparam int BANK_W = $clog2(STAGING_BANKS);
+  localparam int STAGING_WORDS = 256 * STAGING_BANKS;
+  localparam int ADDR_W = $clog2(STAGING_WORDS);
+  localparam int PTR_W = ADDR_W + 1;
+
   localparam int TAGS = 16;
   localparam int TAG_W = 4;
-  localparam int ADDR_W = 11;
-  localparam int PTR_W = 12;
   localparam int CONTEXTS = 16;
   localparam int SESSIONS = 4;
   localparam int KEYMAP_W = 32 * 5;

@@ -1,5 +1,5 @@
-// Staging buffer: eight single-port banks, word address bits [2:0] pick the
-// bank. Each bank grants one request a cycle, the ingress first, then the
+// Staging buffer: STAGING_BANKS single-port banks (eight in rxsec, sixteen in
+// rxsec_s32), the low word address bits pick the bank. Each bank grants one request a cycle, the ingress first, then the
 // drain, then the lanes in round-robin order. The drain's grant returns in
 // the request cycle. Each lane's requests cross the die, so they land in a
 // two-entry queue here and the banks arbitrate between the queue heads; the
@@ -34,7 +34,7 @@ module rxsec_staging
   output logic [63:0]             dr_rdata
 );
 
-  localparam int BANKS = 8;
+  localparam int BANKS = STAGING_BANKS;
   localparam int LANE_W = (LANES > 1) ? $clog2(LANES) : 1;
 
   logic rst_q;
@@ -107,16 +107,16 @@ module rxsec_staging
     logic              lane_any;
     logic              access;
     logic              write;
-    logic [7:0]        row;
+    logic [ADDR_W-BANK_W-1:0] row;
     logic [63:0]       wdata;
     logic [63:0]       rdata;
     logic              gclk;
 
-    assign ingress_hit = ing_we && (ing_addr[2:0] == 3'(bank));
-    assign drain_hit = dr_req && (dr_addr[2:0] == 3'(bank));
+    assign ingress_hit = ing_we && (ing_addr[BANK_W-1:0] == BANK_W'(bank));
+    assign drain_hit = dr_req && (dr_addr[BANK_W-1:0] == BANK_W'(bank));
 
     for (genvar lane = 0; lane < LANES; lane++) begin : g_hit
-      assign lane_hit[lane] = head_valid[lane] && (head_addr[lane][2:0] == 3'(bank));
+      assign lane_hit[lane] = head_valid[lane] && (head_addr[lane][BANK_W-1:0] == BANK_W'(bank));
     end
 
     // Round robin from the lane after the last one served
@@ -150,14 +150,14 @@ module rxsec_staging
 
     always_comb begin
       write = 1'b0;
-      row = head_addr[pick][10:3];
+      row = head_addr[pick][ADDR_W-1:BANK_W];
       wdata = head_wdata[pick];
       if (ingress_hit) begin
         write = 1'b1;
-        row = ing_addr[10:3];
+        row = ing_addr[ADDR_W-1:BANK_W];
         wdata = ing_wdata;
       end else if (drain_hit) begin
-        row = dr_addr[10:3];
+        row = dr_addr[ADDR_W-1:BANK_W];
       end else begin
         write = head_we[pick];
       end
@@ -216,9 +216,9 @@ module rxsec_staging
 
   // Read return, two cycles after the grant
   logic             drain_read [2];
-  logic [2:0]       drain_bank [2];
-  logic [LANES-1:0] lane_read [2];
-  logic [2:0]       lane_bank [2][LANES];
+  logic [BANK_W-1:0] drain_bank [2];
+  logic [LANES-1:0]  lane_read [2];
+  logic [BANK_W-1:0] lane_bank [2][LANES];
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
@@ -235,10 +235,10 @@ module rxsec_staging
   end
 
   always_ff @(posedge clk) begin
-    drain_bank[0] <= dr_addr[2:0];
+    drain_bank[0] <= dr_addr[BANK_W-1:0];
     drain_bank[1] <= drain_bank[0];
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_bank[0][lane] <= head_addr[lane][2:0];
+      lane_bank[0][lane] <= head_addr[lane][BANK_W-1:0];
       lane_bank[1][lane] <= lane_bank[0][lane];
     end
   end
