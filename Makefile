@@ -50,7 +50,7 @@ PLACE_BUILD := $(if $(ECO),$(if $(BASE_ECO),$(ECO_BASE)/release-1.0,$(ECO_BASE))
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn place cts route eco final gds early check-floorplan check-layout equivalence pictures layout-picture signoff own-checks ci clean FORCE notch-case unit-picture
+.PHONY: all synth floorplan pdn place cts route eco final gds early check-floorplan check-layout equivalence equivalence-release check-release pictures layout-picture signoff own-checks ci clean FORCE notch-case unit-picture
 
 all: gds
 
@@ -167,6 +167,18 @@ check-layout: $(BUILD)/final.odb
 equivalence: $(BUILD)/final.odb
 	$(equivalence) 2>&1 | tee $(BUILD)/logs/equivalence.log
 
+# The current RTL against release 1.2's, both synthesized, and release 1.2's layout
+# digests against the rebuilt layout
+RELEASE_SYNTH := $(BUILD)/release-1.2-synth
+RELEASE_RTL := $(shell cat release/1.2/files)
+$(RELEASE_SYNTH)/synth/$(DESIGN).v: FORCE
+	$(MAKE) synth BUILD=$(RELEASE_SYNTH) RTL_FILES="$(RELEASE_RTL)"
+equivalence-release: $(BUILD)/synth/$(DESIGN).v $(RELEASE_SYNTH)/synth/$(DESIGN).v
+	RELEASE_BUILD=$(RELEASE_SYNTH) RELEASE_RTL_FILES="$(RELEASE_RTL)" $(equivalence_release) 2>&1 \
+	  | tee $(BUILD)/logs/equivalence_release.log
+check-release: $(BUILD)/final.odb
+	cd $(BUILD) && sha256sum --check --strict $(CURDIR)/release/1.2/layout.sha256
+
 # Pictures of the placed and finished layouts, drawn by OpenROAD from the DEF
 $(BUILD)/%.png: $(BUILD)/%.odb scripts/layout_picture.tcl
 	DEF_FILE=$(BUILD)/$*.def PNG_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/layout_picture.tcl
@@ -196,7 +208,7 @@ signoff: $(BUILD)/final.gds handoff
 # The project's own scripts: floorplan and layout targets, equivalence, Vt mix, the
 # CCMP-128 tail, scan shift through every chain and the four-state reset check
 own-checks: $(BUILD)/final.gds
-	$(MAKE) check-floorplan check-layout equivalence
+	$(MAKE) check-floorplan check-layout equivalence check-release equivalence-release
 	python3 scripts/vt_mix.py $(BUILD)/final.def
 	tests/lane_tail/run.sh
 	tools/scan_shift.sh $(BUILD)/final.v $(BUILD)/scan
@@ -213,10 +225,11 @@ ci:
 	tests/unit/run.sh
 	tools/reset_xcheck.sh $(BUILD)/xcheck
 	$(MAKE) final
+	$(MAKE) check-release
 	$(MAKE) check-layout
 	$(MAKE) early
 	$(MAKE) check-floorplan
-	$(MAKE) equivalence
+	$(MAKE) equivalence equivalence-release
 	python3 scripts/vt_mix.py $(BUILD)/final.def
 	tools/scan_shift.sh $(BUILD)/final.v $(BUILD)/scan
 	$(MAKE) handoff

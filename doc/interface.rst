@@ -528,7 +528,9 @@ CCMP-128 tail          Inside the block, at most 25 cycles (the
                        seen at the ports.
 Receive stall          ``rx_tready`` is low only in a cycle in which at least
                        one of these holds: the core is in reset, staging has no
-                       room for the next MPDU at its largest size, all 16 MPDU
+                       room for the next MPDU at its largest size (in
+                       ``rxsec_s32``: for the smaller of that and 256 words,
+                       or for the next word of the MPDU being written), all 16 MPDU
                        tags are in use, the next MPDU needs a lane while the
                        parser already holds a job that waits for one, a key
                        install holds an MPDU of its context at the parser, or
@@ -536,18 +538,24 @@ Receive stall          ``rx_tready`` is low only in a cycle in which at least
                        ahead of it. A stall in which both ``pt_tready`` and
                        ``desc_ready`` are high in every cycle, no key install
                        holds the parser and the core is out of reset ends within
-                       24,000 cycles (17.8 us).
+                       24,000 cycles (17.8 us) in ``rxsec`` and 44,000 cycles
+                       (32.6 us) in ``rxsec_s32``.
 =====================  ==========================================================
 
 The 24,000-cycle bound is derived, not measured. It is the lane work that a
 full staging buffer can hold. Its 2,048 words of CCMP-128 payload take 20,480
 cycles in one lane, and 16 MPDUs add at most 1,440 cycles of nonce, AAD and
-verdict steps, 21,920 cycles in all, which the promise rounds up. The longest
-stall measured was 12,907 cycles (9.6 us), with 11,454-byte CCMP-128 MPDUs
+verdict steps, 21,920 cycles in all, which the promise rounds up.
+``rxsec_s32``'s 4,096 words take 40,960 cycles, 42,400 with the 16 MPDUs'
+steps, which its promise rounds up to 44,000. There a stall can also begin in
+the middle of an MPDU, when the writer has filled staging (specification,
+Allocation). The longest
+stall measured in ``rxsec`` was 12,907 cycles (9.6 us), with 11,454-byte CCMP-128 MPDUs
 back to back (run throughput-02). That is one traffic pattern and not a bound.
 Receive FIFOs that must cover every stall the promise allows have to hold what
 the links deliver in 24,000 cycles, about 25.7 KB at the three links' peak of
-1.07 bytes a cycle, where the measured stall takes about 13.8 KB. The
+1.07 bytes a cycle, where the measured stall takes about 13.8 KB. For
+``rxsec_s32`` the 44,000 cycles give about 47.1 KB. The
 testbench's runs stay far below the bound, because none streams long MPDUs
 back to back. Their longest stall with both outputs ready was 1,703 cycles
 (run ``r5`` on the RTL of release 1.2).

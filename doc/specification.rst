@@ -81,11 +81,15 @@ with the link that comes with it, and none of them looks at packet boundaries.
 Staging layout
 --------------
 
-Staging holds 2,048 words of 64 bits. Word address bits [2:0] select the bank
-and bits [10:3] the row, so a 16-byte block is two adjacent words in an even
-and an odd bank. Pointers into staging are 12 bits wide: the word address and
-a wrap bit. The buffer is circular: the parser allocates at ``wr_ptr`` side,
-the drain frees at ``free_ptr``, and an allocation waits until it fits.
+Staging holds ``STAGING_BANKS`` banks of 256 words of 64 bits. The bank count
+comes from the configuration package ``rxsec_config``: eight banks (2,048
+words, 16 KB) in ``rxsec`` and sixteen (4,096 words, 32 KB) in the derivative
+``rxsec_s32``. The low word address bits select the bank (bits [2:0] in
+``rxsec``, [3:0] in ``rxsec_s32``) and the rest the row, so a 16-byte block is
+two adjacent words in an even and an odd bank. Pointers into staging are the
+word address and a wrap bit, 12 bits wide in ``rxsec`` and 13 in
+``rxsec_s32``. The buffer is circular: the parser allocates at the ``wr_ptr``
+side and the drain frees at ``free_ptr`` (see Allocation).
 
 Each MPDU occupies, from a 16-byte boundary (``base_ptr``):
 
@@ -104,8 +108,63 @@ and nothing downstream waits on it.
 ``wr_ptr`` is the first word not yet written. Every word before it holds its
 final contents. Lanes and the drain read a word only once it lies before
 ``wr_ptr``, counting from the word's MPDU: offset (``w - base_ptr``) below
-(``wr_ptr - base_ptr``), both modulo 4,096. The parser issues a job only once
-the header region is written, so a lane can use ``payload_ptr`` as its base.
+(``wr_ptr - base_ptr``), both modulo twice the staging size. The parser issues
+a job only once the header region is written, so a lane can use
+``payload_ptr`` as its base.
+
+Allocation
+~~~~~~~~~~
+
+The parser writes one MPDU at a time. The next MPDU's region starts where the
+region of the one before it ends (its ``end_ptr``), and staging is in use from
+``free_ptr`` up to the word that the writer writes next. The drain frees a
+whole region at once, when the MPDU's completion is taken, by moving
+``free_ptr`` to its ``end_ptr``.
+
+Before the first word of an MPDU only the delimiter length L is known, so the
+parser sizes the MPDU at its worst case, W = 2 (floor(L / 16) + 3) words if L
+mod 16 is above 4, else 2 (floor(L / 16) + 2). W covers every layout of
+Staging layout, and is 1,436 words for the longest valid MPDU (11,454 bytes).
+
+* ``rxsec`` starts an MPDU only when W words are free. Once started, an MPDU
+  never waits for space.
+* ``rxsec_s32`` starts an MPDU when the smaller of W and a start window of 256
+  words is free. Each later word of that MPDU is written only in a cycle after
+  one in which fewer than 4,095 words were in use, so the writer can fill
+  staging to its last word and then waits until the drain frees the oldest
+  region. Its staging holds two regions of the longest MPDU (1,434 words each
+  for CCMP-128 with a QoS header) with 1,228 words left, so a third such MPDU
+  starts to land while the first two are in the lanes.
+
+The early start needs room for two worst-case MPDUs beside the start window,
+which eight banks lack, so ``rxsec`` keeps the rule of release 1.2
+(``EARLY_START`` in the parser follows from the bank count).
+
+While the writer waits, its four-beat queue fills and ``rx_tready`` falls
+(interface specification, Timing). Nothing that frees staging depends on the
+MPDU being written: every MPDU ahead of it is already in staging, the lanes and
+the drain read only words before ``wr_ptr``, and the drain frees in arrival
+order. The wait therefore ends once the drain has completed the oldest MPDU,
+for which both outputs must take its beats and descriptor.
+
+The table gives examples with CCMP-128 MPDUs of 11,454 bytes (regions of
+1,434 words) and of 1,500 bytes (W = 192), with both outputs ready.
+
+=======================================  ==================  ==================================
+Case                                     ``rxsec``           ``rxsec_s32``
+=======================================  ==================  ==================================
+First 11,454-byte MPDU, staging empty    starts              starts
+Second one, first in lane 0              waits for the       starts and lands whole, job to
+                                         first's free        lane 1
+Third one, first two in the lanes        (not reached)       starts, lands 1,228 words, then
+                                                             waits word by word for the first's
+                                                             free; its job waits for a lane
+A 1,500-byte MPDU behind the third       (not reached)       waits until the third has landed
+                                                             whole
+1,500-byte MPDU, 100 words free          waits               waits (192 words needed)
+1,500-byte MPDU, 300 words free          starts              starts
+11,454-byte MPDU, 300 words free         waits               starts, then waits word by word
+=======================================  ==================  ==================================
 
 MPDU table
 ----------

@@ -493,7 +493,8 @@ module rxsec_header_parser
   // worst case of a valid delimiter is at most 1,436, so used + worst - 1 never wraps
   // PTR_W bits, and its top bit is clear exactly when the MPDU fits. It is summed from
   // both bases, and the writer's state only picks one. Room for the next word is
-  // registered, so it asks for two free words.
+  // judged a cycle early, before that cycle's own write, so it asks for one word
+  // more.
   always_ff @(posedge clk) begin
     logic [11:0]      start_words;
     logic [PTR_W-1:0] from_end;
@@ -506,7 +507,14 @@ module rxsec_header_parser
     from_write = write_ptr + ~free_ptr + PTR_W'(start_words);
     fits <= (run && allocated) ? !from_end[PTR_W-1] : !from_write[PTR_W-1];
     fits_valid <= capture_busy && !rst_q && !capture_new && !allocate && !allocate_error;
-    room <= !EARLY_START || (write_ptr - free_ptr < PTR_W'(STAGING_WORDS - 1));
+  end
+
+  if (EARLY_START) begin : g_room
+    always_ff @(posedge clk) begin
+      room <= write_ptr - free_ptr < PTR_W'(STAGING_WORDS - 1);
+    end
+  end else begin : g_whole
+    assign room = 1'b1;
   end
   assign complete = run && allocated && bytes_done && ended && !write_ptr[0] && status_available;
   assign idle = !run || complete;
