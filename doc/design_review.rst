@@ -656,3 +656,112 @@ does not stand in for the standard. The findings and what became of them:
        is allocated with the new mark and the old key, or the reverse. Open:
        an assertion, and a directed test with the ``INSTALL`` write in each
        cycle around an allocation.
+
+Review of the derivative rxsec_s32
+----------------------------------
+
+Before its layout, the plan of ``rxsec_s32`` (RTL change, allocation rule,
+floorplan plan) was reviewed against the requirements and the specification.
+The review saw only those and the RTL change, no testbench, flow, run or other
+document, and ran nothing. The findings and what became of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 50
+
+   * - Ref.
+     - Finding
+     - Outcome
+   * - M5.1
+     - The derivative departs from the requirements' staging of 16 KB in
+       eight banks, their SRAM count and the frozen outline, and the
+       repository then holds two designs. The notch grows with the outline
+       (about 118 x 89 um against 105 x 78 um). (serious)
+     - Stands as a decision of the derivative's own requirements, which are
+       locked beside ``rxsec``'s with their own limits. ``rxsec`` keeps its
+       outline, SRAMs and layout byte for byte (run release-eq-01). Open:
+       the notch of ``rxsec_s32`` follows the L's proportions, not the
+       MAC memories' size in um, which the chip floorplan must allow for.
+   * - M5.2
+     - The reason given for 32 KB did not hold. The early start needs only
+       the largest MPDU to fit, so eight banks could use it, and the review
+       estimated about 1,380 bytes per 1,000 cycles for that. (serious)
+     - Fixed in the text (specification, Allocation). Measured (run
+       early-start-01): ``rxsec``'s RTL with the early start forced on gives
+       1,387 payload bytes per 1,000 cycles with 11,454-byte CCMP-128 MPDUs,
+       against 795 without it and 1,591 for ``rxsec_s32``. ``rxsec`` stays
+       release 1.2, so its early start would be a new release. The
+       derivative keeps 32 KB, which holds two such MPDUs in the lanes at
+       once.
+   * - M5.3
+     - No planned check could see an overwrite of unfreed words, because the
+       oldest region's header is not read again once the lane has its job.
+       A mutant of the room bound would survive. (moderate)
+     - Fixed in the RTL: two assertions in the parser hold the words in use
+       to the staging size and every write to a free word. They add no cell
+       (``rxsec``'s netlist is unchanged). Open: a cover point on the last
+       free word, and a small model of the allocation with the registered
+       checks.
+   * - M5.4
+     - The 44,000-cycle stall bound did not follow from the rule, which
+       bounds the lane work to be freed by (255 + 1,436) words, and key
+       installs of other contexts hold the lanes during a stall, so neither
+       bound held under the promise's own conditions. (moderate)
+     - Fixed in the interface (Timing): 20,000 cycles for ``rxsec_s32``,
+       derived from the rule, FIFOs of about 21.4 KB, and both promises
+       now hold while no key install is in progress, which also corrects
+       ``rxsec``'s text. Open: a directed run that drives the stall towards
+       the bound.
+   * - M5.5
+     - The drain's place was not given, and its same-cycle grant and the
+       banks' clock gate enables could span the bank array both ways.
+       (moderate)
+     - Judged at placement (floorplan notes, rxsec_s32).
+   * - M5.6
+     - The bottom arm left the PN SRAM's pins facing the back of the last
+       bank column about 7 um away, and the descriptor pins little edge
+       near the replay check. (moderate)
+     - Judged in the floorplan (floorplan notes, rxsec_s32).
+   * - M5.7
+     - Banks 12 to 15, the reorder and PN SRAMs and the register block all
+       sit by the inner corner, and the return path from bank 15 to lane 0
+       runs about 270 um in one cycle. Moving the scanner and parser into
+       the upper arm would let the banks start at the left edge. (moderate)
+     - Judged at placement and global route (floorplan notes, rxsec_s32).
+   * - M5.8
+     - ``rxsec``'s release 1.2 rebuild depends on the edited RTL: new
+       mutants, a constant register, and no run planned for the byte for
+       byte rebuild. (moderate)
+     - Fixed. The room flag exists only in the larger staging's generate
+       branch, the two netlists are equal byte for byte and proved
+       equivalent, and a clean build gave release 1.2's DEF and netlist
+       (run release-eq-01). ``make check-release`` and ``make
+       equivalence-release`` run in CI. ``rxsec``'s mutant draws on the new
+       RTL are recorded in the verification notes.
+   * - M5.9
+     - Two files define the configuration package, and nothing but the
+       flow's SRAM count stops an ``rxsec_s32`` RTL run on eight banks.
+       Software cannot tell the designs apart. (minor)
+     - Open. The derivative's bench would miss its throughput goal on eight
+       banks (795 against 1,067), and no port field changes, so no
+       capability field was added.
+   * - M5.10
+     - The wrapper prefixes every instance path with ``u_rxsec``, and the
+       specification named ``LANES`` as the top's parameter. (minor)
+     - Fixed in the text (specification, Units). The derivative's
+       constraints, crossings and flow name the prefixed paths, and its
+       hand-off netlist is flat.
+   * - M5.11
+     - The case table missed installs, cut MPDUs, wrap-around, held outputs
+       and tags. (minor)
+     - Fixed in the text (specification, Allocation).
+   * - M5.12
+     - Texts disagreed (1,432 against 1,434 words, one cycle in eight), and
+       the stall promise does not allow for the cycles by which the parser's
+       registered checks lag a free. (minor)
+     - The figures are fixed in the text. Open: the lag is not stated in the
+       promise, and no run has measured it.
+   * - M5.13
+     - ``reg_clk`` and ``reg_rst_n`` enter on the left edge, far from the
+       register port on the notch edge. (minor, unsure)
+     - Judged in the floorplan (floorplan notes, rxsec_s32).

@@ -537,25 +537,30 @@ Receive stall          ``rx_tready`` is low only in a cycle in which at least
                        the parser has not yet decoded the header of the MPDU
                        ahead of it. A stall in which both ``pt_tready`` and
                        ``desc_ready`` are high in every cycle, no key install
-                       holds the parser and the core is out of reset ends within
-                       24,000 cycles (17.8 us) in ``rxsec`` and 44,000 cycles
-                       (32.6 us) in ``rxsec_s32``.
+                       is in progress and the core is out of reset ends within
+                       24,000 cycles (17.8 us) in ``rxsec`` and 20,000 cycles
+                       (14.8 us) in ``rxsec_s32``.
 =====================  ==========================================================
 
 The 24,000-cycle bound is derived, not measured. It is the lane work that a
 full staging buffer can hold. Its 2,048 words of CCMP-128 payload take 20,480
 cycles in one lane, and 16 MPDUs add at most 1,440 cycles of nonce, AAD and
 verdict steps, 21,920 cycles in all, which the promise rounds up.
-``rxsec_s32``'s 4,096 words take 40,960 cycles, 42,400 with the 16 MPDUs'
-steps, which its promise rounds up to 44,000. There a stall can also begin in
-the middle of an MPDU, when the writer has filled staging (specification,
-Allocation). The longest
+In ``rxsec_s32`` a stall for room ends once the drain has freed the oldest
+regions that make room for a start window of at most 256 words, or for one
+word. All but the last of those regions hold fewer than 256 words together and
+the last at most 1,436, so their lane work is at most (255 + 1,436) x 10 + 16 x
+90 = 18,350 cycles, which the promise rounds up to 20,000. There a stall can
+also begin in the middle of an MPDU, when the writer has filled staging
+(specification, Allocation). A key install writes the key copies, and each
+write holds every lane for a cycle, so both bounds hold only while no install
+is in progress. The longest
 stall measured in ``rxsec`` was 12,907 cycles (9.6 us), with 11,454-byte CCMP-128 MPDUs
 back to back (run throughput-02). That is one traffic pattern and not a bound.
 Receive FIFOs that must cover every stall the promise allows have to hold what
 the links deliver in 24,000 cycles, about 25.7 KB at the three links' peak of
 1.07 bytes a cycle, where the measured stall takes about 13.8 KB. For
-``rxsec_s32`` the 44,000 cycles give about 47.1 KB. The
+``rxsec_s32`` the 20,000 cycles give about 21.4 KB. The
 testbench's runs stay far below the bound, because none streams long MPDUs
 back to back. Their longest stall with both outputs ready was 1,703 cycles
 (run ``r5`` on the RTL of release 1.2).

@@ -30,6 +30,8 @@ Registers                    rxsec_regs               ``u_regs``
 ===========================  =======================  ==========================
 
 ``LANES`` is a parameter of the top (2 to 5, default 2, the value built).
+``rxsec_s32`` instantiates ``rxsec`` as ``u_rxsec`` with two lanes and passes
+no parameter.
 Shared widths and the two record types (``mpdu_info_t``, ``lane_job_t``) are in ``rxsec_pkg``. Every
 unit has the active-high synchronous reset ``rst`` and registers it once
 before use.
@@ -136,16 +138,27 @@ Staging layout, and is 1,436 words for the longest valid MPDU (11,454 bytes).
   for CCMP-128 with a QoS header) with 1,228 words left, so a third such MPDU
   starts to land while the first two are in the lanes.
 
-The early start needs room for two worst-case MPDUs beside the start window,
-which eight banks lack, so ``rxsec`` keeps the rule of release 1.2
-(``EARLY_START`` in the parser follows from the bank count).
+The early start is correct whenever the largest MPDU fits in staging, so eight
+banks could use it too. ``rxsec`` keeps the rule of release 1.2 because it is
+released, and ``EARLY_START`` in the parser is set from the bank count so that
+``rxsec``'s RTL stays release 1.2's: it is on where staging holds two
+worst-case MPDUs beside the start window, which is only ``rxsec_s32``. Each
+design's file list names one configuration package, and ``rxsec_s32``'s flow
+stops unless it finds sixteen staging banks.
 
 While the writer waits, its four-beat queue fills and ``rx_tready`` falls
 (interface specification, Timing). Nothing that frees staging depends on the
 MPDU being written: every MPDU ahead of it is already in staging, the lanes and
-the drain read only words before ``wr_ptr``, and the drain frees in arrival
-order. The wait therefore ends once the drain has completed the oldest MPDU,
-for which both outputs must take its beats and descriptor.
+the drain read only words before ``wr_ptr``, lanes take jobs in arrival order,
+and the drain frees in arrival order. The wait therefore ends once the drain
+has completed the oldest MPDUs, for which both outputs must take their beats
+and descriptors. With an output held, the wait has no bound. An MPDU that the
+writer has started but not allocated holds everything behind it while a key
+install holds it, as in ``rxsec``. An MPDU cut short while staging is full
+writes its zero words up to ``end_ptr`` word by word as room appears, and a
+region may wrap past the last word while the writer waits on it. Two
+assertions in the parser hold the words in use to the staging size and every
+write to a free word.
 
 The table gives examples with CCMP-128 MPDUs of 11,454 bytes (regions of
 1,434 words) and of 1,500 bytes (W = 192), with both outputs ready.
@@ -164,6 +177,10 @@ A 1,500-byte MPDU behind the third       (not reached)       waits until the thi
 1,500-byte MPDU, 100 words free          waits               waits (192 words needed)
 1,500-byte MPDU, 300 words free          starts              starts
 11,454-byte MPDU, 300 words free         waits               starts, then waits word by word
+1,500-byte MPDUs (regions of 190         the 11th waits      the 17th waits for a tag (3,040
+words), none freed yet                   for space           words in use)
+11,454-byte MPDU cut short while         not reached         its zero words wait word by word
+staging is full
 =======================================  ==================  ==================================
 
 MPDU table
@@ -522,7 +539,7 @@ GCMP-256  11,454       1,136           1,141
 
 Against the three links' peak of about 1,070 bytes per 1,000 cycles, two
 lanes fall short only with CCMP-128 MPDUs of 11,454 bytes. Such an MPDU takes
-1,432 of staging's 2,048 words, so the next one cannot be allocated until the
+1,434 of staging's 2,048 words, so the next one cannot be allocated until the
 drain has freed it, and one lane works while the other waits. Two MPDUs of up
 to about 8,160 bytes fit side by side. Short MPDUs spend most of their cycles
 on the nonce, AAD and MIC blocks, so a 64-byte MPDU carries only 336 (CCMP-128)
@@ -564,7 +581,7 @@ drain read, and the lane sends each payload block's read one cycle earlier
 to keep its 20-cycle block.
 
 Because ingress and drain stream through consecutive words, each uses a bank
-at most one cycle in eight at full rate, so every lane request is granted
+at most one cycle in eight at full rate (one in sixteen in ``rxsec_s32``), so every lane request is granted
 within a few cycles and none starves.
 
 Two requests can meet on one word only as a lane write-back against a drain

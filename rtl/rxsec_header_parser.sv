@@ -489,8 +489,9 @@ module rxsec_header_parser
   assign next_base = (run && allocated) ? end_ptr : write_ptr;
 
   // The worst case comes from the delimiter length alone, so the check is ready one
-  // cycle after the first beat arrives. At most STAGING_WORDS words are in use and the
-  // worst case of a valid delimiter is at most 1,436, so used + worst - 1 never wraps
+  // cycle after the first beat arrives. From the writer's pointer at most STAGING_WORDS
+  // words are in use, and from the end of the MPDU being written at most that and
+  // 1,436 more (the worst case of a valid delimiter), so used + worst - 1 never wraps
   // PTR_W bits, and its top bit is clear exactly when the MPDU fits. It is summed from
   // both bases, and the writer's state only picks one. Room for the next word is
   // judged a cycle early, before that cycle's own write, so it asks for one word
@@ -516,6 +517,12 @@ module rxsec_header_parser
   end else begin : g_whole
     assign room = 1'b1;
   end
+
+  // Staging never holds more than its size, so every write lands on a free word
+  a_staging_used: assert property (@(posedge clk) disable iff (rst_q !== 1'b0)
+                                   PTR_W'(write_ptr - free_ptr) <= PTR_W'(STAGING_WORDS));
+  a_staging_write: assert property (@(posedge clk) disable iff (rst_q !== 1'b0)
+                                    write |-> PTR_W'(write_ptr - free_ptr) < PTR_W'(STAGING_WORDS));
   assign complete = run && allocated && bytes_done && ended && !write_ptr[0] && status_available;
   assign idle = !run || complete;
   assign status_pop = complete;

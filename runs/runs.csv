@@ -46,3 +46,4 @@ signoff-08,release sign-off from a clean checkout of 3bfc133 (PASS at the releas
 signoff-08-seed3,third draw of DRC windows and mutants on the release layout (DRC PASS; mutants PASS at the bars 26/30 and 14/20: ten survivors),,,,,0,,,,signoff-08.rst
 mutants-seed3-02,mutant check with --seed 3 after the new r7/order/resets scenarios (PASS: 28 of 30 and 15 of 20),,,,,,,,,signoff-08.rst
 release-eq-01,synthesis of the current RTL against release 1.2's (identical netlists; EQUIVALENT; layout rebuilt byte for byte),,,,,,,,,release-eq-01.rst
+early-start-01,throughput of 11454-byte MPDUs with the early start forced on at eight banks (1387 and 1985 B/kcycle; scratch copy),,,,,,,,,early-start-01.rst
