@@ -520,28 +520,31 @@ needs (94 + 3) x 20 = 1,940 cycles and a few of set-up, about 765 bytes per
 1,000 cycles. The specification's limit is 750 per lane.
 
 The table gives the measured rate of both lanes with MPDUs of one length back
-to back on three links and no back-pressure (run throughput-01). The length
-is the delimiter's, from the MAC header to the FCS, and rates are bytes per
-1,000 cycles.
+to back on three links and no back-pressure (``rxsec``: run throughput-01;
+``rxsec_s32``: run maxmpdu-01). The length is the delimiter's, from the MAC
+header to the FCS, and rates are bytes per 1,000 cycles.
 
-========  ===========  ==============  ===========
-Cipher    MPDU bytes   Payload rate    MPDU rate
-========  ===========  ==============  ===========
-CCMP-128  64           336             1,196
-CCMP-128  256          1,210           1,475
-CCMP-128  1,500        1,536           1,585
-CCMP-128  11,454       795             798
-GCMP-256  64           400             2,560
-GCMP-256  256          1,828           2,316
-GCMP-256  1,500        2,202           2,284
-GCMP-256  11,454       1,136           1,141
-========  ===========  ==============  ===========
+========  ===========  ==============  ===========  ==================
+Cipher    MPDU bytes   Payload rate    MPDU rate    Payload rate,
+                                                    ``rxsec_s32``
+========  ===========  ==============  ===========  ==================
+CCMP-128  64           336             1,196        336
+CCMP-128  256          1,210           1,475        1,210
+CCMP-128  1,500        1,536           1,585        1,538
+CCMP-128  11,454       795             798          1,591
+GCMP-256  64           400             2,560        400
+GCMP-256  256          1,828           2,316        1,828
+GCMP-256  1,500        2,202           2,284        2,202
+GCMP-256  11,454       1,136           1,141        2,275
+========  ===========  ==============  ===========  ==================
 
 Against the three links' peak of about 1,070 bytes per 1,000 cycles, two
-lanes fall short only with CCMP-128 MPDUs of 11,454 bytes. Such an MPDU takes
-1,434 of staging's 2,048 words, so the next one cannot be allocated until the
-drain has freed it, and one lane works while the other waits. Two MPDUs of up
-to about 8,160 bytes fit side by side. Short MPDUs spend most of their cycles
+lanes of ``rxsec`` fall short only with CCMP-128 MPDUs of 11,454 bytes. Such
+an MPDU takes 1,434 of staging's 2,048 words, so the next one cannot be
+allocated until the drain has freed it, and one lane works while the other
+waits. Two MPDUs of up to about 8,160 bytes fit side by side. In
+``rxsec_s32`` two of the longest MPDUs fit, and a third starts to land, so
+both lanes stay busy (99% of the cycles) and the rate doubles. Short MPDUs spend most of their cycles
 on the nonce, AAD and MIC blocks, so a 64-byte MPDU carries only 336 (CCMP-128)
 or 400 (GCMP-256) payload bytes per 1,000 cycles.
 
