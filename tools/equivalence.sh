@@ -1,7 +1,9 @@
 #!/usr/bin/env bash
 # Equivalence of the final netlist to the RTL with eqcheck.
-# Environment: BUILD_DIR, FLOW_HOME, RTL_FILES. Only exit 0 passes.
+# Environment: BUILD_DIR, FLOW_HOME, RTL_FILES; DESIGN names the top (rxsec). Only exit 0
+# passes.
 set -euo pipefail
+top=${DESIGN:-rxsec}
 
 # eqcheck refuses paths through a link and inputs in its own folder
 build=$(realpath "$BUILD_DIR")
@@ -14,7 +16,7 @@ read -r -a macro_libs <<<"$(tclsh <<<'source flow/settings.tcl; puts $macro_libs
 
 # Reference: the RTL as word-level cells, SRAMs as boxes. Scan shifting is held off, so the
 # scan outputs, which the RTL ties low, leave both sides.
-gatesyn ref --top rxsec $(printf -- '--lib %s ' "${cell_libs[@]}" "${macro_libs[@]}") \
+gatesyn ref --top "$top" $(printf -- '--lib %s ' "${cell_libs[@]}" "${macro_libs[@]}") \
   --remove-port 'scan_out' --findings "$work/in/findings.txt" -o "$work/in/ref.v" $RTL_FILES
 python3 - "$build/final.v" "$work/in/final.v" <<'EDIT'
 import re, sys
@@ -35,8 +37,8 @@ cat > "$work/job.yaml" <<JOB
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
   - ['in/final.v', 'in/ref.v.boxes']
-verilog_design1_top: 'rxsec'
-verilog_design2_top: 'rxsec'
+verilog_design1_top: '$top'
+verilog_design2_top: '$top'
 liberty_files: $(quoted "${cell_libs[@]}" "${macro_libs[@]}")
 mode: settled
 golden_x: free

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Scan shift simulation of a stitched netlist: NETLIST [BUILD_FOLDER]
 # Runs tests/scan/rxsec_scan_tb.sv on the netlist with the kit's cell models
-# in the four-state simulator. Exits non-zero on any failure.
+# in the four-state simulator. DESIGN names the netlist's top (rxsec).
+# Exits non-zero on any failure.
 set -euo pipefail
 netlist=$1
 build=${2:-build/scan}
@@ -28,5 +29,5 @@ flops=$(grep -cE '^\s*SDF[A-Za-z0-9]*_ASAP7_75t_[A-Z]+ ' "$netlist" || true)
 
 timeout 1800 poppy sim --threads 4 -nospecify --timescale 1ns/1ps \
   "$build/cells.v" sim/fakeram_256x64.v sim/fakeram_256x128.v "$netlist" \
-  tests/scan/rxsec_scan_tb.sv --top rxsec_scan_tb +flops="$flops" | tee "$build/scan_shift.log"
+  tests/scan/rxsec_scan_tb.sv --top rxsec_scan_tb -D RXSEC_DUT="${DESIGN:-rxsec}" +flops="$flops" | tee "$build/scan_shift.log"
 grep -q '^SCAN PASS' "$build/scan_shift.log"
