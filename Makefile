@@ -7,11 +7,31 @@
 include tools/tools.mk
 -include models/model.mk
 
-BUILD ?= build/flow
+# Derivatives: VARIANT=s32 builds rxsec_s32 (sixteen staging banks) from synthesis, in a
+# build folder of its own, with its own settings and floorplan. The other stages are
+# rxsec's.
+VARIANT ?=
+ifeq ($(VARIANT),)
 DESIGN := rxsec
+DESIGN_JSON := design.json
+BUILD ?= build/flow
+FLOORPLAN_SCRIPT := flow/floorplan.tcl
+else ifeq ($(VARIANT),s32)
+DESIGN := rxsec_s32
+DESIGN_JSON := designs/rxsec_s32.json
+BUILD ?= build/s32
+override ECO :=
+FLOORPLAN_SCRIPT := flow/s32/floorplan.tcl
+export FLOW_SETTINGS := flow/s32/settings.tcl
+else
+$(error VARIANT=$(VARIANT): no such derivative)
+endif
+SETTINGS_FILES := flow/settings.tcl $(FLOW_SETTINGS)
+
 export BUILD_DIR := $(BUILD)
 export FLOW_HOME
-export RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+export DESIGN DESIGN_JSON
+export RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
 # The layout is built in layers, each release's from the one before it:
 #   release 1.0   from synthesis of its RTL (release/1.0)
@@ -50,15 +70,15 @@ PLACE_BUILD := $(if $(ECO),$(if $(BASE_ECO),$(ECO_BASE)/release-1.0,$(ECO_BASE))
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn place cts route eco final gds early check-floorplan check-layout equivalence pictures layout-picture signoff own-checks ci clean FORCE notch-case unit-picture
+.PHONY: all synth floorplan pdn place cts grt route eco final gds early check-floorplan check-layout equivalence pictures layout-picture signoff own-checks ci clean FORCE notch-case unit-picture
 
 all: gds
 
-# Inputs by stage. Synthesis reads the RTL files that design.json lists; the rest of
-# design.json (the bench) enters no stage.
-synth_inputs := $(RTL_FILES) tools/synth.tcl tools/tools.mk flow/settings.tcl constraints/rxsec_func.sdc
-layout_inputs := flow/settings.tcl flow/common.tcl constraints/rxsec_func.sdc tools/tools.mk
-floorplan_inputs := flow/floorplan.tcl flow/scan_swap.tcl $(layout_inputs)
+# Inputs by stage. Synthesis reads the RTL files that the design description lists; the
+# rest of it (the bench) enters no stage.
+synth_inputs := $(RTL_FILES) tools/synth.tcl tools/tools.mk $(SETTINGS_FILES) constraints/rxsec_func.sdc
+layout_inputs := $(SETTINGS_FILES) flow/common.tcl constraints/rxsec_func.sdc tools/tools.mk
+floorplan_inputs := $(FLOORPLAN_SCRIPT) flow/scan_swap.tcl $(layout_inputs)
 pdn_inputs := flow/pdn.tcl $(layout_inputs)
 place_inputs := flow/place.tcl flow/scan_stitch.tcl $(layout_inputs)
 cts_inputs := flow/cts.tcl $(layout_inputs)
@@ -109,7 +129,14 @@ $(BUILD)/eco.odb: $(BUILD)/eco.hash $(BUILD)/route.odb
 endif
 $(BUILD)/%.odb:
 	@mkdir -p $(BUILD)/reports $(BUILD)/logs
-	$(call layout,flow/$(if $(filter final,$*),finish,$*).tcl) 2>&1 | tee $(BUILD)/logs/$*.log
+	$(call layout,$(call stage_script,$*)) 2>&1 | tee $(BUILD)/logs/$*.log
+stage_script = $(if $(filter floorplan,$(1)),$(FLOORPLAN_SCRIPT),flow/$(if $(filter final,$(1)),finish,$(1)).tcl)
+
+# Global route with its timing repair, saved before detailed routing, for judging a
+# floorplan
+$(BUILD)/grt.odb: $(BUILD)/route.hash $(BUILD)/cts.odb
+	@mkdir -p $(BUILD)/reports $(BUILD)/logs
+	GLOBAL_ROUTE_ONLY=1 $(call layout,flow/route.tcl) 2>&1 | tee $(BUILD)/logs/grt.log
 
 # The base rebuilt from its release's RTL and ECOs, which must give its released layout
 # exactly
@@ -140,6 +167,7 @@ floorplan: $(BUILD)/floorplan.odb
 pdn: $(BUILD)/pdn.odb
 place: $(BUILD)/place.odb
 cts: $(BUILD)/cts.odb
+grt: $(BUILD)/grt.odb
 route: $(BUILD)/route.odb
 eco: $(BUILD)/eco.odb
 final: $(BUILD)/final.odb
@@ -172,14 +200,15 @@ $(BUILD)/%.png: $(BUILD)/%.odb scripts/layout_picture.tcl
 	DEF_FILE=$(BUILD)/$*.def PNG_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/layout_picture.tcl
 pictures: $(BUILD)/place.png $(BUILD)/final.png
 
-# The small picture of the finished layout that doc/ keeps
+# The small picture of the finished layout that doc/ keeps, and a derivative's beside it
+picture_suffix := $(if $(VARIANT),_$(VARIANT))
 layout-picture: $(BUILD)/final.odb
-	DEF_FILE=$(BUILD)/final.def PNG_FILE=doc/layout.png RESOLUTION=0.5 QT_QPA_PLATFORM=offscreen \
+	DEF_FILE=$(BUILD)/final.def PNG_FILE=doc/layout$(picture_suffix).png RESOLUTION=0.5 QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash scripts/layout_picture.tcl
 
 # The README's picture: final placement, cells coloured by unit, SRAMs darker, no wires
 unit-picture: $(BUILD)/final.odb scripts/unit_picture.py
-	python3 scripts/unit_picture.py $(BUILD)/final.def doc/units.png --um-per-pixel 0.35 \
+	python3 scripts/unit_picture.py $(BUILD)/final.def doc/units$(picture_suffix).png --um-per-pixel 0.35 \
 	  $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
 	  $(wildcard $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x*.lef)
 
@@ -189,9 +218,10 @@ SIGNOFF_OUT := $(BUILD)/signoff
 # record instead of writing it
 SIGNOFF_FLAGS ?= --record
 
-signoff: $(BUILD)/final.gds handoff
+# A derivative has no committed hand-off views, so its sign-off builds and checks none.
+signoff: $(BUILD)/final.gds $(if $(VARIANT),,handoff)
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(DESIGN)
-	$(MAKE) own-checks handoff-check
+	$(MAKE) own-checks $(if $(VARIANT),,handoff-check)
 
 # The project's own scripts: floorplan and layout targets, equivalence, Vt mix, the
 # CCMP-128 tail, scan shift through every chain and the four-state reset check

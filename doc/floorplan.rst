@@ -251,3 +251,159 @@ Release 1.1's layout is route-04's with the functional ECO of run eco-01, which 
 128 cells beside the reorder stage and the PN SRAM and moved none. In the flow's timing
 it reads +16.0 ps of setup at SS and +8.5 ps of hold at FF, with 78,254 cells and 66.5%
 final utilization (run eco-01).
+
+Derivative rxsec_s32
+--------------------
+
+``rxsec_s32`` wraps ``rxsec`` (as ``u_rxsec``) with sixteen staging banks instead of
+eight, so it holds 21 SRAMs. Ports, clocks, modes, constraints and targets are those of
+``rxsec``, and so is the L. It is laid out from synthesis with the same stages, and only
+its settings and floorplan are its own (``make ... VARIANT=s32``).
+
+Outline
+~~~~~~~
+
+The core is sized as for ``rxsec``, for 64% at the floorplan, with the cell area taken from
+the floorplan of the derivative's netlist.
+
+=============================================  ============
+Item                                           Area (um2)
+=============================================  ============
+17 x ``fakeram_256x64`` (16.72 x 42 um)        11,938
+4 x ``fakeram_256x128`` (16.72 x 84 um)        5,618
+Standard cells with scan flops and taps        11,711
+Core at 64%                                    45,730
+=============================================  ============
+
+The same L-shaped core area, (1.5 H - 4.32)(H - 4.32) - 0.27 H\ :sup:`2`, gives
+H = 197.2 um. On the 2.16 um lattice 196.56 um gives 64.5%, and the heights on either side
+65.7% (194.40 um) and 62.9% (198.72 um), so the die is 196.56 um high.
+
+=====================  ==========================================
+Figure                 Value
+=====================  ==========================================
+Die                    294.84 x 196.56 um
+Notch                  117.94 x 88.56 um, from (176.90, 108.00)
+Core (L)               45,405 um2
+Upper arm              88.56 um high in the core
+Utilization            64.5% at the floorplan, 66.2% placed
+=====================  ==========================================
+
+SRAMs
+~~~~~
+
+The upper arm is now 4.6 um taller than a key SRAM, so both key SRAMs stand on its top
+edge, each facing its lane. The flow finds the SRAMs by master and instance name under
+``u_rxsec.`` and stops unless it finds 16 staging banks, one PN SRAM, two reorder SRAMs
+and two key SRAMs.
+
+================================  ===========================================  ===========
+SRAMs                             Place                                        Orientation
+================================  ===========================================  ===========
+Staging banks 0 to 15             eight columns of two in the bottom arm,      even MY,
+(``u_staging`` ... ``bank``)      over the drain, from x = 40.0 to 225.6 um    odd R0
+Lane 0 key                        top-left corner                              MY
+Lane 1 key                        top edge, against the register block         R0
+PN counters (``u_replay``)        bottom edge, back to back with the first     R0
+                                  reorder SRAM
+Reorder (``u_reorder``)           bottom edge, right end                       MY, R0
+================================  ===========================================  ===========
+
+Bank b stands in column 2 (b / 4) + b mod 2 and tier (b / 2) mod 2, which is the ``rxsec``
+rule carried on to eight columns. Banks 2k and 2k+1 face each other across a 13 um channel,
+and the pairs stand back to back. The channels, the drain strip and the tier gap are the
+same as in ``rxsec``. The reorder SRAMs and the PN SRAM keep their places at the right end
+of the bottom arm. The sixteen banks leave 6.2 um between the last column and the PN SRAM,
+where ``rxsec`` had 67 um and the register block. The PN SRAM's pins face into that slot,
+which is about the share of channel that a staging bank gets, and its worst path (from the
+PN counter, +19 ps at global route) is logic, not wire.
+
+Upper arm and guides
+~~~~~~~~~~~~~~~~~~~~
+
+===============  ====================  ========================================
+Guide            Place (x, um)         Size
+===============  ====================  ========================================
+``lane_0``       19.9 to 54.7          34.8 x 88.6 um at 60%
+``lane_1``       93.5 to 128.3         34.8 x 88.6 um at 60%
+``registers``    147.1 to 174.7        27.6 x 88.6 um at 60%
+===============  ====================  ========================================
+
+Every guide spans the upper arm's full height. Lane 0's guide stands right of its key
+SRAM. The register block and key schedule take the right end of the arm against the
+notch's vertical edge, and lane 1's key SRAM stands left of them with its pins toward lane
+1's guide. The 38.8 um between the lane guides stay free for ingress, drain and staging
+logic. The placer puts 1,490 um2 of cells there (43% of the space), most of them the
+parser's and the scanner's, and leaves the ingress column at 18%. The key bus to lane 0's
+SRAM runs the length of the arm and is registered at both ends in the RTL.
+
+We first stood lane 1's key SRAM left of its guide (MY), like lane 0's. That put an 84 um
+SRAM across the arm between the two lanes. Over an SRAM only M6 runs horizontally, and the
+job and key buses that both lanes share were 1,006 of the 1,687 nets that had to cross it.
+Global routing stopped with overflow in a band through both arms at the SRAM's x (up to
+148% of the capacity), because the router sent what did not fit over the SRAM through the
+staging banks below it (run s32-01). With the SRAM turned to R0 against the register block, no SRAM
+stands between the lanes, and 261 nets cross it, about a hundred of them the key bus to
+both lanes and most of the rest between the register block and the parser.
+
+Pins
+~~~~
+
+=================================================  ====================  ======
+Ports                                              Edge                  Layer
+=================================================  ====================  ======
+``rx_*``, ``clk``, ``rst_n``, ``reg_clk``,         left, below lane 0's  M4
+``reg_rst_n``, ``scan_en``, scan ports 0 to 7      SRAM
+``pt_*``, ``desc_*``, scan ports 8 to 15           bottom, not under an  M5
+                                                   SRAM on that edge
+``reg_*`` (but the clock and reset)                notch, vertical edge  M4
+=================================================  ====================  ======
+
+The register port stands on the notch's vertical edge beside the register block, on
+horizontal M4 tracks 0.48 um apart. Its 77 pins span 36.5 um centred on the upper arm,
+from y = 134.0 um, so they keep away from the inner corner where the staging buses turn
+into the arm.
+
+Staging buses
+~~~~~~~~~~~~~
+
+Each lane reads all sixteen banks through a 16:1 return mux and writes to every bank, and
+the drain reads them through a third mux. With twice the banks over a staging region
+185.6 um wide, these buses were the main risk of the derivative. At global route they show
+as congestion at the pin edges of banks 2 to 9, in the two channels nearest the lanes, and
+in the free space between the lane guides, all over the adjusted capacity but with free
+tracks. The channels at the right end, the ingress column and the inner corner of the
+notch are not crowded.
+
+====================================  ====================
+Path class at global route (SS)       Worst slack (ps)
+====================================  ====================
+Bank registers to lane 0, lane 1      +51.0, +49.5
+Lane 0, lane 1 to staging             +109.6, +174.9
+Parser to bank SRAM inputs            +18.6 (bank 11)
+Staging to drain                      +87.5
+Key bus to lane 0's, lane 1's SRAM    +46.6, +93.5
+====================================  ====================
+
+Results
+~~~~~~~
+
+========================  ================================  ===============================
+Figure                    s32-01, lane 1's key SRAM left    s32-02, as built (R0, against
+                          of its guide                      the register block)
+========================  ================================  ===============================
+Cells placed              82,754                            82,060
+Setup WNS, placed         +19.4 ps                          +17.2 ps
+Setup WNS after the tree  +8.9 ps                           +4.3 ps
+Global route              overflow, 12,238 gcell edges      no overflow, 1,225 gcell edges
+                          over, up to 148%                  over the adjusted capacity
+Global route setup, hold                                    +19.2 ps, +10.2 ps
+========================  ================================  ===============================
+
+The derivative is built through global routing. Synthesis gives 73,022 cells with 14,491
+registers, and the scan chains are 16 of 905 or 906 flops with two lockup latches. Placement
+ends at 66.2% with 74.1% RVT, and the clock tree at 66.7% with 84,210 cells. Sign-off's
+early run on the placed design passed its taps and constraints in both modes. Detailed
+routing, extraction and the full sign-off have not been run, and the register pins on the
+notch's vertical edge may draw the same router markers as ``rxsec``'s pins on its
+horizontal edge.

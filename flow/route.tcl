@@ -37,6 +37,11 @@ set hold [worst_slack -min]
 puts [format "FIGURES grt wns_ps=%.1f tns_ps=%.0f hold_ps=%.1f" $setup [total_negative_slack -max] $hold]
 save_stage grt
 
+# A floorplan study ends at global route (GLOBAL_ROUTE_ONLY)
+if {[info exists ::env(GLOBAL_ROUTE_ONLY)]} {
+  exit 0
+}
+
 # Detailed routing takes most of the run, so it starts only when global-route timing
 # is near closure. The rest is left to the ECO stage.
 if {$setup < $route_setup_floor || $hold < $route_hold_floor} {

@@ -51,6 +51,7 @@ set row_height 0.270
 # Macros
 # The floorplan is drawn for LANES = 2: two key SRAMs and 13 SRAMs in all.
 set lane_count 2
+set staging_banks 8
 # Space between a macro and the rows beside it, and the logic channel between the pin
 # edges of a mirrored pair
 set macro_halo 1.0
@@ -126,3 +127,10 @@ set eco_hold_margin 3
 # cells beside it. Fillers and taps carry no logic, so the final netlist leaves them out.
 set fill_cells [concat {*}[lmap vt $vt_flavours { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
 set physical_cells [concat $fill_cells $tap_master]
+
+# Derivatives
+# A derivative's build names its own settings file (FLOW_SETTINGS), which reads this one
+# and then sets its own figures. Every script that reads this file then gets those.
+if {[info exists ::env(FLOW_SETTINGS)] && ![info exists ::derivative]} {
+  source $::env(FLOW_SETTINGS)
+}

@@ -45,3 +45,6 @@ signoff-07,whole sign-off from a clean checkout of 4069788 (PASS; release 1.2 EC
 signoff-08,release sign-off from a clean checkout of 3bfc133 (PASS at the release bars; layout equal to signoff-07),7.4,0,9.3,0,0,11963.5,67.0,79707,signoff-08.rst
 signoff-08-seed3,third draw of DRC windows and mutants on the release layout (DRC PASS; mutants PASS at the bars 26/30 and 14/20: ten survivors),,,,,0,,,,signoff-08.rst
 mutants-seed3-02,mutant check with --seed 3 after the new r7/order/resets scenarios (PASS: 28 of 30 and 15 of 20),,,,,,,,,signoff-08.rst
+s32-01,rxsec_s32 clock tree (global route stopped on congestion over lane 1's key SRAM),8.9,0,10.0,12238,,12794,66.8,85013,s32-01.rst
+s32-02,rxsec_s32 global route (lane 1's key SRAM against the register block),19.2,0,10.2,0,,,,,s32-01.rst
+early-s32,s32-02 (early sign-off; PARTIAL with 5 of 5 checks passed),,,,,,,,,s32-01.rst

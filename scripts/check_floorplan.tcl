@@ -1,4 +1,4 @@
-# Holds a placed rxsec and the flow's settings to the floorplan and scan targets.
+# Holds a placed rxsec or derivative and the flow's settings to the floorplan and scan targets.
 # Environment: BUILD_DIR, FLOW_HOME; DEF_FILE and SETTINGS_FILE may name other inputs.
 # Exits 1 on any miss, and on any input that can't be read.
 
@@ -183,7 +183,7 @@ foreach inst $macros {
     }
   }
 }
-set sram_count [expr {$lane_count + 11}]
+set sram_count [expr {$staging_banks + $lane_count + 3}]
 if {[llength $macros] != $sram_count} {
   lappend faults "[llength $macros] SRAMs, not $sram_count"
 }

@@ -30,7 +30,7 @@ sed -E '0,/(u_staging[^ ]* fakeram_256x64 \+ FIXED \([^)]*\)) (N|FN) ;/s//\1 FS 
 expect_miss flipped_sram "stands MX" DEF_FILE="$work/flipped.def"
 
 # Signals allowed onto the mesh layers
-sed 's/^set signal_layers .*/set signal_layers M2-M8/' flow/settings.tcl > "$work/settings.tcl"
+printf 'source %s\nset signal_layers M2-M8\n' "${FLOW_SETTINGS:-flow/settings.tcl}" > "$work/settings.tcl"
 expect_miss signals_on_m8 "settings route signals up to M8" SETTINGS_FILE="$work/settings.tcl"
 
 exit $failed

@@ -3,6 +3,9 @@
 // known bit on scan_out gives the chain's length, and every later bit must be
 // the input delayed by that length, inverted or not for the whole chain.
 `timescale 1ns/1ps
+`ifndef RXSEC_DUT
+`define RXSEC_DUT rxsec
+`endif
 module rxsec_scan_tb;
 
   localparam int CHAINS = 16;
@@ -23,7 +26,7 @@ module rxsec_scan_tb;
   logic         reg_ack;
   logic [31:0]  reg_rdata;
 
-  rxsec dut (
+  `RXSEC_DUT dut (
     .clk        (clk),
     .rst_n      (1'b1),
     .reg_clk    (reg_clk),

@@ -1,6 +1,9 @@
 // Four-state reset check: after both resets every control output of the
 // block is known, with all registers and memories starting unknown.
 `timescale 1ns/1ps
+`ifndef RXSEC_DUT
+`define RXSEC_DUT rxsec
+`endif
 module rxsec_xcheck_tb;
 
   logic         clk = 1'b0;
@@ -33,7 +36,7 @@ module rxsec_xcheck_tb;
   logic [15:0]  scan_out;
   int           errors = 0;
 
-  rxsec dut (.*);
+  `RXSEC_DUT dut (.*);
 
   always #0.37035 clk = ~clk;
   always #2.5 reg_clk = ~reg_clk;

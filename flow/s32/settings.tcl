@@ -1,0 +1,15 @@
+# rxsec_s32 flow settings: rxsec's, with its own design, outline and floorplan
+
+# flow/settings.tcl reads this file when FLOW_SETTINGS names it, so the name is set first
+# to keep it from doing so again below.
+set ::derivative rxsec_s32
+source flow/settings.tcl
+set design rxsec_s32
+
+# Outline
+# The same L, sized for 64% utilization with the sixteen staging banks (21 SRAMs)
+set die_height 196.56
+set die_width [expr {1.5 * $die_height}]
+
+# Macros
+set staging_banks 16

@@ -1,0 +1,59 @@
+Runs s32-01 and s32-02: rxsec_s32 to global route
+==================================================
+
+Both runs took the derivative ``rxsec_s32`` (sixteen staging banks, 21 SRAMs) from
+synthesis through the floorplan, power grid, placement and clock tree to global routing
+with its timing repair (``make grt VARIANT=s32``), on 4 threads. The floorplan is the L of
+``rxsec`` at 294.84 x 196.56 um, sized for 64% from the derivative's own cell area, and
+synthesis gave 73,022 cells with 14,491 registers.
+
+In s32-01 lane 1's key SRAM stood in the middle of the upper arm with its pins to the
+right and lane 1's guide right of it, like lane 0's. Placement and the tree met timing,
+but the congestion estimate after placement already read 146% over that SRAM, and global
+routing stopped::
+
+    [WARNING GRT-9012] 7% of the die asks for more than detailed routing can fill, up to
+    148% near (100.3, 55.9) um ...
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+The congested gcells form a band about 35 um wide at the SRAM's x, through the upper arm
+and on down through staging columns 2 and 3. Over an SRAM only M6 runs horizontally. Of
+the 1,687 nets with pins on both sides of that SRAM in the upper arm, 1,006 joined lane 0,
+lane 1 and their buffers, which are the job and key buses that both lanes share. What did
+not fit over the SRAM was sent through the staging region below it.
+
+For s32-02 lane 1's key SRAM was turned to R0 and moved right of lane 1's guide, against
+the register block, so that no SRAM stands between the lanes. 261 nets then cross it,
+about a hundred of them the key bus and most of the rest between the register block and
+the parser. Global routing ended without overflow.
+
+========================  ==============================  ==============================
+Figure                    s32-01                          s32-02
+========================  ==============================  ==============================
+Utilization, floorplan    64.4%                           64.5%
+Placed: cells, WNS, hold  82,754, +19.4 ps, +2.5 ps       82,060, +17.2 ps, -6.6 ps
+Placed: utilization       66.3%                           66.2%
+Tree: cells, WNS, hold    85,013, +8.9 ps, +10.0 ps       84,210, +4.3 ps, +10.0 ps
+Global route              stopped, 12,238 gcell edges     no overflow, 1,225 gcell edges
+                          over capacity                   over the adjusted capacity
+Global route WNS, hold                                    +19.2 ps, +10.2 ps
+========================  ==============================  ==============================
+
+The worst paths of s32-02 at global route are the replay counter into the PN SRAM
+(+19.2 ps, 24 gates of logic), the parser's write data into banks 11 and 8 (+23.9 and
++25.1 ps) and the drain's fence pointer (+26.2 ps). The staging return muxes into the
+lanes have +51.0 and +49.5 ps. The crowded gcells left are at the pin edges of banks 2 to 9
+and in the space between the lane guides, all with free tracks.
+
+Each stage took, from a clean build folder: synthesis 28 s, floorplan 5 s, power grid 3 s,
+placement 113 s, clock tree 71 s and global route 79 s. A second build gave the same
+placed and global-routed DEF, byte for byte. Sign-off's early run on s32-02's placed
+design (early-s32) passed lock, taps, sdc, constrained and exceptions in 6 minutes. The
+floorplan check passed every item (21 SRAMs, pin sides with the register port on the
+notch's vertical edge, 16 chains of 905 or 906 flops). On a netlist written from the
+global-routed database, the scan shift passed through all 16 chains and the equivalence
+check with the RTL passed.
+
+Not run: detailed routing, the ECO and finish stages, extraction, the full sign-off and
+the layout check. Timing rests on the global-route estimate and on the SRAMs'
+typical-only Liberty.

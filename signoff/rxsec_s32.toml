@@ -1,0 +1,74 @@
+# rxsec_s32, flat block: rxsec with sixteen staging banks, laid out from synthesis
+include = "signoff/rxsec_s32.limits.toml"
+design = "designs/rxsec_s32.json"
+
+[vars]
+build = "build/s32"
+layout = "final"
+
+[files]
+synth = "$build/synth/rxsec_s32.v"
+def = "$build/$layout.def"
+gds = "$build/final.gds"
+
+# Modes: functional first, then scan shift
+[[mode]]
+name = "func"
+sdc = ["constraints/rxsec_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rxsec_shift.sdc"]
+
+# SRAMs, with the project's own models (the kit's model ORs a write into the old word)
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+# Resets: each port reset is asynchronous and reaches only synchronizers. Shift mode only
+# shifts the chains, so the entry is for the functional mode.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "asynchronous port resets, synchronized in each domain by rxsec_sync"
+
+# Register port handshake: toggles and the other domain's resets through rxsec_sync
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rxsec.u_regs.u_crossing.req_toggle*", "u_rxsec.u_regs.u_crossing.ack_toggle*",
+        "u_rxsec.u_core_rst_sync.stage2*", "u_rxsec.u_regs.u_crossing.u_core_rst_sync.stage2*",
+        "u_rxsec.reg_rst$*"]
+reason = "request and acknowledge toggles of the register port, and each domain's reset seen by the other"
+
+# Access fields and read data, held stable from the toggle until the other side acts
+[[crossing]]
+scheme = "qualified"
+from = ["u_rxsec.u_regs.u_crossing.hold_we*", "u_rxsec.u_regs.u_crossing.hold_addr*",
+        "u_rxsec.u_regs.u_crossing.hold_wdata*", "u_rxsec.u_regs.u_crossing.core_rdata*"]
+reason = "held by the sending side while its toggle crosses, and taken only after the toggle's synchronizer"
+
+# Lockup latches join reg_clk and clk flops in a chain
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches where a scan chain passes between the two clock domains"
+
+# Scan flops, chains and lockups come from the layout flow
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped to scan flops after the floorplan and stitched after placement; the RTL ties scan_out low"
+
+# Clock gates: lane and staging bank clocks must stay still while their unit is idle
+[[extra_bench]]
+top = "rxsec_gating_tb"
+files = ["tb/rxsec_gating_tb.sv"]
+defines = ["RXSEC_DUT=rxsec_s32", "RXSEC_STAGING_BANKS=16"]
+plusargs = ["+test=vectors_r8", "+test=interleave"]
+timescale = "1ns/1ps"

@@ -271,6 +271,8 @@ Other targets:
 |---|---|
 | `make final`, `make gds` | release 1.0 rebuilt in `build/flow/release-1.1/release-1.0` and release 1.1 in `build/flow/release-1.1`, each checked against its digests, then release 1.2's functional ECO and the finish stage in `build/flow` |
 | `make place` (and `synth`, `floorplan`, `pdn`, `cts`, `route`) | the flow of the current RTL up to that stage, in `build/flow`; `ECO=` builds the whole layout from synthesis instead of the ECO |
+| `make grt` | the flow up to global routing with its timing repair, saved before detailed routing |
+| `make ... VARIANT=s32` | the same targets for the derivative `rxsec_s32` (sixteen staging banks), from synthesis in `build/s32`, with `signoff/rxsec_s32.toml`; `early` runs sign-off's early checks on its placed design, and `signoff` builds no hand-off views |
 | `make signoff` | rebuilds everything to GDS, builds the hand-off views, runs the whole sign-off and then the project's own scripts (`SIGNOFF_FLAGS=--release` applies the release bars in place of writing the record) |
 | `make handoff`, `make handoff-check`, `make handoff-views` | the hand-off views; their check against a sign-off run; the copy of the LEF and Liberty into `views/` |
 | `make unit-picture` | the picture above |
