@@ -47,3 +47,6 @@ signoff-08-seed3,third draw of DRC windows and mutants on the release layout (DR
 mutants-seed3-02,mutant check with --seed 3 after the new r7/order/resets scenarios (PASS: 28 of 30 and 15 of 20),,,,,,,,,signoff-08.rst
 release-eq-01,synthesis of the current RTL against release 1.2's (identical netlists; EQUIVALENT; layout rebuilt byte for byte),,,,,,,,,release-eq-01.rst
 early-start-01,throughput of 11454-byte MPDUs with the early start forced on at eight banks (1387 and 1985 B/kcycle; scratch copy),,,,,,,,,early-start-01.rst
+s32-01,rxsec_s32 clock tree (global route stopped on congestion over lane 1's key SRAM),8.9,0,10.0,12238,,12794,66.8,85013,s32-01.rst
+s32-02,rxsec_s32 global route (lane 1's key SRAM against the register block),19.2,0,10.2,0,,,,,s32-01.rst
+early-s32,s32-02 (early sign-off; PARTIAL with 5 of 5 checks passed),,,,,,,,,s32-01.rst

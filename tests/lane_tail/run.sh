@@ -3,9 +3,9 @@
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
-build=build/lane_tail
+build=build/lane_tail${DESIGN_JSON:+_$(basename "$DESIGN_JSON" .json)}
 mkdir -p "$build"
-sources=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+sources=$(python3 -c 'import json, os; print(" ".join(json.load(open(os.environ.get("DESIGN_JSON", "design.json")))["files"]))')
 
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 4 \
   --top rxsec_lane_tail_tb -Mdir "$build" -o rxsec_lane_tail_tb -y rtl \
