@@ -364,6 +364,14 @@ Plusarg                   Effect
 ``+install_hold=N``       ``desc_ready`` low for N cycles from the first of
                           a run of writes that holds an ``INSTALL`` write
 ``+watchdog_us=N``        Run time limit in us of simulated time
+``+max_mpdu``             After the case, ``FIGURE
+                          ccmp_max_mpdu_bytes_per_kcycle`` over the window
+                          of the throughput figure
+``+stall_causes``         The stall cause check (see Derivative rxsec_s32)
+``+min_landing_mpdus=N``  With ``+stall_causes``, fails unless some clean
+                          stall had N MPDUs in flight with the last one
+                          landing
+``+then=NAME``            After the case, both resets and then case NAME
 ========================  ===================================================
 
 Throughput
@@ -842,6 +850,97 @@ of 0, 10 and 30% and back-pressure of 0, 20 and 50% (108 runs in Verilator).
 ``mld`` also fails on each of six changes made by hand to that RTL's address
 selects (run mld-01). On the RTL of release 1.2 the 12 runs of release 1.2
 pass in both simulators (see Timing figures).
+
+Derivative rxsec_s32
+~~~~~~~~~~~~~~~~~~~~
+
+The same testbench checks the derivative ``rxsec_s32``
+(``designs/rxsec_s32.json``), which has 4,096 words of staging in sixteen
+banks. Three defines select the design, and the bench's defaults are those
+of rxsec.
+
+=======================  =========  ==========  ==============================
+Define                   rxsec      rxsec_s32   Use
+=======================  =========  ==========  ==============================
+``RXSEC_DUT``            rxsec      rxsec_s32   Module that stands as ``dut``
+``RXSEC_STAGING_BANKS``  8          16          Staging size, in both benches
+``RXSEC_STALL_LIMIT``    24,000     44,000      Receive stall bound in cycles
+=======================  =========  ==========  ==============================
+
+The watchdog of a receive beat is the stall bound plus 6,000 cycles (30,000
+for rxsec, as before). ``tests/run_bench.sh`` and ``tests/throughput/run.sh``
+take the defines of the design description that ``DESIGN_JSON`` names and pass
+them to both simulators as ``+define+`` lines of the file list. The sign-off
+configuration gives them to the clock gating bench in its
+``[[extra_bench]]`` entry.
+
+The derivative's bench has rxsec's twelve runs and ``maxmpdu``, and the
+sign-off takes twelve. ``vectors_r8`` is therefore played at the end of
+``r5`` (``+test=r5 +then=vectors_r8``). Both resets come between the two
+cases, so ``vectors_r8`` starts from the state its own run starts from, and
+neither run has gaps or back-pressure, so nothing else about it changes.
+rxsec's ``design.json`` keeps its twelve runs.
+
+``maxmpdu`` (``+test=throughput/maxmpdu +max_mpdu +stall_causes
++min_landing_mpdus=3``) streams 24 CCMP-128 MPDUs of 11,454 bytes (11,408
+payload bytes) in six A-MPDUs of four, the link changing at every A-MPDU,
+with both outputs always ready. ``tests/throughput/gen.py`` writes its case
+into ``tests/cases/throughput/``, and the case list there marks it as
+generated. Every output is compared as in the other runs.
+``FIGURE ccmp_max_mpdu_bytes_per_kcycle`` takes the window of the throughput
+figure, packets 4 to 21 with two lanes, which leaves out the fill and the
+drain. The derivative's sign-off goal asks for 1,067 at least.
+
+With ``+stall_causes`` the bench also checks that every clean receive stall
+shows one of the causes of the interface specification (Timing) at the
+ports. It walks the A-MPDU delimiters of the accepted beats and keeps each
+MPDU from its delimiter to its descriptor. An MPDU of L bytes counts as
+2 x (ceil((L - 12) / 16) + 2) staging words, which no layout exceeds (1,436
+for 11,454 bytes), and the MPDU being landed counts as its accepted bytes
+in words plus 4. A stall cycle has a cause in sight when the MPDUs ahead of
+the next one hold 16 tags, when they leave less room than the next MPDU's
+start needs (its full size with 2,048 words of staging, at most 256 words
+with more), when a larger staging has fewer than 2 words left for the next
+word of the MPDU being landed, or when the next MPDU may need a lane while
+lanes plus one protected MPDUs are ahead of it. These counts are never below
+the block's, so the check errs towards passing. A run of more than 32 clean
+stall cycles without a cause fails, and the 32 cycles cover a header being
+decoded and the time the block takes to see freed words.
+``+min_landing_mpdus=3`` also asks for a clean stall with three MPDUs in
+flight while the third has 2,048 bytes or more accepted: two maximum-length
+MPDUs in the lanes and a third landing.
+
+The figures of ``maxmpdu`` below are from Verilator (run maxmpdu-01).
+rxsec's figure comes from the same case outside its sign-off bench.
+
+===========================================  ========  ==========
+Figure                                       rxsec     rxsec_s32
+===========================================  ========  ==========
+``ccmp_max_mpdu_bytes_per_kcycle``           795       1,591
+Longest receive stall, cycles (all clean)    12,907    11,459
+Longest clean stall without a cause, cycles  3         3
+MPDUs in flight in a stall, last landing     0         3
+===========================================  ========  ==========
+
+Each check was seen to fail on a bad input, in Verilator. ``maxmpdu`` on
+rxsec with ``RXSEC_STAGING_BANKS=16`` fails at cycle 2,315, after 33 cycles
+of a stall with two MPDUs in flight. On a copy of the derivative's RTL whose
+start window is 1,436 words it fails at cycle 3,751, with three MPDUs in
+flight. With a stall bound of 10,000 the derivative fails at a clean stall of
+10,001 cycles, and rxsec fails ``+min_landing_mpdus=3`` with none. The clock
+gating bench on the derivative with 8 banks fails at cycle 0, finding the
+probe of bank 8 out of range.
+
+The check runs only in ``maxmpdu``. In ``mixed`` the lost-data flags of
+``errors`` cut MPDUs that the walk cannot follow, and the check fails as it
+cannot run. ``r6`` fails it with a clean stall of 88 cycles just after the
+packet that ends 800 bytes into a 1,546-byte MPDU. The parser then fills the
+rest of that MPDU's allocation with zero words (specification, Staging
+layout), about 96 words, and the interface specification's list of stall
+causes does not name that fill. ``interleave`` passes it, but under its 15%
+back-pressure it has two stretches of about 450 and 600 cycles in which the
+stalls show no cause, broken into clean runs of at most 25 cycles. Their
+cause was not found from the ports.
 
 Mutant check
 ~~~~~~~~~~~~

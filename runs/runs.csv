@@ -45,3 +45,4 @@ signoff-07,whole sign-off from a clean checkout of 4069788 (PASS; release 1.2 EC
 signoff-08,release sign-off from a clean checkout of 3bfc133 (PASS at the release bars; layout equal to signoff-07),7.4,0,9.3,0,0,11963.5,67.0,79707,signoff-08.rst
 signoff-08-seed3,third draw of DRC windows and mutants on the release layout (DRC PASS; mutants PASS at the bars 26/30 and 14/20: ten survivors),,,,,0,,,,signoff-08.rst
 mutants-seed3-02,mutant check with --seed 3 after the new r7/order/resets scenarios (PASS: 28 of 30 and 15 of 20),,,,,,,,,signoff-08.rst
+maxmpdu-01,throughput of 11454-byte MPDUs and the bench of the derivative rxsec_s32 (bench PASS on both; design check of rxsec_s32 FAIL: no flow settings),,,,,,,,,maxmpdu-01.rst

@@ -1,12 +1,20 @@
 // Clock gating testbench of rxsec: lane and staging bank clocks stay still while idle
 
+// The block under test and its staging bank count
+`ifndef RXSEC_DUT
+`define RXSEC_DUT rxsec
+`endif
+`ifndef RXSEC_STAGING_BANKS
+`define RXSEC_STAGING_BANKS 8
+`endif
+
 // State shared by the bench and the gate probes, which sit inside the design
 package rxsec_gating_pkg;
   timeunit 1ns;
   timeprecision 1ps;
 
   localparam int LANES = 2;
-  localparam int BANKS = 8;
+  localparam int BANKS = `RXSEC_STAGING_BANKS;
 
   typedef struct {
     longint enabled_cycles;
@@ -213,7 +221,7 @@ module rxsec_gating_tb;
   logic [31:0]  reg_rdata;
   logic [15:0]  scan_out;
 
-  rxsec dut (
+  `RXSEC_DUT dut (
     .clk        (clk),
     .rst_n      (rst_n),
     .reg_clk    (reg_clk),

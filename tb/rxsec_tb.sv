@@ -1,4 +1,18 @@
 // Self-checking top-level testbench of rxsec
+
+// The block under test, rxsec or a derivative with the same ports
+`ifndef RXSEC_DUT
+`define RXSEC_DUT rxsec
+`endif
+
+// Its staging size and the receive stall bound of its interface specification
+`ifndef RXSEC_STAGING_BANKS
+`define RXSEC_STAGING_BANKS 8
+`endif
+`ifndef RXSEC_STALL_LIMIT
+`define RXSEC_STALL_LIMIT 24000
+`endif
+
 module rxsec_tb;
   timeunit 1ns;
   timeprecision 1ps;
@@ -7,7 +21,7 @@ module rxsec_tb;
   localparam real RESET_MIN_NS = 20.0;
   localparam real STREAM_SKEW_NS = 0.1;
   localparam real REG_SKEW_NS = 1.0;
-  localparam int WAIT_LIMIT = 30000;
+  localparam int WAIT_LIMIT = `RXSEC_STALL_LIMIT + 6000;
   localparam int REG_WAIT_LIMIT = 4000;
 
   localparam logic [9:0] ADDR_CAPABILITY = 10'h000;
@@ -52,7 +66,7 @@ module rxsec_tb;
   logic [15:0]  scan_in;
   logic [15:0]  scan_out;
 
-  rxsec dut (
+  `RXSEC_DUT dut (
     .clk        (clk),
     .rst_n      (rst_n),
     .reg_clk    (reg_clk),
@@ -762,7 +776,7 @@ module rxsec_tb;
   endtask
 
   // Sustained throughput over whole rounds of the lanes, leaving out fill and drain
-  task automatic report_throughput(input int lanes);
+  task automatic report_throughput(input int lanes, input string figure = "ccmp_bytes_per_kcycle");
     int first;
     int last;
     int bytes;
@@ -778,7 +792,7 @@ module rxsec_tb;
       bytes += packet_payload[i];
     cycles = packet_end_cycle[last] - packet_end_cycle[first];
     $display("steady state: packets %0d to %0d, %0d payload bytes in %0d cycles", first + 1, last, bytes, cycles);
-    $display("FIGURE ccmp_bytes_per_kcycle %0d", (longint'(bytes) * 1000) / cycles);
+    $display("FIGURE %s %0d", figure, (longint'(bytes) * 1000) / cycles);
   endtask
 
   // Start-up: both resets, then the capability register
@@ -1220,7 +1234,7 @@ module rxsec_tb;
   // high when no receive beat was accepted from QUIET_CYCLES cycles before its first beat
   // to its last, since all of its bytes are then in staging. Only its last beat may wait,
   // for the completion of the MPDU before it.
-  localparam int STALL_LIMIT = 24000;
+  localparam int STALL_LIMIT = `RXSEC_STALL_LIMIT;
   localparam int INSTALL_STALL = 16;
   localparam int QUIET_CYCLES = 32;
 
@@ -1336,13 +1350,18 @@ module rxsec_tb;
     end else begin
       load_case(test_name);
       power_on(lanes);
+      stall_causes_setup(lanes);
       play_case();
       // +throughput measures any case's steady state as the workload's is measured
       if (test_name == "workload" || $test$plusargs("throughput")) begin
         $display("FIGURE lanes %0d", lanes);
         report_throughput(lanes);
       end
+      if ($test$plusargs("max_mpdu"))
+        report_throughput(lanes, "ccmp_max_mpdu_bytes_per_kcycle");
+      play_next_case();
     end
+    report_stall_causes();
     if (!shared.failed) begin
       report_timing();
       report_summary();
@@ -1357,5 +1376,226 @@ module rxsec_tb;
     #(1000.0 * real'(watchdog_us) - 1.0);
     fail("watchdog: run time limit reached");
   end
+
+  // Stall causes
+  // With +stall_causes a clean receive stall must show one of the interface
+  // specification's causes at the ports within STALL_GRACE cycles, which also cover a
+  // header being decoded. Each MPDU is kept from its delimiter to its descriptor at its
+  // largest size, and the one being landed at what has been accepted of it, so the
+  // bench never counts fewer staging words than the block uses.
+  localparam int STAGING_WORDS = 256 * `RXSEC_STAGING_BANKS;
+  // A staging larger than rxsec's 2,048 words starts an MPDU in a 256-word window
+  localparam int START_WINDOW = STAGING_WORDS > 2048 ? 256 : 0;
+  localparam int TAGS = 16;
+  localparam int STALL_GRACE = 32;
+  localparam int LANDING_BYTES = 2048;
+  localparam int MAX_MPDU_BYTES = 11454;
+
+  typedef struct {
+    int length;
+    int accepted;
+    bit ended;
+    bit protected_frame;
+  } flight_t;
+
+  flight_t     flight[$];
+  bit          causes_on = 1'b0;
+  bit          walk_lost = 1'b0;
+  int          cause_lanes = 2;
+  int          min_landing_mpdus = 0;
+  int          walk_left = 0;
+  int          walk_pad = 0;
+  int          walk_have = 0;
+  logic [31:0] walk_delimiter = '0;
+  int          unexplained_run = 0;
+  int          unexplained_max = 0;
+  int          landing_mpdus_max = 0;
+
+  function automatic void stall_causes_setup(input int lanes);
+    causes_on = $test$plusargs("stall_causes");
+    cause_lanes = lanes;
+    if (!$value$plusargs("min_landing_mpdus=%d", min_landing_mpdus))
+      min_landing_mpdus = 0;
+  endfunction
+
+  // Staging words of an MPDU at its largest: its bytes less the FCS and an 8-byte MIC,
+  // and two blocks of padding
+  function automatic int mpdu_words(input int length);
+    return length == 0 ? 0 : 2 * ((length - 12 + 15) / 16 + 2);
+  endfunction
+
+  function automatic logic [7:0] delimiter_crc(input logic [15:0] bits);
+    logic [7:0] crc;
+    logic [7:0] reversed;
+    crc = 8'hff;
+    for (int i = 0; i < 16; i++)
+      crc = crc[7] ^ bits[i] ? {crc[6:0], 1'b0} ^ 8'h07 : {crc[6:0], 1'b0};
+    crc = ~crc;
+    for (int i = 0; i < 8; i++)
+      reversed[i] = crc[7 - i];
+    return reversed;
+  endfunction
+
+  task automatic walk_byte(input logic [7:0] value);
+    int length;
+    if (walk_left > 0) begin
+      flight[flight.size() - 1].accepted++;
+      if (flight[flight.size() - 1].accepted == 2)
+        flight[flight.size() - 1].protected_frame = value[6];
+      walk_left--;
+      if (walk_left == 0) begin
+        flight[flight.size() - 1].ended = 1'b1;
+        walk_pad = (4 - flight[flight.size() - 1].length % 4) % 4;
+      end
+    end else if (walk_pad > 0) begin
+      walk_pad--;
+    end else begin
+      walk_delimiter[8 * walk_have +: 8] = value;
+      walk_have++;
+      if (walk_have == 4) begin
+        walk_have = 0;
+        length = int'({walk_delimiter[3:2], walk_delimiter[15:4]});
+        if (walk_delimiter[31:24] == 8'h4e && walk_delimiter[23:16] == delimiter_crc(walk_delimiter[15:0])
+            && length != 0) begin
+          // A length error takes a tag and no staging
+          if (length < 14 || length > MAX_MPDU_BYTES) begin
+            flight.push_back('{length: 0, accepted: 0, ended: 1'b1, protected_frame: 1'b0});
+          end else begin
+            flight.push_back('{length: length, accepted: 0, ended: 1'b0, protected_frame: 1'b0});
+            walk_left = length;
+          end
+        end
+      end
+    end
+  endtask
+
+  // A packet's end closes its open MPDU, which is then filled to its full size
+  task automatic walk_beat();
+    if (rx_tuser[3] === 1'b1)
+      walk_lost = 1'b1;
+    for (int i = 0; i < 8; i++)
+      if (rx_tkeep[i])
+        walk_byte(rx_tdata[8 * i +: 8]);
+    if (rx_tlast) begin
+      if (walk_left > 0)
+        flight[flight.size() - 1].ended = 1'b1;
+      walk_left = 0;
+      walk_pad = 0;
+      walk_have = 0;
+    end
+  endtask
+
+  // The MPDU that the stalled beat continues, if open, is the next one to start or
+  // the one being landed. The others are ahead of it.
+  function automatic bit next_open();
+    return flight.size() > 0 && !flight[flight.size() - 1].ended;
+  endfunction
+
+  function automatic bit cause_in_sight();
+    int ahead;
+    int words;
+    int landed;
+    int need;
+    int protected_ahead;
+    bit protected_next;
+    ahead = next_open() ? flight.size() - 1 : flight.size();
+    words = 0;
+    protected_ahead = 0;
+    for (int i = 0; i < ahead; i++) begin
+      words += mpdu_words(flight[i].length);
+      protected_ahead += int'(flight[i].protected_frame);
+    end
+    need = mpdu_words(next_open() ? flight[flight.size() - 1].length : MAX_MPDU_BYTES);
+    if (START_WINDOW > 0 && need > START_WINDOW)
+      need = START_WINDOW;
+    landed = next_open() ? (flight[flight.size() - 1].accepted + 7) / 8 + 4 : 0;
+    protected_next = !next_open() || flight[flight.size() - 1].accepted < 2
+                     || flight[flight.size() - 1].protected_frame;
+    return ahead >= TAGS
+           || STAGING_WORDS - words < need
+           || (START_WINDOW > 0 && next_open() && STAGING_WORDS - words - landed < 2)
+           || (protected_next && protected_ahead >= cause_lanes + 1);
+  endfunction
+
+  function automatic string flight_state();
+    int words;
+    words = 0;
+    foreach (flight[i])
+      words += mpdu_words(flight[i].length);
+    return $sformatf("%0d MPDUs in flight of at most %0d staging words, %0s", flight.size(), words,
+                     next_open() ? $sformatf("%0d bytes of the last accepted", flight[flight.size() - 1].accepted)
+                                 : "the next not yet seen");
+  endfunction
+
+  always @(posedge clk) begin
+    if (!causes_on) begin
+      unexplained_run = 0;
+    end else if (!monitor_on || !rst_n || core_reset_acted) begin
+      flight.delete();
+      walk_left = 0;
+      walk_pad = 0;
+      walk_have = 0;
+      unexplained_run = 0;
+    end else begin
+      if (rx_tvalid === 1'b1 && rx_tready !== 1'b1 && pt_tready && desc_ready && !shared.install_open
+          && !walk_lost) begin
+        if (cause_in_sight()) begin
+          unexplained_run = 0;
+        end else begin
+          unexplained_run++;
+          if (unexplained_run > unexplained_max)
+            unexplained_max = unexplained_run;
+          if (unexplained_run > STALL_GRACE)
+            fail($sformatf("rx_tready low for %0d cycles with both outputs ready and no stall cause in sight: %s",
+                           unexplained_run, flight_state()));
+        end
+        if (flight.size() > 0 && !flight[flight.size() - 1].ended
+            && flight[flight.size() - 1].accepted >= LANDING_BYTES && flight.size() > landing_mpdus_max)
+          landing_mpdus_max = flight.size();
+      end else begin
+        unexplained_run = 0;
+      end
+
+      if (rx_tvalid === 1'b1 && rx_tready === 1'b1)
+        walk_beat();
+      if (desc_valid === 1'b1 && desc_ready) begin
+        if (flight.size() == 0)
+          walk_lost = 1'b1;
+        else
+          void'(flight.pop_front());
+      end
+    end
+  end
+
+  // The most MPDUs in flight in a clean stall while the last of them was landing
+  // (LANDING_BYTES or more accepted), which +min_landing_mpdus asks for
+  task automatic report_stall_causes();
+    if (!causes_on || shared.failed)
+      return;
+    $display("FIGURE rx_stall_unexplained_cycles %0d", unexplained_max);
+    $display("FIGURE rx_stall_landing_mpdus %0d", landing_mpdus_max);
+    if (walk_lost)
+      fail("stall causes: the delimiter walk lost its MPDUs (lost data, or a descriptor with no MPDU)");
+    else if (landing_mpdus_max < min_landing_mpdus)
+      fail($sformatf("stall causes: at most %0d MPDUs in flight in a stall while one was landing, expected %0d",
+                     landing_mpdus_max, min_landing_mpdus));
+  endtask
+
+  // Runs that play a second case (+then=NAME) play it after both resets, so that it
+  // starts from the state that its own run starts from
+  task automatic play_next_case();
+    string name;
+    if (!$value$plusargs("then=%s", name) || shared.failed)
+      return;
+    report_summary();
+    $display("then %s, after both resets", name);
+    between_reg_edges();
+    assert_resets(1'b1, 1'b1);
+    #(RESET_MIN_NS);
+    release_resets(1'b1, 1'b1);
+    repeat (24) @(posedge clk);
+    start_segment(name);
+    play_case();
+  endtask
 
 endmodule

@@ -2,7 +2,8 @@
 # Builds the top-level testbench and runs every run that design.json lists, in Verilator
 # and in the four-state simulator (tools/four_state_sim.sh). One line per run; exits 1 if any run fails.
 # Usage: tests/run_bench.sh [verilator|four-state ...] [-- NAME_FILTER]
-# DESIGN_JSON names another design description to read.
+# DESIGN_JSON names another design description to read; its bench defines are passed to
+# both simulators, and it builds in a folder of its own.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -16,11 +17,13 @@ while [ $# -gt 0 ]; do
 done
 [ ${#simulators[@]} -eq 0 ] && simulators=(verilator four-state)
 
+design_json=${DESIGN_JSON:-design.json}
 build=build/bench
+[ "$design_json" != design.json ] && build=build/bench-$(basename "$design_json" .json)
 mkdir -p "$build"
 
 # Sources, top and runs as design.json gives them
-python3 - "$build" "${DESIGN_JSON:-design.json}" <<'EOF' || exit 1
+python3 - "$build" "$design_json" <<'EOF' || exit 1
 import json, sys
 design = json.load(open(sys.argv[2]))
 bench = design["bench"]
@@ -28,8 +31,18 @@ build = sys.argv[1]
 models = ["sim/asap7_cells.v", "sim/fakeram_256x64.v", "sim/fakeram_256x128.v"]
 # Monitors that name modules inside the block, which sign-off's bench may not do
 monitors = ["tb/rxsec_lane_tail_monitor.sv"]
+
+
+# Defines as a list of NAME=VALUE or a table, as sign-off takes them
+def defines(table):
+    value = table.get("defines") or []
+    return [f"{name}={text}" for name, text in value.items()] if isinstance(value, dict) else list(value)
+
+
+# Both simulators read +define+ in a file list
+options = [f"+define+{define}" for define in defines(design) + defines(bench)]
 with open(f"{build}/sources.f", "w") as f:
-    f.write("\n".join(models + design["files"] + bench["files"] + monitors) + "\n")
+    f.write("\n".join(options + models + design["files"] + bench["files"] + monitors) + "\n")
 with open(f"{build}/top", "w") as f:
     f.write(bench["top"] + "\n")
 with open(f"{build}/runs", "w") as f:
@@ -64,7 +77,8 @@ for simulator in "${simulators[@]}"; do
 
   for run in "${runs[@]}"; do
     [ -n "$filter" ] && [[ "$run" != *"$filter"* ]] && continue
-    name=$(echo "$run" | sed 's/^+//; s/ +/,/g')
+    # Named as sign-off names it, a case's folder left out
+    name=$(echo "$run" | sed 's/^+//; s/ +/,/g; s/=[^,]*\//=/g')
     log="$log_dir/$name.log"
     start=$(date +%s.%N)
     # shellcheck disable=SC2086

@@ -3,7 +3,7 @@
 # Usage: tests/throughput/run.sh [BUILD_DIR] [NAME_FILTER]
 # A case list row with a bp column runs as NAME_bpP with +bp=P.
 # WATCHDOG_US and TIMEOUT_S bound each run in simulated and in wall-clock time.
-# DESIGN_JSON names another design description.
+# DESIGN_JSON names another design description, whose bench defines the build takes.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -21,9 +21,13 @@ import json, sys
 build, design_file = sys.argv[1], sys.argv[2]
 design = json.load(open(design_file))
 models = ["sim/asap7_cells.v", "sim/fakeram_256x64.v", "sim/fakeram_256x128.v"]
+defines = []
+for table in (design, design["bench"]):
+    value = table.get("defines") or []
+    defines += [f"{name}={text}" for name, text in value.items()] if isinstance(value, dict) else value
 with open(f"{build}/sources.f", "w") as f:
-    f.write("\n".join(models + design["files"] + design["bench"]["files"]
-                      + ["tests/throughput/lane_monitor.sv"]) + "\n")
+    f.write("\n".join([f"+define+{define}" for define in defines] + models + design["files"]
+                      + design["bench"]["files"] + ["tests/throughput/lane_monitor.sv"]) + "\n")
 with open(f"{build}/top", "w") as f:
     f.write(design["bench"]["top"] + "\n")
 with open(f"{build}/period", "w") as f:
@@ -33,12 +37,14 @@ top=$(cat "$build/top")
 period=$(cat "$build/period")
 
 # Source state, for the run record
+files=$(grep -v '^+define+' "$build/sources.f")
 {
   echo "commit $(git rev-parse --short HEAD 2>/dev/null || echo unknown)"
-  # shellcheck disable=SC2046
-  git status --short -- $(cat "$build/sources.f") 2>/dev/null | sed 's/^/changed /'
-  # shellcheck disable=SC2046
-  sha256sum $(cat "$build/sources.f")
+  # shellcheck disable=SC2086
+  git status --short -- $files 2>/dev/null | sed 's/^/changed /'
+  grep '^+define+' "$build/sources.f"
+  # shellcheck disable=SC2086
+  sha256sum $files
 } > "$build/sources.state"
 grep '^commit\|^changed' "$build/sources.state"
 
@@ -127,6 +133,8 @@ PEAK = 1070
 CYCLES_PER_BLOCK = {"ccmp128": 20, "gcmp256": 14}
 # B0 and two AAD blocks beside the payload for CCMP-128, the J0 counter block for GCMP-256
 EXTRA_BLOCKS = {"ccmp128": 3, "gcmp256": 1}
+# QoS header, CCMP or GCMP header, MIC and FCS around the payload
+OVERHEAD = {"ccmp128": 26 + 8 + 8 + 4, "gcmp256": 26 + 8 + 16 + 4}
 
 manifest = (line for line in open(sys.argv[1]) if not line.startswith("#"))
 cases = {row["name"] + (f"_bp{row['bp']}" if row.get("bp") else ""): row
@@ -138,13 +146,19 @@ for result in csv.DictReader(open(sys.argv[2])):
     name = result["name"]
     case = cases[name]
     cipher = case["cipher"]
-    length, payload = int(case["mpdu_bytes"]), int(case["payload_bytes"])
     lanes = int(result["lanes"])
     packets = int(result["last"]) - int(result["first"]) + 1
     cycles, payload_sum = int(result["cycles"]), int(result["bytes"])
     jobs, busy, span = int(result["lane_jobs"]), int(result["lane_busy"]), int(result["lane_span"])
-    if payload_sum != packets * payload:
-        sys.exit(f"{name}: {payload_sum} payload bytes in {packets} packets, expected {packets * payload}")
+    # A case of several lengths is given its window's mean MPDU
+    mix = case["mpdu_bytes"] == "mix"
+    if mix:
+        payload = payload_sum // packets
+        length = payload + OVERHEAD[cipher]
+    else:
+        length, payload = int(case["mpdu_bytes"]), int(case["payload_bytes"])
+        if payload_sum != packets * payload:
+            sys.exit(f"{name}: {payload_sum} payload bytes in {packets} packets, expected {packets * payload}")
     if int(result["figure"]) != payload_sum * 1000 // cycles:
         sys.exit(f"{name}: figure {result['figure']} is not {payload_sum} bytes x 1000 / {cycles} cycles")
     if jobs != int(case["mpdus"]):
@@ -157,12 +171,12 @@ for result in csv.DictReader(open(sys.argv[2])):
     blocks = math.ceil(payload / 16) + EXTRA_BLOCKS[cipher]
     expected = blocks * CYCLES_PER_BLOCK[cipher]
     # Whole bytes per 1,000 cycles, rounded down as the bench's figure is
-    mpdu_rate = packets * length * 1000 // cycles
+    mpdu_rate = (payload_sum + packets * OVERHEAD[cipher]) * 1000 // cycles
     payload_rate = payload_sum * 1000 // cycles
-    rows.append([name, length, payload, packets, cycles,
+    rows.append([name, f"{length} mean" if mix else length, payload, packets, cycles,
                  payload_rate, mpdu_rate, payload_rate // lanes,
-                 f"{busy / jobs:.0f}", f"{blocks} x {CYCLES_PER_BLOCK[cipher]} = {expected}",
-                 payload * 1000 * jobs // busy, payload * 1000 // expected,
+                 f"{busy / jobs:.0f}", "-" if mix else f"{blocks} x {CYCLES_PER_BLOCK[cipher]} = {expected}",
+                 payload * 1000 * jobs // busy, "-" if mix else payload * 1000 // expected,
                  result["jobs_by_lane"], f"{100 * busy / span:.0f}%",
                  result["held"], result["longest_hold"],
                  f"{int(result['engine_busy']) / completions:.1f}",
