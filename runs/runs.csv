@@ -50,3 +50,4 @@ early-start-01,throughput of 11454-byte MPDUs with the early start forced on at 
 s32-01,rxsec_s32 clock tree (global route stopped on congestion over lane 1's key SRAM),8.9,0,10.0,12238,,12794,66.8,85013,s32-01.rst
 s32-02,rxsec_s32 global route (lane 1's key SRAM against the register block),19.2,0,10.2,0,,,,,s32-01.rst
 early-s32,s32-02 (early sign-off; PARTIAL with 5 of 5 checks passed),,,,,,,,,s32-01.rst
+maxmpdu-01,throughput of 11454-byte MPDUs and the bench of the derivative rxsec_s32 (bench PASS on both; design check of rxsec_s32 FAIL: no flow settings),,,,,,,,,maxmpdu-01.rst
