@@ -533,9 +533,10 @@ Receive stall          ``rx_tready`` is low only in a cycle in which at least
                        or for the next word of the MPDU being written), all 16 MPDU
                        tags are in use, the next MPDU needs a lane while the
                        parser already holds a job that waits for one, a key
-                       install holds an MPDU of its context at the parser, or
-                       the parser has not yet decoded the header of the MPDU
-                       ahead of it. A stall in which both ``pt_tready`` and
+                       install holds an MPDU of its context at the parser, the
+                       parser is writing the zero words that fill the region of
+                       an MPDU cut short, or the parser has not yet decoded the
+                       header of the MPDU ahead of it. A stall in which both ``pt_tready`` and
                        ``desc_ready`` are high in every cycle, no key install
                        is in progress and the core is out of reset ends within
                        24,000 cycles (17.8 us) in ``rxsec`` and 20,000 cycles

@@ -864,7 +864,7 @@ Define                   rxsec      rxsec_s32   Use
 =======================  =========  ==========  ==============================
 ``RXSEC_DUT``            rxsec      rxsec_s32   Module that stands as ``dut``
 ``RXSEC_STAGING_BANKS``  8          16          Staging size, in both benches
-``RXSEC_STALL_LIMIT``    24,000     44,000      Receive stall bound in cycles
+``RXSEC_STALL_LIMIT``    24,000     20,000      Receive stall bound in cycles
 =======================  =========  ==========  ==============================
 
 The watchdog of a receive beat is the stall bound plus 6,000 cycles (30,000

@@ -72,7 +72,7 @@ and 0 jobs, 50% lane occupancy), because the next MPDU can start only when
 the one in the lane has left. The derivative shares them 8 and 8 and keeps
 both lanes 99% busy, so it doubles the rate. The mix gains 56%, and its
 lanes are 94% busy on the derivative against 63% on rxsec. The longest stall
-stays far below either bound (24,000 and 44,000 cycles).
+stays below either bound (24,000 and 20,000 cycles).
 
 In the sign-off runs the bench took 8.9 s of simulation on rxsec (12 runs)
 and 14.5 s on the derivative, 4.4 s of it in ``maxmpdu`` and 0.9 s in
