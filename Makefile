@@ -23,6 +23,7 @@ BUILD ?= build/s32
 override ECO :=
 FLOORPLAN_SCRIPT := flow/s32/floorplan.tcl
 export FLOW_SETTINGS := flow/s32/settings.tcl
+HANDOFF_VIEWS_DIR := views/rxsec_s32
 else
 $(error VARIANT=$(VARIANT): no such derivative)
 endif
@@ -230,10 +231,9 @@ SIGNOFF_OUT := $(BUILD)/signoff
 # record instead of writing it
 SIGNOFF_FLAGS ?= --record
 
-# A derivative has no committed hand-off views, so its sign-off builds and checks none.
-signoff: $(BUILD)/final.gds $(if $(VARIANT),,handoff)
+signoff: $(BUILD)/final.gds handoff
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(DESIGN)
-	$(MAKE) own-checks $(if $(VARIANT),,handoff-check)
+	$(MAKE) own-checks handoff-check
 
 # The project's own scripts: floorplan and layout targets, equivalence, Vt mix, the
 # CCMP-128 tail, scan shift through every chain and the four-state reset check

@@ -301,7 +301,7 @@ and two key SRAMs.
 SRAMs                             Place                                        Orientation
 ================================  ===========================================  ===========
 Staging banks 0 to 15             eight columns of two in the bottom arm,      even MY,
-(``u_staging`` ... ``bank``)      over the drain, from x = 40.0 to 225.6 um    odd R0
+(``u_staging`` ... ``bank``)      over the drain, from x = 13.0 to 198.6 um    odd R0
 Lane 0 key                        top-left corner                              MY
 Lane 1 key                        top edge, against the register block         R0
 PN counters (``u_replay``)        bottom edge, back to back with the first     R0
@@ -313,10 +313,11 @@ Bank b stands in column 2 (b / 4) + b mod 2 and tier (b / 2) mod 2, which is the
 rule carried on to eight columns. Banks 2k and 2k+1 face each other across a 13 um channel,
 and the pairs stand back to back. The channels, the drain strip and the tier gap are the
 same as in ``rxsec``. The reorder SRAMs and the PN SRAM keep their places at the right end
-of the bottom arm. The sixteen banks leave 6.2 um between the last column and the PN SRAM,
-where ``rxsec`` had 67 um and the register block. The PN SRAM's pins face into that slot,
-which is about the share of channel that a staging bank gets, and its worst path (from the
-PN counter, +19 ps at global route) is logic, not wire.
+of the bottom arm. The ingress column left of the banks is 10.8 um wide, against 37.8 um
+in ``rxsec``, because the placer puts the scanner and parser in the upper arm beside the
+receive pins and left the wider column 82% empty. The banks then leave a 33.2 um channel
+for the PN SRAM's pins, where a 37.8 um column left 6.2 um, and only the last column
+stands under the notch (run s32-03).
 
 Upper arm and guides
 ~~~~~~~~~~~~~~~~~~~~
@@ -370,10 +371,10 @@ Staging buses
 Each lane reads all sixteen banks through a 16:1 return mux and writes to every bank, and
 the drain reads them through a third mux. With twice the banks over a staging region
 185.6 um wide, these buses were the main risk of the derivative. At global route they show
-as congestion at the pin edges of banks 2 to 9, in the two channels nearest the lanes, and
-in the free space between the lane guides, all over the adjusted capacity but with free
-tracks. The channels at the right end, the ingress column and the inner corner of the
-notch are not crowded.
+as congestion at the pin edges of the banks nearest the lanes and in the free space
+between the lane guides, all over the adjusted capacity but with free tracks. The inner
+corner of the notch is not crowded. The figures below are from s32-02, with the wider
+ingress column.
 
 ====================================  ====================
 Path class at global route (SS)       Worst slack (ps)
@@ -400,10 +401,10 @@ Global route              overflow, 12,238 gcell edges      no overflow, 1,225 g
 Global route setup, hold                                    +19.2 ps, +10.2 ps
 ========================  ================================  ===============================
 
-The derivative is built through global routing. Synthesis gives 73,022 cells with 14,491
-registers, and the scan chains are 16 of 905 or 906 flops with two lockup latches. Placement
-ends at 66.2% with 74.1% RVT, and the clock tree at 66.7% with 84,210 cells. Sign-off's
-early run on the placed design passed its taps and constraints in both modes. Detailed
-routing, extraction and the full sign-off have not been run, and the register pins on the
-notch's vertical edge may draw the same router markers as ``rxsec``'s pins on its
-horizontal edge.
+Synthesis gives 73,022 cells with 14,491 registers, and the scan chains are 16 of 905 or
+906 flops with two lockup latches. With the narrow ingress column (s32-03) global routing
+had 828 gcell edges over the adjusted capacity instead of 1,225, and the final layout has
+84,668 cells at 67.0%, setup +21.7 ps at SS and hold +10.2 ps at FF in the flow's own
+timing, against +26.0 and +3.6 ps with the wider column (s32-04). The register pins on the
+notch's vertical edge draw the same 154 router markers as ``rxsec``'s on its horizontal
+edge (pending ``layout:router_notch``).

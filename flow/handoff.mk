@@ -69,7 +69,7 @@ $(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF_LAYOUT)/final.odb $(HANDOFF)/$(DESIGN)_%.s
 	  $(call layout,flow/handoff/liberty.tcl) 2>&1 | tee $(handoff_logs)/liberty_$*.log
 
 # Each mode's SDC with its values resolved, all corners in one session
-$(HANDOFF)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc $(HANDOFF_LAYOUT)/final.odb \
+$(HANDOFF)/$(DESIGN)_%.sdc: constraints/rxsec_%.sdc $(HANDOFF_LAYOUT)/final.odb \
     $(foreach corner,$(handoff_corners),$(HANDOFF)/$(DESIGN)_$(corner).spef $(HANDOFF)/libs/$(corner).list) \
     flow/handoff/sdc.tcl $(handoff_inputs)
 	@mkdir -p $(@D)/work $(handoff_logs)
@@ -99,8 +99,9 @@ $(HANDOFF_SIGNOFF_TIMING)/func/%/sta.tsv:
 	@echo "$@ is missing: run the sign-off on the final layout first"; exit 1
 
 $(HANDOFF)/vt_mix.rpt: $(foreach corner,$(handoff_corners),$(HANDOFF)/timing/$(corner).tsv) $(HANDOFF_LAYOUT)/final.v \
-    scripts/handoff_vt_mix.py scripts/vt_mix.py signoff/rxsec.limits.toml
-	python3 scripts/handoff_vt_mix.py --timing $(HANDOFF)/timing --netlist $(HANDOFF_LAYOUT)/final.v 2>&1 | tee $@
+    scripts/handoff_vt_mix.py scripts/vt_mix.py signoff/$(DESIGN).limits.toml
+	python3 scripts/handoff_vt_mix.py --timing $(HANDOFF)/timing --netlist $(HANDOFF_LAYOUT)/final.v \
+	  --limits signoff/$(DESIGN).limits.toml 2>&1 | tee $@
 
 # Checks of the views: each Liberty in a bare wrapper against the block's own port slack,
 # and both own checks on their bad inputs
@@ -108,12 +109,12 @@ $(HANDOFF)/wrapper_check.rpt: $(handoff_libs) $(HANDOFF)/$(DESIGN)_func.sdc $(HA
     $(foreach corner,$(handoff_corners),$(HANDOFF)/check_timing/$(corner).tsv $(HANDOFF_SIGNOFF_TIMING)/func/$(corner)/sta.tsv) \
     scripts/handoff_wrapper_check.py
 	@mkdir -p $(handoff_logs)
-	python3 scripts/handoff_wrapper_check.py --handoff $(HANDOFF) --timing $(HANDOFF)/check_timing \
+	python3 scripts/handoff_wrapper_check.py --handoff $(HANDOFF) --timing $(HANDOFF)/check_timing --design $(DESIGN) \
 	  --netlist $(HANDOFF_LAYOUT)/final.v --signoff-timing $(HANDOFF_SIGNOFF_TIMING) 2>&1 | tee $(handoff_logs)/wrapper_check.log
 
 handoff-check: handoff $(HANDOFF)/wrapper_check.rpt
 	flow/handoff/lef_bad_inputs.sh $(HANDOFF_LAYOUT)/final.def
-	flow/handoff/wrapper_bad_input.sh $(HANDOFF) $(HANDOFF_LAYOUT)/final.v $(HANDOFF_SIGNOFF_TIMING)
+	DESIGN=$(DESIGN) flow/handoff/wrapper_bad_input.sh $(HANDOFF) $(HANDOFF_LAYOUT)/final.v $(HANDOFF_SIGNOFF_TIMING)
 
 # The views that the repository keeps, copied from the build; sign-off holds them equal
 handoff-views: handoff

@@ -51,3 +51,5 @@ s32-01,rxsec_s32 clock tree (global route stopped on congestion over lane 1's ke
 s32-02,rxsec_s32 global route (lane 1's key SRAM against the register block),19.2,0,10.2,0,,,,,s32-01.rst
 early-s32,s32-02 (early sign-off; PARTIAL with 5 of 5 checks passed),,,,,,,,,s32-01.rst
 maxmpdu-01,throughput of 11454-byte MPDUs and the bench of the derivative rxsec_s32 (bench PASS on both; design check of rxsec_s32 FAIL: no flow settings),,,,,,,,,maxmpdu-01.rst
+s32-03,rxsec_s32 final layout with a narrow ingress column (the derivative's floorplan),21.7,0,10.2,0,154,12854,67.0,84668,s32-01.rst
+s32-04,rxsec_s32 final layout of s32-02's floorplan (compared with s32-03),26.0,0,3.6,0,154,12975,67.2,86444,s32-01.rst

@@ -57,3 +57,38 @@ check with the RTL passed.
 Not run: detailed routing, the ECO and finish stages, extraction, the full sign-off and
 the layout check. Timing rests on the global-route estimate and on the SRAMs'
 typical-only Liberty.
+
+Runs s32-03 and s32-04: a narrow ingress column, and both to the final layout
+-----------------------------------------------------------------------------
+
+s32-02's picture showed the ingress column at the left of the bottom arm nearly empty
+(18% of its rows) while the placer had put the parser and scanner in the upper arm, and
+the design review found the PN SRAM's pins facing the last bank column 6.2 um away
+(M5.6) and banks 12 to 15 under the inner corner (M5.7). For s32-03 the column was cut
+from 37.8 to 10.8 um (``ingress_width`` in the derivative's settings), so the banks run
+from x = 13.0 to 198.6 um and the PN SRAM gets a 33.2 um channel. Both floorplans were
+then taken to the final layout (``make gds VARIANT=s32``), s32-02's as s32-04.
+
+=============================  ======================  ======================
+Figure                         s32-02/s32-04           s32-03
+                               (column 37.8 um)        (column 10.8 um)
+=============================  ======================  ======================
+Placed: cells, WNS             82,060, +17.2 ps        81,163, +23.0 ps
+Tree: WNS, hold                +4.3, +10.0 ps          +8.9, +10.1 ps
+Global route: edges over the   1,225                   828
+adjusted capacity (all with
+free tracks)
+Global route WNS, hold         +19.2, +10.2 ps         +12.6, +10.1 ps
+Final: cells, cell area        86,444, 12,975 um2      84,668, 12,854 um2
+Final setup SS, hold FF        +26.0, +3.6 ps          +21.7, +10.2 ps
+Router markers                 154, all at the notch   154, all at the notch
+                               pins                    pins
+Layout check                   pass (notch pending)    pass (notch pending)
+=============================  ======================  ======================
+
+s32-03 took about two thirds of the congestion, 1,776 fewer cells and a hold margin at
+FF of 10.2 ps where s32-04 had 3.6, for 4.3 ps less setup margin, so it is the
+derivative's floorplan. The clean build of it took 8 min 21 s to the GDS on four
+threads (detailed routing about 2 minutes). Its 154 router markers are the end-of-line
+and short pairs of the 77 register pins on the notch's vertical edge, as in ``rxsec``
+(pending ``layout:router_notch``). Not run here: sign-off of either layout.

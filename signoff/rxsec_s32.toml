@@ -11,6 +11,12 @@ synth = "$build/synth/rxsec_s32.v"
 def = "$build/$layout.def"
 gds = "$build/final.gds"
 
+# Outline frozen at RTL freeze: 294.84 x 196.56 um bounding the L, for 64% starting
+# utilization with the sixteen staging banks
+[[goal]]
+figure = "die_area_um2"
+max = 57954
+
 # Modes: functional first, then scan shift
 [[mode]]
 name = "func"
@@ -72,3 +78,12 @@ files = ["tb/rxsec_gating_tb.sv"]
 defines = ["RXSEC_DUT=rxsec_s32", "RXSEC_STAGING_BANKS=16"]
 plusargs = ["+test=vectors_r8", "+test=interleave"]
 timescale = "1ns/1ps"
+
+# Hand-off views: the committed abstract and timing models equal those built from the final layout
+[[rebuilt]]
+committed = "views/rxsec_s32/rxsec_s32.lef"
+built = "$build/handoff/rxsec_s32.lef"
+
+[[rebuilt]]
+committed = "views/rxsec_s32/rxsec_s32_*.lib"
+built = "$build/handoff/rxsec_s32_*.lib"

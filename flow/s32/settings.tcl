@@ -13,3 +13,9 @@ set die_width [expr {1.5 * $die_height}]
 
 # Macros
 set staging_banks 16
+
+# Floorplan
+# The ingress logic sits in the upper arm beside the receive pins, so its column in the
+# bottom arm is narrow and the staging banks start near the left edge. That leaves the PN
+# SRAM a 33 um channel and takes the banks away from the inner corner (run s32-03).
+set ingress_width 10.8
