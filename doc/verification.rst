@@ -424,7 +424,8 @@ simulator. With the fix, ``mixed`` has one contended job, of 25 cycles, in
 both simulators.
 
 The figures below are from ``tests/run_bench.sh`` (both simulators) on the RTL
-of release 1.2, with the 12 runs of release 1.2, all of which passed in both
+with the staging bank parameter (commit 5670e87), with the 12 runs and the
+scenarios added for the third mutant draw, all of which passed in both
 simulators. The table gives the Verilator figures. The last column gives the
 number of GCMP-256 jobs and the longest of them, since the monitor reports
 only the longest per lane.
@@ -441,9 +442,9 @@ Run             Longest  Longest   Judged     CCMP-128 jobs    GCMP-256
 ``r4``          260      37        0          621 (1, 26)      0
 ``r5``          1,703    1,703     1,392      71 (1, 25)       48, 22
 ``r6``          1,447    1,447     2,044      10               0
-``r7``          1,893    180       10         54               0
-``order``       3        0         0          5                1, 22
-``resets``      322      15        5          189              113, 22
+``r7``          1,893    180       10         61               0
+``order``       4        0         0          9                1, 22
+``resets``      322      15        275        189              113, 22
 ``m3_windows``  932      4         11         47               27, 31
 ``interleave``  1,381    14        301        21               21, 31
 ``mld``         1,510    7         0          53 (1, 23)       40, 31
@@ -460,7 +461,7 @@ Run             Longest stall  Other differences
 ==============  =============  ================================================
 ``mixed``       1,395 and 5
 ``r4``          260 and 35
-``resets``      322 and 15     4 judged beats instead of 5
+``resets``      322 and 15     274 judged beats instead of 275
 ``m3_windows``  946 and 7
 ``interleave``  1,385 and 7
 ``mld``         1,506 and 10   The 53 CCMP-128 jobs fall 25 and 28 on lanes 0
@@ -468,11 +469,11 @@ Run             Longest stall  Other differences
                                GCMP-256 jobs 20 and 20 (22 and 18)
 ==============  =============  ================================================
 
-In both simulators every one of the 1,168 CCMP-128 jobs without contention
+In both simulators every one of the 1,179 CCMP-128 jobs without contention
 took exactly 23 cycles. The four contended jobs took 23 to 26 cycles. The 274 GCMP-256 jobs
 took at most 31 cycles, which the specification does not bound. The judged
-plaintext beats belong to 58 whole MPDUs and to the first beats of one that a
-reset cut. None of them missed a cycle, and no last beat waited. Most are in
+plaintext beats belong to 108 MPDUs, 50 of them in ``resets``, where a reset
+may cut one. None of them missed a cycle, and no last beat waited. Most are in
 ``r5`` and in the 1,432- and 608-word MPDUs of ``r6``, and no run judges a
 decrypted MPDU. No run comes near the stall limit, since none streams long
 MPDUs back to back at full rate. ``vectors_r8`` and ``r7`` have no random
@@ -510,6 +511,15 @@ play without a reset measures the span from the first beat of the second MPDU
 to its descriptor (132 cycles for CCMP-128 and 91 for GCMP-256 on the RTL of
 release 1.2), and the sweep then resets the core once in each cycle of that
 span and in the cycle after it.
+
+Two cases then reset the core while block-ack sessions hold MPDUs. In
+``resets_held`` session 0 holds three MPDUs behind a missing SN when ``rst_n``
+falls, and ``resets_window`` must then find the session's window empty. ``resets_sweep_held`` starts all four sessions on one context, sends
+each an MPDU at WinStart (released at once), and after a Q record two MPDUs
+per session behind a missing SN and then the missing ones. Its sweep covers
+150 cycles (152 resets), in which every session holds and releases MPDUs. A
+held count left nonzero by a reset makes the next play's session start walk
+the window without end, so the MPDUs ahead of the Q record never come out.
 
 While the core is in reset, from 10 core cycles after ``rst_n`` falls to 2
 cycles after it rises, ``rx_tready``, ``pt_tvalid`` and ``desc_valid`` must
@@ -565,6 +575,12 @@ unless an access acknowledged just before the release has not yet seen
        case from its key install
      - The outputs before each reset are a prefix of the case. Each play after
        a reset gives its first MPDU exactly, and the last play runs to the end
+   * - ``rst_n`` alone, 20 ns, while session 0 holds three MPDUs
+     - Reset values, then ``resets_window`` exact
+   * - ``rst_n`` alone, 20 ns, once in each cycle in which the four sessions
+       of ``resets_sweep_held`` hold and release MPDUs (152 resets)
+     - As for the other sweeps. Every play after a reset starts the four
+       sessions and releases their first MPDUs
 
 Lane tail
 ~~~~~~~~~
@@ -670,7 +686,9 @@ runs Verilator only. The clock gating bench builds from the same sources with
 
 On the RTL of release 1.2 ``tests/run_bench.sh`` took 143 s, about 110 s of
 it for the Verilator build. The 12 runs took 9.6 s together in Verilator (3.6 s
-in ``resets``) and 14.0 s in the four-state simulator.
+in ``resets``) and 14.0 s in the four-state simulator. With the scenarios of
+the third mutant draw the Verilator runs took 9.9 s (3.9 s in ``resets``) and
+the four-state runs 48 s, measured while a sign-off run shared the machine.
 
 Test plan
 ---------
@@ -747,17 +765,23 @@ back-pressure.
        seventh beat of an old-key MPDU whose MAC and CCMP headers are in the
        first six, which must still be decrypted with the old key. Eighteen
        short MPDUs, unprotected, good and bad in turn, while ``desc_ready`` is
-       held, and four installs of context 8 each followed by a ``STATUS`` read
-     - R7, M1, M2, header timing, the replay check's bypass, install drain
+       held, and four installs of context 8 each followed by a ``STATUS`` read.
+       Last, a protected Action frame whose CCMP header points at the key map
+       entry of a context being installed, which the parser must pass while
+       the install waits (``STATUS`` still reads 1 once the frame's plaintext
+       is out)
+     - R7, M1, M2, header timing, the replay check's bypass, install drain,
+       install hold of other frames
    * - ``test=order +bp=20``
      - An 11,454-byte MPDU in session 0 before a 100-byte one in session 1, SN
        129 behind a long SN 1 still in its lane, an unprotected frame with the
        session's TID and SN 2,000
      - ordering
    * - ``test=resets +bp=10``
-     - The reset run above, with the reset sweep of a CCMP-128 and a GCMP-256
-       MPDU
-     - R9, resets, a core reset in each cycle of a lane's job
+     - The reset run above, with the reset sweeps of a CCMP-128 and a GCMP-256
+       MPDU and of four sessions that hold and release MPDUs
+     - R9, resets, a core reset in each cycle of a lane's job and of the
+       reorder's holds
    * - ``test=m3_windows +gaps=10 +bp=20``
      - The ``m3`` scenario, then ``windows``. In ``m3`` a CCMP-128 session and
        a GCMP-256 session (starting at SN 2,000, with PNs that cross 2^32)
@@ -1139,15 +1163,145 @@ of 20: sign-off's own mutants 4, 11 and 100 are caught, and 98 still survives.
        of their own without reset) fails; sign-off's own mutant of that draw
        still survives, so this one stays open
 
-Two are equivalent: ``sess_start_sn`` is read only in the cycle after a
-session write, when the mutant and the RTL have both loaded the written
-value; and the key schedule's stuck column compare writes a column that is
-written again before anything reads it (assuming the mutant hit column 1 or
-3, since on column 0 or 2 every GCMP-256 MIC would fail). ``frame_data``
-stuck at 1 in the decrypt candidate changes only the hold of a protected
-management frame with a valid key map entry behind an install; what it moves
-was not measured. Three stay open: the parser's ``region_left_step_zero``
-stuck at 0 at its source (the signal of survivor 28, timing only, not
-measured on release 1.2), the drain's ``fence_none_q`` stuck at 0 (no
-scenario written) and lane 1's ``block_high`` gate on the inverted clock (not
-argued in full), and so does ``held_count`` without its reset (above).
+Of the other six, ``sess_start_sn`` loaded on every cycle but a session write
+and the key schedule's stuck column compare were argued equivalent (the second
+only for column 1 or 3), and the rest stayed open. The staging bank count then
+became a parameter (commit 5670e87), and the check of the third draw ran again
+on that RTL (run mutants-seed3-03). It holds the same mutants in the same
+places, but some control mutants are numbered one or two lower than in
+signoff-08, so the tables below give this draw's numbers beside each change.
+On the bench of that commit it caught 28 of 30 and 15 of 20. A scenario at the
+end of ``r7`` now catches ``frame_data`` stuck at 1, which gives 28 of 30 and 16
+of 20. The default draw on the same RTL and bench passed with 28 of 30 (29
+with the clock gating bench) and 18 of 20. Its survivors are 18 (caught by the
+clock gating bench), 19 and 101 as before, and control mutant 92, lane 1's
+``ghash_inputs_left`` reset to 64 instead of 0, which the draw on the new RTL
+holds and which survives the bench of 5670e87 too. Every job loads that
+count while it starts, before anything reads it, and the mutant moves no port
+event in any of the 12 runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Mutant
+     - Why it went unseen
+     - Caught by
+   * - ``frame_data`` stuck at 1 in the parser's decrypt candidate (109)
+     - The mutant treats a protected management frame as a protected data
+       frame where the parser decides whether an install holds it. A frame
+       whose body starts like a CCMP header, with Extended IV set and a key ID
+       whose key map entry is valid, then waits at the parser while that
+       entry's context is installed. Its content, verdict and descriptor stay
+       the same, since a frame that is not decrypted carries context 0
+     - ``r7``, the last scenario. A protected Action frame arrives while
+       context 12 is installed and the descriptor of the context's one MPDU is
+       held back by ``+install_hold``. With the mutant the frame waits for the
+       end of the install, and the ``STATUS`` read after its plaintext gives 0
+       instead of 1
+
+The ``STATUS`` value of that read is set by the scenario, not by the model,
+which finishes every install between two calls. The interface specification
+makes it definite. An install holds only new MPDUs of its own context, and a
+management frame is never decrypted, so it belongs to no context and its
+plaintext comes out during the install. The install itself waits for the
+descriptor that the bench holds back for 500 cycles from the ``INSTALL``
+write. On the RTL the read is
+acknowledged 157 cycles after that write starts, 343 cycles before the held
+descriptor leaves.
+
+These six survive, and we expect no test at the ports to catch them. Five
+change no output, and one moves outputs in time only. The figures are from
+probes on a copy of the RTL in the 12 runs and from port events of
+sign-off's own mutant builds, compared cycle by cycle with the build without
+a mutant. The five that change nothing move no port event in any of the 12
+runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - What it moves
+   * - Key schedule, ``write_index[0]`` stuck at 1 in a column compare of the
+       state write (13, column 3 in this draw)
+     - Nothing on column 1 or 3. The compare is then also true one phase
+       early, so the column is first written with the previous column's value
+       and rewritten with its own in the next cycle. The S-box input reads the
+       state in phases 1 to 8, but only the reads of phases 1 to 4 feed a
+       result, and H is taken after phase 8, so the wrong value, which stands
+       in phase 6 or 8, is never used. On column 0 or 2 the compare is never
+       true, the column keeps the key and H is wrong, so every GCMP-256 MIC
+       fails. Copies of the RTL with either fail ``vectors_r8`` at plaintext
+       beat 14, the last beat of the GCMP-256 vector, with ``mic_error``. The
+       key schedule alone, simulated against all four copies for 18,504
+       installs (9,295 of them GCMP-256) with random start requests and
+       resets, gave equal outputs in every cycle for columns 1 and 3 and 8,207
+       wrong H rows for columns 0 and 2. A PDR proof of column 3 did not
+       finish in 15 minutes
+   * - Lane 1's ``block_high`` clock gate on the inverted clock (16)
+     - Nothing. The register then loads at the falling edge in the middle of
+       each enabled cycle, with the same value (read data or AAD, from
+       registers that hold through the cycle), half a cycle early. Only a
+       register that takes ``block_high`` at the rising edge that ends such a
+       cycle could see it. Those are the round's payload load, the plaintext
+       load of ``text_high`` and the GHASH operand load. The first word of a
+       payload block is requested only once the block is free, after its last
+       reader has taken it, and lands two cycles after the request at the
+       earliest, and at issue the lane is idle. A probe counted no cycle with
+       a load and a reader together among the 17,511 enabled cycles of both
+       lanes (7,459 on lane 1)
+   * - The drain's ``fence_none_q`` stuck at 0 (96)
+     - Nothing. The drain would then read the payload of a decrypted MPDU
+       whose job no lane holds as far as the write pointer, that is,
+       ciphertext.
+       A free lane takes a job in the cycle after the parser arms it, at the
+       end of the header region, and the lane's registered busy and tag reach
+       the fence in the same cycle as the registered write pointer first
+       covers the first payload word. The lane's fence takes precedence, so
+       the drain never reads early. A probe counted 1,620 waits of the drain
+       at such a payload in the 12 runs, 1,619 of them with that tie and one
+       with the lane 55 cycles ahead. No lane is free only while both hold
+       jobs of earlier MPDUs. The packer then keeps the older one's last beat
+       until its verdict, and the read side stays within four words of it,
+       while the two MAC headers in between take at least six words. Once the
+       verdict is in, the freed lane takes the job two cycles later and the
+       fence closes two cycles after that, while the read side still has at
+       least two header words and a region change to go. A trial case (not
+       kept) of 255 MPDUs of 0 to 1,500 bytes in both ciphers, played with
+       five settings of gaps and back-pressure, gave the tie in all 910
+       waits, and the mutant moved no port event there either
+   * - The reset of the held counts (97: ``rst_q`` stuck at 0 where it blocks
+       session 3's held-count step)
+     - Nothing with a reset of the specified length. Session 3 may then count
+       a hold in the first cycle of a core reset, but the clear of the next
+       reset cycle removes it again. ``rst_n`` must stay low for 20 ns, which
+       keeps the synchronized reset high for about 27 core cycles. Only a
+       pulse seen at a single clock edge would leave a count behind, and the
+       RTL fails on such pulses anyway (a trial of the new sweep with 0.5 ns
+       pulses failed at plaintext beat 1 with and without the mutant). The
+       copy applied by hand after signoff-08 took the clear away instead, and
+       ``resets`` catches that.
+       The new sweep in ``resets`` resets the core in the cycle of each hold
+       and release of all four sessions and passes with this mutant. A copy of
+       the RTL in which only session 3's count keeps its value through a reset
+       passes the earlier reset scenarios and fails the sweep, where a play
+       after a reset stops at its Q record
+   * - Parser, ``region_left_step_zero`` stuck at 0 at its source (105, the
+       signal of survivor 28 of the second draw)
+     - Outputs in time only, as described for survivor 28. A probe counted 14
+       cycles in which it acts (``vectors_r8`` 4, ``mld`` 4, ``r5`` 3,
+       ``mixed`` 2, ``r6`` 1). ``vectors_r8`` and ``r5`` move exactly as
+       before, and ``mixed`` and ``r6`` not at all. In ``mld`` the first event
+       moves at cycle 9,054, and since the random gaps and back-pressure then
+       fall on other cycles, 3,939 of the 5,022 receive
+       beats and 89 of the 98 descriptors move, by up to 15 cycles earlier
+       and 26 later. Played without gaps and back-pressure, ``mld`` moves
+       3,908 receive beats and 85 descriptors by at most 6 cycles earlier and
+       3 later. Content and order never change, and every uncontended
+       CCMP-128 tail stays at 23 cycles. The longest stall of ``mld`` drops from 1,510 to 1,504 cycles,
+       the rate check judges one beat there that it did not judge before (it
+       passes), and its one contended CCMP-128 job becomes uncontended
+   * - ``sess_start_sn`` loaded on every cycle but a session write (106)
+     - Nothing. It is read only in the cycle after a session write, when both
+       loads give the written value

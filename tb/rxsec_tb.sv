@@ -1176,6 +1176,9 @@ module rxsec_tb;
 
     $display("resets: rst_n while a session holds MPDUs, then the session started again");
     core_reset_while_held();
+
+    $display("resets: rst_n in each cycle while four sessions hold and release MPDUs");
+    reset_sweep("resets_sweep_held");
   endtask
 
   // The held MPDUs are lost with the reset, so the start of session 0 in resets_window

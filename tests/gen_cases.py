@@ -608,6 +608,7 @@ def r7():
     read_counters(case)
     gated_write_window(case, traffic)
     idle_install_status(case, traffic, 10)
+    protected_action_in_install(case, traffic)
     return case.finish()
 
 
@@ -1424,6 +1425,7 @@ def resets():
         case.beats(ampdu([protect(sweep.qos(1, 24, tid=3), key, 2)]))
         paths += case.finish()
     paths += held_at_reset(traffic)
+    paths += held_sweep(traffic)
     return paths
 
 
@@ -1435,6 +1437,55 @@ def held_at_reset(traffic):
     case.write(SESSION0, session_word(0, 0, 100))
     case.beats(ampdu([add_fcs(traffic.qos(sn, 48, tid=0)) for sn in (101, 102, 103)]))
     case.idle(200)
+    return case.finish()
+
+
+# A protected management frame during an install, and core resets while sessions hold
+
+def protected_action_in_install(case, traffic):
+    """A protected Action frame whose CCMP header points at the key map entry of a context
+    being installed. It is not an MPDU of that context, so the parser must pass it while
+    the install waits for the context's last descriptor, which +install_hold keeps back
+    for 500 cycles from the INSTALL write. STATUS is read once the frame's plaintext is out
+    (all but its last beat, which may wait behind the held completion), and must still
+    show the install. The model finishes every install between calls, so that read gives
+    its value here. The idle time lets the first install end before the MPDU of the
+    context arrives (see the installs of context 8 in r7)."""
+    key = traffic.key()
+    case.write(keymap(0, 0, 0), 0x10 | 12)
+    case.install(12, key)
+    case.idle(150)
+    descriptors = len(case.block.descriptors)
+    case.beats(ampdu([traffic.ccmp(traffic.qos(40, 16, tid=6), key, 1)]))
+    case.write(INSTALL, 12, settle=False)
+    action = management_frame(13, STATION, ACCESS_POINT, ACCESS_POINT, seq=61,
+                              payload=traffic.payload(40))
+    case.beats(ampdu([traffic.ccmp(action, key, 2)]))
+    wait_for(case, (case.block.plaintext_beats - 1, descriptors))
+    case.read(STATUS, expect=1, settle=False)
+    case.quiesce()
+    case.idle(150)
+    case.read(STATUS)
+    case.read(CONTEXT0 + 12)
+
+
+def held_sweep(traffic):
+    """Each of the four sessions holds two MPDUs behind a missing SN, which then arrives.
+    The bench resets the core in every cycle from the first beat of these MPDUs to the last
+    descriptor. A reset in the cycle in which a session holds or releases one must leave
+    its held count at 0, or the next play's session start never finds the window empty
+    and the in-sequence MPDUs ahead of the Q record do not come out."""
+    case = CaseWriter("resets_sweep_held", lanes=LANES)
+    case.write(keymap(0, 0, 0), 0x10 | 7)
+    for session in range(4):
+        case.write(SESSION0 + session, session_word(session, 7, 100))
+    case.beats(ampdu([add_fcs(traffic.qos(100, 8, tid=tid)) for tid in range(4)]))
+    case.quiesce()
+    frames = []
+    for tid in range(4):
+        frames += [add_fcs(traffic.qos(sn, 8, tid=tid)) for sn in (102, 103)]
+    frames += [add_fcs(traffic.qos(101, 8, tid=tid)) for tid in range(4)]
+    case.beats(ampdu(frames))
     return case.finish()
 
 
