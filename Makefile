@@ -246,7 +246,8 @@ own-checks: $(BUILD)/final.gds
 
 # Function, the lane tail, the layout through routing with its checks, the constraints on
 # the placed design, the equivalence of the final netlist, the hand-off views against the
-# committed ones, throughput by MPDU length and the notch case
+# committed ones, throughput by MPDU length and the notch case; then the derivative's
+# bench, and its layout through placement with the early sign-off
 ci:
 	python3 -m pytest -q model
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage -j 4 --out $(SIGNOFF_OUT)/ci-function
@@ -268,6 +269,8 @@ ci:
 	tests/throughput/run.sh $(BUILD)/throughput
 	$(MAKE) notch-case
 	BUILD=$(BUILD) PLACE_BUILD=$(PLACE_BUILD) tests/own_checks_fail.sh
+	signoff run signoff/rxsec_s32.toml --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/ci-s32-function
+	$(MAKE) place early check-floorplan VARIANT=s32
 
 # Router markers at M5 pins on the notch edge of a small L die, against a plain die and
 # the L with its notch obstructions redrawn
