@@ -1,3 +1,4 @@
+rtl/rxsec_config.sv
 rtl/rxsec_pkg.sv
 sim/fakeram_256x64.v
 sim/fakeram_256x128.v

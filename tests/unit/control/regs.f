@@ -1,3 +1,4 @@
+rtl/rxsec_config.sv
 rtl/rxsec_pkg.sv
 rtl/rxsec_sync.sv
 rtl/rxsec_regs_crossing.sv

@@ -1,3 +1,4 @@
+rtl/rxsec_config.sv
 rtl/rxsec_pkg.sv
 tests/unit/control/rxsec_sync_model.sv
 rtl/rxsec_regs_crossing.sv

@@ -1,3 +1,4 @@
+rtl/rxsec_config.sv
 rtl/rxsec_pkg.sv
 rtl/rxsec_clock_gate.sv
 rtl/rxsec_sram_256x64.sv

@@ -1,3 +1,4 @@
+rtl/rxsec_config.sv
 rtl/rxsec_pkg.sv
 sim/asap7_cells.v
 sim/fakeram_256x128.v
