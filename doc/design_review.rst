@@ -716,18 +716,35 @@ document, and ran nothing. The findings and what became of them:
      - The drain's place was not given, and its same-cycle grant and the
        banks' clock gate enables could span the bank array both ways.
        (moderate)
-     - Judged at placement (floorplan notes, rxsec_s32).
+     - Judged at placement and in sign-off's timing. The drain's cells sit
+       in the strip under the banks and beside them, and no drain path is
+       among the worst: at global route the staging-to-drain paths had
+       +87.5 ps, and sign-off's worst setup path of the final layout
+       (+27.4 ps at SS) is the reorder stage's, with the drain's completion
+       length and fence next at +30.6 and +31.2 ps. No RTL change was made.
    * - M5.6
      - The bottom arm left the PN SRAM's pins facing the back of the last
        bank column about 7 um away, and the descriptor pins little edge
        near the replay check. (moderate)
-     - Judged in the floorplan (floorplan notes, rxsec_s32).
+     - Fixed in the floorplan (run s32-03). The ingress column left of the
+       banks is 10.8 um instead of 37.8, since the scanner and parser sit in
+       the upper arm, so the PN SRAM's pins face a 33.2 um channel. The
+       descriptor pins stand on the bottom edge between and beside the
+       reorder SRAMs, and the descriptor outputs met their budget in the
+       flow's timing.
    * - M5.7
      - Banks 12 to 15, the reorder and PN SRAMs and the register block all
        sit by the inner corner, and the return path from bank 15 to lane 0
        runs about 270 um in one cycle. Moving the scanner and parser into
        the upper arm would let the banks start at the left edge. (moderate)
-     - Judged at placement and global route (floorplan notes, rxsec_s32).
+     - Judged at global route (floorplan notes, rxsec_s32). With the narrow
+       ingress column only the last bank column stands under the notch, the
+       inner corner is not crowded, and global routing had 828 gcell edges
+       over the adjusted capacity, all with free tracks, against 1,225 with
+       the wider column. The return muxes into the lanes had about +50 ps at
+       global route, so no register was added and the tail stays at 23
+       cycles. The scanner and parser were not moved by guide, the placer
+       put them in the upper arm.
    * - M5.8
      - ``rxsec``'s release 1.2 rebuild depends on the edited RTL: new
        mutants, a constant register, and no run planned for the byte for
@@ -764,4 +781,8 @@ document, and ran nothing. The findings and what became of them:
    * - M5.13
      - ``reg_clk`` and ``reg_rst_n`` enter on the left edge, far from the
        register port on the notch edge. (minor, unsure)
-     - Judged in the floorplan (floorplan notes, rxsec_s32).
+     - Kept as in ``rxsec``: both clocks and resets enter on the left edge,
+       and the register port's paths met the 2.0 ns budget on ``reg_clk``
+       with more than 0.47 ns to spare in sign-off's timing of the final
+       layout. Moving ``reg_clk`` to the notch edge would shorten its tree
+       but was not tried.

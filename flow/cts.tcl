@@ -33,6 +33,20 @@ foreach inst [$block getInsts] {
 }
 puts "clock tree: [llength $hung] SRAM clock pins held off the tree"
 
+# A guide with no free rows beside it leaves the tree no room for leaf buffers near its
+# registers, and the legalizer pushes them to the guide's edge. A design can name such
+# guides to be removed once placement has put their cells in place.
+if {[info exists guides_opened_for_clock_tree]} {
+  foreach region [$block getRegions] {
+    if {[lsearch -exact $guides_opened_for_clock_tree [$region getName]] < 0} continue
+    foreach group [$region getGroups] {
+      odb::dbGroup_destroy $group
+    }
+    puts "clock tree: guide [$region getName] removed"
+    odb::dbRegion_destroy $region
+  }
+}
+
 # Gates are not copied, so that each gated net keeps its name for the SRAMs behind it.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -max_slew $clock_max_slew -max_skew $clock_max_skew -no_gate_clones \
