@@ -418,6 +418,51 @@ traced. Every figure keeps at least 42 ps of margin at the outputs. Release
 1.0's models gave the same picture (12 to 29 ps below sign-off, 4 to 11 ps
 optimistic against the flat reading, run signoff-03).
 
+Derivative rxsec_s32
+--------------------
+
+``rxsec_s32`` is ``rxsec`` with 32 KB of staging in sixteen banks, for a receive
+path that must carry the three links' peak with CCMP-128 MPDUs of 11,454
+bytes. Its ports, pin names, clocks, modes, constraints, registers, descriptor
+and plaintext stream are those of ``rxsec``, and so is everything these notes
+say about sessions, resets, scan and the host's rules. It is a separate macro,
+laid out from synthesis (``make ... VARIANT=s32``), with its own views in
+``views/rxsec_s32/`` and ``build/s32/handoff/``. Release 1.2 of ``rxsec`` is
+unchanged. What differs for chip integration:
+
+==============================  ================================  ================================
+Item                            ``rxsec``                         ``rxsec_s32``
+==============================  ================================  ================================
+Outline (bounding rectangle)    262.44 x 174.96 um                294.84 x 196.56 um
+Notch (top right)               104.98 x 77.76 um from            117.94 x 88.56 um from
+                                (157.46, 97.20)                   (176.90, 108.00)
+Area of the L                   37,753.6 um2                      47,509.3 um2
+SRAMs                           13 (9 of 256x64, 4 of 256x128)    21 (17 of 256x64, 4 of 256x128)
+Register port pins              notch's horizontal edge, M5       notch's vertical edge, M4,
+                                                                  y = 134.0 to 170.5 um
+Other pins                      left and bottom edges             the same edges and order
+Scan chains                     16 of 867 or 868 flops            16 of 905 or 906 flops
+``clk`` minimum period in the   737.2 / 553.8 / 480.9 ps          714.4 / 571.3 / 500.7 ps
+models, SS / TT / FF
+``reg_clk`` minimum period,     968.2 / 690.8 / 535.1 ps          761.1 / 560.5 / 449.6 ps
+SS / TT / FF
+Receive stall bound (promise)   24,000 cycles (17.8 us)           20,000 cycles (14.8 us)
+Receive FIFOs for the bound     about 25.7 KB                     about 21.4 KB
+Longest stall measured          12,907 cycles (13.8 KB)           11,459 cycles (12.3 KB)
+CCMP-128, 11,454-byte MPDUs     795 payload bytes per 1,000       1,591
+                                cycles
+==============================  ================================  ================================
+
+The notch keeps the L's proportions, so it is 13 um wider and 11 um taller
+than ``rxsec``'s, and the MAC controller's memories placed there have that
+much more room. The register port's pins stand on the notch's vertical edge
+because lane 1's key SRAM no longer covers it, so the register bus arrives
+from the notch side rather than from above. The receive stall bound is lower
+although staging is larger, because the derivative's writer waits for room
+word by word and a stall ends once the oldest MPDUs have left (interface
+specification, Timing). Power and IR drop of the derivative are in run
+signoff-s32-01.
+
 Open and weak points
 --------------------
 

@@ -167,6 +167,31 @@ At the release bars the design's own bench caught 28 of 30 mutants and 19 of
 run records and a fix to a unit bench's port list; the RTL, the flow and the
 layout are those of 4069788.
 
+## Derivative rxsec_s32
+
+`rxsec_s32` is `rxsec` with 32 KB of staging in sixteen 256x64 banks, for the
+chip's next receive path. With CCMP-128 MPDUs of 11,454 bytes, the largest
+that the three links carry, `rxsec`'s 16 KB holds one such MPDU at a time and
+the block runs at one lane's rate, 795 payload bytes per 1,000 cycles against
+the links' peak of 1,067. In the derivative two such MPDUs stand in the lanes
+while a third starts to land: staging's bank count is a parameter of the RTL
+(package `rxsec_config`), and in the larger staging an MPDU starts once the
+smaller of its worst case and 256 words is free, each later word then waiting
+for room (specification, Allocation). The bench's new `maxmpdu` run gives
+1,591 payload bytes per 1,000 cycles (run maxmpdu-01). Ports, clocks, modes,
+registers and promises are `rxsec`'s, but for the receive stall bound, which
+is 20,000 cycles (interface specification, Timing).
+
+The derivative is laid out from synthesis on the same L, sized for 64%
+starting utilization, at 294.84 by 196.56 um with 21 SRAMs (`make ...
+VARIANT=s32`, `flow/s32/`, floorplan notes). Its plan was reviewed before the
+layout (design review, M5.1 to M5.13). With the current RTL at eight banks
+`rxsec` synthesizes to release 1.2's netlist byte for byte, and `make` still
+rebuilds release 1.2's final DEF and netlist against their digests (run
+release-eq-01, `make check-release`).
+
+SIGNOFF_S32_RESULT
+
 ## What is closed and what is open
 
 Closed:
@@ -256,14 +281,18 @@ design description, the testbench, its mutants and coverage, the lane-level
 tail test, the bench runs in the four-state simulator, the unit benches, the
 four-state reset check, the flow at full size through GDS (releases 1.0 and
 1.1 rebuilt and checked against their digests, then release 1.2's functional
-ECO) with its
+ECO, checked against release 1.2's digests) with its
 router, timing and layout checks, the early sign-off on the placed design, the
-floorplan check, the equivalence check of the last netlist against the RTL,
+floorplan check, the equivalence check of the last netlist against the RTL
+and of the current RTL's netlist against release 1.2's,
 the Vt mix, the scan shift through every chain, the hand-off views with
 sign-off's check that they equal the kept ones, the LEF check on its bad
 inputs, the throughput runs, the notch case and the own checks on their bad
-inputs. It took 30 minutes on this machine from an empty build folder (clean
-checkout of 6c660d5, empty HOME).
+inputs, then the derivative's design description and bench in sign-off and
+its layout through placement with the early sign-off and the floorplan check.
+It took 44 minutes on this machine from an empty build folder (clean
+checkout of 11dc339, empty HOME, passed); before the derivative was added it
+took 30.
 
 Other targets:
 
@@ -272,7 +301,8 @@ Other targets:
 | `make final`, `make gds` | release 1.0 rebuilt in `build/flow/release-1.1/release-1.0` and release 1.1 in `build/flow/release-1.1`, each checked against its digests, then release 1.2's functional ECO and the finish stage in `build/flow` |
 | `make place` (and `synth`, `floorplan`, `pdn`, `cts`, `route`) | the flow of the current RTL up to that stage, in `build/flow`; `ECO=` builds the whole layout from synthesis instead of the ECO |
 | `make grt` | the flow up to global routing with its timing repair, saved before detailed routing |
-| `make ... VARIANT=s32` | the same targets for the derivative `rxsec_s32` (sixteen staging banks), from synthesis in `build/s32`, with `signoff/rxsec_s32.toml`; `early` runs sign-off's early checks on its placed design, and `signoff` builds no hand-off views |
+| `make ... VARIANT=s32` | the same targets for the derivative `rxsec_s32` (sixteen staging banks), from synthesis in `build/s32`, with `signoff/rxsec_s32.toml`; `early` runs sign-off's early checks on its placed design, and `handoff-views` copies its views into `views/rxsec_s32/` |
+| `make equivalence-release`, `make check-release` | the current RTL's netlist against release 1.2's; release 1.2's layout digests against the rebuilt layout |
 | `make signoff` | rebuilds everything to GDS, builds the hand-off views, runs the whole sign-off and then the project's own scripts (`SIGNOFF_FLAGS=--release` applies the release bars in place of writing the record) |
 | `make handoff`, `make handoff-check`, `make handoff-views` | the hand-off views; their check against a sign-off run; the copy of the LEF and Liberty into `views/` |
 | `make unit-picture` | the picture above |
