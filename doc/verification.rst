@@ -432,11 +432,11 @@ simulator. With the fix, ``mixed`` has one contended job, of 25 cycles, in
 both simulators.
 
 The figures below are from ``tests/run_bench.sh`` (both simulators) on the RTL
-with the staging bank parameter (commit 5670e87), with the 12 runs and the
-scenarios added for the third mutant draw, all of which passed in both
-simulators. The table gives the Verilator figures. The last column gives the
-number of GCMP-256 jobs and the longest of them, since the monitor reports
-only the longest per lane.
+of commit 11dc339, with the 12 runs and the scenarios added for the mutant
+draws up to that of the derivative (run mutants-s32-01), all of which passed
+in both simulators. The table gives the Verilator figures. The last column
+gives the number of GCMP-256 jobs and the longest of them, since the monitor
+reports only the longest per lane.
 
 ==============  =======  ========  =========  ===============  ==========
 Run             Longest  Longest   Judged     CCMP-128 jobs    GCMP-256
@@ -447,13 +447,13 @@ Run             Longest  Longest   Judged     CCMP-128 jobs    GCMP-256
 ``workload``    1,555    1,555     0          40               0
 ``vectors_r8``  1,492    145       0          11               2, 22
 ``mixed``       1,384    4         31         46 (1, 25)       22, 31
-``r4``          260      37        0          621 (1, 26)      0
+``r4``          260      37        0          1,641 (5, 27)    0
 ``r5``          1,703    1,703     1,392      71 (1, 25)       48, 22
 ``r6``          1,447    1,447     2,044      10               0
 ``r7``          1,893    180       10         61               0
 ``order``       4        0         0          9                1, 22
 ``resets``      322      15        275        189              113, 22
-``m3_windows``  932      4         11         47               27, 31
+``m3_windows``  932      4         11         55               27, 31
 ``interleave``  1,381    14        301        21               21, 31
 ``mld``         1,510    7         0          53 (1, 23)       40, 31
 ==============  =======  ========  =========  ===============  ==========
@@ -477,11 +477,11 @@ Run             Longest stall  Other differences
                                GCMP-256 jobs 20 and 20 (22 and 18)
 ==============  =============  ================================================
 
-In both simulators every one of the 1,179 CCMP-128 jobs without contention
-took exactly 23 cycles. The four contended jobs took 23 to 26 cycles. The 274 GCMP-256 jobs
-took at most 31 cycles, which the specification does not bound. The judged
-plaintext beats belong to 108 MPDUs, 50 of them in ``resets``, where a reset
-may cut one. None of them missed a cycle, and no last beat waited. Most are in
+In both simulators every one of the 2,207 CCMP-128 jobs without contention
+took exactly 23 cycles. The eight contended jobs took 23 to 27 cycles. The 274
+GCMP-256 jobs took at most 31 cycles, which the specification does not bound.
+The judged plaintext beats belong to 108 MPDUs, 50 of them in ``resets``,
+where a reset may cut one. None of them missed a cycle, and no last beat waited. Most are in
 ``r5`` and in the 1,432- and 608-word MPDUs of ``r6``, and no run judges a
 decrypted MPDU. No run comes near the stall limit, since none streams long
 MPDUs back to back at full rate. ``vectors_r8`` and ``r7`` have no random
@@ -589,6 +589,17 @@ unless an access acknowledged just before the release has not yet seen
        of ``resets_sweep_held`` hold and release MPDUs (152 resets)
      - As for the other sweeps. Every play after a reset starts the four
        sessions and releases their first MPDUs
+   * - ``rst_n`` alone for 60 ns. A ``HOLE_TIMEOUT`` write starts in it and
+       is abandoned one cycle later, and a ``KEYMAP5`` read is requested in
+       the cycle after that
+     - Only the read is acknowledged, after ``rst_n`` rises, and it gives 0.
+       The abandoned write may or may not be done (the interface
+       specification leaves that open), but never at ``KEYMAP5``
+   * - No reset. A ``HOLE_TIMEOUT`` read (value 0xAA0) is abandoned one cycle
+       after it starts, and a ``CAPABILITY`` read is requested in the cycle
+       after that
+     - Only the ``CAPABILITY`` read is acknowledged, with its own value.
+       ``HOLE_TIMEOUT`` then reads 0xAA0 and ``KEYMAP5`` 0
 
 Lane tail
 ~~~~~~~~~
@@ -745,9 +756,14 @@ back-pressure.
        afterwards. Then four sessions of one context, two in each reorder
        SRAM, hold SN 1 to 80 behind holes at 0 and 40, SN 0 releases 1 to 39,
        and an install of the context waits on the 160 held descriptors and 8
-       more in arrival order. Last, every context is installed, takes a frame
-       and is installed again, and the same PN is good after the second install
-     - R4, outstanding counts past 128 and of every context
+       more in arrival order. Then every context is installed, takes a frame
+       and is installed again, and the same PN is good after the second install.
+       Last, twice over, four sessions of context 14 hold 127 MPDUs each behind
+       a hole, every second one carrying the PN of the one before it, and
+       release 512 in a row while context 15 is installed 12 times, at
+       differing intervals. Every second released MPDU must be a replay
+     - R4, outstanding counts past 128 and of every context, starting PN
+       writes between replay checks
    * - ``test=r5``
      - FCS errors in the FCS, PN, SN and payload of 100- and 1,500-byte session
        MPDUs, in group frames and by the receive error flag, each followed by
@@ -787,9 +803,10 @@ back-pressure.
      - ordering
    * - ``test=resets +bp=10``
      - The reset run above, with the reset sweeps of a CCMP-128 and a GCMP-256
-       MPDU and of four sessions that hold and release MPDUs
+       MPDU and of four sessions that hold and release MPDUs, and two register
+       accesses abandoned with the next access already requested
      - R9, resets, a core reset in each cycle of a lane's job and of the
-       reorder's holds
+       reorder's holds, abandoned accesses
    * - ``test=m3_windows +gaps=10 +bp=20``
      - The ``m3`` scenario, then ``windows``. In ``m3`` a CCMP-128 session and
        a GCMP-256 session (starting at SN 2,000, with PNs that cross 2^32)
@@ -804,9 +821,10 @@ back-pressure.
        frame, a hole timeout, block-ack requests ahead of and behind the
        window, fragments, group and failed frames outside the session, an
        unprotected session while its context has no key, and a session end.
-       Last, one MPDU held behind a hole in each of the four sessions with
-       ``HOLE_TIMEOUT`` at 1
-     - M3, reorder rules, every session's hole timer
+       Then one MPDU held behind a hole in each of the four sessions with
+       ``HOLE_TIMEOUT`` at 1. Last, the four sessions' timeouts fire in one
+       cycle, and the missing MPDUs that arrive 400 cycles later must be old
+     - M3, reorder rules, every session's hole timer, timeouts taken together
    * - ``test=interleave +gaps=10 +bp=15``
      - The A-MPDUs of the three links, 18 subframes each and a cut one on link
        2, interleaved in 33 packets of one to three subframes, the link
@@ -965,6 +983,80 @@ causes does not name that fill. ``interleave`` passes it, but under its 15%
 back-pressure it has two stretches of about 450 and 600 cycles in which the
 stalls show no cause, broken into clean runs of at most 25 cycles. Their
 cause was not found from the ports.
+
+The sign-off draws the derivative's mutants from its own netlist, so they are
+not rxsec's. On the bench of commit 11dc339 its check caught 26 of 30 mutants
+over all modules and 18 of 20 in control logic, exactly at the bars. The last
+scenarios of ``r4``, ``resets`` and ``m3_windows`` (see Test plan and Reset
+run) now catch four of its six survivors, and the check then catches 28 of 30
+and 20 of 20 (run mutants-s32-01). These runs are shared, so rxsec plays the
+scenarios as well. Each was also seen to fail on a copy of the RTL with its
+mutant applied by hand, in both simulators and on both designs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Mutant
+     - Why it went unseen
+     - Caught by
+   * - Reorder, a hole timeout taken for session 1 also clears session 2's
+       pending timeout (1)
+     - Session 2's timer then starts again and fires 1,024 cycles later, so
+       its held MPDU only leaves later, and the earlier timeout scenarios wait
+       long enough for that
+     - ``m3_windows``: the four timeouts fire in one cycle, and session 2's
+       missing MPDU arrives 400 cycles later and fills the hole instead of
+       being old
+   * - Replay check, a starting PN write may begin in the cycle in which a
+       check reads its counter (13)
+     - The check's counter write-back is lost, which only a replay of that
+       PN arriving before the next write of the row shows. The burst of
+       ``r4`` had rising PNs on one class
+     - ``r4``: bursts in which every second MPDU repeats the PN of the one
+       before, during 24 installs. A replay passes
+   * - Register port, the held address loaded in every ``reg_clk`` cycle (95)
+     - Only an access that waits on the register side, in a reset, takes the
+       address again, and the host must have moved on to another access
+     - ``resets``: a write abandoned in a core reset is done at the next
+       access's address
+   * - Register port, no access marked abandoned (105)
+     - An abandoned access is then acknowledged if the next request is
+       already up when it finishes. No run requested the next access that
+       early
+     - ``resets``: the read that follows an abandoned read gets the first
+       one's data
+
+The two that survive change no output, or move plaintext beats in time only.
+The figures are from sign-off's mutant builds, whose port events (every
+accepted receive beat, plaintext beat and descriptor, and every ``reg_ack``)
+were compared cycle by cycle with the same build without a mutant, and from
+probes on the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - What it moves
+   * - Drain, ``READ_WAIT`` compared where ``READ_HEADER`` stands in the
+       fence selection (11)
+     - Plaintext beats, by up to 6 cycles later. The drain then holds the
+       header words of a decrypted MPDU until a lane has taken its job or its
+       verdict is in. It reaches such a header first only when it has caught
+       up with the receive side, and the lane takes the job about three
+       cycles later, at the end of the header region. No receive beat,
+       descriptor or ``reg_ack`` moves in the 12 runs, every printed figure
+       stays the same, and the most beats move in ``resets`` (1,293, by up to
+       4 cycles) and ``r5`` (156)
+   * - Staging, lane 0's read valid set by reset in the second return stage
+       (20)
+     - Nothing. Lane 0 sees a read valid during each core reset and in the
+       cycle after it. In reset the lane's own reset overrides it, and in the
+       cycle after it the idle lane's clock is stopped, so only the gated
+       halves of its block buffer or tag register take the read data, which
+       the next job loads again before reading them. No port event moves in
+       the 12 runs, which have 419 core resets in ``resets``
 
 Mutant check
 ~~~~~~~~~~~~

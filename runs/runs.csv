@@ -54,3 +54,4 @@ maxmpdu-01,throughput of 11454-byte MPDUs and the bench of the derivative rxsec_
 s32-03,rxsec_s32 final layout with a narrow ingress column (the derivative's floorplan),21.7,0,10.2,0,154,12854,67.0,84668,s32-01.rst
 s32-04,rxsec_s32 final layout of s32-02's floorplan (compared with s32-03),26.0,0,3.6,0,154,12975,67.2,86444,s32-01.rst
 mutants-seed3-03,mutant check with --seed 3 and the default draw after the survivor scenarios (PASS: 28 of 30 and 16 of 20; default 28 of 30 and 18 of 20),,,,,,,,,mutants-seed3-03.rst
+mutants-s32-01,mutant check of rxsec_s32 before and after the survivor scenarios (PASS: 26 of 30 and 18 of 20 before; 28 of 30 and 20 of 20 after; rxsec 28 of 30 and 19 of 20),,,,,,,,,mutants-s32-01.rst

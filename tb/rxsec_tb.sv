@@ -1193,6 +1193,10 @@ module rxsec_tb;
 
     $display("resets: rst_n in each cycle while four sessions hold and release MPDUs");
     reset_sweep("resets_sweep_held");
+
+    $display("resets: an access abandoned and the next one requested behind it");
+    abandoned_access(1'b1);
+    abandoned_access(1'b0);
   endtask
 
   // The held MPDUs are lost with the reset, so the start of session 0 in resets_window
@@ -1206,6 +1210,86 @@ module rxsec_tb;
     first_access_read(ADDR_HOLE_TIMEOUT, 32'h0, "rst_n while MPDUs are held");
     check_core_reset_values("rst_n while MPDUs are held");
     play_segment("resets_window");
+  endtask
+
+  // Raises reg_req for an access at once, or drops it
+  task automatic drive_request(input bit request, input bit we = 1'b0, input logic [9:0] addr = '0,
+                               input logic [31:0] wdata = '0);
+    reg_we = we;
+    reg_addr = addr;
+    reg_wdata = wdata;
+    reg_req = request;
+  endtask
+
+  // The host drops reg_req one cycle into an access and requests the next access a
+  // cycle later, while the first is still crossing. Only the second may be
+  // acknowledged. In a core reset the first waits on the register side until the reset
+  // ends. Whether it is then done is left open, but never at the second's address.
+  task automatic abandoned_access(input bit during_reset);
+    logic [31:0] rdata;
+    logic [31:0] expected;
+    logic [31:0] mask;
+    logic [9:0] second;
+    int waited;
+    string what;
+    what = during_reset ? "access abandoned in a core reset" : "access abandoned";
+    shared.port_busy = 1'b1;
+    if (during_reset) begin
+      between_reg_edges();
+      assert_resets(1'b1, 1'b0);
+      fork
+        begin
+          #(3.0 * RESET_MIN_NS);
+          release_resets(1'b1, 1'b0);
+        end
+      join_none
+      repeat (2) @(posedge reg_clk);
+      #(REG_SKEW_NS);
+      drive_request(1'b1, 1'b1, ADDR_HOLE_TIMEOUT, 32'h0000_0015);
+      second = ADDR_KEYMAP0 + 10'd5;
+      expected = 32'h0;
+      mask = 32'hffff_ffff;
+    end else begin
+      reg_write(ADDR_HOLE_TIMEOUT, 32'h0000_0aa0);
+      repeat (2) @(posedge reg_clk);
+      #(REG_SKEW_NS);
+      drive_request(1'b1, 1'b0, ADDR_HOLE_TIMEOUT);
+      second = ADDR_CAPABILITY;
+      expected = 32'h5258_1040;
+      mask = 32'hffff_fff0;
+    end
+    @(posedge reg_clk);
+    #(REG_SKEW_NS);
+    drive_request(1'b0);
+    @(posedge reg_clk);
+    #(REG_SKEW_NS);
+    drive_request(1'b1, 1'b0, second);
+    waited = 0;
+    forever begin
+      @(posedge reg_clk);
+      if (reg_ack === 1'b1) begin
+        rdata = reg_rdata;
+        break;
+      end
+      waited++;
+      if (waited > REG_WAIT_LIMIT)
+        fail($sformatf("%s: watchdog: no reg_ack for the read of %h", what, second));
+    end
+    if (during_reset && rst_n !== 1'b1)
+      fail($sformatf("%s: acknowledged while rst_n was low", what));
+    #(REG_SKEW_NS);
+    drive_request(1'b0);
+    @(posedge reg_clk);
+    #(REG_SKEW_NS);
+    shared.port_busy = 1'b0;
+    if ((rdata & mask) !== expected)
+      fail($sformatf("%s: register %h read %h, expected %h", what, second, rdata, expected));
+
+    // Nothing of the two accesses is left on the port
+    repeat (20) @(posedge reg_clk);
+    reg_read_check(ADDR_KEYMAP0 + 10'd5, 32'h0, what);
+    if (!during_reset)
+      reg_read_check(ADDR_HOLE_TIMEOUT, 32'h0000_0aa0, what);
   endtask
 
   // Bench state at time 0, before anything runs

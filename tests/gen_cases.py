@@ -349,7 +349,49 @@ def r4():
                    link=2)
     case.read(CONTEXT0 + 15)
     read_counters(case)
+    installs_in_replay_bursts(case, traffic)
     return case.finish()
+
+
+def installs_in_replay_bursts(case, traffic):
+    """Four sessions of context 14 each hold 127 MPDUs behind a hole. Every odd step
+    carries the PN of the step before it, as a recorded MPDU sent again with a new SN
+    would, so the replay check must mark it as a replay when the window releases it. The
+    four missing MPDUs then release 512 in a row while context 15 is installed again and
+    again. Each install writes its starting PN between two checks. One that took the PN
+    SRAM while a check was reading its counter would lose that check's write-back, and
+    the replay that follows a lost write would pass. The idle times between the installs
+    differ, so that their writes meet the checks at different points. The whole is
+    played twice."""
+    key = traffic.key()
+    case.write(keymap(1, 0, 2), 0x10 | 14)
+    case.install(14, key)
+    case.install(15, traffic.key())
+
+    def frame(session, sn, pn):
+        return traffic.ccmp(traffic.qos(sn, 16, tid=session), key, pn, key_id=2)
+
+    for first_sn, first_pn in ((0, 1), (200, 100)):
+        for session in range(4):
+            case.write(SESSION0 + session, session_word(session, 14, first_sn))
+        for start in range(1, 128, 16):
+            for session in range(4):
+                case.beats(ampdu([frame(session, first_sn + step, first_pn + step // 2)
+                                  for step in range(start, min(start + 16, 128))]), link=1)
+        case.quiesce()
+
+        first = len(case.block.descriptor_records)
+        case.beats(ampdu([frame(session, first_sn, first_pn) for session in range(4)]), link=1)
+        for repeat in range(12):
+            case.write(INSTALL, 15, settle=False)
+            case.idle(110 + (11 * repeat) % 37)
+        case.quiesce()
+        released = case.block.descriptor_records[first:]
+        assert len(released) == 512
+        assert all(d.replay == ((d.sn - first_sn) % 2 == 1) for d in released)
+        for session in range(4):
+            case.read(SESSION0 + session)
+    read_counters(case)
 
 
 def install_writes(context, key, start_pn=0):
@@ -1112,7 +1154,37 @@ def every_session_timeout(case):
     read_counters(case)
 
 
-# The three play in one run. The key map entries and contexts of m3 and windows are
+# Hole timeouts of the four sessions that fire in one cycle
+
+def timeouts_in_one_cycle(case):
+    """Each session holds SN 301 behind a missing SN 300 while HOLE_TIMEOUT is 0, so the
+    timers run past the bound unchecked. The write of 1 then fires all four in the same
+    cycle, and the engine takes them in session order. A timeout taken from the pending
+    set of another session would leave that session holding, with its timer started
+    again. HOLE_TIMEOUT is set back to 0 before such a timer could fire a second time, and
+    the missing MPDUs then arrive, which must be old in every session."""
+    traffic = Traffic(18)
+    key = traffic.key()
+    case.write(keymap(3, 0, 1), 0x10 | 12)
+    case.install(12, key)
+    for session in range(4):
+        case.write(SESSION0 + session, session_word(session + 1, 12, 300))
+    case.beats(ampdu([traffic.ccmp(traffic.qos(301, 40, tid=session + 1), key, 2, key_id=1)
+                      for session in range(4)]), link=3)
+    case.idle(2000)
+    case.write(HOLE_TIMEOUT, 1)
+    case.idle(400, hole_timeouts=1)
+    case.write(HOLE_TIMEOUT, 0, settle=False)
+    first = len(case.block.descriptor_records)
+    case.beats(ampdu([traffic.ccmp(traffic.qos(300, 40, tid=session + 1), key, 3, key_id=1)
+                      for session in range(4)]), link=3)
+    assert all(d.old for d in case.block.descriptor_records[first:])
+    for session in range(4):
+        case.read(SESSION0 + session)
+    read_counters(case)
+
+
+# The four play in one run. The key map entries and contexts of m3 and windows are
 # disjoint, so windows sees only the arrival numbers and counters that m3 leaves behind.
 # The timeouts come last and write every session again.
 
@@ -1121,6 +1193,7 @@ def m3_windows():
     m3(case)
     windows(case)
     every_session_timeout(case)
+    timeouts_in_one_cycle(case)
     return case.finish()
 
 
