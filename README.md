@@ -35,29 +35,32 @@ to those of the release run signoff-08 (commit 3bfc133, SIGNOFF PASS at the
 release bars, `runs/signoff-08.rst`). The layout
 is release 1.1's with the functional ECO of release 1.2 (run eco-02). Release
 1.1's figures are those of its release run signoff-06, release 1.0's those of
-signoff-04. Records are in `runs/`.
+signoff-04. The last column is the derivative `rxsec_s32`'s, from its recorded
+run signoff-s32-01 (commit 11dc339, see below), with its own limits where they
+differ. Records are in `runs/`.
 
-| Target | Limit | Release 1.2 | Release 1.1 | Release 1.0 |
-|---|---|---|---|---|
-| Setup at SS, 5% OCV, 22 ps uncertainty | 0 ps or better | +7.4 ps | +25.2 ps | +29.4 ps |
-| Hold at FF / SS, 8 ps uncertainty | 0 ps or better | +9.3 / +29.6 ps | +8.1 / +29.6 ps | +8.0 / +29.6 ps |
-| Scan shift mode, setup at SS / hold at FF | 0 ps or better | +368.1 / +9.3 ps | +368.1 / +8.1 ps | +368.1 / +8.0 ps |
-| Port budgets (330 ps in, 370 ps out, 2.0 ns register port) | met | met, port registers 23.8 ps from the mean | met, 21.8 ps | met, 21.7 ps |
-| Die area of the bounding rectangle | at most 45,917 um2 | 45,916.5 um2 | 45,916.5 um2 | 45,916.5 um2 |
-| Starting utilization on the L | 64% | 64.0% (67.0% routed) | 64.0% (66.5% routed) | 64.0% (66.4% routed) |
-| Static IR drop | 3% | 2.40% (16.8 mV) | 2.37% (16.6 mV) | 2.37% (16.6 mV) |
-| SLVT share / RVT share | at most 35% / at least 35% | 0% / 75.5% (LVT 24.5%) | 0% / 75.8% (LVT 24.2%) | 0% / 75.8% |
-| CCMP-128 tail, last block to MIC verdict | 25 cycles | 23 cycles | 23 cycles | 23 cycles |
-| Sustained CCMP-128 throughput a lane | 750 bytes per 1,000 cycles | 768 | 768 | 768 |
-| Signals | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 |
-| DRC, LVS, routing | no marker | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 |
-| Clock-pin slew at TT (sign-off's limit) | 60 ps | 49.6 ps | 46.6 ps | 46.6 ps |
-| Coverage, lines / branches (design's bench) | 90% / 90% | 98.9% / 98.8% | 98.9% / 98.6% | 98.9% / 98.6% |
-| Mutants caught by the design's bench, all / control logic | 26 of 30 / 14 of 20 | 28 / 19 (second draw 28 / 20; third draw 26 / 14, 28 / 15 with later tests) | 28 / 19 (second draw 24 / 19, 27 / 19 with later tests) | 28 / 19 |
-| Scan chains | balanced, all registers | 16 of 867 or 868 flops, every register | 16 of 852 or 853; 5 ECO registers off the chains | 16 of 852 or 853 |
-| ECO: base cells moved / removed / resized, cells added | goals of each release | 2 / 0 / 5 (release 1.1's five registers made scan flops), 1,453 of at most 1,527 | 0 / 0 / 0, 128 of at most 200 | |
-| Placed cells (plan: about 80,000) | | 79,707 with 13 SRAMs | 78,254 | 78,126 |
-| Power in the workload at TT | | 97.6 mW | 96.9 mW | 96.9 mW |
+| Target | Limit | Release 1.2 | Release 1.1 | Release 1.0 | rxsec_s32 |
+|---|---|---|---|---|---|
+| Setup at SS, 5% OCV, 22 ps uncertainty | 0 ps or better | +7.4 ps | +25.2 ps | +29.4 ps | +30.4 ps |
+| Hold at FF / SS, 8 ps uncertainty | 0 ps or better | +9.3 / +29.6 ps | +8.1 / +29.6 ps | +8.0 / +29.6 ps | +11.0 / +32.9 ps |
+| Scan shift mode, setup at SS / hold at FF | 0 ps or better | +368.1 / +9.3 ps | +368.1 / +8.1 ps | +368.1 / +8.0 ps | +496.1 / +11.0 ps |
+| Port budgets (330 ps in, 370 ps out, 2.0 ns register port) | met | met, port registers 23.8 ps from the mean | met, 21.8 ps | met, 21.7 ps | met, 30.7 ps |
+| Die area of the bounding rectangle | at most 45,917 um2 | 45,916.5 um2 | 45,916.5 um2 | 45,916.5 um2 | 57,953.8 um2 (goal at most 57,954) |
+| Starting utilization on the L | 64% | 64.0% (67.0% routed) | 64.0% (66.5% routed) | 64.0% (66.4% routed) | 64.5% (66.9% routed) |
+| Static IR drop | 3% | 2.40% (16.8 mV) | 2.37% (16.6 mV) | 2.37% (16.6 mV) | 1.74% (12.2 mV) |
+| SLVT share / RVT share | at most 35% / at least 35% | 0% / 75.5% (LVT 24.5%) | 0% / 75.8% (LVT 24.2%) | 0% / 75.8% | 0% / 70.5% (LVT 29.5%) |
+| CCMP-128 tail, last block to MIC verdict | 25 cycles | 23 cycles | 23 cycles | 23 cycles | 23 cycles |
+| Sustained CCMP-128 throughput a lane | 750 bytes per 1,000 cycles | 768 | 768 | 768 | 769 |
+| Signals | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 |
+| DRC, LVS, routing | no marker | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 |
+| Clock-pin slew at TT (sign-off's limit) | 60 ps | 49.6 ps | 46.6 ps | 46.6 ps | 32.0 ps |
+| Coverage, lines / branches (design's bench) | 90% / 90% | 98.9% / 98.8% | 98.9% / 98.6% | 98.9% / 98.6% | 98.9% / 98.9% |
+| Mutants caught by the design's bench, all / control logic | 26 of 30 / 14 of 20 | 28 / 19 (second draw 28 / 20; third draw 26 / 14, 28 / 15 with later tests) | 28 / 19 (second draw 24 / 19, 27 / 19 with later tests) | 28 / 19 | 26 / 18 (28 / 20 with later tests) |
+| Scan chains | balanced, all registers | 16 of 867 or 868 flops, every register | 16 of 852 or 853; 5 ECO registers off the chains | 16 of 852 or 853 | 16 of 905 or 906 flops, every register |
+| ECO: base cells moved / removed / resized, cells added | goals of each release | 2 / 0 / 5 (release 1.1's five registers made scan flops), 1,453 of at most 1,527 | 0 / 0 / 0, 128 of at most 200 | | (laid out from synthesis) |
+| Placed cells (plan: about 80,000) | | 79,707 with 13 SRAMs | 78,254 | 78,126 | 85,061 with 21 SRAMs (limit 170,000) |
+| Power in the workload at TT | | 97.6 mW | 96.9 mW | 96.9 mW | 120.7 mW |
+| CCMP-128 with 11,454-byte MPDUs, three links | rxsec_s32: at least 1,067 bytes per 1,000 cycles | 795 | 795 | 795 | 1,591 |
 
 ## Release 1.0
 
@@ -190,7 +193,14 @@ layout (design review, M5.1 to M5.13). With the current RTL at eight banks
 rebuilds release 1.2's final DEF and netlist against their digests (run
 release-eq-01, `make check-release`).
 
-SIGNOFF_S32_RESULT
+The recorded run signoff-s32-01 was `make signoff VARIANT=s32` from a clean
+checkout of commit 11dc339 with an empty build folder, and gave **SIGNOFF
+PASS** (29 checks passed), with every own script and the hand-off wrapper
+check passing in the same make call (`runs/signoff-s32-01.rst`). Its figures
+are in the targets table's last column. Its mutant check caught 26 of 30 and
+18 of 20; scenarios written after it catch 28 of 30 and 20 of 20 on the
+derivative and leave `rxsec` at 28 of 30 and 19 of 20 (run mutants-s32-01).
+RELEASE_S32_RESULT
 
 ## What is closed and what is open
 
@@ -217,6 +227,11 @@ Closed:
   at SS, TT and FF, the netlists, the SPEF, the SDC of each mode and the Vt-mix
   report. The LEF and Liberty are kept in `views/`, and sign-off holds them
   equal to a fresh build.
+- The derivative `rxsec_s32`: the RTL with sixteen staging banks and its
+  allocation rule, its bench (`rxsec`'s runs and `maxmpdu`, in Verilator and
+  the four-state simulator, and on its netlists in sign-off), its layout
+  through GDS signed off in signoff-s32-01 with the own scripts, and its
+  hand-off views, kept in `views/rxsec_s32/` and held equal to a fresh build.
 - The protocol models (`make model`) and the reference model's tests.
 
 Open:
@@ -244,9 +259,25 @@ Open:
   TID sent on several links outside a block-ack session can make a genuine
   MPDU with a lower PN fail as a replay (M4.12). The other review findings of
   release 1.2 that stay open are listed in the design review.
-- With CCMP-128 MPDUs of 11,454 bytes, staging holds one MPDU at a time and
-  the block runs at one lane's rate (798 bytes per 1,000 cycles), below the
-  three links' peak of about 1,070 (runs throughput-01 and throughput-02).
+- With CCMP-128 MPDUs of 11,454 bytes, `rxsec`'s staging holds one MPDU at a
+  time and the block runs at one lane's rate (795 payload bytes per 1,000
+  cycles), below the three links' peak of about 1,067 (runs throughput-01 and
+  maxmpdu-01). The derivative `rxsec_s32` carries it (1,591). An early start in
+  `rxsec`'s own staging would give 1,387 (run early-start-01), but would be a
+  new release of `rxsec`.
+- `rxsec`'s whole sign-off has not been run again since the RTL got the
+  staging bank count as a parameter and the bench got the derivative's
+  scenarios. Its layout rebuilds byte for byte against release 1.2's digests
+  and its netlist is release 1.2's (CI, run release-eq-01); its bench, coverage
+  and mutant checks passed on the new bench (run mutants-s32-01).
+- For `rxsec_s32`: the notch follows the L's proportions rather than the MAC
+  memories' size in um (design review, M5.1); no capability field tells the
+  two designs apart (M5.9); the stall promise does not state the cycles by
+  which the parser's registered checks lag a free (M5.12); the register pins'
+  154 router markers are held by the same pending row as `rxsec`'s; mutant
+  survivors 11 (plaintext beats up to 6 cycles later) and 20 (no port event)
+  of its draw; the gate-level runs of the scenarios added after its record run
+  were not made.
 - IR drop is fed at every M9 strap of the block's mesh, since no chip-level
   bump positions were given. The SRAM views are typical-only, derated.
 - Mutant survivors: the second reorder SRAM's write enable and bit 329 of the
@@ -264,9 +295,16 @@ Open:
   region step, timing only; the drain's fence; a lane clock gate on the
   inverted clock; a protected management frame's hold, not measured). A third
   draw of DRC windows found no marker.
-- The receive stall bound of 24,000 cycles is derived from staging's size, and
-  no run reaches it (the longest measured is 12,907 cycles); the receive
-  FIFOs are sized from the bound in the integration notes.
+- The receive stall bound of 24,000 cycles (20,000 in `rxsec_s32`) is
+  derived, and no run reaches it (the longest measured is 12,907 and 11,459
+  cycles); the receive FIFOs are sized from the bound in the integration
+  notes. The bench's stall-cause check runs only in `maxmpdu`: `r6` showed a
+  zero-fill stall that the promise now names, `mixed` cannot be followed, and
+  `interleave` shows stretches without a cause in sight, not explained.
+- A trial case with 30% gaps showed a 16-byte CCMP-128 job taking 25 cycles at
+  the lane tail monitor against its 23-cycle limit; whether the
+  specification's 25 cycles, counted from an earlier point, still hold there
+  was not checked.
 
 The block is one flat level, so flat timing across a hierarchy does not apply.
 
