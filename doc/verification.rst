@@ -978,11 +978,17 @@ The check runs only in ``maxmpdu``. In ``mixed`` the lost-data flags of
 cannot run. ``r6`` fails it with a clean stall of 88 cycles just after the
 packet that ends 800 bytes into a 1,546-byte MPDU. The parser then fills the
 rest of that MPDU's allocation with zero words (specification, Staging
-layout), about 96 words, and the interface specification's list of stall
-causes does not name that fill. ``interleave`` passes it, but under its 15%
+layout), about 96 words. The interface specification's list of stall causes
+did not name that fill and now does, but the bench's check does not know it
+yet, so ``r6`` would still fail it. ``interleave`` passes it, but under its 15%
 back-pressure it has two stretches of about 450 and 600 cycles in which the
 stalls show no cause, broken into clean runs of at most 25 cycles. Their
 cause was not found from the ports.
+
+In the recorded run signoff-s32-01 every run of the derivative's bench passed
+on its synthesized and final netlists (sign-off's gatesim, from three random
+starts and from all ones). The scenarios added after that run have not been
+run at gate level.
 
 The sign-off draws the derivative's mutants from its own netlist, so they are
 not rxsec's. On the bench of commit 11dc339 its check caught 26 of 30 mutants
