@@ -95,6 +95,8 @@ def inside(point, polygon):
 
 
 def colour_of(name):
+    # A derivative wraps the block, so its units sit one level down
+    name = name.removeprefix("u_rxsec.")
     for prefix, colour in UNITS:
         if name.startswith(prefix):
             return colour

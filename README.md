@@ -185,6 +185,14 @@ for room (specification, Allocation). The bench's new `maxmpdu` run gives
 registers and promises are `rxsec`'s, but for the receive stall bound, which
 is 20,000 cycles (interface specification, Timing).
 
+![Final placement of rxsec_s32 with the cells coloured by unit and no wires](doc/units_s32.png)
+
+The picture (`make unit-picture VARIANT=s32`) uses the colours of the one
+above. The sixteen staging banks stand in eight columns in the bottom arm,
+the two key SRAMs on the upper arm's top edge, lane 0's in the corner and lane
+1's against the key schedule and registers, which take the arm's right end
+with the register pins on the notch's vertical edge.
+
 The derivative is laid out from synthesis on the same L, sized for 64%
 starting utilization, at 294.84 by 196.56 um with 21 SRAMs (`make ...
 VARIANT=s32`, `flow/s32/`, floorplan notes). Its plan was reviewed before the
