@@ -460,8 +460,12 @@ because lane 1's key SRAM no longer covers it, so the register bus arrives
 from the notch side rather than from above. The receive stall bound is lower
 although staging is larger, because the derivative's writer waits for room
 word by word and a stall ends once the oldest MPDUs have left (interface
-specification, Timing). Power and IR drop of the derivative are in run
-signoff-s32-01.
+specification, Timing). In the recorded run signoff-s32-01 the derivative
+drew 120.7 mW in the workload at TT (82.1 mW of it the SRAMs' figures), and its
+static IR drop read 1.74% with a source at every M9 strap, against 97.6 mW and
+2.40% for ``rxsec``. Its timing models carry no derate to be added at the chip,
+as ``rxsec``'s, and the wrapper check found none more than 5 ps optimistic
+against sign-off.
 
 Open and weak points
 --------------------

@@ -92,3 +92,41 @@ derivative's floorplan. The clean build of it took 8 min 21 s to the GDS on four
 threads (detailed routing about 2 minutes). Its 154 router markers are the end-of-line
 and short pairs of the 77 register pins on the notch's vertical edge, as in ``rxsec``
 (pending ``layout:router_notch``). Not run here: sign-off of either layout.
+
+Runs s32-05 and s32-06: the register guide opened for the clock tree, and the hold margin
+-----------------------------------------------------------------------------------------
+
+A partial sign-off of s32-03's layout (``--only slack,electrical,clocks,ir,power``) passed
+slack (setup +27.4 ps at SS, hold +6.6 ps at FF), electrical, IR drop (PASS) and power,
+and failed the clocks check::
+
+    fail slew/func/TT: 69.405 ps (at most 60), u_rxsec.u_regs.key_regs[208]$_DFFE_PP_/CLK;
+    130 of 14493 pins over
+
+The leaves with the worst slew each drove about 20 registers of the key schedule and
+register block over 70 to 80 um of the upper arm's height, from a leaf buffer at the
+register guide's bottom edge (y = 104 to 109 um). That guide fills the arm's height
+between lane 1's key SRAM and the notch edge, and it is closed to cells outside its
+group, so the legalizer had nowhere beside those registers for the tree's buffers. The
+tree builder had reported a largest slew at a register of 139.5 ps. For s32-05 the
+clock tree stage removes the register guide once placement has put its cells
+(``guides_opened_for_clock_tree``, a derivative setting; ``rxsec`` keeps its guides).
+
+s32-05 then met the slew, but the flow's hold at FF fell to 3.9 ps, into lane 0's key
+SRAM, and sign-off had read 3.6 ps less hold than the flow on s32-03. For s32-06 the ECO
+stage repairs the routed design to 10 ps of hold for the derivative (``eco_hold_margin``).
+
+=========================================  ===========  ===========  ===========
+Figure                                     s32-03       s32-05       s32-06
+=========================================  ===========  ===========  ===========
+Tree: skew, largest slew at a register     79.4, 139.5  53.2, 52.9   53.2, 52.9
+                                           ps           ps           ps
+Final clock-pin slew, worst corner (flow)  79.7 ps      57.5 ps      57.5 ps
+Final setup SS, hold FF (flow)             +21.7,       +26.3,       +26.3,
+                                           +10.2 ps     +3.9 ps      +10.2 ps
+Final cells                                84,668       84,573       85,061
+=========================================  ===========  ===========  ===========
+
+s32-06 is the layout of commit 11dc339, which the recorded run signoff-s32-01 rebuilt
+from a clean checkout (the same final DEF, sha256 3993ec21...) and signed off with a
+clock-pin slew of 32.0 ps at TT and hold of +11.0 ps at FF.
