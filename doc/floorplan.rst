@@ -408,3 +408,10 @@ had 828 gcell edges over the adjusted capacity instead of 1,225, and the final l
 timing, against +26.0 and +3.6 ps with the wider column (s32-04). The register pins on the
 notch's vertical edge draw the same 154 router markers as ``rxsec``'s on its horizontal
 edge (pending ``layout:router_notch``).
+
+The register guide fills the upper arm's height between lane 1's key SRAM and the notch
+edge, and a guide is closed to the tree's buffers, which the legalizer then put below it.
+Leaves of 70 to 80 um gave 69 ps of clock-pin slew at TT in sign-off, against its 60. The
+clock tree stage therefore removes that guide once placement has put its cells (run
+s32-05), and the signed-off layout has 32.0 ps (run signoff-s32-01). The lane guides keep
+free space beside them and stay.
