@@ -987,8 +987,9 @@ cause was not found from the ports.
 
 In the recorded run signoff-s32-01 every run of the derivative's bench passed
 on its synthesized and final netlists (sign-off's gatesim, from three random
-starts and from all ones). The scenarios added after that run have not been
-run at gate level.
+starts and from all ones). With the scenarios added after that run, sign-off's
+gatesim check passed again on both designs' netlists (``--only gatesim``, 24 of
+24 items each, on the derivative's signed-off layout and on release 1.2's).
 
 The sign-off draws the derivative's mutants from its own netlist, so they are
 not rxsec's. On the bench of commit 11dc339 its check caught 26 of 30 mutants

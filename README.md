@@ -284,8 +284,7 @@ Open:
   which the parser's registered checks lag a free (M5.12); the register pins'
   154 router markers are held by the same pending row as `rxsec`'s; mutant
   survivors 11 (plaintext beats up to 6 cycles later) and 20 (no port event)
-  of its draw; the gate-level runs of the scenarios added after its record run
-  were not made.
+  of its draw.
 - IR drop is fed at every M9 strap of the block's mesh, since no chip-level
   bump positions were given. The SRAM views are typical-only, derated.
 - Mutant survivors: the second reorder SRAM's write enable and bit 329 of the
