@@ -58,3 +58,4 @@ signoff-s32-01,rxsec_s32 sign-off from a clean checkout of 11dc339 (PASS; record
 mutants-s32-01,mutant check of rxsec_s32 before and after the survivor scenarios (PASS: 26 of 30 and 18 of 20 before; 28 of 30 and 20 of 20 after; rxsec 28 of 30 and 19 of 20),,,,,,,,,mutants-s32-01.rst
 s32-05,rxsec_s32 with the register guide removed before the clock tree (clock slew met; hold 3.9 ps at FF),26.3,0,3.9,0,154,12790,66.8,84573,s32-01.rst
 s32-06,rxsec_s32 with the routed design repaired to 10 ps of hold (the layout of signoff-s32-01),26.3,0,10.2,0,154,12828,66.9,85061,s32-01.rst
+signoff-s32-02,rxsec_s32 release sign-off from a clean checkout of 05ee961 (PASS at the release bars; layout equal to signoff-s32-01),30.4,0,11.0,0,0,12615.9,66.9,85061,signoff-s32-02.rst

@@ -36,8 +36,8 @@ release bars, `runs/signoff-08.rst`). The layout
 is release 1.1's with the functional ECO of release 1.2 (run eco-02). Release
 1.1's figures are those of its release run signoff-06, release 1.0's those of
 signoff-04. The last column is the derivative `rxsec_s32`'s, from its recorded
-run signoff-s32-01 (commit 11dc339, see below), with its own limits where they
-differ. Records are in `runs/`.
+run signoff-s32-01 (commit 11dc339, see below), equal to those of its release
+run signoff-s32-02, with its own limits where they differ. Records are in `runs/`.
 
 | Target | Limit | Release 1.2 | Release 1.1 | Release 1.0 | rxsec_s32 |
 |---|---|---|---|---|---|
@@ -208,7 +208,14 @@ check passing in the same make call (`runs/signoff-s32-01.rst`). Its figures
 are in the targets table's last column. Its mutant check caught 26 of 30 and
 18 of 20; scenarios written after it catch 28 of 30 and 20 of 20 on the
 derivative and leave `rxsec` at 28 of 30 and 19 of 20 (run mutants-s32-01).
-RELEASE_S32_RESULT
+The release run signoff-s32-02 was `make signoff VARIANT=s32
+SIGNOFF_FLAGS=--release` from a clean checkout of commit 05ee961, which adds
+only the record to 11dc339, and gave **SIGNOFF PASS** at the release bars (30
+checks passed, the record among them), with every own script passing in the
+same make call and the layout byte for byte that of signoff-s32-01
+(`runs/signoff-s32-02.rst`). The commits after 05ee961 add the survivors'
+scenarios, pictures and documents; the derivative's RTL, flow and layout are
+those of 11dc339.
 
 ## What is closed and what is open
 
@@ -238,7 +245,8 @@ Closed:
 - The derivative `rxsec_s32`: the RTL with sixteen staging banks and its
   allocation rule, its bench (`rxsec`'s runs and `maxmpdu`, in Verilator and
   the four-state simulator, and on its netlists in sign-off), its layout
-  through GDS signed off in signoff-s32-01 with the own scripts, and its
+  through GDS signed off in signoff-s32-01 and at the release bars in
+  signoff-s32-02 with the own scripts, and its
   hand-off views, kept in `views/rxsec_s32/` and held equal to a fresh build.
 - The protocol models (`make model`) and the reference model's tests.
 
