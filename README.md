@@ -343,9 +343,9 @@ sign-off's check that they equal the kept ones, the LEF check on its bad
 inputs, the throughput runs, the notch case and the own checks on their bad
 inputs, then the derivative's design description and bench in sign-off and
 its layout through placement with the early sign-off and the floorplan check.
-It took 44 minutes on this machine from an empty build folder (clean
-checkout of 11dc339, empty HOME, passed); before the derivative was added it
-took 30.
+It took 41 minutes on this machine from an empty build folder (clean
+checkout of c87a523, empty HOME, passed, beside a whole sign-off run); before
+the derivative was added it took 30.
 
 Other targets:
 
