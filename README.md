@@ -199,7 +199,10 @@ VARIANT=s32`, `flow/s32/`, floorplan notes). Its plan was reviewed before the
 layout (design review, M5.1 to M5.13). With the current RTL at eight banks
 `rxsec` synthesizes to release 1.2's netlist byte for byte, and `make` still
 rebuilds release 1.2's final DEF and netlist against their digests (run
-release-eq-01, `make check-release`).
+release-eq-01, `make check-release`). `make signoff` of `rxsec` from a clean
+checkout of 8b552f0, with the parameterized RTL and the new scenarios, gave
+**SIGNOFF PASS** with the layout and every recorded figure of signoff-07
+(`runs/signoff-09.rst`).
 
 The recorded run signoff-s32-01 was `make signoff VARIANT=s32` from a clean
 checkout of commit 11dc339 with an empty build folder, and gave **SIGNOFF
@@ -281,11 +284,6 @@ Open:
   maxmpdu-01). The derivative `rxsec_s32` carries it (1,591). An early start in
   `rxsec`'s own staging would give 1,387 (run early-start-01), but would be a
   new release of `rxsec`.
-- `rxsec`'s whole sign-off has not been run again since the RTL got the
-  staging bank count as a parameter and the bench got the derivative's
-  scenarios. Its layout rebuilds byte for byte against release 1.2's digests
-  and its netlist is release 1.2's (CI, run release-eq-01); its bench, coverage
-  and mutant checks passed on the new bench (run mutants-s32-01).
 - For `rxsec_s32`: the notch follows the L's proportions rather than the MAC
   memories' size in um (design review, M5.1); no capability field tells the
   two designs apart (M5.9); the stall promise does not state the cycles by
