@@ -11,11 +11,7 @@ synth = "$build/synth/rxsec_s32.v"
 def = "$build/$layout.def"
 gds = "$build/final.gds"
 
-# Outline frozen at RTL freeze: 294.84 x 196.56 um bounding the L, for 64% starting
-# utilization with the sixteen staging banks
-[[goal]]
-figure = "die_area_um2"
-max = 57954
+# The outline's goal (die_area_um2, frozen at RTL freeze) is in the locked limits
 
 # Modes: functional first, then scan shift
 [[mode]]
