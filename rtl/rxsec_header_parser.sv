@@ -420,12 +420,17 @@ module rxsec_header_parser
     end
   end
 
-  // Space for the worst case, checked before the first word. A staging buffer that
-  // holds two MPDUs at their largest beside the start window lets the next MPDU start
-  // once the window is free, and each of its later words then waits for room.
+  // Space checked before the first word. With the early start an MPDU starts once the
+  // smaller of its worst case and the start window is free, and each later word waits
+  // for room, which needs staging to hold the largest MPDU alone. Without it the whole
+  // worst case must be free.
   localparam int WORST_WORDS = 1436;
   localparam int START_WORDS = 256;
-  localparam bit EARLY_START = STAGING_WORDS >= 2 * WORST_WORDS + START_WORDS;
+  localparam bit EARLY_START = rxsec_config::EARLY_START;
+
+  if (EARLY_START && STAGING_WORDS < WORST_WORDS) begin : g_too_small
+    $error("early start needs staging of at least %0d words", WORST_WORDS);
+  end
 
   logic [PTR_W-1:0] next_base;
   logic             fits;
