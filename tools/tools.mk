@@ -12,7 +12,6 @@ layout = $(LAYOUT) $(1)
 SIMULATOR := poppy
 EQUIVALENCE := eqcheck
 equivalence = tools/equivalence.sh
-equivalence_release = tools/equivalence_release.sh
 
 # Versions, for the logs
 tool_versions = $(SYNTHESIS) --version; laypnr -version; $(EQUIVALENCE) --version
