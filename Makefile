@@ -7,15 +7,27 @@
 include tools/tools.mk
 -include models/model.mk
 
-# Derivatives: VARIANT=s32 builds rxsec_s32 (sixteen staging banks) from synthesis, in a
-# build folder of its own, with its own settings and floorplan. The other stages are
-# rxsec's.
+# rxsec from release 1.3 is laid out from synthesis on release 1.2's outline and pins, with
+# its own settings and floorplan. RELEASE=1.0, 1.1 or 1.2 builds that release's layout from
+# its own sources (see below). Derivatives: VARIANT=s32 builds rxsec_s32 (sixteen staging
+# banks) from synthesis, in a build folder of its own, with its own settings and
+# floorplan. The other stages are rxsec's.
 VARIANT ?=
+RELEASE ?=
 ifeq ($(VARIANT),)
 DESIGN := rxsec
 DESIGN_JSON := design.json
 BUILD ?= build/flow
+ifeq ($(RELEASE),)
+override ECO :=
+FLOORPLAN_SCRIPT := flow/rxsec/floorplan.tcl
+export FLOW_SETTINGS := flow/rxsec/settings.tcl
+HANDOFF_VIEWS_DIR := views
+else
 FLOORPLAN_SCRIPT := flow/floorplan.tcl
+override FLOW_SETTINGS :=
+unexport FLOW_SETTINGS
+endif
 else ifeq ($(VARIANT),s32)
 DESIGN := rxsec_s32
 DESIGN_JSON := designs/rxsec_s32.json
@@ -32,19 +44,18 @@ SETTINGS_FILES := flow/settings.tcl $(FLOW_SETTINGS)
 export BUILD_DIR := $(BUILD)
 export FLOW_HOME
 export DESIGN DESIGN_JSON
-export RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+export RTL_FILES := $(if $(RELEASE),$(shell cat release/$(RELEASE)/files),\
+  $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))'))
 
-# The layout is built in layers, each release's from the one before it:
+# Releases 1.0 to 1.2 are built in layers, each from the one before it:
 #   release 1.0   from synthesis of its RTL (release/1.0)
 #   release 1.1   release 1.0 with the early replay check (eco/rxsec_early_check.*)
-#   release 1.2   release 1.1 with the MLD addresses (eco/rxsec_mld.*), the current RTL
-# ECO names the functional ECO that this build applies to its base, which is rebuilt in
-# ECO_BASE from its release's RTL and checked against that release's digests. ECO= builds
-# the layout of the current RTL from synthesis.
-ECO ?= mld
-ifeq ($(ECO),mld)
+#   release 1.2   release 1.1 with the MLD addresses (eco/rxsec_mld.*)
+# ECO names the functional ECO that a release applies to its base, which is rebuilt in
+# ECO_BASE and checked against that release's digests.
+ifeq ($(RELEASE),1.2)
+ECO := mld
 BASE_RELEASE := 1.1
-BASE_ECO := early_check
 PATCH := rxsec_mld
 PATCH_PREFIX := eco_mld
 PATCH_SCOPE := --scope u_parser --scope-of mld_own=u_regs --scope-of mld_ap=u_regs --scope-of ctx_mld=u_regs \
@@ -53,25 +64,26 @@ PATCH_SCOPE := --scope u_parser --scope-of mld_own=u_regs --scope-of mld_ap=u_re
 # and so do release 1.1's five registers, which were plain flops
 ECO_SETTINGS := ECO_REGISTERS=scan ECO_SCAN_SWAP='u_reorder.probe[0]$$_DFFE_PP_ u_reorder.probe[1]$$_DFFE_PP_ \
   u_reorder.probe_checked$$_DFFE_PP_ u_reorder.early_fail$$_DFFE_PP_ u_reorder.early_replay$$_DFF_P_'
-else ifeq ($(ECO),early_check)
+else ifeq ($(RELEASE),1.1)
+ECO := early_check
 BASE_RELEASE := 1.0
-BASE_ECO :=
 PATCH := rxsec_early_check
 PATCH_PREFIX := eco_early_check
 PATCH_SCOPE := --scope u_reorder
 ECO_SETTINGS :=
-else ifneq ($(ECO),)
-$(error ECO=$(ECO): no such functional ECO)
+else ifeq ($(RELEASE),1.0)
+override ECO :=
+else ifneq ($(RELEASE),)
+$(error RELEASE=$(RELEASE): no such release)
 endif
 ECO_BASE := $(if $(ECO),$(BUILD)/release-$(BASE_RELEASE))
-BASE_RTL := $(if $(ECO),$(shell cat release/$(BASE_RELEASE)/files))
 # The placed database of the first layer, which the floorplan checks read
-PLACE_BUILD := $(if $(ECO),$(if $(BASE_ECO),$(ECO_BASE)/release-1.0,$(ECO_BASE)),$(BUILD))
+PLACE_BUILD := $(if $(ECO),$(if $(filter 1.2,$(RELEASE)),$(ECO_BASE)/release-1.0,$(ECO_BASE)),$(BUILD))
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn place cts grt route eco final gds early check-floorplan check-layout equivalence equivalence-release check-release pictures layout-picture signoff own-checks ci clean FORCE notch-case unit-picture
+.PHONY: all synth floorplan pdn place cts grt route eco final gds early check-floorplan check-layout equivalence check-release check-release-synth pictures layout-picture signoff own-checks ci clean FORCE notch-case unit-picture
 
 all: gds
 
@@ -145,7 +157,7 @@ ifneq ($(ECO),)
 $(ECO_BASE)/final.hash: $(ECO_BASE)/final.odb ;
 $(ECO_BASE)/final.def $(ECO_BASE)/final.v: $(ECO_BASE)/final.odb ;
 $(ECO_BASE)/final.odb: FORCE
-	$(MAKE) final BUILD=$(ECO_BASE) ECO=$(BASE_ECO) RTL_FILES="$(BASE_RTL)"
+	$(MAKE) final BUILD=$(ECO_BASE) RELEASE=$(BASE_RELEASE)
 	cd $(ECO_BASE) && sha256sum --check --strict $(CURDIR)/release/$(BASE_RELEASE)/layout.sha256
 $(PLACE_BUILD)/place.odb $(PLACE_BUILD)/floorplan.def: $(ECO_BASE)/final.odb ;
 
@@ -196,17 +208,21 @@ check-layout: $(BUILD)/final.odb
 equivalence: $(BUILD)/final.odb
 	$(equivalence) 2>&1 | tee $(BUILD)/logs/equivalence.log
 
-# The current RTL against release 1.2's, both synthesized, and release 1.2's layout
-# digests against the rebuilt layout
-RELEASE_SYNTH := $(BUILD)/release-1.2-synth
-RELEASE_RTL := $(shell cat release/1.2/files)
-$(RELEASE_SYNTH)/synth/$(DESIGN).v: FORCE
-	$(MAKE) synth BUILD=$(RELEASE_SYNTH) RTL_FILES="$(RELEASE_RTL)"
-equivalence-release: $(BUILD)/synth/$(DESIGN).v $(RELEASE_SYNTH)/synth/$(DESIGN).v
-	RELEASE_BUILD=$(RELEASE_SYNTH) RELEASE_RTL_FILES="$(RELEASE_RTL)" $(equivalence_release) 2>&1 \
-	  | tee $(BUILD)/logs/equivalence_release.log
-check-release: $(BUILD)/final.odb
-	cd $(BUILD) && sha256sum --check --strict $(CURDIR)/release/1.2/layout.sha256
+# Released layouts rebuilt byte for byte: release 1.2 from its own sources in a folder of
+# its own, and rxsec_s32's release from the current RTL, whose synthesis must give its
+# released netlist
+RELEASE_12 := $(BUILD)/release-1.2
+ifeq ($(VARIANT),)
+$(RELEASE_12)/final.odb: FORCE
+	$(MAKE) final BUILD=$(RELEASE_12) RELEASE=1.2
+check-release: $(RELEASE_12)/final.odb
+	cd $(RELEASE_12) && sha256sum --check --strict $(CURDIR)/release/1.2/layout.sha256
+else
+check-release-synth: $(BUILD)/synth/$(DESIGN).v
+	cd $(BUILD) && sha256sum --check --strict $(CURDIR)/release/$(DESIGN)/synth.sha256
+check-release: check-release-synth $(BUILD)/final.odb
+	cd $(BUILD) && sha256sum --check --strict $(CURDIR)/release/$(DESIGN)/layout.sha256
+endif
 
 # Pictures of the placed and finished layouts, drawn by OpenROAD from the DEF
 $(BUILD)/%.png: $(BUILD)/%.odb scripts/layout_picture.tcl
@@ -231,14 +247,17 @@ SIGNOFF_OUT := $(BUILD)/signoff
 # record instead of writing it
 SIGNOFF_FLAGS ?= --record
 
-signoff: $(BUILD)/final.gds handoff
+# rxsec's frozen check compares the layout with the rebuilt release 1.2
+signoff: $(BUILD)/final.gds handoff $(if $(VARIANT),,check-release)
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(DESIGN)
 	$(MAKE) own-checks handoff-check
 
 # The project's own scripts: floorplan and layout targets, equivalence, Vt mix, the
-# CCMP-128 tail, scan shift through every chain and the four-state reset check
+# CCMP-128 tail, scan shift through every chain and the four-state reset check. rxsec's
+# also rebuild release 1.2 and the derivative's release, byte for byte.
 own-checks: $(BUILD)/final.gds
-	$(MAKE) check-floorplan check-layout equivalence $(if $(VARIANT),,check-release equivalence-release)
+	$(MAKE) check-floorplan check-layout equivalence check-release
+	$(if $(VARIANT),,$(MAKE) check-release VARIANT=s32)
 	python3 scripts/vt_mix.py $(BUILD)/final.def
 	tests/lane_tail/run.sh
 	tools/scan_shift.sh $(BUILD)/final.v $(BUILD)/scan
@@ -247,7 +266,8 @@ own-checks: $(BUILD)/final.gds
 # Function, the lane tail, the layout through routing with its checks, the constraints on
 # the placed design, the equivalence of the final netlist, the hand-off views against the
 # committed ones, throughput by MPDU length and the notch case; then the derivative's
-# bench, and its layout through placement with the early sign-off
+# bench and its synthesis against its release. Release 1.2's rebuild and the derivative's
+# layout are left to make signoff, for time.
 ci:
 	python3 -m pytest -q model
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage -j 4 --out $(SIGNOFF_OUT)/ci-function
@@ -256,11 +276,10 @@ ci:
 	tests/unit/run.sh
 	tools/reset_xcheck.sh $(BUILD)/xcheck
 	$(MAKE) final
-	$(MAKE) check-release
 	$(MAKE) check-layout
 	$(MAKE) early
 	$(MAKE) check-floorplan
-	$(MAKE) equivalence equivalence-release
+	$(MAKE) equivalence
 	python3 scripts/vt_mix.py $(BUILD)/final.def
 	tools/scan_shift.sh $(BUILD)/final.v $(BUILD)/scan
 	$(MAKE) handoff
@@ -270,7 +289,7 @@ ci:
 	$(MAKE) notch-case
 	BUILD=$(BUILD) PLACE_BUILD=$(PLACE_BUILD) tests/own_checks_fail.sh
 	signoff run signoff/rxsec_s32.toml --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/ci-s32-function
-	$(MAKE) place early check-floorplan VARIANT=s32
+	$(MAKE) check-release-synth VARIANT=s32
 
 # Router markers at M5 pins on the notch edge of a small L die, against a plain die and
 # the L with its notch obstructions redrawn

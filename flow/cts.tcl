@@ -84,7 +84,8 @@ foreach net [$block getNets] {
 
 # Each SRAM is clocked from the net one level above its nearest leaf, so that its own
 # driver stands in for the leaf buffer: a buffer of its own beside the clock pin, or for
-# a staging bank its clock gate, made strong enough for the pin's 25 fF.
+# a staging bank its clock gate, made strong enough for the pin's 25 fF. A design can
+# clock an SRAM one level higher still, where its read data start long paths.
 set db [ord::get_db]
 set buffer_master [$db findMaster $sram_clock_buffer]
 set gate_master [$db findMaster $sram_clock_gate]
@@ -108,6 +109,12 @@ foreach entry $hung {
   lassign $best driver distance
   set net [[[$driver getInst] findITerm A] getNet]
   set inst [$pin getInst]
+  if {[info exists srams_clocked_early] && [lsearch -exact $srams_clocked_early [$inst getName]] >= 0} {
+    set upper [driver_of $net]
+    if {$upper ne "NULL" && [is_buffer [$upper getInst]]} {
+      set net [[[$upper getInst] findITerm A] getNet]
+    }
+  }
   if {[string match ICG* [[$inst getMaster] getName]]} {
     $inst swapMaster $gate_master
     [$inst findITerm CLK] connect $net

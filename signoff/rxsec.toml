@@ -11,46 +11,15 @@ synth = "$build/synth/rxsec.v"
 def = "$build/$layout.def"
 gds = "$build/final.gds"
 
-# Release 1.2 is a functional ECO on release 1.1's routed layout, which the flow rebuilds
-# (release 1.0 from its RTL, then release 1.1's ECO) and checks against its digests before
-# the ECO
+# From release 1.3 the block is laid out from synthesis on release 1.2's outline and pins,
+# so that chip integration keeps its LEF. The flow rebuilds release 1.2 and checks it
+# against its digests before sign-off.
 [frozen]
-start = "$build/release-1.1/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_regs.mld_own*", "u_regs.mld_ap*", "u_regs.mld_write*", "u_regs.ctx_mld*", "u_regs.u_crossing.core_rdata_mld*",
-          "u_parser.mld_own_copy*", "u_parser.mld_ap_copy*", "u_parser.mld_sel*",
-          "u_reorder.probe[0]$_DFFE_PP_", "u_reorder.probe_checked$_DFFE_PP_"]
-reason = """The MLD addresses' 243 new registers join the clock tree as sinks on the nearest leaves \
-of the ungated core clock: in the register block the two addresses (mld_own, mld_ap, 96), \
-their registered write strobe (mld_write), the context marks (ctx_mld, 16) and their read \
-data (core_rdata_mld, 32, beside the crossing's read data), beside the parser their copy (mld_own_copy, mld_ap_copy, 96) and \
-the two selects (mld_sel, mld_sel_a3). Release 1.1's five registers of the early replay \
-check were plain flops off the scan chains and become the wider scan flops of the same \
-size and Vt, in place where they fit: probe[1], early_fail and early_replay keep their \
-places, probe[0] moves 0.27 um to the left and probe_checked 2.8 um to a free place in the \
-row below. No other cell of release 1.1 is removed, moved or resized."""
-
-# The ECO's own targets: no cell of release 1.1 moved but the two scan flops named above,
-# none removed, none resized but release 1.1's five registers, and no more cells added than the patch's synthesized 1,119
-# cells with the 103 buffers that the ECO places by plan (61 at joins, 21 of scan enable
-# and 21 where a chain leaves a net of the block), 1,222, and a quarter
-[[goal]]
-figure = "cells_moved"
-max = 2
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-# Release 1.1's five registers change master to their scan flops, which sign-off counts
-# as resized
-[[goal]]
-figure = "cells_resized"
-max = 5
-
-[[goal]]
-figure = "cells_added"
-max = 1527
+start = "$build/release-1.2/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = """Release 1.3 is a new layout of new RTL with the ports, pin shapes, pin order and \
+outline of release 1.2, which the chip's floorplan and its LEF view rest on. Cells, clock \
+tree and wires are new."""
 
 # Modes: functional first, then scan shift
 [[mode]]

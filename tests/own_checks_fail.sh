@@ -40,27 +40,7 @@ else
   failed=1
 fi
 
-# The current netlist with one AND gate made an OR, against release 1.2's
-release_netlist=$build/release-1.2-synth/synth/rxsec.v
-if [ -s "$build/synth/rxsec.v" ] && [ -s "$release_netlist" ]; then
-  rm -rf "$bad/release_eq"
-  mkdir -p "$bad/release_eq/synth"
-  cp -r "$build/synth/stages" "$bad/release_eq/synth/"
-  sed '0,/AND2x2_ASAP7_75t_R /s//OR2x2_ASAP7_75t_R /' "$build/synth/rxsec.v" > "$bad/release_eq/synth/rxsec.v"
-  if cmp -s "$build/synth/rxsec.v" "$bad/release_eq/synth/rxsec.v"; then
-    echo "release equivalence: bad netlist not made"
-    failed=1
-  else
-    expect_failure "release equivalence, one gate changed" env BUILD_DIR="$bad/release_eq" \
-      RELEASE_BUILD="$build/release-1.2-synth" RELEASE_RTL_FILES="$(echo $(cat release/1.2/files))" \
-      tools/equivalence_release.sh
-  fi
-else
-  echo "release equivalence: no synthesized netlists in $build"
-  failed=1
-fi
-
-# A functional ECO's placed design is its base's (PLACE_BUILD)
+# The placed design's floorplan checks
 BUILD="${PLACE_BUILD:-$build}" tests/floorplan/run_bad_inputs.sh || failed=1
 
 exit $failed

@@ -1,0 +1,24 @@
+# rxsec flow settings from release 1.3, laid out from synthesis on release 1.2's outline
+# and pins
+
+# flow/settings.tcl reads this file when FLOW_SETTINGS names it, so the name is set first
+# to keep it from doing so again below.
+set ::derivative rxsec
+source flow/settings.tcl
+
+# Pins
+# Release 1.2's LEF gives every signal pin's layer and shape, so the chip keeps its view.
+set frozen_pin_lef release/1.2/rxsec.lef
+
+# Clock trees
+# The PN SRAM's read data feed the early replay check's 48-bit compare, which was the
+# worst path of the first layout at +0.6 ps (run r13-01), with the SRAM clocked about
+# 24 ps after the compare's register. One level higher it is clocked earlier, and its
+# inputs had 40 ps of setup slack to give.
+set srams_clocked_early {u_replay.u_pn_sram.u_macro}
+
+# ECO on the routed design
+# Hold repair before routing padded the port inputs' trunks (pt_tready, rx_tvalid) on
+# estimated wires, and extraction then found 50 ps of hold there with 6 to 13 ps of setup
+# (run r13-01). The ECO repairs setup to this margin, taking back such padding.
+set eco_setup_margin 25
