@@ -686,13 +686,14 @@ document, and ran nothing. The findings and what became of them:
      - The reason given for 32 KB did not hold. The early start needs only
        the largest MPDU to fit, so eight banks could use it, and the review
        estimated about 1,380 bytes per 1,000 cycles for that. (serious)
-     - Fixed in the text (specification, Allocation). Measured (run
-       early-start-01): ``rxsec``'s RTL with the early start forced on gives
-       1,387 payload bytes per 1,000 cycles with 11,454-byte CCMP-128 MPDUs,
-       against 795 without it and 1,591 for ``rxsec_s32``. ``rxsec`` stays
-       release 1.2, so its early start would be a new release. The
-       derivative keeps 32 KB, which holds two such MPDUs in the lanes at
-       once.
+     - Fixed in ``rxsec``'s release 1.3. The configuration package sets
+       the early start, and it is on in both designs (specification,
+       Allocation). Measured on the release 1.3 RTL (run throughput-r13-01):
+       1,387 payload bytes per 1,000 cycles with 11,454-byte CCMP-128
+       MPDUs, against 795 in release 1.2 and 1,591 for ``rxsec_s32``, and
+       1,985 with GCMP-256 against 1,136. A scratch copy had given the same
+       figures before (run early-start-01). The derivative keeps 32 KB,
+       which holds two such MPDUs in the lanes at once.
    * - M5.3
      - No planned check could see an overwrite of unfreed words, because the
        oldest region's header is not read again once the lane has its job.
@@ -776,8 +777,15 @@ document, and ran nothing. The findings and what became of them:
      - Texts disagreed (1,432 against 1,434 words, one cycle in eight), and
        the stall promise does not allow for the cycles by which the parser's
        registered checks lag a free. (minor)
-     - The figures are fixed in the text. Open: the lag is not stated in the
-       promise, and no run has measured it.
+     - The figures are fixed in the text. Fixed in the interface (Timing)
+       for release 1.3: the list of stall causes allows three cycles after a
+       free of staging and four after a freed tag, and the derivation of the
+       20,000-cycle bound, now the same for both designs, adds them. Run
+       throughput-r13-01 traced the lag in the RTL (3 cycles in all 80
+       frees that ended a wait for room or for the start window, 4 in the
+       11 tag frees printed). Open: a receive beat with two records and a
+       pad word as the first write after a free, which add a cycle each,
+       were not traced.
    * - M5.13
      - ``reg_clk`` and ``reg_rst_n`` enter on the left edge, far from the
        register port on the notch edge. (minor, unsure)

@@ -144,18 +144,23 @@ Receive FIFOs
 ~~~~~~~~~~~~~
 
 The block holds the stream off (``rx_tready`` low) while staging has no room
-for the next MPDU. With the stream offering a beat in every cycle, the longest
-such stall was 12,907 cycles (9.6 us) with 11,454-byte CCMP-128 MPDUs, one
-lane job of that length, and 1,509 cycles with 1,500-byte ones (run
-throughput-02). The interface specification (Timing) promises that a stall
-with both output streams ready and no install waiting ends within 24,000
-cycles (17.8 us), a bound derived from staging's size rather than measured.
-At the links' peak of 1.07 bytes a cycle the three receive FIFOs fill by about
-25.7 KB together over the promised bound, and by about 13.8 KB over the
-longest stall measured, so they must hold about 25.7 KB between them to cover
-every stall that the block promises, or the links must drop. A key install also holds
-the stream until every MPDU of its context has left, and that stall depends on
-the output streams' back-pressure. It was not measured.
+for the next MPDU's start window or for the next word of the MPDU being
+written. The interface specification (Timing) promises that a stall with both
+output streams ready and no install waiting ends within 20,000 cycles
+(14.8 us), in ``rxsec`` and in ``rxsec_s32`` alike, a bound derived from the
+start window and the largest MPDU rather than measured. At the links' peak of
+1.07 bytes a cycle the three receive FIFOs fill by about 21.4 KB together over
+the promised bound, so they must hold about 21.4 KB between them to cover
+every stall that the block promises, or the links must drop. With the stream
+offering a beat in every cycle, the longest stall measured was 12,293 cycles
+(9.1 us, about 13.2 KB) with 11,454-byte CCMP-128 MPDUs and 1,509 cycles with
+1,500-byte ones (run throughput-r13-01). A key install also holds the stream
+until every MPDU of its context has left, and that stall depends on the
+output streams' back-pressure. It was not measured.
+
+Release 1.2 of ``rxsec`` started an MPDU only with its whole worst case free
+and promised 24,000 cycles, for which the FIFOs needed about 25.7 KB (longest
+measured stall 12,907 cycles, run throughput-02).
 
 Throughput
 ~~~~~~~~~~
@@ -446,21 +451,21 @@ Scan chains                     16 of 867 or 868 flops            16 of 905 or 9
 models, SS / TT / FF
 ``reg_clk`` minimum period,     968.2 / 690.8 / 535.1 ps          761.1 / 560.5 / 449.6 ps
 SS / TT / FF
-Receive stall bound (promise)   24,000 cycles (17.8 us)           20,000 cycles (14.8 us)
-Receive FIFOs for the bound     about 25.7 KB                     about 21.4 KB
-Longest stall measured          12,907 cycles (13.8 KB)           11,459 cycles (12.3 KB)
-CCMP-128, 11,454-byte MPDUs     795 payload bytes per 1,000       1,591
-                                cycles
+Receive stall bound (promise)   20,000 cycles (14.8 us)           20,000 cycles (14.8 us)
+Receive FIFOs for the bound     about 21.4 KB                     about 21.4 KB
+Longest stall measured          12,293 cycles (13.2 KB)           11,459 cycles (12.3 KB)
+CCMP-128, 11,454-byte MPDUs     1,387 payload bytes per 1,000     1,591
+                                cycles (release 1.2: 795)
 ==============================  ================================  ================================
 
 The notch keeps the L's proportions, so it is 13 um wider and 11 um taller
 than ``rxsec``'s, and the MAC controller's memories placed there have that
 much more room. The register port's pins stand on the notch's vertical edge
 because lane 1's key SRAM no longer covers it, so the register bus arrives
-from the notch side rather than from above. The receive stall bound is lower
-although staging is larger, because the derivative's writer waits for room
-word by word and a stall ends once the oldest MPDUs have left (interface
-specification, Timing). In the recorded run signoff-s32-01 the derivative
+from the notch side rather than from above. Both designs have the same
+receive stall bound, because in both the writer waits for room word by word
+and a stall ends once the oldest MPDUs have left (interface specification,
+Timing). In the recorded run signoff-s32-01 the derivative
 drew 120.7 mW in the workload at TT (82.1 mW of it the SRAMs' figures), and its
 static IR drop read 1.74% with a source at every M9 strap, against 97.6 mW and
 2.40% for ``rxsec``. Its timing models carry no derate to be added at the chip,
@@ -487,8 +492,9 @@ Open and weak points
   notch-02).
 * The SRAM views are typical-only, derated by 10%, so every path through an
   SRAM, in the block and in the models, is an estimate.
-* CCMP-128 MPDUs of 11,454 bytes run at one lane's rate, below the three
-  links' peak, and the receive FIFOs must cover stalls of up to 17.8 us (the
-  promised bound; 9.6 us was the longest measured).
+* With CCMP-128 MPDUs of 11,454 bytes one lane of ``rxsec`` waits for words
+  part of the time (1,387 payload bytes per 1,000 cycles, run
+  throughput-r13-01), and the receive FIFOs must cover stalls of up to
+  14.8 us (the promised bound; 9.1 us was the longest measured).
 * The LEF's ``SIZE`` is the bounding rectangle (see above).
 * IR drop was judged with a source at every M9 strap.

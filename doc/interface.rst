@@ -527,44 +527,68 @@ CCMP-128 tail          Inside the block, at most 25 cycles (the
                        (specification, CCMP-128 tail). The figure cannot be
                        seen at the ports.
 Receive stall          ``rx_tready`` is low only in a cycle in which at least
-                       one of these holds: the core is in reset, staging has no
-                       room for the next MPDU at its largest size (in
-                       ``rxsec_s32``: for the smaller of that and 256 words,
-                       or for the next word of the MPDU being written), all 16 MPDU
-                       tags are in use, the next MPDU needs a lane while the
-                       parser already holds a job that waits for one, a key
-                       install holds an MPDU of its context at the parser, the
-                       parser is writing the zero words that fill the region of
-                       an MPDU cut short, or the parser has not yet decoded the
-                       header of the MPDU ahead of it. A stall in which both ``pt_tready`` and
-                       ``desc_ready`` are high in every cycle, no key install
-                       is in progress and the core is out of reset ends within
-                       24,000 cycles (17.8 us) in ``rxsec`` and 20,000 cycles
-                       (14.8 us) in ``rxsec_s32``.
+                       one of these holds, or held within the lag given below
+                       the table (three cycles after a free of staging, four
+                       after a tag was freed): the core is in reset, staging
+                       has no room for the smaller of the next MPDU's largest
+                       size and 256 words, or for the next word of the MPDU
+                       being written, all 16 MPDU tags are in use, the next
+                       MPDU needs a lane while the parser already holds a job
+                       that waits for one, a key install holds an MPDU of its
+                       context at the parser, the parser is writing the zero
+                       words that fill the region of an MPDU cut short, or the
+                       parser has not yet decoded the header of the MPDU ahead
+                       of it. A stall in which both
+                       ``pt_tready`` and ``desc_ready`` are high in every
+                       cycle, no key install is in progress and the core is
+                       out of reset ends within 20,000 cycles (14.8 us).
 =====================  ==========================================================
 
-The 24,000-cycle bound is derived, not measured. It is the lane work that a
-full staging buffer can hold. Its 2,048 words of CCMP-128 payload take 20,480
-cycles in one lane, and 16 MPDUs add at most 1,440 cycles of nonce, AAD and
-verdict steps, 21,920 cycles in all, which the promise rounds up.
-In ``rxsec_s32`` a stall for room ends once the drain has freed the oldest
-regions that make room for a start window of at most 256 words, or for one
-word. All but the last of those regions hold fewer than 256 words together and
-the last at most 1,436, so their lane work is at most (255 + 1,436) x 10 + 16 x
-90 = 18,350 cycles, which the promise rounds up to 20,000. There a stall can
-also begin in the middle of an MPDU, when the writer has filled staging
-(specification, Allocation). A key install writes the key copies, and each
-write holds every lane for a cycle, so both bounds hold only while no install
-is in progress. The longest
-stall measured in ``rxsec`` was 12,907 cycles (9.6 us), with 11,454-byte CCMP-128 MPDUs
-back to back (run throughput-02). That is one traffic pattern and not a bound.
-Receive FIFOs that must cover every stall the promise allows have to hold what
-the links deliver in 24,000 cycles, about 25.7 KB at the three links' peak of
-1.07 bytes a cycle, where the measured stall takes about 13.8 KB. For
-``rxsec_s32`` the 20,000 cycles give about 21.4 KB. The
+The parser's checks of room, of the start window and of the tag count are
+registered. After the drain frees a region (``free_ptr`` moves), the writer
+writes in the next cycle. ``rx_tready`` rises two cycles after that write,
+in the third cycle after the free, because the parser's beat queue and the
+scanner's input buffer each report their space from a register. A freed tag
+is seen a cycle later still, because the MPDU must be allocated before the
+writer goes on past its fourth word, so ``rx_tready`` rises in the fourth
+cycle. Each word that the writer writes without taking a receive beat (a
+pad word, or the last bytes of a region that end inside a beat) adds a cycle,
+and so does a receive beat that holds both the end of one MPDU and the next
+delimiter, since it needs two places in the scanner's queue. Seen at the
+ports, the drain frees an MPDU's region three cycles after the handshake of
+its last plaintext beat when the reorder stage takes the completion at once,
+so ``rx_tready`` rises six cycles after that handshake at the earliest (seven
+when a tag was short). Run throughput-r13-01 traced these
+lags in the RTL: 3 cycles after each of 80 frees that ended a wait for room
+or for the start window, and 4 after each tag free that it printed cycle by
+cycle. The longer cases were not traced.
+
+The bound is derived, not measured, and is the same for both designs. A
+stall for room ends once the drain has freed the oldest regions that make
+room for a start window of at most 256 words, or for one word. All but the
+last of those regions hold fewer than 256 words together and the last at
+most 1,436, so their lane work is at most (255 + 1,436) x 10 + 16 x 90 =
+18,350 cycles: 10 cycles for each CCMP-128 payload word in one lane, and at
+most 90 cycles of nonce, AAD and verdict steps for each of up to 16 MPDUs.
+The lags above add a few cycles, and the promise rounds the sum up to
+20,000. A stall can also begin in the middle of an MPDU, when the writer has
+filled staging (specification, Allocation). A key install writes the key
+copies, and each write holds every lane for a cycle, so the bound holds only
+while no install is in progress. Release 1.2 of ``rxsec``, which started an
+MPDU only with its whole worst case free, promised 24,000 cycles, the lane
+work that a full staging buffer can hold.
+
+The longest stall measured in ``rxsec`` 1.3 was 12,293 cycles (9.1 us), with
+11,454-byte CCMP-128 MPDUs back to back (run throughput-r13-01), against
+12,907 in release 1.2 (run throughput-02) and 11,459 in ``rxsec_s32`` (run
+maxmpdu-01). That is one traffic pattern and not a bound. Receive FIFOs that
+must cover every stall the promise allows have to hold what the links deliver
+in 20,000 cycles, about 21.4 KB at the three links' peak of 1.07 bytes a
+cycle, in both designs. The measured stall takes about 13.2 KB. The
 testbench's runs stay far below the bound, because none streams long MPDUs
 back to back. Their longest stall with both outputs ready was 1,703 cycles
-(run ``r5`` on the RTL of release 1.2).
+(run ``r5``, on the RTL of release 1.2 and again on release 1.3's in run
+throughput-r13-01).
 
 The testbench times the CCMP-128 tail with a monitor inside each lane, from
 the cycle in which the second word of the last payload block lands in the

@@ -128,60 +128,115 @@ parser sizes the MPDU at its worst case, W = 2 (floor(L / 16) + 3) words if L
 mod 16 is above 4, else 2 (floor(L / 16) + 2). W covers every layout of
 Staging layout, and is 1,436 words for the longest valid MPDU (11,454 bytes).
 
-* ``rxsec`` starts an MPDU only when W words are free. Once started, an MPDU
-  never waits for space.
-* ``rxsec_s32`` starts an MPDU when the smaller of W and a start window of 256
-  words is free. Each later word of that MPDU is written only in a cycle after
-  one in which fewer than 4,095 words were in use, so the writer can fill
-  staging to its last word and then waits until the drain frees the oldest
-  region. Its staging holds two regions of the longest MPDU (1,434 words each
-  for CCMP-128 with a QoS header) with 1,228 words left, so a third such MPDU
-  starts to land while the first two are in the lanes.
+Both designs start an MPDU early, as ``EARLY_START`` in the configuration
+package selects. The parser starts an MPDU once the smaller of W and a start
+window of 256 words is free. It copies the first four words while the header
+is decoded, allocates the MPDU's tag and table entry before word 4, and then
+writes each later word only in a cycle after one in which fewer than S - 1
+words were in use, S being the staging size (2,048 words in ``rxsec``, 4,096
+in ``rxsec_s32``). The room check is registered from the previous cycle's
+pointers, before that cycle's own write, so it asks for one word more than
+the write needs. Back-to-back writes therefore fill staging to its last word,
+and the writer then waits word by word until the drain frees the oldest
+region. The start check and the tag count are registered too. After
+``free_ptr`` moves, the writer can write in the next cycle (in the second one
+after a tag is freed), and ``rx_tready`` rises two cycles after that write
+(interface specification, Timing).
 
-The early start is correct whenever the largest MPDU fits in staging, so eight
-banks could use it too. ``rxsec`` keeps the rule of release 1.2 because it is
-released, and ``EARLY_START`` in the parser is set from the bank count so that
-``rxsec``'s RTL stays release 1.2's: it is on where staging holds two
-worst-case MPDUs beside the start window, which is only ``rxsec_s32``. Each
-design's file list names one configuration package, and ``rxsec_s32``'s flow
-stops unless it finds sixteen staging banks.
+The early start needs one MPDU of the largest size to fit in staging alone,
+so the parser stops at elaboration when ``EARLY_START`` is set and staging
+holds fewer than 1,436 words. Release 1.2 of ``rxsec`` started an MPDU only
+once all W words were free, and then never waited for space.
 
-While the writer waits, its four-beat queue fills and ``rx_tready`` falls
-(interface specification, Timing). Nothing that frees staging depends on the
-MPDU being written: every MPDU ahead of it is already in staging, the lanes and
-the drain read only words before ``wr_ptr``, lanes take jobs in arrival order,
-and the drain frees in arrival order. The wait therefore ends once the drain
-has completed the oldest MPDUs, for which both outputs must take their beats
-and descriptors. With an output held, the wait has no bound. An MPDU that the
-writer has started but not allocated holds everything behind it while a key
-install holds it, as in ``rxsec``. An MPDU cut short while staging is full
-writes its zero words up to ``end_ptr`` word by word as room appears, and a
-region may wrap past the last word while the writer waits on it. Two
-assertions in the parser hold the words in use to the staging size and every
-write to a free word.
+In ``rxsec``, CCMP-128 MPDUs of 11,454 bytes back to back take regions of
+1,434 words each (6 for the headers, 1,426 for the payload and 2 for the
+MIC):
 
-The table gives examples with CCMP-128 MPDUs of 11,454 bytes (regions of
-1,434 words) and of 1,500 bytes (W = 192), with both outputs ready.
+1. The first lands whole in words 0 to 1,433, and its job goes to lane 0.
+2. The second starts at once, because 614 words are free, and its job goes to
+   lane 1 as soon as its header region is written. It lands 614 words, which
+   fills staging to its last word, and then waits word by word. Lane 1
+   decrypts those 614 words and then waits for the rest.
+3. When the drain frees the first, the second's other 820 words land. The
+   third then starts on the 614 words that are free, lands them and waits for
+   the second's free, and its job goes to lane 0.
 
-=======================================  ==================  ==================================
-Case                                     ``rxsec``           ``rxsec_s32``
-=======================================  ==================  ==================================
-First 11,454-byte MPDU, staging empty    starts              starts
-Second one, first in lane 0              waits for the       starts and lands whole, job to
-                                         first's free        lane 1
-Third one, first two in the lanes        (not reached)       starts, lands 1,228 words, then
-                                                             waits word by word for the first's
-                                                             free; its job waits for a lane
-A 1,500-byte MPDU behind the third       (not reached)       waits until the third has landed
-                                                             whole
-1,500-byte MPDU, 100 words free          waits               waits (192 words needed)
-1,500-byte MPDU, 300 words free          starts              starts
-11,454-byte MPDU, 300 words free         waits               starts, then waits word by word
-1,500-byte MPDUs (regions of 190         the 11th waits      the 17th waits for a tag (3,040
-words), none freed yet                   for space           words in use)
-11,454-byte MPDU cut short while         not reached         its zero words wait word by word
-staging is full
-=======================================  ==================  ==================================
+Every later MPDU repeats step 3, so one MPDU leaves every 8,222 cycles, where
+release 1.2 took 14,342 (runs throughput-r13-01 and throughput-01). In
+``rxsec_s32`` the first two such MPDUs land whole (2,868 words), and the third
+starts, lands 1,228 words and waits word by word for the first's free while
+its job waits for a lane.
+
+The parser also stalls with all 16 tags in use (see MPDU table). While the
+writer waits, its four-beat queue fills, then the scanner's, and
+``rx_tready`` falls (interface specification, Timing). The table gives the
+cases, with CCMP-128 MPDUs of 11,454 bytes (regions of 1,434 words, W =
+1,436) and of 1,500 bytes (regions of 190 words, W = 192), and both outputs
+ready unless the case says otherwise.
+
+=========================================  ===================================  ===================================
+Case                                       ``rxsec``                            ``rxsec_s32``
+=========================================  ===================================  ===================================
+First 11,454-byte MPDU, staging empty      starts and lands whole, job to       starts and lands whole, job to
+                                           lane 0                               lane 0
+Second one, first in lane 0                starts, job to lane 1, lands 614     starts and lands whole, job to
+                                           words, then waits word by word for   lane 1
+                                           the first's free
+Third one                                  waits until the second has landed    starts with both ahead in the
+                                           whole after the first's free, then   lanes, lands 1,228 words, then
+                                           starts, lands 614 words and waits    waits word by word for the first's
+                                           for the second's free                free, and its job waits for a lane
+A 1,500-byte MPDU behind one that waits    waits until that MPDU has landed     waits until that MPDU has landed
+word by word                               whole                                whole
+1,500-byte MPDU, 100 words free            waits (192 words needed)             waits (192 words needed)
+1,500-byte MPDU, 300 words free            starts                               starts
+11,454-byte MPDU, 300 words free           starts, then waits word by word      starts, then waits word by word
+1,500-byte MPDUs, none freed yet           the 11th waits for space (1,900      the 17th waits for a tag (3,040
+                                           words in use, 148 free)              words in use)
+Staging full, every word in use            the writer stops and writes again    as ``rxsec``
+                                           in the cycle after ``free_ptr``
+                                           moves
+``pt_tready`` or ``desc_ready`` held low   the drain completes nothing, so      as ``rxsec``
+                                           nothing is freed, and the writer
+                                           waits as long as the output is held
+                                           and goes on once it takes beats
+11,454-byte MPDU cut short while staging   its zero words up to ``end_ptr``     as ``rxsec``
+is full                                    wait for room word by word, as data
+                                           words do, and ``rx_tready`` stays
+                                           low until the fill ends
+Core reset while an MPDU lands word by     pointers, tags and queues return     as ``rxsec``
+word                                       to their reset values in the same
+                                           cycle in every unit, and that MPDU
+                                           and all of staging are dropped
+=========================================  ===================================  ===================================
+
+No allocation state can deadlock, for these reasons:
+
+* Every region ahead of the writer is complete. The parser writes one MPDU at
+  a time, and an MPDU cut short is filled with zero words up to its
+  ``end_ptr``.
+* Lanes and the drain read only words before ``wr_ptr``, so their work on the
+  regions ahead never waits for the writer. Only the lane that holds the job
+  of the MPDU being written waits for words.
+* Lanes take jobs in arrival order, and the drain completes and frees in
+  arrival order. The oldest region is always the next one freed, and it
+  depends on nothing newer than itself.
+* One MPDU of the largest size fits in staging alone, so the MPDU being
+  written never fills staging by itself. Whenever the writer waits, at least
+  one complete region lies ahead of it. The region of an MPDU holds an even
+  number of words, two or more (a length-error record takes a tag and no
+  words), so one free of it meets the room check. Once every region ahead is
+  freed, staging is empty and a start window of 256 words is free.
+* With an output held, the drain cannot complete the oldest MPDU and the wait
+  has no bound, but no state is lost. The lanes finish their jobs on
+  complete regions meanwhile, and the chain above resumes once the output
+  takes beats again.
+
+An MPDU that the writer has started but not allocated holds everything behind
+it while a key install holds its context, as in release 1.2. A region may
+wrap past the last word while the writer waits on it. Two assertions in the
+parser hold the words in use to the staging size and every write to a free
+word.
 
 MPDU table
 ----------
@@ -519,34 +574,45 @@ A 1,500-byte CCMP-128 payload is 94 blocks. With B0 and two AAD blocks a lane
 needs (94 + 3) x 20 = 1,940 cycles and a few of set-up, about 765 bytes per
 1,000 cycles. The specification's limit is 750 per lane.
 
-The table gives the measured rate of both lanes with MPDUs of one length back
-to back on three links and no back-pressure (``rxsec``: run throughput-01;
+The table gives the measured rate of both lanes with MPDUs back to back on
+three links and no back-pressure (``rxsec`` 1.3: run throughput-r13-01;
+release 1.2: run throughput-01, and maxmpdu-01 for the mixed lengths;
 ``rxsec_s32``: run maxmpdu-01). The length is the delimiter's, from the MAC
-header to the FCS, and rates are bytes per 1,000 cycles.
+header to the FCS, and rates are bytes per 1,000 cycles. The mixed case
+repeats CCMP-128 MPDUs of 11,454, 64, 1,500, 256, 4,000, 11,454, 700 and 64
+bytes, 3,878 bytes on average over the measured window.
 
-========  ===========  ==============  ===========  ==================
-Cipher    MPDU bytes   Payload rate    MPDU rate    Payload rate,
-                                                    ``rxsec_s32``
-========  ===========  ==============  ===========  ==================
-CCMP-128  64           336             1,196        336
-CCMP-128  256          1,210           1,475        1,210
-CCMP-128  1,500        1,536           1,585        1,538
-CCMP-128  11,454       795             798          1,591
-GCMP-256  64           400             2,560        400
-GCMP-256  256          1,828           2,316        1,828
-GCMP-256  1,500        2,202           2,284        2,202
-GCMP-256  11,454       1,136           1,141        2,275
-========  ===========  ==============  ===========  ==================
+========  ===========  ============  ============  ============  ==============
+Cipher    MPDU bytes   Payload       MPDU rate,    Payload       Payload rate,
+                       rate,         ``rxsec``     rate,         ``rxsec_s32``
+                       ``rxsec``     1.3           release 1.2
+                       1.3
+========  ===========  ============  ============  ============  ==============
+CCMP-128  64           336           1,196         336           336
+CCMP-128  256          1,210         1,475         1,210         1,210
+CCMP-128  1,500        1,536         1,585         1,536         1,538
+CCMP-128  11,454       1,387         1,393         795           1,591
+CCMP-128  mixed        1,211         1,225         1,002         1,561
+GCMP-256  64           400           2,560         400           400
+GCMP-256  256          1,828         2,316         1,828         1,828
+GCMP-256  1,500        2,202         2,284         2,202         2,202
+GCMP-256  11,454       1,985         1,994         1,136         2,275
+========  ===========  ============  ============  ============  ==============
 
 Against the three links' peak of about 1,070 bytes per 1,000 cycles, two
-lanes of ``rxsec`` fall short only with CCMP-128 MPDUs of 11,454 bytes. Such
-an MPDU takes 1,434 of staging's 2,048 words, so the next one cannot be
-allocated until the drain has freed it, and one lane works while the other
-waits. Two MPDUs of up to about 8,160 bytes fit side by side. In
-``rxsec_s32`` two of the longest MPDUs fit, and a third starts to land, so
-both lanes stay busy (99% of the cycles) and the rate doubles. Short MPDUs spend most of their cycles
-on the nonce, AAD and MIC blocks, so a 64-byte MPDU carries only 336 (CCMP-128)
-or 400 (GCMP-256) payload bytes per 1,000 cycles.
+lanes of ``rxsec`` 1.3 keep up at every length, with 1,393 MPDU bytes for
+CCMP-128 MPDUs of 11,454 bytes. Release 1.2 fell short there (798 MPDU
+bytes). Such an MPDU takes 1,434 of staging's 2,048 words, so with the whole
+worst case needed at the start the next one waited for its free, and one lane
+worked while the other waited. With the early start the next one lands 614
+words and its lane decrypts them meanwhile, so the lanes hold a job 92% of
+the time and an MPDU leaves every 8,222 cycles instead of 14,342 (see
+Allocation). In ``rxsec_s32`` two of the longest MPDUs fit, and a third starts
+to land, so both lanes stay busy (99% of the cycles) and the rate doubles.
+Up to 1,500 bytes the lanes set the rate, and the figures of the three
+columns agree within 2 bytes. Short MPDUs spend most of their cycles on the
+nonce, AAD and MIC blocks, so a 64-byte MPDU carries only 336 (CCMP-128) or
+400 (GCMP-256) payload bytes per 1,000 cycles.
 
 Staging ports
 -------------
@@ -1032,3 +1098,11 @@ Changes after the freeze:
   review of their own, which saw the requirements and the changed texts
   only, and its findings and their outcomes are recorded in the design review
   (Review of the release 1.2 texts).
+* The early start in ``rxsec``'s staging, release 1.3, for the design
+  review's M5.2 and run early-start-01, in which a copy of the RTL with the
+  early start on gave 1,387 payload bytes per 1,000 cycles with 11,454-byte
+  CCMP-128 MPDUs against release 1.2's 795. ``EARLY_START`` moved from the
+  parser, where the bank count set it, into the configuration package, and is
+  on in both designs. ``rxsec``'s parser gains the start window and the
+  registered room check (see Allocation). No port, register or field
+  changes. Run throughput-r13-01 measured the release 1.3 RTL.
