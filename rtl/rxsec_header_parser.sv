@@ -2,9 +2,8 @@
 // queue; the first six beats of each MPDU are also captured, and a short
 // pipeline decodes the MAC and CCMP/GCMP header from the capture, looks up the
 // key context and sizes the MPDU while its beats wait in the queue. The writer
-// starts an MPDU once its worst-case size fits (in rxsec_s32's larger staging, once
-// the smaller of that and a 256-word start window fits, and each later word then
-// waits for room), copies the first four words as
+// starts an MPDU once the smaller of its worst-case size and a 256-word start
+// window fits, each later word then waits for room, copies the first four words as
 // they are (they are header in every layout), and needs the allocation only
 // before word 4. It then lays out header, payload and MIC regions through a
 // byte shifter, one staging word a cycle, and fills in the MPDU table.
