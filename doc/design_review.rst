@@ -794,3 +794,89 @@ document, and ran nothing. The findings and what became of them:
        with more than 0.47 ns to spare in sign-off's timing of the final
        layout. Moving ``reg_clk`` to the notch edge would shorten its tree
        but was not tried.
+
+Review of release 1.3
+---------------------
+
+Before its layout, the plan of ``rxsec`` release 1.3 (the tail finding, the early
+start in eight-bank staging, the fresh layout) was reviewed against the
+requirements, the specification and the interface specification. The review saw
+only those and the plan, no RTL, testbench, flow, run or other document, and ran
+nothing. The findings and what became of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 50
+
+   * - Ref.
+     - Finding
+     - Outcome
+   * - M6.1
+     - The 256-word start window stops a long MPDU behind a medium one. With
+       CCMP-128 MPDUs alternating 11,454 and 2,862 bytes, the review
+       estimated about 998 bytes per 1,000 cycles against the links' peak of
+       1,067, and the specification claimed that the lanes keep up at every
+       length. (major)
+     - Open.
+   * - M6.2
+     - The receive-stall derivation covers only the wait for room, not the
+       zero fill of an MPDU cut short or the reorder stage's read-out ahead
+       of a free. (minor)
+     - Open.
+   * - M6.3
+     - After a receive gap the room check can stop the writer with one word
+       free, a stall cause that the interface's list did not give. (minor)
+     - Open.
+   * - M6.4
+     - Whether a length-error record takes the start check is not stated,
+       and W for the longest length exceeds ``rxsec``'s staging. (minor)
+     - Open.
+   * - M6.5
+     - Key copy writes before the last block leaves staging can stall the
+       lane after its read request and lengthen the tail, with nothing
+       contending inside the counted interval; the review's case gives 27
+       cycles. (major)
+     - Open.
+   * - M6.6
+     - The monitor counts key writes in a window fitted to one trace rather
+       than the lane's own stalls, and jobs whose MIC is not yet in staging
+       go untimed and uncounted. (minor)
+     - Open.
+   * - M6.7
+     - Both specifications still carried the old tail text: the start point
+       "lands in the lane", the unexplained one-cycle difference and
+       "meanwhile" as the contention rule. (minor)
+     - Open.
+   * - M6.8
+     - Window moves and session writes count an MPDU's arrival at its
+       allocation, while the interface counts it when the MPDU starts on the
+       stream, so an MPDU waiting for the start window can come out ``old``
+       where the interface promises it in sequence. (minor)
+     - Open.
+   * - M6.9
+     - The receive stream after a core reset in the middle of a packet is
+       not specified, and a false delimiter in the rest of the payload could
+       open a spurious MPDU. (minor)
+     - Open.
+   * - M6.10
+     - The frozen notch is 77.76 um high, 44.4% of the height, not the
+       requirements' 45% (78.73 um), so the block covers a strip of about
+       102 um2 of the MAC memories' corner. (major)
+     - Open.
+   * - M6.11
+     - Starting utilization is 64.4% against 64%, and the register counts
+       and chain lengths of release 1.3 are not stated. (minor)
+     - Open.
+   * - M6.12
+     - The plan's figures are the flow's own timing, without hold at SS, the
+       Vt mix or a check of the PN SRAM's output registers' hold after its
+       earlier clock. (minor)
+     - Open.
+   * - M6.13
+     - A fresh layout may change the LEF's antenna figures or supply pins,
+       so integration could not keep its LEF. (minor)
+     - Open.
+   * - M6.14
+     - Static IR drop should be judged with release 1.3's activity, in which
+       both lanes are busy most of the time with long MPDUs. (minor)
+     - Open.
