@@ -1562,6 +1562,55 @@ def held_sweep(traffic):
     return case.finish()
 
 
+# Tail sweep: CCMP-128 and GCMP-256 payloads of one to four blocks, full and partial,
+# played at several receive gap settings by tests/lane_tail/sweep.sh. tail_gaps sends the
+# same traffic while the two installs still write the key copies, as the 30% gaps trial
+# did; with +gaps=30 +seed=3 its first CCMP-128 job takes 25 cycles.
+
+def tail_sweep(name="tail_sweep", settle=True):
+    traffic = Traffic(21)
+    case = CaseWriter(name, lanes=LANES)
+    ccmp_key = traffic.key()
+    gcmp_key = traffic.key(32)
+    for link in range(3):
+        case.write(keymap(link, 0, 0), 0x10 | 0)
+        case.write(keymap(link, 0, 1), 0x10 | 1)
+    case.install(0, ccmp_key)
+    case.install(1, gcmp_key)
+    # Let the installs' key copy writes end before the traffic, so they stall no job here
+    if settle:
+        case.idle(600)
+
+    sizes = []
+    for repeat in range(6):
+        for blocks in range(1, 5):
+            for gcmp in (False, True):
+                size = 16 * blocks if repeat % 2 == 0 else 16 * blocks - traffic.random.randint(1, 15)
+                sizes.append((gcmp, size))
+    # The first job stays a one-block CCMP-128 MPDU, the shape of the 30% gaps trial
+    first = sizes.pop(0)
+    traffic.random.shuffle(sizes)
+    sizes.insert(0, first)
+
+    pn = 1
+    burst = 0
+    while sizes:
+        count = min(len(sizes), traffic.random.randint(1, 3))
+        frames = []
+        for gcmp, size in sizes[:count]:
+            frame = traffic.qos(pn & 0xFFF, size, tid=burst % 4)
+            if gcmp:
+                frames.append(traffic.gcmp(frame, gcmp_key, pn, key_id=1))
+            else:
+                frames.append(traffic.ccmp(frame, ccmp_key, pn))
+            pn += 1
+        del sizes[:count]
+        case.beats(ampdu(frames), link=burst % 3)
+        burst += 1
+    read_counters(case)
+    return case.finish()
+
+
 # Lane-level tail test: key copy rows, staging words and jobs for one lane
 
 def lane_tail():
@@ -1603,6 +1652,7 @@ GENERATORS = {
     "workload": workload, "vectors_r8": vectors_r8, "mixed": mixed, "r4": r4, "r5": r5,
     "r6": r6, "r7": r7, "order": order, "m3_windows": m3_windows,
     "interleave": interleave, "mld": mld, "resets": resets, "lane_tail": lane_tail,
+    "tail_sweep": tail_sweep, "tail_gaps": lambda: tail_sweep("tail_gaps", settle=False),
 }
 
 
