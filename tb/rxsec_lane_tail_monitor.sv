@@ -1,87 +1,135 @@
-// Lane tails of every job, bound into each rxsec_lane by tests/run_bench.sh
+// Lane tails of every job, bound into each rxsec_lane by tests/run_bench.sh and tests/lane_tail/sweep.sh
 module rxsec_lane_tail_monitor
   import rxsec_pkg::*;
 #(
-  parameter int TAIL_LIMIT = 23,
-  parameter int MIC_SLACK = 4
+  parameter int TAIL_LIMIT = 23
 ) (
-  input logic      clk,
-  input logic      rst,
-  input logic      issue_valid,
-  input lane_job_t issue_job,
-  input logic      st_rvalid,
-  input logic      done,
-  input logic      key_we
+  input logic              clk,
+  input logic              rst,
+  input logic              issue_valid,
+  input lane_job_t         issue_job,
+  input logic [PTR_W-1:0]  wr_ptr,
+  input logic              st_req,
+  input logic              st_we,
+  input logic [ADDR_W-1:0] st_addr,
+  input logic              st_rvalid,
+  input logic              done,
+  input logic              key_we
 );
 
-  longint cycle = 0;
-  bit     active = 1'b0;
-  bit     gcmp;
-  int     payload_words;
-  int     landed;
-  longint last_block_cycle;
-  longint mic_cycle;
-  bit     key_write;
-  int     ccmp_jobs = 0;
-  int     ccmp_max = -1;
-  int     ccmp_min = -1;
-  int     gcmp_jobs = 0;
-  int     gcmp_max = -1;
-  int     contended_jobs = 0;
-  int     contended_max = -1;
+  int limit = TAIL_LIMIT;
+  bit job_lines = 1'b0;
+
+  initial begin
+    if ($value$plusargs("tail_limit=%d", limit))
+      $display("%m: tail limit %0d cycles", limit);
+    job_lines = $test$plusargs("tail_jobs");
+  end
+
+  longint            cycle = 0;
+  bit                active = 1'b0;
+  bit                gcmp;
+  int                body_bytes;
+  logic [PTR_W-1:0]  payload_ptr;
+  int                payload_words;
+  logic [ADDR_W-1:0] last_block_addr;
+  int                landed;
+  longint            start_cycle;
+  bit                requested;
+  int                key_writes;
+  bit                mic_staged;
+  bit [1:0]          key_before = '0;
+
+  int ccmp_jobs = 0;
+  int ccmp_max = -1;
+  int ccmp_min = -1;
+  int key_jobs = 0;
+  int key_max = -1;
+  int late_jobs = 0;
+  int late_max = -1;
+  int gcmp_jobs = 0;
+  int gcmp_max = -1;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
+    key_before <= {key_before[0], key_we === 1'b1};
     if (rst !== 1'b0) begin
       active <= 1'b0;
     end else if (issue_valid === 1'b1) begin
       active <= 1'b1;
       gcmp <= issue_job.gcmp;
+      body_bytes <= int'(issue_job.body_bytes);
+      payload_ptr <= issue_job.payload_ptr;
       payload_words <= 2 * ((int'(issue_job.body_bytes) + 15) / 16);
+      last_block_addr <= ADDR_W'(issue_job.payload_ptr) + ADDR_W'(2 * ((int'(issue_job.body_bytes) + 15) / 16) - 2);
       landed <= 0;
-      last_block_cycle <= -1;
-      mic_cycle <= -1;
-      key_write <= 1'b0;
+      start_cycle <= -1;
+      requested <= 1'b0;
+      key_writes <= 0;
+      mic_staged <= 1'b0;
     end else if (active) begin
+      // The lane times the read of the last block, so a key copy write from two cycles
+      // before its first word's request on stalls the lane after the read is on its way.
+      if (!requested && payload_words > 0 && st_req === 1'b1 && st_we === 1'b0 &&
+          st_addr === last_block_addr) begin
+        requested <= 1'b1;
+        key_writes <= key_writes + int'(key_before[0]) + int'(key_before[1]) + int'(key_we === 1'b1);
+      end else if (requested && key_we === 1'b1) begin
+        key_writes <= key_writes + 1;
+      end
+
+      // Start: the bank's output register holds the last block's second word
       if (st_rvalid === 1'b1) begin
         landed <= landed + 1;
-        if (landed + 1 == payload_words)
-          last_block_cycle <= cycle;
-        if (landed + 1 > payload_words)
-          mic_cycle <= cycle;
+        if (landed + 1 == payload_words) begin
+          start_cycle <= cycle;
+          mic_staged <= PTR_W'(wr_ptr - payload_ptr) > PTR_W'(payload_words);
+        end
       end
-      // A key copy write in the cycle that the last block lands counts too
-      if ((last_block_cycle >= 0 || (st_rvalid === 1'b1 && landed + 1 == payload_words)) && key_we === 1'b1)
-        key_write <= 1'b1;
+
       if (done === 1'b1) begin
         active <= 1'b0;
-        if (payload_words > 0 && last_block_cycle >= 0)
-          judge(int'(cycle - last_block_cycle), key_write || key_we === 1'b1,
-                mic_cycle < 0 || mic_cycle - last_block_cycle > MIC_SLACK);
+        if (payload_words > 0 && start_cycle >= 0)
+          judge(int'(cycle - start_cycle));
       end
     end
   end
 
-  // The tail runs from the landing of the last payload block's second word to done. Key
-  // copy writes and a MIC that reaches staging late lengthen it by design, so such
-  // CCMP-128 jobs are counted apart and only the others are held to TAIL_LIMIT.
-  function automatic void judge(input int tail, input bit key_written, input bit mic_late);
+  // Jobs with key copy writes in the window are held to one cycle more per write. A MIC
+  // that was not yet in staging at the start has no bound, since the stream decides it.
+  function automatic void judge(input int tail);
+    string kind;
+    kind = !mic_staged ? "late_mic" : key_writes > 0 ? "key_writes" : "clean";
+    if (job_lines)
+      $display("TAIL %m %s bytes %0d tail %0d key_writes %0d mic %s class %s",
+               gcmp ? "gcmp" : "ccmp", body_bytes, tail, key_writes,
+               mic_staged ? "staged" : "late", kind);
     if (gcmp) begin
       gcmp_jobs++;
       if (tail > gcmp_max)
         gcmp_max = tail;
-    end else if (key_written || mic_late) begin
-      contended_jobs++;
-      if (tail > contended_max)
-        contended_max = tail;
+    end else if (kind == "late_mic") begin
+      late_jobs++;
+      if (tail > late_max)
+        late_max = tail;
+    end else if (kind == "key_writes") begin
+      key_jobs++;
+      if (tail > key_max)
+        key_max = tail;
+      if (tail > limit + key_writes) begin
+        $display("%m: CCMP-128 tail of %0d cycles with %0d key copy writes, limit %0d", tail,
+                 key_writes, limit + key_writes);
+        $display("BENCH FAIL");
+        $finish;
+      end
     end else begin
       ccmp_jobs++;
       if (tail > ccmp_max)
         ccmp_max = tail;
       if (ccmp_min < 0 || tail < ccmp_min)
         ccmp_min = tail;
-      if (tail > TAIL_LIMIT) begin
-        $display("%m: CCMP-128 tail of %0d cycles without contention, limit %0d", tail, TAIL_LIMIT);
+      if (tail > limit) begin
+        $display("%m: CCMP-128 tail of %0d cycles without contention, limit %0d", tail, limit);
         $display("BENCH FAIL");
         $finish;
       end
@@ -89,8 +137,8 @@ module rxsec_lane_tail_monitor
   endfunction
 
   final
-    $display("FIGURE lane_tail %m ccmp %0d..%0d (%0d jobs) contended %0d (%0d) gcmp %0d (%0d)",
-             ccmp_min, ccmp_max, ccmp_jobs, contended_max, contended_jobs, gcmp_max, gcmp_jobs);
+    $display("FIGURE lane_tail %m ccmp %0d..%0d (%0d jobs) key_writes %0d (%0d) late_mic %0d (%0d) gcmp %0d (%0d)",
+             ccmp_min, ccmp_max, ccmp_jobs, key_max, key_jobs, late_max, late_jobs, gcmp_max, gcmp_jobs);
 
 endmodule
 
@@ -100,6 +148,10 @@ bind rxsec_lane rxsec_lane_tail_monitor u_tail_monitor (
   .rst         (rst),
   .issue_valid (issue_valid),
   .issue_job   (issue_job),
+  .wr_ptr      (wr_ptr),
+  .st_req      (st_req),
+  .st_we       (st_we),
+  .st_addr     (st_addr),
   .st_rvalid   (st_rvalid),
   .done        (done),
   .key_we      (key_we)
