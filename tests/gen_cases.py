@@ -1617,9 +1617,13 @@ def lane_tail():
     traffic = Traffic(13)
     key = traffic.key()
     lines = [f"K {row:02x} {value:032x}" for row, value in enumerate(key_copy_rows(key), start=16 * 2)]
-    jobs = [(0x010, 1500, 0, False), (0x7fe, 20, 1, False), (0x300, 100, 2, True),
-            (0x400, 1500, 3, True), (0x100, 17, 4, False)]
-    for payload_ptr, size, tag, bad_mic in jobs:
+    jobs = [(0x010, 1500, 0, False, None), (0x7fe, 20, 1, False, None), (0x300, 100, 2, True, None),
+            (0x400, 1500, 3, True, None), (0x100, 17, 4, False, None)]
+    # One-block jobs, each with one key copy write placed from five cycles before the
+    # request of its block to 26 after it, behind one without a write
+    offsets = [None] + list(range(-5, 27))
+    jobs += [(0x500 + 4 * i, 16, (5 + i) % 16, False, offset) for i, offset in enumerate(offsets)]
+    for payload_ptr, size, tag, bad_mic, offset in jobs:
         frame = traffic.qos(tag, size, tid=tag % 8)
         protected = protect_ccmp(frame, key, 0x10000 + tag, corrupt_mic=bad_mic)
         header = protected[:26]
@@ -1640,6 +1644,8 @@ def lane_tail():
         for i in range(2):
             address = (payload_ptr + words + i) % 2048
             lines.append(f"S {address:03x} {int.from_bytes(mic_block[8 * i:8 * i + 8], 'little'):016x}")
+        if offset is not None:
+            lines.append(f"W {offset & 0xFF:02x}")
         lines.append(f"J {tag:x} {payload_ptr:03x} {size:04x} 2 {int.from_bytes(nonce, 'little'):026x} "
                      f"{int.from_bytes(aad, 'little'):060x} {len(aad):02x} {int(not bad_mic):x}")
     lines.append("E")

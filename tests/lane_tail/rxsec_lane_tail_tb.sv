@@ -127,8 +127,21 @@ module rxsec_lane_tail_tb;
     #(SKEW_NS);
   endtask
 
-  // One job: issue, follow the reads, wait for the verdict, check the write-back
+  // One job: issue, follow the reads, wait for the verdict, check the write-back. A W
+  // record arms one key copy write for the next job, at an offset from the cycle in which
+  // the last job without a write sent the read of its last block's first word.
   int worst_tail;
+  bit write_armed = 1'b0;
+  int write_offset;
+  longint reference_request = -1;
+  int reference_tail;
+  int window_first = 99;
+  int window_last = -99;
+  int write_lead;
+
+  initial
+    if (!$value$plusargs("key_write_lead=%d", write_lead))
+      write_lead = 2;
 
   task automatic run_job(input string line, ref logic [ADDR_W-1:0] check_addr[$], ref logic [63:0] check_data[$]);
     lane_job_t job;
@@ -137,6 +150,9 @@ module rxsec_lane_tail_tb;
     int blocks;
     longint last_read_cycle;
     longint issue_cycle;
+    longint request_cycle;
+    longint write_cycle;
+    bit with_write;
     int waited;
     int tail;
     string verdict;
@@ -163,11 +179,19 @@ module rxsec_lane_tail_tb;
     #(SKEW_NS);
     issue_valid = 1'b0;
     last_read_cycle = -1;
+    request_cycle = -1;
+    with_write = write_armed;
+    write_armed = 1'b0;
+    if (with_write && reference_request < 0)
+      fail("W record before any job without a key write");
+    write_cycle = issue_cycle + reference_request + longint'(write_offset);
     waited = 0;
     forever begin
       @(posedge clk);
       if (cycle == issue_cycle + 1 && busy !== 1'b1)
         fail("busy not raised in the cycle after issue_valid");
+      if (st_req && !st_we && st_addr == last_word - ADDR_W'(1) && request_cycle < 0)
+        request_cycle = cycle;
       if (st_rvalid && output_addr == last_word)
         last_read_cycle = cycle;
       if (done === 1'b1)
@@ -175,6 +199,20 @@ module rxsec_lane_tail_tb;
       waited++;
       if (waited > JOB_LIMIT)
         fail($sformatf("watchdog: no done for tag %0d", job.tag));
+      // Row 0 belongs to context 0, which no job uses
+      if (with_write && cycle + 1 == write_cycle) begin
+        #(SKEW_NS);
+        key_we = 1'b1;
+        key_addr = 8'h00;
+        key_wdata = '0;
+      end else if (key_we) begin
+        #(SKEW_NS);
+        key_we = 1'b0;
+      end
+    end
+    if (key_we) begin
+      #(SKEW_NS);
+      key_we = 1'b0;
     end
     if (busy !== 1'b0)
       fail("busy still high with done");
@@ -184,12 +222,34 @@ module rxsec_lane_tail_tb;
       fail($sformatf("tag %0d: done_mic_ok %b, expected %b", job.tag, done_mic_ok, mic_expected));
     if (last_read_cycle < 0)
       fail($sformatf("tag %0d: the last payload block was never read", job.tag));
+    if (request_cycle < 0)
+      fail($sformatf("tag %0d: the last payload block's first word was never requested", job.tag));
     tail = int'(cycle - last_read_cycle);
     verdict = mic_expected ? "good" : "bad";
-    $display("tag %0d: %0d payload bytes, %0d cycles from issue, tail %0d cycles, MIC %s",
-             job.tag, job.body_bytes, cycle - issue_cycle, tail, verdict);
-    if (tail > worst_tail)
-      worst_tail = tail;
+    if (!with_write) begin
+      $display("tag %0d: %0d payload bytes, %0d cycles from issue, tail %0d cycles, MIC %s",
+               job.tag, job.body_bytes, cycle - issue_cycle, tail, verdict);
+      reference_request = request_cycle - issue_cycle;
+      reference_tail = tail;
+      if (tail > worst_tail)
+        worst_tail = tail;
+    end else begin
+      // A write from two cycles before the request on can add one cycle, an earlier one none.
+      // +key_write_lead=N moves that bound for the script's negative run.
+      $display("tag %0d: %0d payload bytes, key copy write at %0d cycles from the request, tail %0d cycles, MIC %s",
+               job.tag, job.body_bytes, write_offset, tail, verdict);
+      if (write_offset < -write_lead && tail != reference_tail)
+        fail($sformatf("tag %0d: a key copy write %0d cycles before the request gave a tail of %0d",
+                       job.tag, -write_offset, tail));
+      if (tail > reference_tail + 1)
+        fail($sformatf("tag %0d: one key copy write gave a tail of %0d", job.tag, tail));
+      if (tail == reference_tail + 1) begin
+        if (write_offset < window_first)
+          window_first = write_offset;
+        if (write_offset > window_last)
+          window_last = write_offset;
+      end
+    end
 
     // Plaintext in place, padding bytes of a partial last block as zero
     repeat (4) step();
@@ -254,6 +314,12 @@ module rxsec_lane_tail_tb;
           check_addr.push_back(ADDR_W'(hex_field(line, 2, 3)));
           check_data.push_back(64'(hex_field(line, 6, 16)));
         end
+        "W": begin
+          if (line.len() != 4)
+            fail($sformatf("bad key write record '%s'", line));
+          write_offset = int'($signed(8'(hex_field(line, 2, 2))));
+          write_armed = 1'b1;
+        end
         "J": begin
           if (line.len() != 107)
             fail($sformatf("bad job record '%s'", line));
@@ -264,6 +330,8 @@ module rxsec_lane_tail_tb;
           if (jobs == 0)
             fail("no job in the case");
           $display("FIGURE ccmp_tail_cycles %0d", worst_tail);
+          if (window_last >= window_first)
+            $display("FIGURE ccmp_tail_key_write_cycles %0d..%0d", window_first, window_last);
           if (worst_tail > TAIL_LIMIT)
             fail($sformatf("tail of %0d cycles is above %0d", worst_tail, TAIL_LIMIT));
           if (!failed)
