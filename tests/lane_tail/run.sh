@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Lane-level CCMP-128 tail: builds the lane bench in Verilator and runs it from the project root
+# CCMP-128 tail: the lane bench alone, then the top-level sweep, in Verilator from the project root
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -17,4 +17,16 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps 
 }
 
 "$build/rxsec_lane_tail_tb" | tee "$build/run.log"
-tail -5 "$build/run.log" | grep -q "^BENCH PASS$"
+tail -5 "$build/run.log" | grep -q "^BENCH PASS$" || { echo "lane tail: FAIL"; exit 1; }
+
+# The key copy write bound must fail when it is set one cycle short
+"$build/rxsec_lane_tail_tb" +key_write_lead=1 > "$build/negative.log" 2>&1 || true
+if grep -q "cycles before the request gave a tail of 24" "$build/negative.log"; then
+  echo "lane tail negative: the key copy write bound fails when set one cycle short, as it should"
+else
+  echo "lane tail negative: FAIL: $(grep -B1 'BENCH' "$build/negative.log" | head -2 | tr '\n' ' ')"
+  exit 1
+fi
+
+# The same tail at the top level, over receive gaps
+tests/lane_tail/sweep.sh
