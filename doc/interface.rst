@@ -521,11 +521,12 @@ Plaintext rate         The stream can carry a beat in every cycle. MPDUs leave
 CCMP-128 tail          Inside the block, at most 25 cycles (the
                        specification's limit) from the cycle in which the last
                        payload block leaves staging to the lane's MIC verdict,
-                       when the received MIC is already in staging and no key
-                       install writes the key copies meanwhile. Each such
-                       write can add a cycle. The design gives 23 cycles
-                       (specification, CCMP-128 tail). The figure cannot be
-                       seen at the ports.
+                       when the received MIC's first word is in staging by
+                       that cycle and no key install writes the key copies
+                       from two cycles before the lane requests that block
+                       until the verdict. Each such write can add a cycle.
+                       The design gives 23 cycles (specification, CCMP-128
+                       tail). The figure cannot be seen at the ports.
 Receive stall          ``rx_tready`` is low only in a cycle in which at least
                        one of these holds: the core is in reset, staging has no
                        room for the next MPDU at its largest size (in
@@ -567,10 +568,10 @@ back to back. Their longest stall with both outputs ready was 1,703 cycles
 (run ``r5`` on the RTL of release 1.2).
 
 The testbench times the CCMP-128 tail with a monitor inside each lane, from
-the cycle in which the second word of the last payload block lands in the
-lane to the lane's ``done``, and holds an uncontended job to 23 cycles. Its
-start and end points are not those of the specification's count, and the two
-have not been matched cycle by cycle (design review, M4.21).
+the cycle in which the bank's output register holds the last payload block's
+second word to the lane's ``done``, which are the specification's two points
+(run tail-01). It holds a job without contention to 23 cycles, and a job whose
+only contention is key copy writes to 23 cycles and one per write.
 
 Registers
 ---------

@@ -504,13 +504,40 @@ Total, against 25                                           23
 The MAC is registered before the compare because the compare would
 otherwise follow the last round's AddRoundKey in the same cycle.
 
-The count starts at the staging output register, so from the lane's input
-register the table gives 22 cycles. The testbench's tail monitor counts from
-the cycle in which the second word of the last block lands in the lane to the
-lane's ``done``, and holds an uncontended job to 23 cycles (verification
-document, Timing figures). Its two points and the table's have not been
-matched cycle by cycle, so the one-cycle difference between the two counts
-is not explained (design review, M4.21).
+The staging buffer drives the lane's ``rvalid`` and ``rdata`` straight from
+the bank's output register, so the count starts in the cycle in which the lane
+sees the block's second word arrive. The lane issues the block's MAC load in
+that same cycle, and its input register takes the word at the end of it, so
+from the lane's input register the table gives 22 cycles. The count ends in the
+cycle of ``done``, in which the verdict register holds ``done_mic_ok``.
+
+Without contention means that neither of these holds:
+
+* A key copy write (``key_we``) falls in a cycle from two cycles before the
+  lane sends the read of the last block's first word until the verdict. The
+  lane has timed that read by then, so the cycle that each write stalls the
+  lane cannot be made up, and each such write lengthens the tail by at most
+  one cycle.
+* The received MIC's first word is not yet in staging (not before
+  ``wr_ptr``) in the cycle in which the last block leaves staging. The lane
+  then waits for the stream to write it, so the tail depends on the stream.
+
+For example, a 16-byte CCMP-128 job that arrived while two key installs were
+running (run tail-01) had key copy writes six cycles and one cycle before its
+start, after the lane had sent the block's read. The MAC load went two cycles
+after the block arrived, and the tail took 25 cycles.
+
+Waits at the staging banks are not contention for this count. A wait for the
+last block's words only moves the start, since the lane loads the block in the
+cycle in which its second word arrives. After the start the lane still reads
+the MIC and writes back the block's two words. Without waits these are done 16
+and 13 cycles before the last rounds need them, so only longer bank waits could
+lengthen the tail.
+
+The testbench's tail monitor counts between the same two cycles. It holds
+every CCMP-128 job without contention to the table's 23 cycles, and every job
+whose only contention is key copy writes to 23 cycles and one per write
+(verification document, Timing figures; run tail-01).
 
 Throughput
 ~~~~~~~~~~
