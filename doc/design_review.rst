@@ -628,9 +628,17 @@ does not stand in for the standard. The findings and what became of them:
      - Fixed in the text (interface, Timing; specification, CCMP-128 tail).
        The promise counts from the last block leaving staging, as the
        specification does, and says that the figure cannot be seen at the
-       ports. Open: the testbench's tail monitor counts from the block
-       landing in the lane to ``done`` and finds 23 cycles. Its points have
-       not been matched against the specification's count cycle by cycle.
+       ports. The monitor's points were then matched cycle by cycle (run
+       tail-01). Its start is the cycle in which the bank's output register
+       holds the block's second word, since staging drives the lane's
+       ``rvalid`` from that register, and its end is the verdict register,
+       so both counts give the table's 23 cycles. "Lands in the lane" was
+       wrong wording. The 30% gaps trial's 25-cycle job had two key copy
+       writes just before the start, which the monitor did not count. The
+       contention that the tail excludes is now stated exactly, the monitor
+       classes jobs by it, and the sweep of ``tests/lane_tail/sweep.sh``
+       (run tail-01) found every job without contention at 23 cycles. No
+       RTL change.
    * - M4.22
      - The rows on the plaintext rate and the receive stall were not exact.
        "Only its last beat can wait" clashed with in-order drain and left

@@ -411,52 +411,56 @@ and fails when one of them is broken.
   ``pt_tready`` is high. Only its last beat may wait, for the completion of
   the MPDU before it (``FIGURE drain_last_beat_wait``).
 * CCMP-128 tail. ``tb/rxsec_lane_tail_monitor.sv`` is bound into every lane
-  and times each job from the cycle in which the second word of the last
-  payload block lands in the lane to ``done``. A CCMP-128 job with no key copy
-  write in that time and with its MIC landed within 4 cycles of that word must
-  take at most 23 cycles. Other CCMP-128 jobs are counted apart as
-  contended, and GCMP-256 jobs apart again. The monitor names a module inside
-  the block, which the sign-off's bench may not do, so ``tests/run_bench.sh``
-  compiles it beside the testbench and the sign-off's runs go without it.
-  The monitor's 23 cycles are the lane's own figure, counted from the landing
-  in the lane. The interface specification (Timing) promises the
-  requirements' figure instead, at most 25 cycles from the last block
-  leaving staging; the lane tail test (``tests/lane_tail``) holds the lane to
-  that.
+  and times each job from the cycle in which the bank's output register holds
+  the last payload block's second word (the lane's ``st_rvalid`` with that
+  word) to ``done``. These are the specification's two points (CCMP-128
+  tail), matched cycle by cycle in run tail-01. The monitor classes each
+  CCMP-128 job by the specification's contention. A job whose received MIC's
+  first word was not yet before ``wr_ptr`` at the start is counted apart as a
+  late MIC, with no limit. Of the others, a job with no key copy write from
+  two cycles before the lane sent the read of the last block's first word
+  until ``done`` must take at most 23 cycles, and a job with such writes at
+  most 23 cycles and one per write. GCMP-256 jobs are counted apart again.
+  ``+tail_limit=N`` replaces the 23 cycles, and ``+tail_jobs`` prints a line
+  for every job. The monitor names a module inside the block, which the
+  sign-off's bench may not do, so ``tests/run_bench.sh`` compiles it beside
+  the testbench and the sign-off's runs go without it.
 
-A key copy write in the very cycle in which the last block's second word lands
-also counts as contention. Before this fix the monitor looked for writes only
-from the next cycle on. It then held a CCMP-128 job of ``mixed`` with a write
-in that cycle to the 23-cycle limit, and the run failed in the four-state
-simulator. With the fix, ``mixed`` has one contended job, of 25 cycles, in
-both simulators.
+Until run tail-01 the monitor counted only key copy writes from the start on
+and called a job contended when its MIC landed more than 4 cycles after the
+start. A job of the 30% gaps trial (runs mutants-seed3-03 and tail-01) then
+took 25 cycles with two key copy writes just before the start and failed as
+uncontended. With the exact classes, ``mld``'s one contended job of that
+monitor is a job without contention of 23 cycles, and the other seven are key
+copy write jobs.
 
 The figures below are from ``tests/run_bench.sh`` (both simulators) on the RTL
-of commit 11dc339, with the 12 runs and the scenarios added for the mutant
-draws up to that of the derivative (run mutants-s32-01), all of which passed
-in both simulators. The table gives the Verilator figures. The last column
-gives the number of GCMP-256 jobs and the longest of them, since the monitor
-reports only the longest per lane.
+of commit e2b66ed with the monitor of run tail-01, with the 12 runs and the
+scenarios added for the mutant draws up to that of the derivative (run
+mutants-s32-01), all of which passed in both simulators. The stall and
+plaintext figures are those of commit 11dc339 unchanged. The table gives the
+Verilator figures. The last two columns give the jobs with key copy writes and
+the GCMP-256 jobs, each with the longest of them, since the monitor reports
+only the longest per lane.
 
-==============  =======  ========  =========  ===============  ==========
-Run             Longest  Longest   Judged     CCMP-128 jobs    GCMP-256
-                stall    clean     plaintext  at 23 cycles     jobs,
-                         stall     beats      (contended,      longest
-                                              longest tail)
-==============  =======  ========  =========  ===============  ==========
-``workload``    1,555    1,555     0          40               0
-``vectors_r8``  1,492    145       0          11               2, 22
-``mixed``       1,384    4         31         46 (1, 25)       22, 31
-``r4``          260      37        0          1,641 (5, 27)    0
-``r5``          1,703    1,703     1,392      71 (1, 25)       48, 22
-``r6``          1,447    1,447     2,044      10               0
-``r7``          1,893    180       10         61               0
-``order``       4        0         0          9                1, 22
-``resets``      322      15        275        189              113, 22
-``m3_windows``  932      4         11         55               27, 31
-``interleave``  1,381    14        301        21               21, 31
-``mld``         1,510    7         0          53 (1, 23)       40, 31
-==============  =======  ========  =========  ===============  ==========
+==============  =======  ========  =========  ===========  ==========  ==========
+Run             Longest  Longest   Judged     CCMP-128     CCMP-128    GCMP-256
+                stall    clean     plaintext  jobs at 23   jobs with   jobs,
+                         stall     beats      cycles       key writes  longest
+==============  =======  ========  =========  ===========  ==========  ==========
+``workload``    1,555    1,555     0          40           0           0
+``vectors_r8``  1,492    145       0          11           0           2, 22
+``mixed``       1,384    4         31         46           1, 25       22, 31
+``r4``          260      37        0          1,641        5, 27       0
+``r5``          1,703    1,703     1,392      71           1, 25       48, 22
+``r6``          1,447    1,447     2,044      10           0           0
+``r7``          1,893    180       10         61           0           0
+``order``       4        0         0          9            0           1, 22
+``resets``      322      15        275        189          0           113, 22
+``m3_windows``  932      4         11         55           0           27, 31
+``interleave``  1,381    14        301        21           0           21, 31
+``mld``         1,510    7         0          54           0           40, 31
+==============  =======  ========  =========  ===========  ==========  ==========
 
 The four-state simulator gave the same figures in every run without random
 gaps or back-pressure and in ``order``. In the others it differs as follows,
@@ -472,15 +476,16 @@ Run             Longest stall  Other differences
 ``resets``      322 and 15     274 judged beats instead of 275
 ``m3_windows``  946 and 7
 ``interleave``  1,385 and 7
-``mld``         1,506 and 10   The 53 CCMP-128 jobs fall 25 and 28 on lanes 0
-                               and 1 (36 and 17 in Verilator), and the 40
+``mld``         1,506 and 10   The 54 CCMP-128 jobs fall 25 and 29 on lanes 0
+                               and 1 (36 and 18 in Verilator), and the 40
                                GCMP-256 jobs 20 and 20 (22 and 18)
 ==============  =============  ================================================
 
-In both simulators every one of the 2,207 CCMP-128 jobs without contention
-took exactly 23 cycles. The eight contended jobs took 23 to 27 cycles. The 274
-GCMP-256 jobs took at most 31 cycles, which the specification does not bound.
-The judged plaintext beats belong to 108 MPDUs, 50 of them in ``resets``,
+In both simulators every one of the 2,208 CCMP-128 jobs without contention
+took exactly 23 cycles. No job had a late MIC. The seven jobs with key copy
+writes took 25 to 27 cycles with two to four writes, never more than one
+cycle per write. The 274 GCMP-256 jobs took at most 31 cycles, which the
+specification does not bound. The judged plaintext beats belong to 108 MPDUs, 50 of them in ``resets``,
 where a reset may cut one. None of them missed a cycle, and no last beat waited. Most are in
 ``r5`` and in the 1,432- and 608-word MPDUs of ``r6``, and no run judges a
 decrypted MPDU. No run comes near the stall limit, since none streams long
@@ -488,11 +493,12 @@ MPDUs back to back at full rate. ``vectors_r8`` and ``r7`` have no random
 back-pressure, and their longest stalls fall in key installs (in ``r7`` with
 ``desc_ready`` held by ``+install_hold``).
 
-On the RTL of release 1.1, where ``errors`` was a run of its own, the
-monitor before its fix gave the same figures in Verilator for every run but
-``mixed`` and ``mld`` (which fails there). ``mixed`` gave 394, 4 and 0, with 34
-CCMP-128 jobs at 23 cycles, and ``errors`` 1,547, 16 and 31, with 12 jobs at 23
-cycles and one contended job of 25.
+On the RTL of release 1.1, where ``errors`` was a run of its own, an earlier
+monitor, which did not count a key copy write in the cycle of the start, gave
+the same figures in Verilator for every run but ``mixed`` and ``mld`` (which
+fails there). ``mixed`` gave 394, 4 and 0, with 34 CCMP-128 jobs at 23 cycles,
+and ``errors`` 1,547, 16 and 31, with 12 jobs at 23 cycles and one contended
+job of 25.
 
 Each check was seen to fail on a bad input, in Verilator on the RTL of release
 1.1. A lane with one more register before its verdict fails ``workload`` at its
@@ -618,6 +624,31 @@ MIC, one wrapping past word 2,047). It checks ``busy``, ``done_tag``,
 register holds the second word of the last payload block to the cycle of
 ``done``. The script prints ``FIGURE ccmp_tail_cycles`` (the largest tail)
 and fails above 25 cycles.
+
+The case then runs 33 jobs of one 16-byte block. The first has no key copy
+write and sets the reference, and each of the others has one write (``W``
+record) placed from five cycles before the lane sends the read of the block's
+first word to 26 cycles after it. A write more than two cycles before the
+read must leave the tail at the reference, and any other may add one cycle.
+``FIGURE ccmp_tail_key_write_cycles`` gives the first and last offsets that
+added one (run tail-01: -2 and 24). The script then runs the bench with
+``+key_write_lead=1``, which must fail at the write two cycles before the
+read.
+
+The script then runs ``tests/lane_tail/sweep.sh``, which builds the top-level
+testbench in Verilator with the tail monitor and a cycle trace
+(``tests/lane_tail/rxsec_tail_trace.sv``). Its cases, ``tail_sweep`` and
+``tail_gaps``, hold 48 MPDUs on three links, six for each cipher and each
+payload of one to four blocks, full and partial. ``tail_sweep`` waits 600
+cycles after its two key installs, and ``tail_gaps`` does not, so its first
+jobs meet key copy writes. The script plays ``tail_gaps`` with ``+gaps=30
++seed=3`` (the 30% gaps trial), then both cases with receive gaps of 0 to 50%
+in steps of 10, three seeds each, and prints the tails by gap setting, cipher
+and block count. A run with ``+tail_limit=22`` must stop at the monitor, and
+the script fails if it passes or fails for another reason. Given plusargs, the
+script makes one run with them instead, and ``+tail_trace=N`` prints the Nth
+job of lane ``+tail_trace_lane=L`` cycle by cycle, with its staging port. Run
+tail-01 gives the results.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -874,7 +905,7 @@ back-pressure.
        ``tests/run_bench.sh``
      - The CCMP-128 tail of one lane, at most 25 cycles in its own bench, and
        the 23-cycle tail of every CCMP-128 job without contention in the
-       top-level runs
+       top-level runs and in the sweep over receive gaps
      - R3, tail target
 
 The RTL of release 1.0 has no early replay check. On it ``m3_windows`` fails

@@ -314,10 +314,12 @@ Open:
   notes. The bench's stall-cause check runs only in `maxmpdu`: `r6` showed a
   zero-fill stall that the promise now names, `mixed` cannot be followed, and
   `interleave` shows stretches without a cause in sight, not explained.
-- A trial case with 30% gaps showed a 16-byte CCMP-128 job taking 25 cycles at
-  the lane tail monitor against its 23-cycle limit; whether the
-  specification's 25 cycles, counted from an earlier point, still hold there
-  was not checked.
+- The CCMP-128 tail is promised without contention, which the specification
+  now states exactly: no key copy write from two cycles before the lane
+  requests the last block until the verdict, and the MIC in staging at the
+  start. The 30% gaps trial's 25-cycle job had two such writes. Every job
+  without contention in the sweep over receive gaps of 0 to 50% took 23
+  cycles (`runs/tail-01.rst`). Jobs with a late MIC have no bound.
 
 The block is one flat level, so flat timing across a hierarchy does not apply.
 
