@@ -524,7 +524,7 @@ Without contention means that neither of these holds:
 
 For example, a 16-byte CCMP-128 job that arrived while two key installs were
 running (run tail-01) had key copy writes six cycles and one cycle before its
-start, after the lane had sent the block's read. The MAC load went two cycles
+start, after the lane had timed the block's read. The MAC load went two cycles
 after the block arrived, and the tail took 25 cycles.
 
 Waits at the staging banks are not contention for this count. A wait for the

@@ -60,3 +60,4 @@ s32-05,rxsec_s32 with the register guide removed before the clock tree (clock sl
 s32-06,rxsec_s32 with the routed design repaired to 10 ps of hold (the layout of signoff-s32-01),26.3,0,10.2,0,154,12828,66.9,85061,s32-01.rst
 signoff-s32-02,rxsec_s32 release sign-off from a clean checkout of 05ee961 (PASS at the release bars; layout equal to signoff-s32-01),30.4,0,11.0,0,0,12615.9,66.9,85061,signoff-s32-02.rst
 signoff-09,rxsec sign-off from a clean checkout of 8b552f0 on the parameterized RTL (PASS; layout and figures equal to signoff-07),7.4,0,9.3,0,0,11963.5,67.0,79707,signoff-09.rst
+tail-01,CCMP-128 tail at the specification's points: cycle trace and the 30% gaps case and a sweep over receive gaps (every job without contention 23 cycles; no RTL change),,,,,,,,,tail-01.rst
