@@ -1,6 +1,4 @@
-// Cycle trace of one lane job and of that lane's staging port, bound into rxsec by
-// tests/lane_tail/sweep.sh. +tail_trace=N traces the Nth job (from 1) of lane
-// +tail_trace_lane=L (default 0), from its issue to its done.
+// Cycle trace of one lane job and its staging port, bound into rxsec by tests/lane_tail/sweep.sh
 module rxsec_tail_trace
   import rxsec_pkg::*;
 #(
@@ -21,6 +19,7 @@ module rxsec_tail_trace
     bit  tracing = 1'b0;
     longint first_cycle;
 
+    // The Nth job (from 1) of one lane, from issue to done
     initial begin
       if (!$value$plusargs("tail_trace=%d", wanted))
         wanted = 0;

@@ -1,9 +1,6 @@
 #!/usr/bin/env bash
-# Lane tails at the top level: the 30% gaps replay, a sweep over receive gaps of CCMP-128 and
-# GCMP-256 jobs of one to four blocks, and the tail monitor failing on a shortened limit.
-# Builds the top-level bench in Verilator with the tail monitor and the cycle trace.
-# Usage: tests/lane_tail/sweep.sh [+tail_trace=N [+tail_trace_lane=L] +test=CASE ...]
-# With plusargs it makes one run with them and prints its trace.
+# Lane tails in the top-level bench, in Verilator, over receive gaps
+# Usage: tests/lane_tail/sweep.sh [+test=CASE +tail_trace=N [+tail_trace_lane=L] ...] (one traced run)
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
