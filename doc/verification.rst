@@ -504,7 +504,9 @@ Each check was seen to fail on a bad input, in Verilator on the RTL of release
 1.1. A lane with one more register before its verdict fails ``workload`` at its
 first CCMP-128 job (24 cycles). A drain that skips every sixteenth cycle fails
 ``r5`` with one cycle without a beat inside a whole MPDU. A stall limit of
-1,000 cycles fails ``workload`` at a clean stall of 1,001 cycles.
+1,000 cycles fails ``workload`` at a clean stall of 1,001 cycles. The tail
+monitor with the exact classes of run tail-01 fails ``tail_sweep`` with
+``+tail_limit=22``, which ``tests/lane_tail/sweep.sh`` runs every time.
 
 Reset run
 ~~~~~~~~~
