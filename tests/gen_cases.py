@@ -1562,15 +1562,68 @@ def held_sweep(traffic):
     return case.finish()
 
 
+# Tail sweep: CCMP-128 and GCMP-256 payloads of one to four blocks, full and partial,
+# played at several receive gap settings by tests/lane_tail/sweep.sh. tail_gaps sends the
+# same traffic while the two installs still write the key copies, as the 30% gaps trial
+# did; with +gaps=30 +seed=3 its first CCMP-128 job takes 25 cycles.
+
+def tail_sweep(name="tail_sweep", settle=True):
+    traffic = Traffic(21)
+    case = CaseWriter(name, lanes=LANES)
+    ccmp_key = traffic.key()
+    gcmp_key = traffic.key(32)
+    for link in range(3):
+        case.write(keymap(link, 0, 0), 0x10 | 0)
+        case.write(keymap(link, 0, 1), 0x10 | 1)
+    case.install(0, ccmp_key)
+    case.install(1, gcmp_key)
+    # Let the installs' key copy writes end before the traffic, so they stall no job here
+    if settle:
+        case.idle(600)
+
+    sizes = []
+    for repeat in range(6):
+        for blocks in range(1, 5):
+            for gcmp in (False, True):
+                size = 16 * blocks if repeat % 2 == 0 else 16 * blocks - traffic.random.randint(1, 15)
+                sizes.append((gcmp, size))
+    # The first job stays a one-block CCMP-128 MPDU, the shape of the 30% gaps trial
+    first = sizes.pop(0)
+    traffic.random.shuffle(sizes)
+    sizes.insert(0, first)
+
+    pn = 1
+    burst = 0
+    while sizes:
+        count = min(len(sizes), traffic.random.randint(1, 3))
+        frames = []
+        for gcmp, size in sizes[:count]:
+            frame = traffic.qos(pn & 0xFFF, size, tid=burst % 4)
+            if gcmp:
+                frames.append(traffic.gcmp(frame, gcmp_key, pn, key_id=1))
+            else:
+                frames.append(traffic.ccmp(frame, ccmp_key, pn))
+            pn += 1
+        del sizes[:count]
+        case.beats(ampdu(frames), link=burst % 3)
+        burst += 1
+    read_counters(case)
+    return case.finish()
+
+
 # Lane-level tail test: key copy rows, staging words and jobs for one lane
 
 def lane_tail():
     traffic = Traffic(13)
     key = traffic.key()
     lines = [f"K {row:02x} {value:032x}" for row, value in enumerate(key_copy_rows(key), start=16 * 2)]
-    jobs = [(0x010, 1500, 0, False), (0x7fe, 20, 1, False), (0x300, 100, 2, True),
-            (0x400, 1500, 3, True), (0x100, 17, 4, False)]
-    for payload_ptr, size, tag, bad_mic in jobs:
+    jobs = [(0x010, 1500, 0, False, None), (0x7fe, 20, 1, False, None), (0x300, 100, 2, True, None),
+            (0x400, 1500, 3, True, None), (0x100, 17, 4, False, None)]
+    # One-block jobs, each with one key copy write placed from five cycles before the
+    # request of its block to 26 after it, behind one without a write
+    offsets = [None] + list(range(-5, 27))
+    jobs += [(0x500 + 4 * i, 16, (5 + i) % 16, False, offset) for i, offset in enumerate(offsets)]
+    for payload_ptr, size, tag, bad_mic, offset in jobs:
         frame = traffic.qos(tag, size, tid=tag % 8)
         protected = protect_ccmp(frame, key, 0x10000 + tag, corrupt_mic=bad_mic)
         header = protected[:26]
@@ -1591,6 +1644,8 @@ def lane_tail():
         for i in range(2):
             address = (payload_ptr + words + i) % 2048
             lines.append(f"S {address:03x} {int.from_bytes(mic_block[8 * i:8 * i + 8], 'little'):016x}")
+        if offset is not None:
+            lines.append(f"W {offset & 0xFF:02x}")
         lines.append(f"J {tag:x} {payload_ptr:03x} {size:04x} 2 {int.from_bytes(nonce, 'little'):026x} "
                      f"{int.from_bytes(aad, 'little'):060x} {len(aad):02x} {int(not bad_mic):x}")
     lines.append("E")
@@ -1603,6 +1658,7 @@ GENERATORS = {
     "workload": workload, "vectors_r8": vectors_r8, "mixed": mixed, "r4": r4, "r5": r5,
     "r6": r6, "r7": r7, "order": order, "m3_windows": m3_windows,
     "interleave": interleave, "mld": mld, "resets": resets, "lane_tail": lane_tail,
+    "tail_sweep": tail_sweep, "tail_gaps": lambda: tail_sweep("tail_gaps", settle=False),
 }
 
 
