@@ -870,21 +870,51 @@ nothing. The findings and what became of them:
      - The frozen notch is 77.76 um high, 44.4% of the height, not the
        requirements' 45% (78.73 um), so the block covers a strip of about
        102 um2 of the MAC memories' corner. (major)
-     - Open.
+     - Stands, since the outline is frozen. Release 1.0 snapped the notch's
+       inner corner to the core's 2.16 um lattice (floorplan notes,
+       Outline), which made it 77.76 um high, and release 1.3 keeps release
+       1.2's outline and pins so that integration keeps its LEF (the LEF of
+       release 1.3 is release 1.2's byte for byte). The strip of 0.97 by
+       104.98 um that the block takes from the corner of 104.98 by 78.73 um
+       is listed for integration (integration notes, Release 1.3). Open: a
+       notch of 78.84 um would need a new LEF agreed with the chip floorplan.
    * - M6.11
      - Starting utilization is 64.4% against 64%, and the register counts
        and chain lengths of release 1.3 are not stated. (minor)
-     - Open.
+     - Fixed in the text (floorplan notes, Release 1.3). The floorplan's own
+       report gives 64.4% on the L (run r13-02), within the check's one
+       point around 64%. The outline is frozen, so the utilization follows the
+       cells. Release 1.3 has 13,885 registers, 249 more than release 1.0:
+       243 of the MLD addresses, release 1.1's five early-check registers and
+       the early start's registered room check. The chains stay 16 of 867
+       or 868 flops, and the scan-shift check shifts through all of them on
+       the final netlist.
    * - M6.12
      - The plan's figures are the flow's own timing, without hold at SS, the
        Vt mix or a check of the PN SRAM's output registers' hold after its
        earlier clock. (minor)
-     - Open.
+     - Fixed. Sign-off's timing of the second layout (run so-r13-02, with
+       its own extraction, 5% OCV and both modes) gave setup +33.6 ps at SS,
+       hold +7.7 ps at FF and +21.5 ps at SS, every endpoint included, so
+       the registers behind the PN SRAM meet hold at both corners. Port
+       registers were within 16.0 ps of the mean arrival and the clock pins'
+       slew at most 46.0 ps at TT. The Vt mix needs no recovery step:
+       synthesis maps RVT first and repair takes LVT only where a path needs
+       it, with no SLVT (70.5% RVT and 29.5% LVT in the flow's count). The
+       recorded run's figures are in the floorplan notes and the README.
    * - M6.13
      - A fresh layout may change the LEF's antenna figures or supply pins,
        so integration could not keep its LEF. (minor)
-     - Open.
+     - Already so. The project's LEF has no antenna figures, and its supply
+       pins are the M8 and M9 straps of the grid script, unchanged. The LEF
+       that ``make handoff`` wrote for the second layout is byte for byte
+       release 1.2's, and sign-off's kept-views check holds the committed
+       LEF to the build in every run and in CI.
    * - M6.14
      - Static IR drop should be judged with release 1.3's activity, in which
        both lanes are busy most of the time with long MPDUs. (minor)
-     - Open.
+     - Already so. Sign-off's power and static drop take the activity of the
+       ``workload`` run, which streams 1,500-byte CCMP-128 MPDUs at full
+       rate, so both lanes stay busy until the input ends (verification,
+       Throughput). The recorded run of release 1.3 judges its own layout
+       with that run.
