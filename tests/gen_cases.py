@@ -1621,9 +1621,12 @@ def lane_tail():
             (0x400, 1500, 3, True, None), (0x100, 17, 4, False, None)]
     # One-block jobs, each with one key copy write placed from five cycles before the
     # request of its block to 26 after it, behind one without a write
-    offsets = [None] + list(range(-5, 27))
-    jobs += [(0x500 + 4 * i, 16, (5 + i) % 16, False, offset) for i, offset in enumerate(offsets)]
-    for payload_ptr, size, tag, bad_mic, offset in jobs:
+    writes = [None] + [f"W {offset & 0xFF:02x}" for offset in range(-5, 27)]
+    # Then bursts of one to four consecutive writes, the last from 12 cycles before the
+    # reference job's start to 24 after it, across both ends of the window
+    writes += [f"B {offset & 0xFF:02x} {count:x}" for count in range(1, 5) for offset in range(-12, 25)]
+    jobs += [(0x500 + 4 * i, 16, (5 + i) % 16, False, record) for i, record in enumerate(writes)]
+    for payload_ptr, size, tag, bad_mic, record in jobs:
         frame = traffic.qos(tag, size, tid=tag % 8)
         protected = protect_ccmp(frame, key, 0x10000 + tag, corrupt_mic=bad_mic)
         header = protected[:26]
@@ -1644,8 +1647,8 @@ def lane_tail():
         for i in range(2):
             address = (payload_ptr + words + i) % 2048
             lines.append(f"S {address:03x} {int.from_bytes(mic_block[8 * i:8 * i + 8], 'little'):016x}")
-        if offset is not None:
-            lines.append(f"W {offset & 0xFF:02x}")
+        if record is not None:
+            lines.append(record)
         lines.append(f"J {tag:x} {payload_ptr:03x} {size:04x} 2 {int.from_bytes(nonce, 'little'):026x} "
                      f"{int.from_bytes(aad, 'little'):060x} {len(aad):02x} {int(not bad_mic):x}")
     lines.append("E")

@@ -5,6 +5,7 @@ module rxsec_lane_tail_tb;
   timeprecision 1ps;
 
   localparam int TAIL_LIMIT = 25;
+  localparam int TAIL_CYCLES = 23;
   localparam int JOB_LIMIT = 40000;
   localparam real SKEW_NS = 0.1;
 
@@ -129,19 +130,34 @@ module rxsec_lane_tail_tb;
 
   // One job: issue, follow the reads, wait for the verdict, check the write-back. A W
   // record arms one key copy write for the next job, at an offset from the cycle in which
-  // the last job without a write sent the read of its last block's first word.
+  // the last job without a write sent the read of its last block's first word. A B record
+  // arms a burst of consecutive writes, the last at an offset from the start of that job.
   int worst_tail;
-  bit write_armed = 1'b0;
+  int write_count = 0;
+  bit write_burst;
   int write_offset;
   longint reference_request = -1;
+  longint reference_start;
   int reference_tail;
   int window_first = 99;
   int window_last = -99;
-  int write_lead;
+  int burst_jobs = 0;
+  int burst_tail_min = 99;
+  int burst_tail_max = -1;
+  int burst_window_max = -1;
 
-  initial
+  // Key copy writes count against the tail from write_lead cycles before the request of
+  // the last block's first word to window_end cycles before done. Both can be moved for
+  // the script's negative runs.
+  int write_lead;
+  int window_end;
+
+  initial begin
     if (!$value$plusargs("key_write_lead=%d", write_lead))
       write_lead = 2;
+    if (!$value$plusargs("key_window_end=%d", window_end))
+      window_end = 3;
+  end
 
   task automatic run_job(input string line, ref logic [ADDR_W-1:0] check_addr[$], ref logic [63:0] check_data[$]);
     lane_job_t job;
@@ -151,8 +167,12 @@ module rxsec_lane_tail_tb;
     longint last_read_cycle;
     longint issue_cycle;
     longint request_cycle;
-    longint write_cycle;
-    bit with_write;
+    longint done_cycle;
+    longint write_first;
+    longint write_last;
+    longint driven[$];
+    int writes;
+    int in_window;
     int waited;
     int tail;
     string verdict;
@@ -180,11 +200,15 @@ module rxsec_lane_tail_tb;
     issue_valid = 1'b0;
     last_read_cycle = -1;
     request_cycle = -1;
-    with_write = write_armed;
-    write_armed = 1'b0;
-    if (with_write && reference_request < 0)
-      fail("W record before any job without a key write");
-    write_cycle = issue_cycle + reference_request + longint'(write_offset);
+    writes = write_count;
+    write_count = 0;
+    if (writes > 0 && reference_request < 0)
+      fail("key write record before any job without a key write");
+    if (write_burst)
+      write_last = issue_cycle + reference_start + longint'(write_offset);
+    else
+      write_last = issue_cycle + reference_request + longint'(write_offset);
+    write_first = write_last - longint'(writes) + 1;
     waited = 0;
     forever begin
       @(posedge clk);
@@ -194,13 +218,18 @@ module rxsec_lane_tail_tb;
         request_cycle = cycle;
       if (st_rvalid && output_addr == last_word)
         last_read_cycle = cycle;
-      if (done === 1'b1)
+      // Kept here because a write still driven at done is released after a skew, by
+      // which time the cycle count has moved on
+      if (done === 1'b1) begin
+        done_cycle = cycle;
         break;
+      end
       waited++;
       if (waited > JOB_LIMIT)
         fail($sformatf("watchdog: no done for tag %0d", job.tag));
       // Row 0 belongs to context 0, which no job uses
-      if (with_write && cycle + 1 == write_cycle) begin
+      if (writes > 0 && cycle + 1 >= write_first && cycle + 1 <= write_last) begin
+        driven.push_back(cycle + 1);
         #(SKEW_NS);
         key_we = 1'b1;
         key_addr = 8'h00;
@@ -224,31 +253,49 @@ module rxsec_lane_tail_tb;
       fail($sformatf("tag %0d: the last payload block was never read", job.tag));
     if (request_cycle < 0)
       fail($sformatf("tag %0d: the last payload block's first word was never requested", job.tag));
-    tail = int'(cycle - last_read_cycle);
+    tail = int'(done_cycle - last_read_cycle);
     verdict = mic_expected ? "good" : "bad";
-    if (!with_write) begin
+    in_window = 0;
+    foreach (driven[i])
+      if (driven[i] >= request_cycle - longint'(write_lead) && driven[i] <= done_cycle - longint'(window_end))
+        in_window++;
+    if (writes == 0) begin
       $display("tag %0d: %0d payload bytes, %0d cycles from issue, tail %0d cycles, MIC %s",
-               job.tag, job.body_bytes, cycle - issue_cycle, tail, verdict);
+               job.tag, job.body_bytes, done_cycle - issue_cycle, tail, verdict);
       reference_request = request_cycle - issue_cycle;
+      reference_start = last_read_cycle - issue_cycle;
       reference_tail = tail;
       if (tail > worst_tail)
         worst_tail = tail;
     end else begin
-      // A write from two cycles before the request on can add one cycle, an earlier one none.
-      // +key_write_lead=N moves that bound for the script's negative run.
-      $display("tag %0d: %0d payload bytes, key copy write at %0d cycles from the request, tail %0d cycles, MIC %s",
-               job.tag, job.body_bytes, write_offset, tail, verdict);
-      if (write_offset < -write_lead && tail != reference_tail)
-        fail($sformatf("tag %0d: a key copy write %0d cycles before the request gave a tail of %0d",
-                       job.tag, -write_offset, tail));
-      if (tail > reference_tail + 1)
-        fail($sformatf("tag %0d: one key copy write gave a tail of %0d", job.tag, tail));
-      if (tail == reference_tail + 1) begin
-        if (write_offset < window_first)
-          window_first = write_offset;
-        if (write_offset > window_last)
-          window_last = write_offset;
+      if (!write_burst) begin
+        $display("tag %0d: %0d payload bytes, key copy write at %0d cycles from the request, tail %0d cycles, MIC %s",
+                 job.tag, job.body_bytes, write_offset, tail, verdict);
+        if (tail == reference_tail + 1) begin
+          if (write_offset < window_first)
+            window_first = write_offset;
+          if (write_offset > window_last)
+            window_last = write_offset;
+        end
+      end else begin
+        $display("tag %0d: burst of %0d key copy writes ending at %0d from the reference start, %0d..%0d from the start, request at %0d, %0d in the window, tail %0d cycles, MIC %s",
+                 job.tag, writes, write_offset, write_first - last_read_cycle, write_last - last_read_cycle,
+                 request_cycle - last_read_cycle, in_window, tail, verdict);
+        burst_jobs++;
+        if (tail < burst_tail_min)
+          burst_tail_min = tail;
+        if (tail > burst_tail_max)
+          burst_tail_max = tail;
+        if (in_window > burst_window_max)
+          burst_window_max = in_window;
       end
+      // Exactly one cycle for each write in the window, none for the others
+      if (tail > TAIL_CYCLES + in_window)
+        fail($sformatf("tag %0d: tail of %0d cycles with %0d key copy writes in the window, above %0d",
+                       job.tag, tail, in_window, TAIL_CYCLES + in_window));
+      if (tail < TAIL_CYCLES + in_window)
+        fail($sformatf("tag %0d: tail of %0d cycles with %0d key copy writes in the window, one of them added nothing",
+                       job.tag, tail, in_window));
     end
 
     // Plaintext in place, padding bytes of a partial last block as zero
@@ -318,7 +365,17 @@ module rxsec_lane_tail_tb;
           if (line.len() != 4)
             fail($sformatf("bad key write record '%s'", line));
           write_offset = int'($signed(8'(hex_field(line, 2, 2))));
-          write_armed = 1'b1;
+          write_count = 1;
+          write_burst = 1'b0;
+        end
+        "B": begin
+          if (line.len() != 6)
+            fail($sformatf("bad key write burst record '%s'", line));
+          write_offset = int'($signed(8'(hex_field(line, 2, 2))));
+          write_count = int'(hex_field(line, 5, 1));
+          write_burst = 1'b1;
+          if (write_count == 0)
+            fail($sformatf("empty key write burst '%s'", line));
         end
         "J": begin
           if (line.len() != 107)
@@ -332,6 +389,9 @@ module rxsec_lane_tail_tb;
           $display("FIGURE ccmp_tail_cycles %0d", worst_tail);
           if (window_last >= window_first)
             $display("FIGURE ccmp_tail_key_write_cycles %0d..%0d", window_first, window_last);
+          if (burst_jobs > 0)
+            $display("FIGURE ccmp_tail_key_write_bursts %0d jobs, tail %0d..%0d, at most %0d writes in the window",
+                     burst_jobs, burst_tail_min, burst_tail_max, burst_window_max);
           if (worst_tail > TAIL_LIMIT)
             fail($sformatf("tail of %0d cycles is above %0d", worst_tail, TAIL_LIMIT));
           if (!failed)
