@@ -1,4 +1,18 @@
 // Lane tails of every job, bound into each rxsec_lane by tests/run_bench.sh and tests/lane_tail/sweep.sh
+
+// Job counts of all lanes in the run
+package rxsec_lane_tail_totals;
+  int monitors = 0;
+  int finished = 0;
+  int issued = 0;
+  int clean = 0;
+  int key_writes = 0;
+  int late_mic = 0;
+  int reset_cut = 0;
+  int no_start = 0;
+  int gcmp = 0;
+endpackage
+
 module rxsec_lane_tail_monitor
   import rxsec_pkg::*;
 #(
@@ -19,11 +33,15 @@ module rxsec_lane_tail_monitor
 
   int limit = TAIL_LIMIT;
   bit job_lines = 1'b0;
+  int expected = -1;
 
+  // Without +tail_expect a run that issues CCMP-128 jobs must time at least one
   initial begin
     if ($value$plusargs("tail_limit=%d", limit))
       $display("%m: tail limit %0d cycles", limit);
     job_lines = $test$plusargs("tail_jobs");
+    void'($value$plusargs("tail_expect=%d", expected));
+    rxsec_lane_tail_totals::monitors++;
   end
 
   longint            cycle = 0;
@@ -54,8 +72,12 @@ module rxsec_lane_tail_monitor
     cycle <= cycle + 1;
     key_before <= {key_before[0], key_we === 1'b1};
     if (rst !== 1'b0) begin
+      if (active && !gcmp && payload_words > 0)
+        rxsec_lane_tail_totals::reset_cut++;
       active <= 1'b0;
     end else if (issue_valid === 1'b1) begin
+      if (!issue_job.gcmp && issue_job.body_bytes != 0)
+        rxsec_lane_tail_totals::issued++;
       active <= 1'b1;
       gcmp <= issue_job.gcmp;
       body_bytes <= int'(issue_job.body_bytes);
@@ -87,43 +109,53 @@ module rxsec_lane_tail_monitor
         end
       end
 
+      // A write in the two cycles before done stalls the lane after its last round and
+      // adds nothing, so the window ends three cycles before done
       if (done === 1'b1) begin
         active <= 1'b0;
         if (payload_words > 0 && start_cycle >= 0)
-          judge(int'(cycle - start_cycle));
+          judge(int'(cycle - start_cycle), key_writes - int'(key_before[0]) - int'(key_before[1]));
+        else if (payload_words > 0 && !gcmp)
+          rxsec_lane_tail_totals::no_start++;
       end
     end
   end
 
   // Jobs with key copy writes in the window are held to one cycle more per write. A MIC
   // that was not yet in staging at the start has no bound, since the stream decides it.
-  function automatic void judge(input int tail);
+  function automatic void judge(input int tail, input int writes);
     string kind;
-    kind = !mic_staged ? "late_mic" : key_writes > 0 ? "key_writes" : "clean";
+    string mic;
+    kind = !mic_staged ? "late_mic" : writes > 0 ? "key_writes" : "clean";
+    // Through a string, since a choice between literals is padded to the longer one
+    mic = mic_staged ? "staged" : "late";
     if (job_lines)
       $display("TAIL %m %s bytes %0d tail %0d key_writes %0d mic %s class %s",
-               gcmp ? "gcmp" : "ccmp", body_bytes, tail, key_writes,
-               mic_staged ? "staged" : "late", kind);
+               gcmp ? "gcmp" : "ccmp", body_bytes, tail, writes, mic, kind);
     if (gcmp) begin
       gcmp_jobs++;
+      rxsec_lane_tail_totals::gcmp++;
       if (tail > gcmp_max)
         gcmp_max = tail;
     end else if (kind == "late_mic") begin
       late_jobs++;
+      rxsec_lane_tail_totals::late_mic++;
       if (tail > late_max)
         late_max = tail;
     end else if (kind == "key_writes") begin
       key_jobs++;
+      rxsec_lane_tail_totals::key_writes++;
       if (tail > key_max)
         key_max = tail;
-      if (tail > limit + key_writes) begin
+      if (tail > limit + writes) begin
         $display("%m: CCMP-128 tail of %0d cycles with %0d key copy writes, limit %0d", tail,
-                 key_writes, limit + key_writes);
+                 writes, limit + writes);
         $display("BENCH FAIL");
         $finish;
       end
     end else begin
       ccmp_jobs++;
+      rxsec_lane_tail_totals::clean++;
       if (tail > ccmp_max)
         ccmp_max = tail;
       if (ccmp_min < 0 || tail < ccmp_min)
@@ -136,9 +168,31 @@ module rxsec_lane_tail_monitor
     end
   endfunction
 
-  final
+  // The last monitor to finish reports the run's totals and fails a run that timed too few
+  int timed;
+
+  final begin
     $display("FIGURE lane_tail %m ccmp %0d..%0d (%0d jobs) key_writes %0d (%0d) late_mic %0d (%0d) gcmp %0d (%0d)",
              ccmp_min, ccmp_max, ccmp_jobs, key_max, key_jobs, late_max, late_jobs, gcmp_max, gcmp_jobs);
+    rxsec_lane_tail_totals::finished++;
+    if (rxsec_lane_tail_totals::finished == rxsec_lane_tail_totals::monitors) begin
+      timed = rxsec_lane_tail_totals::clean + rxsec_lane_tail_totals::key_writes;
+      $display("FIGURE lane_tail run ccmp issued %0d timed %0d clean %0d key_writes %0d late_mic %0d reset %0d no_start %0d open %0d gcmp %0d",
+               rxsec_lane_tail_totals::issued, timed, rxsec_lane_tail_totals::clean,
+               rxsec_lane_tail_totals::key_writes, rxsec_lane_tail_totals::late_mic,
+               rxsec_lane_tail_totals::reset_cut, rxsec_lane_tail_totals::no_start,
+               rxsec_lane_tail_totals::issued - timed - rxsec_lane_tail_totals::late_mic -
+                 rxsec_lane_tail_totals::reset_cut - rxsec_lane_tail_totals::no_start,
+               rxsec_lane_tail_totals::gcmp);
+      if (expected >= 0 && timed < expected) begin
+        $display("lane tail monitor: %0d CCMP-128 jobs timed, %0d expected", timed, expected);
+        $display("BENCH FAIL");
+      end else if (expected < 0 && timed == 0 && rxsec_lane_tail_totals::issued > 0) begin
+        $display("lane tail monitor: none of %0d CCMP-128 jobs timed", rxsec_lane_tail_totals::issued);
+        $display("BENCH FAIL");
+      end
+    end
+  end
 
 endmodule
 

@@ -1611,6 +1611,30 @@ def tail_sweep(name="tail_sweep", settle=True):
     return case.finish()
 
 
+# Bad input of the tail monitor's job count: CCMP-128 MPDUs of one to four blocks whose
+# stream pauses before the MIC lands, so that no job has its MIC in staging at the start
+# and the monitor times none. Beat 5 + 2n ends the first MIC word of an n-block payload
+# behind a QoS header, and the parser writes a word once the beat after it is in.
+
+def tail_late_mic():
+    traffic = Traffic(22)
+    case = CaseWriter("tail_late_mic", lanes=LANES)
+    key = traffic.key()
+    for link in range(3):
+        case.write(keymap(link, 0, 0), 0x10 | 0)
+    case.install(0, key)
+    case.idle(600)
+    pn = 1
+    for repeat in range(2):
+        for blocks in range(1, 5):
+            frame = traffic.qos(pn, 16 * blocks, tid=repeat)
+            stall_stream(case, ampdu([traffic.ccmp(frame, key, pn)]), 5 + 2 * blocks, 200)
+            case.quiesce()
+            pn += 1
+    read_counters(case)
+    return case.finish()
+
+
 # Lane-level tail test: key copy rows, staging words and jobs for one lane
 
 def lane_tail():
@@ -1662,6 +1686,7 @@ GENERATORS = {
     "r6": r6, "r7": r7, "order": order, "m3_windows": m3_windows,
     "interleave": interleave, "mld": mld, "resets": resets, "lane_tail": lane_tail,
     "tail_sweep": tail_sweep, "tail_gaps": lambda: tail_sweep("tail_gaps", settle=False),
+    "tail_late_mic": tail_late_mic,
 }
 
 

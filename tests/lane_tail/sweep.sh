@@ -37,15 +37,20 @@ if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns
   exit 1
 fi
 
-# One run: NAME and plusargs; passes if the bench passes
+# One run: NAME and plusargs; passes if the bench passes. The monitors' FIGURE lines
+# and the simulator's own lines may follow BENCH PASS.
 run() {
   local name=$1
   shift
   timeout 300 "$build/obj/rxsec_tb" "$@" "+period_ns=$period" > "$build/$name.log" 2>&1
   local status=$?
-  [ "$status" -eq 0 ] && tail -8 "$build/$name.log" | grep -q "^BENCH PASS$" &&
+  [ "$status" -eq 0 ] &&
+    [ "$(grep -v '^- ' "$build/$name.log" | grep -v '^FIGURE lane_tail ' | grep -v '^\s*$' | tail -1)" = "BENCH PASS" ] &&
     ! grep -q "BENCH FAIL" "$build/$name.log"
 }
+
+# Every CCMP-128 job of tail_sweep and tail_gaps must be timed
+expect=+tail_expect=24
 
 if [ $# -gt 0 ]; then
   run trace "$@"
@@ -57,7 +62,7 @@ fi
 failed=0
 
 # The 30% gaps trial: jobs right after two key installs
-if run replay +test=tail_gaps +gaps=30 +seed=3 +tail_jobs; then
+if run replay +test=tail_gaps +gaps=30 +seed=3 +tail_jobs $expect; then
   echo "replay: PASS"
 else
   echo "replay: FAIL: $(grep -B1 'BENCH FAIL' "$build/replay.log" | head -1)"
@@ -70,7 +75,7 @@ for gaps in 0 10 20 30 40 50; do
   for seed in 1 2 3; do
     for test in tail_sweep tail_gaps; do
       name=sweep-$test-gaps$gaps-seed$seed
-      if ! run "$name" +test=$test +gaps=$gaps +seed=$seed +tail_jobs; then
+      if ! run "$name" +test=$test +gaps=$gaps +seed=$seed +tail_jobs $expect; then
         echo "$name: FAIL: $(grep -B1 'BENCH FAIL' "$build/$name.log" | head -1)"
         failed=1
       fi
@@ -82,10 +87,22 @@ python3 - "$build" <<'EOF' || failed=1
 import collections, glob, re, sys
 
 jobs = collections.defaultdict(list)
+totals = collections.Counter()
 pattern = re.compile(r"^TAIL \S+ (ccmp|gcmp) bytes (\d+) tail (\d+) key_writes (\d+) mic (\w+) class (\w+)$")
+run_pattern = re.compile(r"^FIGURE lane_tail run ccmp issued (\d+) timed (\d+) clean (\d+) key_writes (\d+) "
+                         r"late_mic (\d+) reset (\d+) no_start (\d+) open (\d+) gcmp (\d+)$")
+names = ("issued", "timed", "clean", "key_writes", "late_mic", "reset", "no_start", "open", "gcmp")
 for path in sorted(glob.glob(f"{sys.argv[1]}/sweep-*.log")):
     gaps = int(re.search(r"-gaps(\d+)-", path).group(1))
+    counted = False
     for line in open(path):
+        if line.startswith("FIGURE lane_tail run "):
+            match = run_pattern.match(line.strip())
+            if not match:
+                print(f"unparsed line in {path}: {line.strip()}")
+                sys.exit(1)
+            totals.update(dict(zip(names, map(int, match.groups()))))
+            counted = True
         if not line.startswith("TAIL "):
             continue
         match = pattern.match(line.strip())
@@ -95,6 +112,9 @@ for path in sorted(glob.glob(f"{sys.argv[1]}/sweep-*.log")):
         cipher, size, tail, writes, _, kind = match.groups()
         blocks = (int(size) + 15) // 16
         jobs[(gaps, cipher, blocks)].append((int(tail), int(writes), kind))
+    if not counted:
+        print(f"no job count in {path}")
+        sys.exit(1)
 if not jobs:
     print("no TAIL lines in the sweep's logs")
     sys.exit(1)
@@ -123,6 +143,7 @@ for key in sorted(jobs):
 ccmp_clean = [tail for (gaps, cipher, _), rows in jobs.items() if cipher == "ccmp"
               for tail, _, kind in rows if kind == "clean"]
 print(f"FIGURE sweep_ccmp_clean_tail {span(ccmp_clean)} ({len(ccmp_clean)} jobs)")
+print("FIGURE sweep_ccmp_jobs " + " ".join(f"{name} {totals[name]}" for name in names))
 EOF
 
 # The monitor must stop a run whose clean CCMP-128 tails exceed a limit one below theirs
@@ -135,6 +156,25 @@ else
   echo "negative: the run failed for another reason: $(grep -B1 'BENCH FAIL' "$build/negative.log" | head -1)"
   failed=1
 fi
+
+# It must also stop a run that times fewer CCMP-128 jobs than expected, and by default one
+# that times none: tail_late_mic's jobs all find their MIC missing at the start
+negative_count() {
+  local name=$1 message=$2
+  shift 2
+  if run "$name" "$@"; then
+    echo "$name: the monitor passed a run with too few timed jobs"
+    failed=1
+  elif grep -q "^lane tail monitor: $message" "$build/$name.log"; then
+    echo "$name: the monitor fails, as it should: $(grep '^lane tail monitor: ' "$build/$name.log")"
+  else
+    echo "$name: the run failed for another reason: $(grep -B1 'BENCH FAIL' "$build/$name.log" | head -1)"
+    failed=1
+  fi
+}
+negative_count negative-expect "24 CCMP-128 jobs timed, 25 expected" +test=tail_sweep +tail_expect=25
+negative_count negative-late-mic "none of 8 CCMP-128 jobs timed" +test=tail_late_mic +tail_jobs
+grep "^FIGURE lane_tail run " "$build/negative-late-mic.log" | sed 's/^/negative-late-mic: /'
 
 [ "$failed" -eq 0 ] && echo "tail sweep: PASS" || echo "tail sweep: FAIL"
 exit $failed
