@@ -524,7 +524,8 @@ CCMP-128 tail          Inside the block, at most 25 cycles (the
                        when the received MIC's first word is in staging by
                        that cycle and no key install writes the key copies
                        from two cycles before the lane requests that block
-                       until the verdict. Each such write can add a cycle.
+                       until three cycles before the verdict. Each such
+                       write can add a cycle.
                        The design gives 23 cycles (specification, CCMP-128
                        tail). The figure cannot be seen at the ports.
 Receive stall          ``rx_tready`` is low only in a cycle in which at least
@@ -595,7 +596,8 @@ The testbench times the CCMP-128 tail with a monitor inside each lane, from
 the cycle in which the bank's output register holds the last payload block's
 second word to the lane's ``done``, which are the specification's two points
 (run tail-01). It holds a job without contention to 23 cycles, and a job whose
-only contention is key copy writes to 23 cycles and one per write.
+only contention is key copy writes to 23 cycles and one per write (run
+tail-02).
 
 Registers
 ---------

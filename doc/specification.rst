@@ -536,7 +536,8 @@ two counter blocks at once, so a block takes 14 cycles, and GHASH runs on the
 ciphertext in a digit-serial multiplier of at least 16 bits a cycle beside it.
 
 The key schedule's writes into the key copy (``key_we``) take the SRAM port
-in that cycle. The lane stalls one cycle for each, whatever it was doing.
+in that cycle and lose the read issued beside it. The lane stalls in the next
+cycle to read that row again, one cycle for each write, whatever it was doing.
 
 CCMP-128 tail
 ~~~~~~~~~~~~~
@@ -564,23 +565,34 @@ the bank's output register, so the count starts in the cycle in which the lane
 sees the block's second word arrive. The lane issues the block's MAC load in
 that same cycle, and its input register takes the word at the end of it, so
 from the lane's input register the table gives 22 cycles. The count ends in the
-cycle of ``done``, in which the verdict register holds ``done_mic_ok``.
+cycle of ``done``, in which the verdict register holds ``done_mic_ok``. In the
+cycle trace of run tail-01, a job with a 16-byte payload had the block's
+second word in the output register 63 cycles after its issue and ``done`` 86
+cycles after it.
 
 Without contention means that neither of these holds:
 
 * A key copy write (``key_we``) falls in a cycle from two cycles before the
-  lane sends the read of the last block's first word until the verdict. The
-  lane has timed that read by then, so the cycle that each write stalls the
-  lane cannot be made up, and each such write lengthens the tail by at most
-  one cycle.
+  lane sends the read of the last block's first word until three cycles
+  before ``done``. The lane has timed that read by then, so the cycle that
+  each such write stalls the lane cannot be made up, and the tail takes one
+  cycle more for each.
 * The received MIC's first word is not yet in staging (not before
   ``wr_ptr``) in the cycle in which the last block leaves staging. The lane
   then waits for the stream to write it, so the tail depends on the stream.
 
+Writes outside that window add nothing. An earlier write stalls the lane
+before it times the read, so the read goes out a cycle later and the start
+moves with it. A write in the last two cycles before ``done`` stalls the lane
+after its last round. The window is taken on the job as it runs, so a write
+that lengthens the tail also moves the window's end.
+
 For example, a 16-byte CCMP-128 job that arrived while two key installs were
 running (run tail-01) had key copy writes six cycles and one cycle before its
 start, after the lane had timed the block's read. The MAC load went two cycles
-after the block arrived, and the tail took 25 cycles.
+after the block arrived, and the tail took 25 cycles. The key schedule's
+writes are at least five cycles apart (Key install), so at most four writes
+of one install fall in a window, and such a job takes at most 27 cycles.
 
 Waits at the staging banks are not contention for this count. A wait for the
 last block's words only moves the start, since the lane loads the block in the
@@ -592,7 +604,7 @@ lengthen the tail.
 The testbench's tail monitor counts between the same two cycles. It holds
 every CCMP-128 job without contention to the table's 23 cycles, and every job
 whose only contention is key copy writes to 23 cycles and one per write
-(verification document, Timing figures; run tail-01).
+(verification document, Timing figures; runs tail-01 and tail-02).
 
 Throughput
 ~~~~~~~~~~
@@ -1034,10 +1046,26 @@ in the core clock:
 5. Set the context's installed flag and cipher, and clear ``hold_ctx[c]``.
 
 The key schedule expands the key (AES-128 or AES-256 as FIPS 197, section 5.2)
-and writes round keys 0 to 10 or 0 to 14 into every lane's copy at once, one
-row a cycle, through a pipelined broadcast bus. For GCMP-256 it then computes
-H = AES-256(K, 0^128) and writes it to row 16c+15. For CCMP-128 row 16c+15 is
-written as zero.
+and writes round keys 0 to 10 or 0 to 14 into every lane's copy at once. For
+GCMP-256 it also computes H = AES-256(K, 0^128) and writes it to row 16c+15.
+For CCMP-128 row 16c+15 is written as zero.
+
+The write port (``key_we``, ``key_addr``, ``key_wdata``) leaves the key
+schedule's output register and reaches every lane's key copy with no register
+between, so every lane takes a write in the same cycle and stalls in the
+next. Round key 0 is written in the cycle after the key schedule starts. A
+round of the expansion takes nine cycles, and each further round key is
+written as its round ends:
+
+=====================================  ============================================
+Row                                    Written, in cycles after round key 0
+=====================================  ============================================
+Round key 0                            0
+Round key r, from 1 on                 5 + 9 (r - 1)
+Row 16c+15                             5 after the last round key: 91 for
+                                       CCMP-128 (12 rows), 127 for GCMP-256
+                                       (16 rows)
+=====================================  ============================================
 
 Register port crossing
 ----------------------

@@ -419,12 +419,18 @@ and fails when one of them is broken.
   first word was not yet before ``wr_ptr`` at the start is counted apart as a
   late MIC, with no limit. Of the others, a job with no key copy write from
   two cycles before the lane sent the read of the last block's first word
-  until ``done`` must take at most 23 cycles, and a job with such writes at
-  most 23 cycles and one per write. GCMP-256 jobs are counted apart again.
-  ``+tail_limit=N`` replaces the 23 cycles, and ``+tail_jobs`` prints a line
-  for every job. The monitor names a module inside the block, which the
-  sign-off's bench may not do, so ``tests/run_bench.sh`` compiles it beside
-  the testbench and the sign-off's runs go without it.
+  until three cycles before ``done`` must take at most 23 cycles, and a job
+  with such writes at most 23 cycles and one per write. GCMP-256 jobs are
+  counted apart again. ``+tail_limit=N`` replaces the 23 cycles, and
+  ``+tail_jobs`` prints a line for every job. At the end of the run the
+  monitors print the run's CCMP-128 job counts in one line (``FIGURE
+  lane_tail run``): jobs issued with a payload, jobs timed (without
+  contention and with key copy writes), late MIC, cut by a core reset, ended
+  without the start seen, and still open. A run that issues CCMP-128 jobs and
+  times none fails, and ``+tail_expect=N`` makes a run fail that times fewer
+  than N. The monitor names a module inside the block, which the sign-off's
+  bench may not do, so ``tests/run_bench.sh`` compiles it beside the
+  testbench and the sign-off's runs go without it.
 
 Until run tail-01 the monitor counted only key copy writes from the start on
 and called a job contended when its MIC landed more than 4 cycles after the
@@ -493,6 +499,13 @@ MPDUs back to back at full rate. ``vectors_r8`` and ``r7`` have no random
 back-pressure, and their longest stalls fall in key installs (in ``r7`` with
 ``desc_ready`` held by ``+install_hold``).
 
+Run tail-02 repeated the 12 runs in both simulators on the RTL of commit
+c8d03d3, with the window ending three cycles before ``done`` and the job
+counts. Every figure above came out the same, and so did the classes: the
+seven jobs with key copy writes each took exactly 23 cycles and one per write
+in the window. Of the 2,325 CCMP-128 jobs issued with a payload, 2,215 were
+timed and the other 110, all in ``resets``, were cut by a core reset.
+
 On the RTL of release 1.1, where ``errors`` was a run of its own, an earlier
 monitor, which did not count a key copy write in the cycle of the start, gave
 the same figures in Verilator for every run but ``mixed`` and ``mld`` (which
@@ -506,7 +519,11 @@ first CCMP-128 job (24 cycles). A drain that skips every sixteenth cycle fails
 ``r5`` with one cycle without a beat inside a whole MPDU. A stall limit of
 1,000 cycles fails ``workload`` at a clean stall of 1,001 cycles. The tail
 monitor with the exact classes of run tail-01 fails ``tail_sweep`` with
-``+tail_limit=22``, which ``tests/lane_tail/sweep.sh`` runs every time.
+``+tail_limit=22``, which ``tests/lane_tail/sweep.sh`` runs every time. The
+same script checks the job counts on two bad inputs (run tail-02).
+``tail_sweep`` with ``+tail_expect=25`` fails with 24 jobs timed, and
+``tail_late_mic``, whose eight CCMP-128 MPDUs each pause the stream for 200
+cycles before the first word of their MIC, fails because it times none.
 
 Reset run
 ~~~~~~~~~
@@ -627,15 +644,26 @@ register holds the second word of the last payload block to the cycle of
 ``done``. The script prints ``FIGURE ccmp_tail_cycles`` (the largest tail)
 and fails above 25 cycles.
 
-The case then runs 33 jobs of one 16-byte block. The first has no key copy
-write and sets the reference, and each of the others has one write (``W``
+The case then runs 181 jobs of one 16-byte block. The first has no key copy
+write and sets the reference. Each of the next 32 has one write (``W``
 record) placed from five cycles before the lane sends the read of the block's
-first word to 26 cycles after it. A write more than two cycles before the
-read must leave the tail at the reference, and any other may add one cycle.
-``FIGURE ccmp_tail_key_write_cycles`` gives the first and last offsets that
-added one (run tail-01: -2 and 24). The script then runs the bench with
-``+key_write_lead=1``, which must fail at the write two cycles before the
-read.
+first word to 26 cycles after it. ``FIGURE ccmp_tail_key_write_cycles`` gives
+the first and last offsets that added a cycle (runs tail-01 and tail-02: -2
+and 24). The last 148 have a burst of one to four writes in consecutive cycles
+(``B`` record), the last write from 12 cycles before the reference job's start
+to 24 after it, so the bursts cross both ends of the window.
+``FIGURE ccmp_tail_key_write_bursts`` gives their tails. Every job with
+writes must take exactly 23 cycles and one per write in the specification's
+window (CCMP-128 tail), taken on the job's own request and ``done``. The
+bench fails a job above that, and also one below it, since a write counted in
+the window that adds nothing means that the window is wider than the lane's
+stalls. ``+key_write_lead=N`` and ``+key_window_end=N`` move the window's
+ends from 2 cycles before the request and 3 before ``done``. The script runs
+the bench four more times with each end one cycle later or two earlier
+(``+key_write_lead=1`` and ``4``, ``+key_window_end=2`` and ``5``), and each
+run must fail. A lead of 3 or an end of 4 gives the same counts, because no
+write can land three cycles before the request or three before ``done``: such
+a write delays the request or ``done`` by a cycle.
 
 The script then runs ``tests/lane_tail/sweep.sh``, which builds the top-level
 testbench in Verilator with the tail monitor and a cycle trace
@@ -646,11 +674,14 @@ cycles after its two key installs, and ``tail_gaps`` does not, so its first
 jobs meet key copy writes. The script plays ``tail_gaps`` with ``+gaps=30
 +seed=3`` (the 30% gaps trial), then both cases with receive gaps of 0 to 50%
 in steps of 10, three seeds each, and prints the tails by gap setting, cipher
-and block count. A run with ``+tail_limit=22`` must stop at the monitor, and
-the script fails if it passes or fails for another reason. Given plusargs, the
-script makes one run with them instead, and ``+tail_trace=N`` prints the Nth
-job of lane ``+tail_trace_lane=L`` cycle by cycle, with its staging port. Run
-tail-01 gives the results.
+and block count, and the job counts of all its runs. Each of these runs must
+time all 24 CCMP-128 jobs (``+tail_expect=24``). Three runs must then stop at
+the monitor: ``tail_sweep`` with ``+tail_limit=22``, ``tail_sweep`` with
+``+tail_expect=25``, and ``tail_late_mic``, in which no job has its MIC in
+staging at the start. The script fails if one of them passes or fails for
+another reason. Given plusargs, the script makes one run with them instead,
+and ``+tail_trace=N`` prints the Nth job of lane ``+tail_trace_lane=L`` cycle
+by cycle, with its staging port. Runs tail-01 and tail-02 give the results.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -905,8 +936,9 @@ back-pressure.
      - clock gates
    * - Lane tail (own script), and the tail monitor in every run of
        ``tests/run_bench.sh``
-     - The CCMP-128 tail of one lane, at most 25 cycles in its own bench, and
-       the 23-cycle tail of every CCMP-128 job without contention in the
+     - The CCMP-128 tail of one lane, at most 25 cycles in its own bench and
+       exactly 23 cycles and one per key copy write in the window, and the
+       23-cycle tail of every CCMP-128 job without contention in the
        top-level runs and in the sweep over receive gaps
      - R3, tail target
 

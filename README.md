@@ -316,10 +316,14 @@ Open:
   `interleave` shows stretches without a cause in sight, not explained.
 - The CCMP-128 tail is promised without contention, which the specification
   now states exactly: no key copy write from two cycles before the lane
-  requests the last block until the verdict, and the MIC in staging at the
-  start. The 30% gaps trial's 25-cycle job had two such writes. Every job
-  without contention in the sweep over receive gaps of 0 to 50% took 23
-  cycles (`runs/tail-01.rst`). Jobs with a late MIC have no bound.
+  requests the last block until three cycles before the verdict, and the MIC
+  in staging at the start. The 30% gaps trial's 25-cycle job had two such
+  writes. Every job without contention in the sweep over receive gaps of 0 to
+  50% took 23 cycles (`runs/tail-01.rst`), and in the lane bench every job
+  took 23 cycles and one per write in that window, up to 27 with four
+  (`runs/tail-02.rst`). Key copy writes still lengthen a tail; holding them
+  off while a lane finishes its last block was not done. Jobs with a late MIC
+  have no bound.
 
 The block is one flat level, so flat timing across a hierarchy does not apply.
 
