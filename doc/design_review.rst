@@ -844,17 +844,59 @@ nothing. The findings and what became of them:
        lane after its read request and lengthen the tail, with nothing
        contending inside the counted interval; the review's case gives 27
        cycles. (major)
-     - Open.
+     - Measured in the lane bench (run tail-02) with bursts of one to four
+       key copy writes in consecutive cycles, the last from 12 cycles before
+       the start to 24 after it. Every job took 23 cycles and exactly one
+       more for each write in the specification's window, from two cycles
+       before the read request of the last block's first word to three
+       cycles before ``done``, and writes outside it added nothing. The
+       review's case (writes six to three cycles before the start) took 27
+       cycles with four writes in the window. A burst that begins before the
+       window delays the read as a whole and leaves the tail at 23. Such
+       writes are contention in both specifications, so the case does not
+       miss the 25-cycle promise, and the RTL is unchanged. The key
+       schedule's writes are at least five cycles apart, so one install puts
+       at most four in a window and a tail takes at most 27 cycles, as in
+       ``r4``. Holding key copy writes off while a lane is between its last
+       block's read and its verdict would keep every tail at 23 and stays a
+       possible change. The bursts are kept in the lane bench, which fails a
+       job above 23 cycles and its writes in the window.
    * - M6.6
      - The monitor counts key writes in a window fitted to one trace rather
        than the lane's own stalls, and jobs whose MIC is not yet in staging
        go untimed and uncounted. (minor)
-     - Open.
+     - The monitor now prints each run's CCMP-128 job counts (timed, late
+       MIC, cut by a core reset) and fails a run that issues CCMP-128 jobs
+       and times none, or fewer than ``+tail_expect``. The sweep expects all
+       24 jobs of each run. Both failures were seen on bad inputs
+       (``tail_late_mic``, whose eight jobs all have a late MIC, and
+       ``tail_sweep`` expecting 25), and the sweep keeps both runs. The
+       window now ends three cycles before ``done``, because a write in the
+       last two cycles stalls the lane after its last round (runs tail-01 and
+       tail-02). The lane bench holds every job with writes to exactly 23
+       cycles and one per write in the window, and fails with either end of
+       the window moved (run tail-02). The specification (Key install) now
+       gives the key bus (no register between the key schedule's output
+       register and the lanes) and the write cadence (round key 1 five
+       cycles after round key 0, then one every nine cycles). Open: the
+       monitor still counts writes rather than the lane's stalls and holds a
+       job to at most 23 cycles and its writes, so only the lane bench would
+       catch a counted write that adds nothing. The run with the verdict
+       delayed by a cycle was not repeated with the new window.
    * - M6.7
      - Both specifications still carried the old tail text: the start point
        "lands in the lane", the unexplained one-cycle difference and
        "meanwhile" as the contention rule. (minor)
-     - Open.
+     - The old text was replaced with run tail-01 (commit 501799a), which
+       put the start at the bank's output register and the window in both
+       documents. Run tail-02 read both again. The
+       specification (CCMP-128 tail) now also gives the traced cycles (63
+       and 86 cycles after issue, 23 cycles), the window's end three cycles
+       before ``done`` and why writes outside the window add nothing, and
+       the interface (Timing) gives the same window. The specification's
+       "one row a cycle" for the key schedule was wrong and was replaced by
+       the cadence (Key install). Neither document still says "lands in the
+       lane", "meanwhile" or that the difference is not explained.
    * - M6.8
      - Window moves and session writes count an MPDU's arrival at its
        allocation, while the interface counts it when the MPDU starts on the

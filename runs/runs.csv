@@ -62,3 +62,4 @@ signoff-s32-02,rxsec_s32 release sign-off from a clean checkout of 05ee961 (PASS
 signoff-09,rxsec sign-off from a clean checkout of 8b552f0 on the parameterized RTL (PASS; layout and figures equal to signoff-07),7.4,0,9.3,0,0,11963.5,67.0,79707,signoff-09.rst
 throughput-r13-01,throughput of rxsec 1.3 with the early start at all lengths and the lag of the registered checks (15 of 15 PASS; 1387 and 1985 B/kcycle at 11454 bytes; lag 3 cycles after a free and 4 after a tag),,,,,,,,,throughput-r13-01.rst
 tail-01,CCMP-128 tail at the specification's points: cycle trace and the 30% gaps case and a sweep over receive gaps (every job without contention 23 cycles; no RTL change),,,,,,,,,tail-01.rst
+tail-02,CCMP-128 tail against key copy write bursts and the monitor's job counts (every job 23 cycles plus one per write in the window; window ends three cycles before done; no RTL change),,,,,,,,,tail-02.rst
