@@ -65,3 +65,4 @@ tail-01,CCMP-128 tail at the specification's points: cycle trace and the 30% gap
 r13-01,rxsec 1.3 from synthesis on release 1.2's outline and pins (release 1.0's floorplan),0.6,0,8.0,0,154,12125,67.1,79667,r13-layout.rst
 r13-02,r13-01 with the PN SRAM clocked one tree level higher (sign-off timing so-r13-02: +33.6 / +7.7 ps),33.0,0,8.0,0,154,12125,67.1,79528,r13-layout.rst
 r13-03,r13-02 with the register guide removed before the clock tree (not taken),23.5,0,9.8,0,154,12194,67.3,79709,r13-layout.rst
+tail-02,CCMP-128 tail against key copy write bursts and the monitor's job counts (every job 23 cycles plus one per write in the window; window ends three cycles before done; no RTL change),,,,,,,,,tail-02.rst
