@@ -61,17 +61,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=vectors_r8",
+      "+test=r5 +then=vectors_r8",
       "+test=mixed +gaps=20 +bp=30 +seed=3",
       "+test=r4 +bp=10",
-      "+test=r5",
       "+test=r6 +gaps=5",
       "+test=r7 +install_hold=500",
       "+test=order +bp=20 +seed=2",
       "+test=resets +bp=10 +seed=4",
       "+test=m3_windows +gaps=10 +bp=20 +seed=5",
       "+test=interleave +gaps=10 +bp=15 +seed=7",
-      "+test=mld +gaps=10 +bp=20 +seed=13"
+      "+test=mld +gaps=10 +bp=20 +seed=13",
+      "+test=throughput/maxmpdu +max_mpdu +min_landing_mpdus=2"
     ],
     "timescale": "1ns/1ps"
   },

@@ -72,7 +72,7 @@
       "+test=m3_windows +gaps=10 +bp=20 +seed=5",
       "+test=interleave +gaps=10 +bp=15 +seed=7",
       "+test=mld +gaps=10 +bp=20 +seed=13",
-      "+test=throughput/maxmpdu +max_mpdu +stall_causes +min_landing_mpdus=3"
+      "+test=throughput/maxmpdu +max_mpdu +min_landing_mpdus=3"
     ],
     "timescale": "1ns/1ps",
     "defines": [

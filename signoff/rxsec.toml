@@ -52,6 +52,13 @@ max = 5
 figure = "cells_added"
 max = 1527
 
+# CCMP-128 MPDUs of 11,454 bytes back to back on the three links (the bench's maxmpdu run):
+# plaintext payload bytes per 1,000 cycles of the whole block, at least the three links'
+# peak (3,200 / 3)
+[[goal]]
+figure = "bench_ccmp_max_mpdu_bytes_per_kcycle"
+min = 1067
+
 # Modes: functional first, then scan shift
 [[mode]]
 name = "func"

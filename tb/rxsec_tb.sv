@@ -10,7 +10,7 @@
 `define RXSEC_STAGING_BANKS 8
 `endif
 `ifndef RXSEC_STALL_LIMIT
-`define RXSEC_STALL_LIMIT 24000
+`define RXSEC_STALL_LIMIT 20000
 `endif
 
 module rxsec_tb;
@@ -1433,6 +1433,7 @@ module rxsec_tb;
     if (test_name == "resets") begin
       load_case("resets");
       power_on(lanes);
+      stall_causes_setup(lanes);
       run_resets();
     end else begin
       load_case(test_name);
@@ -1465,22 +1466,33 @@ module rxsec_tb;
   end
 
   // Stall causes
-  // With +stall_causes a clean receive stall must show one of the interface
-  // specification's causes at the ports within STALL_GRACE cycles, which also cover a
-  // header being decoded. Each MPDU is kept from its delimiter to its descriptor at its
-  // largest size, and the one being landed at what has been accepted of it, so the
-  // bench never counts fewer staging words than the block uses.
+  // Every clean receive stall must show one of the interface specification's causes at
+  // the ports. Each MPDU is kept from its delimiter to its descriptor at its largest
+  // size, and the one being landed at what has been accepted of it, so the bench never
+  // counts fewer staging words than the block uses.
   localparam int STAGING_WORDS = 256 * `RXSEC_STAGING_BANKS;
-  // A staging larger than rxsec's 2,048 words starts an MPDU in a 256-word window
-  localparam int START_WINDOW = STAGING_WORDS > 2048 ? 256 : 0;
+  localparam int START_WINDOW = 256;
   localparam int TAGS = 16;
-  localparam int STALL_GRACE = 32;
+  // rx_tready may stay low for the specification's lag after a cause ends: four cycles
+  // after a tag is freed, one more for a beat that holds two records, and one for each
+  // word written without taking a beat, at most four at an MPDU's end (the last payload
+  // bytes, their padding, the MIC and its padding). Header decoding has no figure
+  // there and must fit in the same allowance.
+  localparam int STALL_GRACE = 4 + 1 + 4;
   localparam int LANDING_BYTES = 2048;
   localparam int MAX_MPDU_BYTES = 11454;
+  // Words that may be on their way from the port to the writer: two input beats, the
+  // decode stage, a half word held by the scanner, four records and four queued beats
+  localparam int PATH_WORDS = 12;
+  // The writer writes at most 32 bytes of an MPDU before it is allocated, so an MPDU
+  // whose first byte was accepted longer ago than this has been allocated
+  localparam int ALLOCATE_BYTES = 32 + 8 * PATH_WORDS;
 
   typedef struct {
     int length;
     int accepted;
+    longint start;
+    int fill;
     bit ended;
     bit protected_frame;
   } flight_t;
@@ -1489,20 +1501,26 @@ module rxsec_tb;
   bit          causes_on = 1'b0;
   bit          walk_lost = 1'b0;
   int          cause_lanes = 2;
-  int          min_landing_mpdus = 0;
+  int          min_landing_mpdus = -1;
   int          walk_left = 0;
   int          walk_pad = 0;
   int          walk_have = 0;
+  longint      walk_bytes = 0;
   logic [31:0] walk_delimiter = '0;
   int          unexplained_run = 0;
   int          unexplained_max = 0;
   int          landing_mpdus_max = 0;
+  int          judged_cycles = 0;
+  int          fill_only_cycles = 0;
+  int          fill_cuts = 0;
+  bit          room_short = 1'b0;
+  bit          other_cause = 1'b0;
 
   function automatic void stall_causes_setup(input int lanes);
-    causes_on = $test$plusargs("stall_causes");
+    causes_on = 1'b1;
     cause_lanes = lanes;
     if (!$value$plusargs("min_landing_mpdus=%d", min_landing_mpdus))
-      min_landing_mpdus = 0;
+      min_landing_mpdus = -1;
   endfunction
 
   // Staging words of an MPDU at its largest: its bytes less the FCS and an 8-byte MIC,
@@ -1523,8 +1541,23 @@ module rxsec_tb;
     return reversed;
   endfunction
 
+  // A cut MPDU's region is filled with zero words up to its end, at most one word a
+  // cycle, so its fill counts down from the words it may still write
+  function automatic void cut_open_mpdu();
+    int last;
+    int words;
+    last = flight.size() - 1;
+    words = mpdu_words(flight[last].length);
+    flight[last].ended = 1'b1;
+    flight[last].fill = words - flight[last].accepted / 8 + PATH_WORDS;
+    if (flight[last].fill > words)
+      flight[last].fill = words;
+    fill_cuts++;
+  endfunction
+
   task automatic walk_byte(input logic [7:0] value);
     int length;
+    walk_bytes++;
     if (walk_left > 0) begin
       flight[flight.size() - 1].accepted++;
       if (flight[flight.size() - 1].accepted == 2)
@@ -1546,9 +1579,11 @@ module rxsec_tb;
             && length != 0) begin
           // A length error takes a tag and no staging
           if (length < 14 || length > MAX_MPDU_BYTES) begin
-            flight.push_back('{length: 0, accepted: 0, ended: 1'b1, protected_frame: 1'b0});
+            flight.push_back('{length: 0, accepted: 0, start: walk_bytes, fill: 0, ended: 1'b1,
+                               protected_frame: 1'b0});
           end else begin
-            flight.push_back('{length: length, accepted: 0, ended: 1'b0, protected_frame: 1'b0});
+            flight.push_back('{length: length, accepted: 0, start: walk_bytes, fill: 0, ended: 1'b0,
+                               protected_frame: 1'b0});
             walk_left = length;
           end
         end
@@ -1556,16 +1591,21 @@ module rxsec_tb;
     end
   endtask
 
-  // A packet's end closes its open MPDU, which is then filled to its full size
+  // Lost data cuts the open MPDU ahead of the flagged beat, and the search starts again
+  // at that beat. A packet's end cuts its open MPDU.
   task automatic walk_beat();
-    if (rx_tuser[3] === 1'b1)
-      walk_lost = 1'b1;
+    if (rx_tuser[3] === 1'b1 && walk_left > 0) begin
+      cut_open_mpdu();
+      walk_left = 0;
+      walk_pad = 0;
+      walk_have = 0;
+    end
     for (int i = 0; i < 8; i++)
       if (rx_tkeep[i])
         walk_byte(rx_tdata[8 * i +: 8]);
     if (rx_tlast) begin
       if (walk_left > 0)
-        flight[flight.size() - 1].ended = 1'b1;
+        cut_open_mpdu();
       walk_left = 0;
       walk_pad = 0;
       walk_have = 0;
@@ -1578,30 +1618,45 @@ module rxsec_tb;
     return flight.size() > 0 && !flight[flight.size() - 1].ended;
   endfunction
 
-  function automatic bit cause_in_sight();
+  function automatic bit filling();
+    foreach (flight[i])
+      if (flight[i].fill > 0)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // An MPDU that may still wait for its allocation waits for a lane when it may be
+  // decrypted and lanes plus one protected MPDUs are ahead of it. The parser may be
+  // allocating one that lies ahead of the stalled beat, in the receive path.
+  function automatic bit lane_wait();
+    int protected_ahead;
+    protected_ahead = 0;
+    foreach (flight[i]) begin
+      if (walk_bytes - flight[i].start <= ALLOCATE_BYTES
+          && (flight[i].accepted < 2 || flight[i].protected_frame) && protected_ahead >= cause_lanes + 1)
+        return 1'b1;
+      protected_ahead += int'(flight[i].protected_frame);
+    end
+    return !next_open() && protected_ahead >= cause_lanes + 1;
+  endfunction
+
+  // Sets room_short for a lack of staging room and other_cause for the tag and lane
+  // causes
+  function automatic void judge_causes();
     int ahead;
     int words;
     int landed;
     int need;
-    int protected_ahead;
-    bit protected_next;
     ahead = next_open() ? flight.size() - 1 : flight.size();
     words = 0;
-    protected_ahead = 0;
-    for (int i = 0; i < ahead; i++) begin
+    for (int i = 0; i < ahead; i++)
       words += mpdu_words(flight[i].length);
-      protected_ahead += int'(flight[i].protected_frame);
-    end
     need = mpdu_words(next_open() ? flight[flight.size() - 1].length : MAX_MPDU_BYTES);
-    if (START_WINDOW > 0 && need > START_WINDOW)
+    if (need > START_WINDOW)
       need = START_WINDOW;
     landed = next_open() ? (flight[flight.size() - 1].accepted + 7) / 8 + 4 : 0;
-    protected_next = !next_open() || flight[flight.size() - 1].accepted < 2
-                     || flight[flight.size() - 1].protected_frame;
-    return ahead >= TAGS
-           || STAGING_WORDS - words < need
-           || (START_WINDOW > 0 && next_open() && STAGING_WORDS - words - landed < 2)
-           || (protected_next && protected_ahead >= cause_lanes + 1);
+    room_short = STAGING_WORDS - words < need || (next_open() && STAGING_WORDS - words - landed < 2);
+    other_cause = ahead >= TAGS || lane_wait();
   endfunction
 
   function automatic string flight_state();
@@ -1622,12 +1677,17 @@ module rxsec_tb;
       walk_left = 0;
       walk_pad = 0;
       walk_have = 0;
+      walk_bytes = 0;
       unexplained_run = 0;
     end else begin
+      judge_causes();
       if (rx_tvalid === 1'b1 && rx_tready !== 1'b1 && pt_tready && desc_ready && !shared.install_open
           && !walk_lost) begin
-        if (cause_in_sight()) begin
+        judged_cycles++;
+        if (room_short || other_cause || filling()) begin
           unexplained_run = 0;
+          if (!room_short && !other_cause)
+            fill_only_cycles++;
         end else begin
           unexplained_run++;
           if (unexplained_run > unexplained_max)
@@ -1642,6 +1702,14 @@ module rxsec_tb;
       end else begin
         unexplained_run = 0;
       end
+
+      // The writer fills one cut MPDU at a time, in order, and not while staging is full
+      if (!room_short)
+        foreach (flight[i])
+          if (flight[i].fill > 0) begin
+            flight[i].fill--;
+            break;
+          end
 
       if (rx_tvalid === 1'b1 && rx_tready === 1'b1)
         walk_beat();
@@ -1659,10 +1727,14 @@ module rxsec_tb;
   task automatic report_stall_causes();
     if (!causes_on || shared.failed)
       return;
+    $display("FIGURE rx_stall_judged_cycles %0d", judged_cycles);
     $display("FIGURE rx_stall_unexplained_cycles %0d", unexplained_max);
-    $display("FIGURE rx_stall_landing_mpdus %0d", landing_mpdus_max);
+    if (min_landing_mpdus >= 0)
+      $display("FIGURE rx_stall_landing_mpdus %0d", landing_mpdus_max);
+    $display("FIGURE rx_stall_fill_cycles %0d", fill_only_cycles);
+    $display("FIGURE rx_cut_mpdus %0d", fill_cuts);
     if (walk_lost)
-      fail("stall causes: the delimiter walk lost its MPDUs (lost data, or a descriptor with no MPDU)");
+      fail("stall causes: the delimiter walk lost its MPDUs (a descriptor with no MPDU)");
     else if (landing_mpdus_max < min_landing_mpdus)
       fail($sformatf("stall causes: at most %0d MPDUs in flight in a stall while one was landing, expected %0d",
                      landing_mpdus_max, min_landing_mpdus));

@@ -23,6 +23,9 @@ build=${BUILD:-build/flow}
 bad=$build/own_checks_fail
 mkdir -p "$bad"
 
+# The testbench's stall cause check, on faults in a copy of the parser
+tests/stall_causes/bad_inputs.sh "$bad/stall_causes" || failed=1
+
 # A core that never leaves reset unknown: its control outputs stay unknown
 rm -rf "$bad/rtl_copy"
 mkdir -p "$bad/rtl_copy"
