@@ -348,7 +348,7 @@ output side checks the following on every core clock edge.
   ``reg_rdata`` 0 after a write. The handshake outputs are never unknown
   after reset.
 
-A watchdog ends any wait after 30,000 core cycles (4,000 ``reg_clk`` cycles
+A watchdog ends any wait after 26,000 core cycles (4,000 ``reg_clk`` cycles
 for an access), and every run ends after 500 us of simulated time.
 
 ========================  ===================================================
@@ -367,8 +367,7 @@ Plusarg                   Effect
 ``+max_mpdu``             After the case, ``FIGURE
                           ccmp_max_mpdu_bytes_per_kcycle`` over the window
                           of the throughput figure
-``+stall_causes``         The stall cause check (see Derivative rxsec_s32)
-``+min_landing_mpdus=N``  With ``+stall_causes``, fails unless some clean
+``+min_landing_mpdus=N``  Fails unless some clean
                           stall had N MPDUs in flight with the last one
                           landing
 ``+then=NAME``            After the case, both resets and then case NAME
@@ -391,17 +390,53 @@ ccmp_bytes_per_kcycle`` is the payload bytes of those packets times 1,000
 over the cycles between the two ends. The same run gives the activity for the
 power analysis.
 
+``maxmpdu`` streams 24 CCMP-128 MPDUs of 11,454 bytes (11,408 payload bytes)
+in six A-MPDUs of four, the link changing at every A-MPDU, with both outputs
+always ready. ``tests/throughput/gen.py`` writes its case into
+``tests/cases/throughput/``, and the case list there marks it as generated.
+Every output is compared as in the other runs. With ``+max_mpdu``, ``FIGURE
+ccmp_max_mpdu_bytes_per_kcycle`` takes the window of the throughput figure,
+packets 4 to 21 with two lanes, which leaves out the fill and the drain. The
+sign-off goal of both designs asks for 1,067 at least, the three links' peak
+of 3,200 bytes per 1,000 cycles shared by three.
+
+``+min_landing_mpdus=N`` fails the run unless some clean stall had N MPDUs in
+flight while the last of them had 2,048 bytes or more accepted. In
+``rxsec_s32`` two maximum-length MPDUs are in the lanes while a third lands,
+so its run asks for 3. ``rxsec``'s 2,048 words hold one such MPDU (1,434
+words) whole, and the second starts in the 614 words left, takes the other
+lane and then waits word by word for the first's free, so its run asks
+for 2.
+
+==================================================  ============  ============  ==========
+Figure (Verilator, run mutants-r13-01)              ``rxsec``     ``rxsec``     rxsec_s32
+                                                    1.2           1.3
+==================================================  ============  ============  ==========
+``ccmp_max_mpdu_bytes_per_kcycle``                  795           1,387         1,591
+Longest receive stall, cycles (all clean)           12,907        12,293        11,459
+Longest clean stall without a cause, cycles         3             3             3
+MPDUs in flight in a stall, last landing            0             2             3
+==================================================  ============  ============  ==========
+
+The release 1.2 column is run maxmpdu-01's, from the same case outside the
+sign-off bench and with the stall cause check of that time. Release 1.2 starts
+an MPDU only with its whole worst case free, so the second MPDU never lands
+beside the first. The longest stalls of release 1.3 stay below the bound of
+20,000 cycles.
+
 Timing figures
 ~~~~~~~~~~~~~~
 
 Each run also measures three figures of the interface specification (Timing)
-and fails when one of them is broken.
+and fails when one of them is broken. It also checks the causes of every
+clean receive stall (see Stall causes).
 
 * Receive stalls. ``FIGURE rx_stall_cycles`` is the longest run of cycles with
   ``rx_tvalid`` high and ``rx_tready`` low. ``FIGURE rx_stall_clean_cycles``
   counts only stalls in which both outputs were ready in every cycle and no key
-  install may hold the parser, and such a stall must end within 24,000
-  cycles. The bench cannot see an install end, so an ``INSTALL`` write opens a
+  install may hold the parser, and such a stall must end within 20,000
+  cycles, the bound of both designs since release 1.3 (24,000 in ``rxsec``
+  before). The bench cannot see an install end, so an ``INSTALL`` write opens a
   window that closes at the end of the first stall of 16 cycles or more after
   its acknowledge.
 * Plaintext rate. An MPDU that is not decrypted (``pt_tuser[6]`` low), whose
@@ -499,6 +534,133 @@ Each check was seen to fail on a bad input, in Verilator on the RTL of release
 first CCMP-128 job (24 cycles). A drain that skips every sixteenth cycle fails
 ``r5`` with one cycle without a beat inside a whole MPDU. A stall limit of
 1,000 cycles fails ``workload`` at a clean stall of 1,001 cycles.
+
+On the RTL of release 1.3, with ``vectors_r8`` played after ``r5``, every
+run of ``rxsec`` gives exactly the figures of both tables in both simulators
+(run mutants-r13-01). ``maxmpdu`` is in Throughput.
+
+Stall causes
+~~~~~~~~~~~~
+
+Every run also checks that each clean receive stall shows one of the causes
+that the interface specification lists (Timing), as far as the ports show
+them. The bench walks the A-MPDU delimiters of the accepted beats with the
+scanner's rules and keeps each MPDU from its delimiter to its descriptor. A
+packet's end and the lost-data flag cut the open MPDU, and the delimiter search
+then starts again, as the specification says. The drain frees regions in
+arrival order and before their descriptors leave, so the MPDUs that the bench
+keeps always include every one that the block still holds. An MPDU of L bytes
+counts as 2 x (ceil((L - 12) / 16) + 2) staging words, which no layout exceeds
+(1,436 for 11,454 bytes), and the MPDU being landed counts as its accepted
+bytes in words plus 4.
+
+A stall cycle has a cause in sight when one of these holds:
+
+* The MPDUs ahead of the next one leave less room than the next MPDU's start
+  needs (the smaller of its full size and 256 words), or fewer than 2 words
+  beside the MPDU being landed.
+* The MPDUs ahead of the next one hold 16 tags.
+* An MPDU that may still wait for its allocation may be decrypted, and lanes
+  plus one protected MPDUs are ahead of it. The parser writes at most 32
+  bytes of an MPDU before it allocates it, and the receive path from the port
+  to the writer holds at most 12 words (two input beats, the decode stage, a
+  half word, four scanner records and four queued beats), so only an MPDU whose
+  first byte was accepted within the last 128 bytes can still be waiting. That
+  MPDU may lie ahead of the stalled beat, inside the receive path.
+* A cut MPDU may still be filled with zero words. Its fill counts down from its
+  words at their largest, less the words accepted of it and plus the 12 words
+  of the receive path, by one word a cycle, and stands still while staging has
+  no room.
+
+Stalls are not judged from an ``INSTALL`` write to the end of the install's
+window (see Timing figures), since the bench cannot see which MPDUs an install
+holds. A run of more than 9 judged cycles without a cause in sight fails. The
+9 cycles are the lag that the interface specification gives after a cause
+ends: 4 cycles after a tag is freed, one more for a receive beat that holds two
+records, and one for each word written without taking a beat, of which an
+MPDU's end has at most four (the last payload bytes, their padding, the MIC
+and its padding). The bench sees a free only when the descriptor leaves, some
+cycles after the drain's free, so part of that lag is already behind it. The
+specification names the decoding of a header ahead of the stalled MPDU as a
+cause but gives it no figure, so it must fit in the same 9 cycles, as must the
+cycle in which a free lane takes a waiting job and the wait for an MPDU's FCS
+result.
+
+Each run prints ``FIGURE rx_stall_judged_cycles`` (clean stall cycles judged),
+``rx_stall_unexplained_cycles`` (the longest run without a cause in sight),
+``rx_stall_fill_cycles`` (cycles in which only a zero fill was in sight) and
+``rx_cut_mpdus``. Their values in Verilator on the RTL of release 1.3 (run
+mutants-r13-01) are in the table. The four-state simulator gave the same or
+smaller runs without a cause, and the same fill cycles.
+
+==============  ================  ============  ======  ===========  ============
+Run             Judged cycles     Longest run   Fill    Cut MPDUs    Longest run,
+                (rxsec)           without a     cycles               rxsec_s32
+                                  cause
+==============  ================  ============  ======  ===========  ============
+``workload``    29,540            3             0       0            3
+``r5`` and      6,364             3             0       0            3
+``vectors_r8``
+``mixed``       2,531             0             0       2            0
+``r4``          45,074            1             0       0            2
+``r6``          3,726             3             91      2            3
+``r7``          2,423             4             0       0            4
+``order``       0                 0             0       0            0
+``resets``      2,992             3             0       0            3
+``m3_windows``  5,830             2             0       0            2
+``interleave``  4,703             1             0       1            2
+``mld``         8,799             2             0       0            3
+``maxmpdu``     161,665           3             0       0            3
+==============  ================  ============  ======  ===========  ============
+
+The same check in Verilator over ``mixed``, ``r4``, ``order``, ``m3_windows``,
+``interleave``, ``mld`` and ``r6`` with seeds 1 to 3, gaps of 0, 10 and 30%
+and back-pressure of 0, 20 and 50%, and ``resets`` with those seeds and
+back-pressures (198 runs a design), and over the throughput cases with 0 and
+20% back-pressure (24 runs a design), never found a run without a cause longer
+than 3 cycles. Seven runs of ``mixed`` on ``rxsec`` and three on
+``rxsec_s32``, with 30% gaps or 50% back-pressure, stopped earlier at the tail
+monitor (see Failed and open).
+
+The check still cannot see everything:
+
+* It judges only clean stalls. Under back-pressure most stall cycles have an
+  output not ready, and ``order`` has no clean stall at all.
+* It does not judge stalls while an install may hold the parser, which takes
+  out most of ``r7``'s stall cycles and those around the installs of ``r4``,
+  ``vectors_r8``, ``m3_windows`` and ``mld``.
+* Header decoding, the cycle in which a lane takes a job and the wait for an
+  FCS result have no figure in the specification and are covered only by the
+  9 cycles.
+* A descriptor that the walk has no MPDU for would stop the check and fail
+  the run. None came in any run.
+
+Before release 1.3 the check ran only in ``maxmpdu``. ``mixed`` failed it
+because the walk stopped at the first lost-data flag, ``r6`` failed it with a
+clean stall of 88 cycles while the parser filled a cut MPDU with zero words,
+and ``interleave`` showed two stretches of about 450 and 600 cycles of stalls
+without a cause, in clean runs of up to 25 cycles. A probe on the parser found
+that in those stretches the parser held a job for a lane while both lanes were
+busy, and the MPDU that it could not allocate was a short protected one inside
+the receive path, ahead of the stalled beat, while the check had looked only at
+the stalled MPDU. With the lane rule above, the longest run without a cause in
+``interleave`` is 1 cycle.
+
+``tests/stall_causes/bad_inputs.sh BUILD_DIR`` builds the testbench in
+Verilator on a copy of ``rtl/`` with three faults in the parser, each switched
+on by a plusarg of its own, and passes only if the copy passes ``maxmpdu``,
+``r6`` and ``interleave`` with no fault and each fault fails its run with a
+stall that shows no cause. ``tests/own_checks_fail.sh`` runs it.
+
+==============================================  ==============  ==========================================
+Fault                                           Run             Fails at
+==============================================  ==============  ==========================================
+Room for the next word judged with 300 words    ``maxmpdu``     cycle 2,608, 10 cycles without a cause, 2
+held back                                                       MPDUs in flight
+Zero fill of a cut MPDU at half rate            ``r6``          cycle 1,002, 10 cycles without a cause
+Every MPDU waits while a job waits for a lane   ``interleave``  cycle 10,639, 10 cycles without a cause, 7
+                                                                MPDUs in flight
+==============================================  ==============  ==========================================
 
 Reset run
 ~~~~~~~~~
@@ -720,7 +882,8 @@ the ``errors`` scenario, a run of its own among the 12 runs of release 1.1, is
 now played at the end of ``mixed``, after ``mixed`` has ended its sessions.
 Its records are part of the ``mixed`` case files, and it now meets the 20%
 gaps and 30% back-pressure of ``mixed`` instead of its own 5%
-back-pressure.
+back-pressure. Release 1.3 adds ``maxmpdu``, so ``vectors_r8`` is played at
+the end of ``r5``, as in the derivative's bench (see Derivative rxsec_s32).
 
 .. list-table::
    :header-rows: 1
@@ -733,13 +896,19 @@ back-pressure.
      - 40 CCMP-128 MPDUs of 1,500 payload bytes at full rate on three links,
        exact outputs, ``FIGURE ccmp_bytes_per_kcycle`` and ``FIGURE lanes``
      - R1, throughput limit, power activity
-   * - ``test=vectors_r8``
-     - The CCMP-128 test vector of IEEE Std 802.11-2020, J.6.4 and the GCMP-256
-       vector of IEEE P802.11ac, M.11.1, each once good and once as a replay.
-       Then the ``r8`` scenario on its own key map entries and contexts: group
-       key install with a starting PN of 1,000 while a replayed broadcast
-       frame with PN 500 waits at the parser, then PNs 1,001, 1,000 and 1,002
-     - bit-exact results, R8
+   * - ``test=r5 +then=vectors_r8``
+     - FCS errors in the FCS, PN, SN and payload of 100- and 1,500-byte session
+       MPDUs, in group frames and by the receive error flag, each followed by
+       its good retry, which must pass. Last, 48 trials in which a GCMP
+       MPDU's MIC read waits in lane 0's request queue behind a drain access
+       while the lane's write-back arrives. Then both resets and
+       ``vectors_r8``: the CCMP-128 test vector of IEEE Std 802.11-2020, J.6.4
+       and the GCMP-256 vector of IEEE P802.11ac, M.11.1, each once good and
+       once as a replay, then the ``r8`` scenario on its own key map entries
+       and contexts: group key install with a starting PN of 1,000 while a
+       replayed broadcast frame with PN 500 waits at the parser, then PNs
+       1,001, 1,000 and 1,002
+     - R5, the lane request queue, bit-exact results, R8
    * - ``test=mixed +gaps=20 +bp=30``
      - Both ciphers, pairwise and group keys on three links, two sessions (one
        wrapping past SN 4,095), every MAC header shape, unprotected management
@@ -764,13 +933,6 @@ back-pressure.
        differing intervals. Every second released MPDU must be a replay
      - R4, outstanding counts past 128 and of every context, starting PN
        writes between replay checks
-   * - ``test=r5``
-     - FCS errors in the FCS, PN, SN and payload of 100- and 1,500-byte session
-       MPDUs, in group frames and by the receive error flag, each followed by
-       its good retry, which must pass. Last, 48 trials in which a GCMP
-       MPDU's MIC read waits in lane 0's request queue behind a drain access
-       while the lane's write-back arrives
-     - R5, the lane request queue
    * - ``test=r6 +gaps=5``
      - ``rx_tlast`` 800 bytes into a 1,546-byte MPDU (alone and behind
        another), delimiter lengths 1 to 13 and 11,455 to 16,383, padding
@@ -865,6 +1027,13 @@ back-pressure.
        ``CONTEXT6`` after the traffic. Exact outputs, 98 MPDUs. The generator
        asserts the verdict each frame was built for on the model's output
      - MLD addresses in the AAD and nonce, the MLD registers and marks
+   * - ``test=throughput/maxmpdu +max_mpdu +min_landing_mpdus=2``
+     - 24 CCMP-128 MPDUs of 11,454 bytes back to back on three links, both
+       outputs always ready, exact outputs, ``FIGURE
+       ccmp_max_mpdu_bytes_per_kcycle`` (see Throughput), and a clean stall
+       with two MPDUs in flight while the second lands
+     - throughput goal with maximum-length MPDUs, the stall bound, the early
+       start
    * - Clock gating (extra bench), ``test=vectors_r8`` and
        ``test=interleave``
      - Lane and staging bank clocks run only in the cycles their enables
@@ -906,84 +1075,31 @@ Define                   rxsec      rxsec_s32   Use
 =======================  =========  ==========  ==============================
 ``RXSEC_DUT``            rxsec      rxsec_s32   Module that stands as ``dut``
 ``RXSEC_STAGING_BANKS``  8          16          Staging size, in both benches
-``RXSEC_STALL_LIMIT``    24,000     20,000      Receive stall bound in cycles
+``RXSEC_STALL_LIMIT``    20,000     20,000      Receive stall bound in cycles
 =======================  =========  ==========  ==============================
 
-The watchdog of a receive beat is the stall bound plus 6,000 cycles (30,000
-for rxsec, as before). ``tests/run_bench.sh`` and ``tests/throughput/run.sh``
+Since release 1.3 both designs have the same stall bound, and the derivative's
+description still gives it. The watchdog of a receive beat is the stall bound
+plus 6,000 cycles. ``tests/run_bench.sh`` and ``tests/throughput/run.sh``
 take the defines of the design description that ``DESIGN_JSON`` names and pass
 them to both simulators as ``+define+`` lines of the file list. The sign-off
 configuration gives them to the clock gating bench in its
 ``[[extra_bench]]`` entry.
 
-The derivative's bench has rxsec's twelve runs and ``maxmpdu``, and the
-sign-off takes twelve. ``vectors_r8`` is therefore played at the end of
-``r5`` (``+test=r5 +then=vectors_r8``). Both resets come between the two
-cases, so ``vectors_r8`` starts from the state its own run starts from, and
-neither run has gaps or back-pressure, so nothing else about it changes.
-rxsec's ``design.json`` keeps its twelve runs.
+Both benches have the same twelve runs, and only ``maxmpdu`` asks for another
+number of MPDUs in flight (see Throughput). The sign-off takes twelve runs, so
+``vectors_r8`` is played at the end of ``r5`` (``+test=r5
++then=vectors_r8``). Both resets come between the two cases, so
+``vectors_r8`` starts from the state its own run starts from, and neither run
+has gaps or back-pressure, so nothing else about it changes.
 
-``maxmpdu`` (``+test=throughput/maxmpdu +max_mpdu +stall_causes
-+min_landing_mpdus=3``) streams 24 CCMP-128 MPDUs of 11,454 bytes (11,408
-payload bytes) in six A-MPDUs of four, the link changing at every A-MPDU,
-with both outputs always ready. ``tests/throughput/gen.py`` writes its case
-into ``tests/cases/throughput/``, and the case list there marks it as
-generated. Every output is compared as in the other runs.
-``FIGURE ccmp_max_mpdu_bytes_per_kcycle`` takes the window of the throughput
-figure, packets 4 to 21 with two lanes, which leaves out the fill and the
-drain. The derivative's sign-off goal asks for 1,067 at least.
-
-With ``+stall_causes`` the bench also checks that every clean receive stall
-shows one of the causes of the interface specification (Timing) at the
-ports. It walks the A-MPDU delimiters of the accepted beats and keeps each
-MPDU from its delimiter to its descriptor. An MPDU of L bytes counts as
-2 x (ceil((L - 12) / 16) + 2) staging words, which no layout exceeds (1,436
-for 11,454 bytes), and the MPDU being landed counts as its accepted bytes
-in words plus 4. A stall cycle has a cause in sight when the MPDUs ahead of
-the next one hold 16 tags, when they leave less room than the next MPDU's
-start needs (its full size with 2,048 words of staging, at most 256 words
-with more), when a larger staging has fewer than 2 words left for the next
-word of the MPDU being landed, or when the next MPDU may need a lane while
-lanes plus one protected MPDUs are ahead of it. These counts are never below
-the block's, so the check errs towards passing. A run of more than 32 clean
-stall cycles without a cause fails, and the 32 cycles cover a header being
-decoded and the time the block takes to see freed words.
-``+min_landing_mpdus=3`` also asks for a clean stall with three MPDUs in
-flight while the third has 2,048 bytes or more accepted: two maximum-length
-MPDUs in the lanes and a third landing.
-
-The figures of ``maxmpdu`` below are from Verilator (run maxmpdu-01).
-rxsec's figure comes from the same case outside its sign-off bench.
-
-===========================================  ========  ==========
-Figure                                       rxsec     rxsec_s32
-===========================================  ========  ==========
-``ccmp_max_mpdu_bytes_per_kcycle``           795       1,591
-Longest receive stall, cycles (all clean)    12,907    11,459
-Longest clean stall without a cause, cycles  3         3
-MPDUs in flight in a stall, last landing     0         3
-===========================================  ========  ==========
-
-Each check was seen to fail on a bad input, in Verilator. ``maxmpdu`` on
-rxsec with ``RXSEC_STAGING_BANKS=16`` fails at cycle 2,315, after 33 cycles
-of a stall with two MPDUs in flight. On a copy of the derivative's RTL whose
-start window is 1,436 words it fails at cycle 3,751, with three MPDUs in
-flight. With a stall bound of 10,000 the derivative fails at a clean stall of
-10,001 cycles, and rxsec fails ``+min_landing_mpdus=3`` with none. The clock
-gating bench on the derivative with 8 banks fails at cycle 0, finding the
-probe of bank 8 out of range.
-
-The check runs only in ``maxmpdu``. In ``mixed`` the lost-data flags of
-``errors`` cut MPDUs that the walk cannot follow, and the check fails as it
-cannot run. ``r6`` fails it with a clean stall of 88 cycles just after the
-packet that ends 800 bytes into a 1,546-byte MPDU. The parser then fills the
-rest of that MPDU's allocation with zero words (specification, Staging
-layout), about 96 words. The interface specification's list of stall causes
-did not name that fill and now does, but the bench's check does not know it
-yet, so ``r6`` would still fail it. ``interleave`` passes it, but under its 15%
-back-pressure it has two stretches of about 450 and 600 cycles in which the
-stalls show no cause, broken into clean runs of at most 25 cycles. Their
-cause was not found from the ports.
+Each check of the derivative's bench was seen to fail on a bad input, in
+Verilator (run maxmpdu-01). ``maxmpdu`` on rxsec with
+``RXSEC_STAGING_BANKS=16`` failed at cycle 2,315, after 33 cycles of a stall
+with two MPDUs in flight. With a stall bound of 10,000 the derivative failed
+at a clean stall of 10,001 cycles, and release 1.2 of rxsec failed
+``+min_landing_mpdus=3`` with none. The clock gating bench on the derivative
+with 8 banks fails at cycle 0, finding the probe of bank 8 out of range.
 
 In the recorded run signoff-s32-01 every run of the derivative's bench passed
 on its synthesized and final netlists (sign-off's gatesim, from three random
@@ -1503,3 +1619,28 @@ runs.
    * - ``sess_start_sn`` loaded on every cycle but a session write (106)
      - Nothing. It is read only in the cycle after a session write, when both
        loads give the written value
+
+On the RTL of release 1.3, with its twelve runs (run mutants-r13-01), the
+default draw of ``rxsec`` caught 28 of 30 mutants with the design's bench
+alone (29 with the clock gating bench, which catches 18) and 18 of 20 in
+control logic, in 560 s. The draw is the one of mutants-seed3-03's default
+draw, and no drawn mutant lies in the early start's logic, which the runs
+cover. Coverage stayed at 98.9% of lines and 98.8% of branches. The survivors
+are 19 and 101 as before, and 92, whose proof of equivalence did not finish in
+the check's time in this run (run mutants-s32-01 proved it). Mutant 92 resets
+lane 1's ``ghash_inputs_left`` to 64. The count is read only by the GHASH
+start, which needs ``busy`` and not ``starting``, by the last-input select,
+which feeds the multiplier only while ``busy``, and by ``ghash_done``, which
+the verdict reads only in ``MODE_DRAIN``. Every job passes through
+``starting`` in its first busy cycle, which loads the count first. On
+sign-off's mutant build it moved no port event in the twelve runs.
+
+The derivative's draw on the same bench caught 28 of 30 and 20 of 20, with
+survivors 11 and 20 as in run mutants-s32-01. Measured again on the twelve
+runs of release 1.3, ``maxmpdu`` included, mutant 11 moves only plaintext
+beats, never earlier and at most 6 cycles later (1,293 beats in ``resets``,
+156 in ``r5`` with ``vectors_r8``, 3 in ``maxmpdu``), and mutant 20 moves no
+port event. The interface specification says of a decrypted MPDU's beats only that
+they leave as its lane writes the plaintext back, so no check can be written
+against mutant 11's delay of its header words. The record gives the full
+argument for both.

@@ -60,3 +60,4 @@ s32-05,rxsec_s32 with the register guide removed before the clock tree (clock sl
 s32-06,rxsec_s32 with the routed design repaired to 10 ps of hold (the layout of signoff-s32-01),26.3,0,10.2,0,154,12828,66.9,85061,s32-01.rst
 signoff-s32-02,rxsec_s32 release sign-off from a clean checkout of 05ee961 (PASS at the release bars; layout equal to signoff-s32-01),30.4,0,11.0,0,0,12615.9,66.9,85061,signoff-s32-02.rst
 signoff-09,rxsec sign-off from a clean checkout of 8b552f0 on the parameterized RTL (PASS; layout and figures equal to signoff-07),7.4,0,9.3,0,0,11963.5,67.0,79707,signoff-09.rst
+mutants-r13-01,bench of rxsec 1.3 (maxmpdu goal run; stall cause check in every run) with coverage and mutant checks of both designs (PASS: rxsec 28 of 30 and 18 of 20; rxsec_s32 28 of 30 and 20 of 20),,,,,,,,,mutants-r13-01.rst
