@@ -518,8 +518,9 @@ GCMP-256 jobs took at most 31 cycles, which the specification does not bound.
 The judged plaintext beats belong to 108 MPDUs, 50 of them in ``resets``,
 where a reset may cut one. None of them missed a cycle, and no last beat waited. Most are in
 ``r5`` and in the 1,432- and 608-word MPDUs of ``r6``, and no run judges a
-decrypted MPDU. No run comes near the stall limit, since none streams long
-MPDUs back to back at full rate. ``vectors_r8`` and ``r7`` have no random
+decrypted MPDU. None of these runs comes near the stall limit, since none
+streams long MPDUs back to back at full rate. ``maxmpdu`` (see Throughput)
+does, and stays at 12,293 cycles on ``rxsec`` 1.3. ``vectors_r8`` and ``r7`` have no random
 back-pressure, and their longest stalls fall in key installs (in ``r7`` with
 ``desc_ready`` held by ``+install_hold``).
 
