@@ -21,6 +21,13 @@ reason = """Release 1.3 is a new layout of new RTL with the ports, pin shapes, p
 outline of release 1.2, which the chip's floorplan and its LEF view rest on. Cells, clock \
 tree and wires are new."""
 
+# CCMP-128 MPDUs of 11,454 bytes back to back on the three links (the bench's maxmpdu run):
+# plaintext payload bytes per 1,000 cycles of the whole block, at least the three links'
+# peak (3,200 / 3)
+[[goal]]
+figure = "bench_ccmp_max_mpdu_bytes_per_kcycle"
+min = 1067
+
 # Modes: functional first, then scan shift
 [[mode]]
 name = "func"
