@@ -17,8 +17,16 @@ set frozen_pin_lef release/1.2/rxsec.lef
 # inputs had 40 ps of setup slack to give.
 set srams_clocked_early {u_replay.u_pn_sram.u_macro}
 
+# Routing
+# With the release 1.3 RTL the worst paths after routing were ordinary drain, parser and
+# scanner logic that repair on the global routes had left near its 15 ps aim, +27 to
+# +30 ps routed (run r13-04). Aiming at 30 ps there gave +36 ps at global route and
+# +38 ps routed, for 0.3% more cell area (run r13-05).
+set route_setup_margin 30
+
 # ECO on the routed design
 # Hold repair before routing padded the port inputs' trunks (pt_tready, rx_tvalid) on
 # estimated wires, and extraction then found 50 ps of hold there with 6 to 13 ps of setup
-# (run r13-01). The ECO repairs setup to this margin, taking back such padding.
-set eco_setup_margin 25
+# (run r13-01). The ECO repairs setup to a margin past the global-route aim, and can
+# take such padding back.
+set eco_setup_margin 35
