@@ -71,7 +71,7 @@ reason = "flops are swapped to scan flops after the floorplan and stitched after
 [[extra_bench]]
 top = "rxsec_gating_tb"
 files = ["tb/rxsec_gating_tb.sv"]
-defines = ["RXSEC_DUT=rxsec_s32", "RXSEC_STAGING_BANKS=16"]
+defines = ["RXSEC_DUT=rxsec_s32", "RXSEC_STAGING_BANKS=16", "RXSEC_START_WORDS=256"]
 plusargs = ["+test=vectors_r8", "+test=interleave"]
 timescale = "1ns/1ps"
 

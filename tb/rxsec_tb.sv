@@ -5,9 +5,13 @@
 `define RXSEC_DUT rxsec
 `endif
 
-// Its staging size and the receive stall bound of its interface specification
+// Its staging size, start window and the receive stall bound of its interface
+// specification
 `ifndef RXSEC_STAGING_BANKS
 `define RXSEC_STAGING_BANKS 8
+`endif
+`ifndef RXSEC_START_WORDS
+`define RXSEC_START_WORDS 64
 `endif
 `ifndef RXSEC_STALL_LIMIT
 `define RXSEC_STALL_LIMIT 20000
@@ -1471,7 +1475,7 @@ module rxsec_tb;
   // size, and the one being landed at what has been accepted of it, so the bench never
   // counts fewer staging words than the block uses.
   localparam int STAGING_WORDS = 256 * `RXSEC_STAGING_BANKS;
-  localparam int START_WINDOW = 256;
+  localparam int START_WINDOW = `RXSEC_START_WORDS;
   localparam int TAGS = 16;
   // rx_tready may stay low for the specification's lag after a cause ends: four cycles
   // after a tag is freed, one more for a beat that holds two records, and one for each
