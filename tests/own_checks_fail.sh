@@ -31,6 +31,32 @@ sed -i 's/    core_rst <= core_rst_early;/    core_rst <= 1'"'"'bx;/' "$bad/rtl_
 grep -q "core_rst <= 1'bx;" "$bad/rtl_copy/rtl/rxsec.sv" || { echo "reset check: bad copy not made"; failed=1; }
 expect_failure "four-state reset check, core reset unknown" env RTL_ROOT="$bad/rtl_copy" tools/reset_xcheck.sh "$bad/xcheck"
 
+# Throughput floor and stall limit, on one copy of the RTL with the 256-word start window
+# and length-error records that take the start check
+copy="$bad/throughput_copy"
+rm -rf "$copy"
+mkdir -p "$copy"
+sed 's/localparam int START_WORDS = [0-9]\+;/localparam int START_WORDS = 256;/' rtl/rxsec_config.sv > "$copy/rxsec_config.sv"
+sed 's/head\.length_error && tag_available;/head.length_error \&\& tag_available \&\& fits \&\& fits_valid;/' \
+  rtl/rxsec_header_parser.sv > "$copy/rxsec_header_parser.sv"
+if grep -q "START_WORDS = 256;" "$copy/rxsec_config.sv" && grep -q "tag_available && fits && fits_valid;" "$copy/rxsec_header_parser.sv"; then
+  python3 - "$copy" <<'EOF'
+import json, sys
+copy = sys.argv[1]
+design = json.load(open("design.json"))
+design["files"] = [f"{copy}/{name[4:]}" if name in ("rtl/rxsec_config.sv", "rtl/rxsec_header_parser.sv") else name
+                   for name in design["files"]]
+json.dump(design, open(f"{copy}/design.json", "w"), indent=1)
+EOF
+  expect_failure "throughput floor, 256-word start window" \
+    env DESIGN_JSON="$copy/design.json" tests/throughput/run.sh "$copy/run" ccmp128_alternate
+  expect_failure "receive stall limit, records that take the start check" \
+    env DESIGN_JSON="$copy/design.json" tests/throughput/run.sh "$copy/run" length_error_records
+else
+  echo "throughput checks: bad copy not made"
+  failed=1
+fi
+
 # A stitched netlist with the first chain cut at its first scan input
 if [ -s "$build/final.v" ]; then
   sed '0,/\.SI(\([^)]*\))/s//.SI(1'"'"'b0)/' "$build/final.v" > "$bad/cut_chain.v"

@@ -1,7 +1,10 @@
 #!/usr/bin/env bash
 # Sustained throughput by MPDU length and cipher, from the top-level testbench in Verilator.
 # Usage: tests/throughput/run.sh [BUILD_DIR] [NAME_FILTER]
-# A case list row with a bp column runs as NAME_bpP with +bp=P.
+# A case list row with a bp column runs as NAME_bpP with +bp=P, one with a
+# min_mpdu_rate column fails below that many MPDU bytes per 1,000 cycles, and one with
+# max_stall fails if rx_tready stays low longer than that many cycles.
+# MANIFEST names another case list, whose case files lie beside it.
 # WATCHDOG_US and TIMEOUT_S bound each run in simulated and in wall-clock time.
 # DESIGN_JSON names another design description, whose bench defines the build takes.
 set -uo pipefail
@@ -11,8 +14,10 @@ build=${1:-/var/cache/rxsec/throughput}
 filter=${2:-}
 watchdog_us=${WATCHDOG_US:-400}
 timeout_s=${TIMEOUT_S:-600}
-manifest=tests/cases/throughput/cases.csv
+manifest=${MANIFEST:-tests/cases/throughput/cases.csv}
 [ -f "$manifest" ] || { echo "no case list $manifest"; exit 1; }
+# The bench opens tests/cases/TEST.stim
+test_prefix=$(realpath --relative-to=tests/cases "$(dirname "$manifest")")
 mkdir -p "$build/logs"
 
 # Sources and clock period as design.json gives them
@@ -68,14 +73,14 @@ echo "name,status,lanes,first,last,bytes,cycles,figure,lane_jobs,jobs_by_lane,la
 # One run a case
 failed=0
 total=0
-while IFS=, read -r case _ _ _ _ bp; do
+while IFS=, read -r case cipher mpdu_bytes _ _ bp floor max_stall; do
   [[ "$case" == \#* || "$case" == name ]] && continue
   name=$case${bp:+_bp$bp}
   [ -n "$filter" ] && [[ "$name" != *"$filter"* ]] && continue
   total=$((total + 1))
   log="$build/logs/$name.log"
   start=$(date +%s.%N)
-  timeout "$timeout_s" "$build/obj/$top" "+test=throughput/$case" +throughput "+watchdog_us=$watchdog_us" \
+  timeout "$timeout_s" "$build/obj/$top" "+test=$test_prefix/$case" +throughput "+watchdog_us=$watchdog_us" \
     "+period_ns=$period" ${bp:+"+bp=$bp"} > "$log" 2>&1
   status=$?
   seconds=$(awk "BEGIN { printf \"%.1f\", $(date +%s.%N) - $start }")
@@ -109,6 +114,22 @@ while IFS=, read -r case _ _ _ _ bp; do
     reason="no reorder monitor line in the log"
   elif [ "${occupancy%%,*}" != "$lanes" ]; then
     reason="lane monitor lines for ${occupancy%%,*} lanes, not $lanes"
+  elif [ -n "$max_stall" ] && [ "$stall" -gt "$max_stall" ]; then
+    reason="rx_tready low for $stall cycles, above $max_stall"
+  elif [ -n "$floor" ]; then
+    # QoS header, security header, MIC and FCS around each payload
+    case $cipher in
+      ccmp128) overhead=46 ;;
+      gcmp256) overhead=54 ;;
+      *) overhead="" ;;
+    esac
+    IFS=, read -r first_packet last_packet payload_sum cycles <<< "$steady"
+    if [ -z "$overhead" ]; then
+      reason="no MPDU overhead known for cipher $cipher"
+    else
+      mpdu_rate=$(( (payload_sum + (last_packet - first_packet + 1) * overhead) * 1000 / cycles ))
+      [ "$mpdu_rate" -ge "$floor" ] || reason="MPDU rate $mpdu_rate bytes per 1,000 cycles, below $floor"
+    fi
   fi
 
   if [ -n "$reason" ]; then
@@ -145,6 +166,8 @@ for result in csv.DictReader(open(sys.argv[2])):
         continue
     name = result["name"]
     case = cases[name]
+    if case["mpdu_bytes"] == "directed":
+        continue
     cipher = case["cipher"]
     lanes = int(result["lanes"])
     packets = int(result["last"]) - int(result["first"]) + 1
