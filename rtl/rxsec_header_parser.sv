@@ -2,10 +2,10 @@
 // queue; the first six beats of each MPDU are also captured, and a short
 // pipeline decodes the MAC and CCMP/GCMP header from the capture, looks up the
 // key context and sizes the MPDU while its beats wait in the queue. The writer
-// starts an MPDU once the smaller of its worst-case size and a 256-word start
-// window fits, each later word then waits for room, copies the first four words as
-// they are (they are header in every layout), and needs the allocation only
-// before word 4. It then lays out header, payload and MIC regions through a
+// starts an MPDU once the smaller of its worst-case size and the configuration's
+// start window fits, each later word then waits for room, copies the first four
+// words as they are (they are header in every layout), and needs the allocation
+// only before word 4. It then lays out header, payload and MIC regions through a
 // byte shifter, one staging word a cycle, and fills in the MPDU table.
 module rxsec_header_parser
   import rxsec_pkg::*;
@@ -424,7 +424,7 @@ module rxsec_header_parser
   // for room, which needs staging to hold the largest MPDU alone. Without it the whole
   // worst case must be free.
   localparam int WORST_WORDS = 1436;
-  localparam int START_WORDS = 256;
+  localparam int START_WORDS = rxsec_config::START_WORDS;
   localparam bit EARLY_START = rxsec_config::EARLY_START;
 
   if (EARLY_START && STAGING_WORDS < WORST_WORDS) begin : g_too_small
