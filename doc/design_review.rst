@@ -817,20 +817,54 @@ nothing. The findings and what became of them:
        estimated about 998 bytes per 1,000 cycles against the links' peak of
        1,067, and the specification claimed that the lanes keep up at every
        length. (major)
-     - Open.
+     - Fixed. The start window is ``START_WORDS`` in the configuration
+       package, 64 words in ``rxsec``, chosen from a sweep of the second
+       length (run window-sweep-01), and 256 in ``rxsec_s32``, whose
+       synthesized netlist is unchanged. The kept throughput case
+       ``ccmp128_alternate`` requires 1,067 MPDU bytes per 1,000 cycles and
+       gave 998 with 256 words (run throughput-r13-02) and 1,210 with 64
+       (run throughput-r13-03). The specification (Throughput) now claims
+       the table's cases and gives the split of medium MPDUs that a window
+       of 128 words did not carry.
    * - M6.2
      - The receive-stall derivation covers only the wait for room, not the
        zero fill of an MPDU cut short or the reorder stage's read-out ahead
        of a free. (minor)
-     - Open.
+     - Fixed in the interface (Timing) with a higher promise. The
+       derivation counts the zero fill and the reorder stage's read-out and
+       uses the two lanes' parallel work. It gives about 19,820 cycles in
+       ``rxsec`` and 22,130 in ``rxsec_s32``, so the promise rises from
+       20,000 to 24,000 cycles in both designs and the receive FIFOs from
+       about 21.4 to 25.7 KB (integration notes). Directed throughput cases
+       gave stalls of 12,269 cycles (``stall_fill``, the review's case a),
+       15,904 (``stall_fill_lanes``, the derivation's worst case) and
+       11,498 (``stall_reorder``, case b, where a completion waited 390
+       cycles behind a read-out of 127 descriptors), run throughput-r13-03.
+       On ``rxsec_s32`` the same cases gave at most 12,425 cycles. Open: no
+       case puts the read-out on a stall's critical path, none is built for
+       ``rxsec_s32``'s staging, whose figure is the larger, and that
+       design's bench still holds stalls to 20,000 cycles.
    * - M6.3
      - After a receive gap the room check can stop the writer with one word
        free, a stall cause that the interface's list did not give. (minor)
-     - Open.
+     - Fixed in the text (interface, Timing, and specification,
+       Allocation). The condition is fewer than two free words in the
+       previous cycle, so after a cycle without a write the writer can stop
+       with one word free until the next free. Open: no directed case checks
+       the attribution, because the bench's stall-cause check was not
+       changed.
    * - M6.4
      - Whether a length-error record takes the start check is not stated,
        and W for the longest length exceeds ``rxsec``'s staging. (minor)
-     - Open.
+     - Fixed in the text. In the RTL a length-error record needs only a
+       free tag (``allocate_error`` has no start or room term), in both
+       designs and with ``EARLY_START`` off, and W is worked out only for
+       valid lengths (specification, Allocation; interface, Timing). The
+       throughput case ``length_error_records`` (delimiters of 12,000 and
+       16,383 bytes with 54 words free) kept ``rx_tready`` low for at most
+       62 cycles against its limit of 100, and 12,349 on a copy of the
+       parser whose records take the start check (run throughput-r13-03).
+       Not run with ``EARLY_START`` off.
    * - M6.5
      - Key copy writes before the last block leaves staging can stall the
        lane after its read request and lengthen the tail, with nothing

@@ -146,47 +146,56 @@ Receive FIFOs
 The block holds the stream off (``rx_tready`` low) while staging has no room
 for the next MPDU's start window or for the next word of the MPDU being
 written. The interface specification (Timing) promises that a stall with both
-output streams ready and no install waiting ends within 20,000 cycles
-(14.8 us), in ``rxsec`` and in ``rxsec_s32`` alike, a bound derived from the
-start window and the largest MPDU rather than measured. At the links' peak of
-1.07 bytes a cycle the three receive FIFOs fill by about 21.4 KB together over
-the promised bound, so they must hold about 21.4 KB between them to cover
-every stall that the block promises, or the links must drop. With the stream
-offering a beat in every cycle, the longest stall measured was 12,293 cycles
-(9.1 us, about 13.2 KB) with 11,454-byte CCMP-128 MPDUs and 1,509 cycles with
-1,500-byte ones (run throughput-r13-01). A key install also holds the stream
-until every MPDU of its context has left, and that stall depends on the
-output streams' back-pressure. It was not measured.
+output streams ready and no install waiting ends within 24,000 cycles
+(17.8 us), in ``rxsec`` and in ``rxsec_s32`` alike. The bound is derived, not
+measured, and its worst case is the zero fill of an MPDU cut short behind the
+longest MPDU while that one waits for a lane. At the links' peak of 1.07
+bytes a cycle the three receive FIFOs fill by about 25.7 KB together over the
+promised bound, so they must hold about 25.7 KB between them to cover every
+stall that the block promises, or the links must drop. The longest stall
+measured was 15,904 cycles (11.8 us, about 17.0 KB), in a case built for that
+worst case. With the stream offering a beat in every cycle, 11,454-byte
+CCMP-128 MPDUs stalled it for up to 12,293 cycles and 1,500-byte ones for up
+to 1,509 (run throughput-r13-03). A key install also holds the stream until
+every MPDU of its context has left, and that stall depends on the output
+streams' back-pressure. It was not measured.
 
-Release 1.2 of ``rxsec`` started an MPDU only with its whole worst case free
-and promised 24,000 cycles, for which the FIFOs needed about 25.7 KB (longest
-measured stall 12,907 cycles, run throughput-02).
+Release 1.3 first promised 20,000 cycles (about 21.4 KB of FIFO), a figure
+derived from the wait for room alone. Release 1.2 of ``rxsec`` started an
+MPDU only with its whole worst case free and promised 24,000 cycles, for which
+the FIFOs needed about 25.7 KB (longest measured stall 12,907 cycles, run
+throughput-02).
 
 Throughput
 ~~~~~~~~~~
 
-Both lanes together, with MPDUs of one length back to back on three links and
-no back-pressure (run throughput-01). The length is the delimiter's, from the
-MAC header to the FCS. Rates are bytes per 1,000 cycles of the 740.7 ps clock.
+Both lanes of ``rxsec`` 1.3 together, with MPDUs back to back on three links
+and no back-pressure (run throughput-r13-03). The length is the delimiter's,
+from the MAC header to the FCS. Rates are bytes per 1,000 cycles of the
+740.7 ps clock.
 
-========  ===========  ==============  ===========  ===========================
-Cipher    MPDU bytes   Payload rate    MPDU rate    Against the peak of 1,070
-========  ===========  ==============  ===========  ===========================
-CCMP-128  64           336             1,196        above
-CCMP-128  256          1,210           1,475        above
-CCMP-128  1,500        1,536           1,585        above
-CCMP-128  11,454       795             798          below
-GCMP-256  64           400             2,560        above
-GCMP-256  256          1,828           2,316        above
-GCMP-256  1,500        2,202           2,284        above
-GCMP-256  11,454       1,136           1,141        above by 7%
-========  ===========  ==============  ===========  ===========================
+========  ==================  ==============  ===========  ===========================
+Cipher    MPDU bytes          Payload rate    MPDU rate    Against the peak of 1,067
+========  ==================  ==============  ===========  ===========================
+CCMP-128  64                  336             1,196        above
+CCMP-128  256                 1,210           1,475        above
+CCMP-128  1,500               1,536           1,585        above
+CCMP-128  11,454              1,387           1,393        above
+CCMP-128  11,454 and 2,862    1,202           1,210        above
+          in turn
+GCMP-256  64                  400             2,560        above
+GCMP-256  256                 1,828           2,316        above
+GCMP-256  1,500               2,202           2,284        above
+GCMP-256  11,454              1,985           1,994        above
+========  ==================  ==============  ===========  ===========================
 
-Two lanes fall below the three links' peak only with CCMP-128 MPDUs of 11,454
-bytes. Staging (2,048 words) holds one such MPDU at a time, so one lane works
-while the other waits, and more lanes would not help. Counted in payload bytes
-the 64-byte MPDUs are also below the peak, because most of their cycles go to
-the nonce, AAD and MIC blocks.
+Counted in MPDU bytes every case is above the three links' peak. Counted in
+payload bytes the 64-byte MPDUs are below it, because most of their cycles go
+to the nonce, AAD and MIC blocks. Release 1.2 fell below the peak with
+11,454-byte CCMP-128 MPDUs (798 MPDU bytes, run throughput-01), because it
+started an MPDU only once its whole worst case was free. A long MPDU followed
+by a medium one is the case that the start window decides (specification,
+Throughput).
 
 Block-ack sessions
 ------------------
@@ -451,9 +460,9 @@ Scan chains                     16 of 867 or 868 flops            16 of 905 or 9
 models, SS / TT / FF
 ``reg_clk`` minimum period,     968.2 / 690.8 / 535.1 ps          761.1 / 560.5 / 449.6 ps
 SS / TT / FF
-Receive stall bound (promise)   20,000 cycles (14.8 us)           20,000 cycles (14.8 us)
-Receive FIFOs for the bound     about 21.4 KB                     about 21.4 KB
-Longest stall measured          12,293 cycles (13.2 KB)           11,459 cycles (12.3 KB)
+Receive stall bound (promise)   24,000 cycles (17.8 us)           24,000 cycles (17.8 us)
+Receive FIFOs for the bound     about 25.7 KB                     about 25.7 KB
+Longest stall measured          15,904 cycles (17.0 KB)           11,459 cycles (12.3 KB)
 CCMP-128, 11,454-byte MPDUs     1,387 payload bytes per 1,000     1,591
                                 cycles (release 1.2: 795)
 ==============================  ================================  ================================
@@ -494,7 +503,7 @@ Open and weak points
   SRAM, in the block and in the models, is an estimate.
 * With CCMP-128 MPDUs of 11,454 bytes one lane of ``rxsec`` waits for words
   part of the time (1,387 payload bytes per 1,000 cycles, run
-  throughput-r13-01), and the receive FIFOs must cover stalls of up to
-  14.8 us (the promised bound; 9.1 us was the longest measured).
+  throughput-r13-03), and the receive FIFOs must cover stalls of up to
+  17.8 us (the promised bound; 11.8 us was the longest measured).
 * The LEF's ``SIZE`` is the bounding rectangle (see above).
 * IR drop was judged with a source at every M9 strap.

@@ -529,19 +529,23 @@ CCMP-128 tail          Inside the block, at most 25 cycles (the
 Receive stall          ``rx_tready`` is low only in a cycle in which at least
                        one of these holds, or held within the lag given below
                        the table (three cycles after a free of staging, four
-                       after a tag was freed): the core is in reset, staging
-                       has no room for the smaller of the next MPDU's largest
-                       size and 256 words, or for the next word of the MPDU
-                       being written, all 16 MPDU tags are in use, the next
-                       MPDU needs a lane while the parser already holds a job
-                       that waits for one, a key install holds an MPDU of its
-                       context at the parser, the parser is writing the zero
-                       words that fill the region of an MPDU cut short, or the
-                       parser has not yet decoded the header of the MPDU ahead
-                       of it. A stall in which both
-                       ``pt_tready`` and ``desc_ready`` are high in every
-                       cycle, no key install is in progress and the core is
-                       out of reset ends within 20,000 cycles (14.8 us).
+                       after a tag was freed): the core is in reset, fewer
+                       words of staging were free in the previous cycle than
+                       the smaller of the next MPDU's largest size and the
+                       start window (64 words in ``rxsec``, 256 in
+                       ``rxsec_s32``), fewer than two words were free in the
+                       previous cycle while the parser writes an MPDU, all 16
+                       MPDU tags are in use, the next MPDU needs a lane while
+                       the parser already holds a job that waits for one, a
+                       key install holds an MPDU of its context at the
+                       parser, the parser is writing the zero words that fill
+                       the region of an MPDU cut short, or the parser has not
+                       yet decoded the header of the MPDU ahead of it. A
+                       length-error delimiter needs only a tag. A stall in
+                       which both ``pt_tready`` and ``desc_ready`` are high
+                       in every cycle, no key install is in progress and the
+                       core is out of reset ends within 24,000 cycles
+                       (17.8 us).
 =====================  ==========================================================
 
 The parser's checks of room, of the start window and of the tag count are
@@ -563,32 +567,73 @@ lags in the RTL: 3 cycles after each of 80 frees that ended a wait for room
 or for the start window, and 4 after each tag free that it printed cycle by
 cycle. The longer cases were not traced.
 
-The bound is derived, not measured, and is the same for both designs. A
-stall for room ends once the drain has freed the oldest regions that make
-room for a start window of at most 256 words, or for one word. All but the
-last of those regions hold fewer than 256 words together and the last at
-most 1,436, so their lane work is at most (255 + 1,436) x 10 + 16 x 90 =
-18,350 cycles: 10 cycles for each CCMP-128 payload word in one lane, and at
-most 90 cycles of nonce, AAD and verdict steps for each of up to 16 MPDUs.
-The lags above add a few cycles, and the promise rounds the sum up to
-20,000. A stall can also begin in the middle of an MPDU, when the writer has
-filled staging (specification, Allocation). A key install writes the key
-copies, and each write holds every lane for a cycle, so the bound holds only
-while no install is in progress. Release 1.2 of ``rxsec``, which started an
-MPDU only with its whole worst case free, promised 24,000 cycles, the lane
-work that a full staging buffer can hold.
+The room check counts the words in use before its cycle's write. After a
+cycle without a write (a receive gap, or a beat that holds only a delimiter)
+the writer can therefore stop with one word still free, and it goes on in
+the cycle after the next free. Every region holds an even number of words,
+so a single free always meets the check. A length-error delimiter (length 1
+to 13, or above 11,454) takes a tag and no staging, so it skips the start
+and room checks and waits only for a tag. The largest size of an MPDU is
+worked out only for valid lengths, so it is never more than 1,436 words.
 
-The longest stall measured in ``rxsec`` 1.3 was 12,293 cycles (9.1 us), with
-11,454-byte CCMP-128 MPDUs back to back (run throughput-r13-01), against
+The bound is derived and is one figure for both designs. It counts CCMP-128
+work, 20 cycles a block in a lane (10 a staging word) and about 90 cycles of
+nonce, AAD and verdict steps for each MPDU, so a lane needs at most 14,350
+cycles for the longest MPDU (717 blocks). During a stall the writer takes no
+receive beat, so the regions ahead of it stay the same until the stall ends,
+and every one of them is complete. Lanes take jobs in arrival order, two
+jobs can be in the lanes and the parser holds at most one more, so at most
+three of those regions still have lane work. The drain frees the regions in
+order as their lanes finish.
+
+The longest stall comes from an MPDU cut short after its first words, whose
+zero fill (up to 1,432 words) waits for room word by word. In its worst case
+two MPDUs of X and Y words are in the lanes, the longest MPDU (1,434 words)
+waits for a lane behind them, and the cut MPDU holds no lane, because its
+header never arrived. The longest MPDU gets a lane once the first of the two
+finishes, after at most 5 (X + Y) + 90 cycles, and its lane finishes 14,350
+cycles later. After its free the fill still has 1,432 - w - (X + Y) words
+to write, one a cycle, w being the start window. The stall therefore lasts
+at most 4 (X + Y) + 15,872 - w cycles:
+
+* In ``rxsec`` the three regions and the start window share 2,048 words, so
+  X + Y is at most 550, and the stall is at most 18,008 cycles.
+* In ``rxsec_s32`` the longest MPDU is needed only while X + Y is below the
+  fill less the start window (1,176 words), which gives 20,320 cycles.
+
+Two more terms add to this. The reorder stage takes a completion only
+between its own steps, and before the completion that frees the last region
+it may have to read out window moves (from a ``BAR`` write, a hole timeout or
+an MPDU beyond its window) of up to 127 held descriptors in each of the four
+sessions. A read-out takes about 3 cycles a descriptor, and a completion
+waited 390 cycles behind one of 127 in run throughput-r13-03, so four take
+about 1,560 cycles. The steps of up to 16 completions add about 240 and the
+lags above about 10. That gives about 19,820 cycles in ``rxsec`` and 22,130
+in ``rxsec_s32``, which the promise rounds up to 24,000 for both. The other
+causes end sooner. A stall for room or for the start window ends with the
+free of the oldest regions, which hold fewer than w words but for the last
+one, and a stall for a tag or a lane ends when the oldest MPDU completes or
+a lane finishes its job. With the same reorder and lag terms these stay
+below about 17,600 cycles. A key install writes the key copies, and each
+write holds every lane for a cycle, so the bound holds only while no
+install is in progress. Release 1.3 first promised 20,000 cycles, derived
+from the wait for room alone (design review, M6.2), and release 1.2 of
+``rxsec`` promised 24,000.
+
+The longest stall measured in ``rxsec`` 1.3 was 15,904 cycles (11.8 us), in
+the directed case ``stall_fill_lanes`` of run throughput-r13-03, which
+builds the worst case above with X + Y = 548. It stays below the derived
+figure because the two lanes work on their MPDUs while the longest one
+lands. With 11,454-byte CCMP-128 MPDUs back to back the longest stall was
+12,293 cycles (runs throughput-r13-01 and throughput-r13-03), against
 12,907 in release 1.2 (run throughput-02) and 11,459 in ``rxsec_s32`` (run
-maxmpdu-01). That is one traffic pattern and not a bound. Receive FIFOs that
-must cover every stall the promise allows have to hold what the links deliver
-in 20,000 cycles, about 21.4 KB at the three links' peak of 1.07 bytes a
-cycle, in both designs. The measured stall takes about 13.2 KB. The
-testbench's runs stay far below the bound, because none streams long MPDUs
-back to back. Their longest stall with both outputs ready was 1,703 cycles
-(run ``r5``, on the RTL of release 1.2 and again on release 1.3's in run
-throughput-r13-01).
+maxmpdu-01). Receive FIFOs that must cover every stall the promise allows
+have to hold what the links deliver in 24,000 cycles, about 25.7 KB at the
+three links' peak of 1.07 bytes a cycle, in both designs. The longest
+measured stall takes about 17.0 KB. The sign-off bench's runs stay far
+below the bound. Their longest stall with both outputs ready was 1,703
+cycles (run ``r5``, on the RTL of release 1.2 and again on release 1.3's in
+runs throughput-r13-01 and throughput-r13-03).
 
 The testbench times the CCMP-128 tail with a monitor inside each lane, from
 the cycle in which the second word of the last payload block lands in the

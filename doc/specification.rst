@@ -127,21 +127,28 @@ Before the first word of an MPDU only the delimiter length L is known, so the
 parser sizes the MPDU at its worst case, W = 2 (floor(L / 16) + 3) words if L
 mod 16 is above 4, else 2 (floor(L / 16) + 2). W covers every layout of
 Staging layout, and is 1,436 words for the longest valid MPDU (11,454 bytes).
+W is worked out only for valid lengths (14 to 11,454). A length-error
+record takes a tag and no words, so it skips the start and room checks and
+waits only for a tag, in both designs and with ``EARLY_START`` on or off.
 
 Both designs start an MPDU early, as ``EARLY_START`` in the configuration
-package selects. The parser starts an MPDU once the smaller of W and a start
-window of 256 words is free. It copies the first four words while the header
-is decoded, allocates the MPDU's tag and table entry before word 4, and then
-writes each later word only in a cycle after one in which fewer than S - 1
-words were in use, S being the staging size (2,048 words in ``rxsec``, 4,096
-in ``rxsec_s32``). The room check is registered from the previous cycle's
-pointers, before that cycle's own write, so it asks for one word more than
-the write needs. Back-to-back writes therefore fill staging to its last word,
-and the writer then waits word by word until the drain frees the oldest
-region. The start check and the tag count are registered too. After
-``free_ptr`` moves, the writer can write in the next cycle (in the second one
-after a tag is freed), and ``rx_tready`` rises two cycles after that write
-(interface specification, Timing).
+package selects. The parser starts an MPDU once the smaller of W and the start
+window is free. The window is ``START_WORDS`` in the configuration package, 64
+words in ``rxsec`` and 256 in ``rxsec_s32`` (see Throughput for the choice).
+The parser copies the first four words while the header is decoded, allocates
+the MPDU's tag and table entry before word 4, and then writes each later word
+only in a cycle after one in which fewer than S - 1 words were in use, S being
+the staging size (2,048 words in ``rxsec``, 4,096 in ``rxsec_s32``). The room
+check is registered from the previous cycle's pointers, before that cycle's
+own write, so it asks for one word more than the write needs. Back-to-back
+writes therefore fill staging to its last word, and the writer then waits word
+by word until the drain frees the oldest region. After a cycle without a
+write, such as a receive gap or a beat that holds only a delimiter, the writer
+can stop with one word still free, and it goes on after the next free. The
+start check and the tag count are registered too. After ``free_ptr`` moves,
+the writer can write in the next cycle (in the second one after a tag is
+freed), and ``rx_tready`` rises two cycles after that write (interface
+specification, Timing).
 
 The early start needs one MPDU of the largest size to fit in staging alone,
 so the parser stops at elaboration when ``EARLY_START`` is set and staging
@@ -188,11 +195,18 @@ Third one                                  waits until the second has landed    
                                            for the second's free                free, and its job waits for a lane
 A 1,500-byte MPDU behind one that waits    waits until that MPDU has landed     waits until that MPDU has landed
 word by word                               whole                                whole
-1,500-byte MPDU, 100 words free            waits (192 words needed)             waits (192 words needed)
+1,500-byte MPDU, 100 words free            starts (64 words needed), then       waits (192 words needed)
+                                           waits word by word
 1,500-byte MPDU, 300 words free            starts                               starts
 11,454-byte MPDU, 300 words free           starts, then waits word by word      starts, then waits word by word
-1,500-byte MPDUs, none freed yet           the 11th waits for space (1,900      the 17th waits for a tag (3,040
-                                           words in use, 148 free)              words in use)
+11,454-byte MPDU behind an 11,454-byte     starts with 254 words free (64       starts and lands whole (2,302
+and a 2,862-byte one, none freed yet       needed), lands them, then waits      words free)
+                                           word by word
+1,500-byte MPDUs, none freed yet           the 11th starts with 148 words       the 17th waits for a tag (3,040
+                                           free, lands 148 words and waits      words in use)
+                                           word by word
+Length-error delimiter, staging full       takes a free tag and no words, with  as ``rxsec``
+                                           no start or room check
 Staging full, every word in use            the writer stops and writes again    as ``rxsec``
                                            in the cycle after ``free_ptr``
                                            moves
@@ -226,7 +240,7 @@ No allocation state can deadlock, for these reasons:
   one complete region lies ahead of it. The region of an MPDU holds an even
   number of words, two or more (a length-error record takes a tag and no
   words), so one free of it meets the room check. Once every region ahead is
-  freed, staging is empty and a start window of 256 words is free.
+  freed, staging is empty and the start window is free.
 * With an output held, the drain cannot complete the oldest MPDU and the wait
   has no bound, but no state is lost. The lanes finish their jobs on
   complete regions meanwhile, and the chain above resumes once the output
@@ -575,12 +589,14 @@ needs (94 + 3) x 20 = 1,940 cycles and a few of set-up, about 765 bytes per
 1,000 cycles. The specification's limit is 750 per lane.
 
 The table gives the measured rate of both lanes with MPDUs back to back on
-three links and no back-pressure (``rxsec`` 1.3: run throughput-r13-01;
+three links and no back-pressure (``rxsec`` 1.3: run throughput-r13-03;
 release 1.2: run throughput-01, and maxmpdu-01 for the mixed lengths;
-``rxsec_s32``: run maxmpdu-01). The length is the delimiter's, from the MAC
-header to the FCS, and rates are bytes per 1,000 cycles. The mixed case
-repeats CCMP-128 MPDUs of 11,454, 64, 1,500, 256, 4,000, 11,454, 700 and 64
-bytes, 3,878 bytes on average over the measured window.
+``rxsec_s32``: run maxmpdu-01, and throughput-r13-03 for the alternating
+case). The length is the delimiter's, from the MAC header to the FCS, and
+rates are bytes per 1,000 cycles. The mixed case repeats CCMP-128 MPDUs of
+11,454, 64, 1,500, 256, 4,000, 11,454, 700 and 64 bytes, 3,878 bytes on
+average over the measured window. The alternating case repeats 11,454 and
+2,862 bytes.
 
 ========  ===========  ============  ============  ============  ==============
 Cipher    MPDU bytes   Payload       MPDU rate,    Payload       Payload rate,
@@ -593,26 +609,50 @@ CCMP-128  256          1,210         1,475         1,210         1,210
 CCMP-128  1,500        1,536         1,585         1,536         1,538
 CCMP-128  11,454       1,387         1,393         795           1,591
 CCMP-128  mixed        1,211         1,225         1,002         1,561
+CCMP-128  alternating  1,202         1,210         not run       1,512
 GCMP-256  64           400           2,560         400           400
 GCMP-256  256          1,828         2,316         1,828         1,828
 GCMP-256  1,500        2,202         2,284         2,202         2,202
 GCMP-256  11,454       1,985         1,994         1,136         2,275
 ========  ===========  ============  ============  ============  ==============
 
-Against the three links' peak of about 1,070 bytes per 1,000 cycles, two
-lanes of ``rxsec`` 1.3 keep up at every length, with 1,393 MPDU bytes for
-CCMP-128 MPDUs of 11,454 bytes. Release 1.2 fell short there (798 MPDU
-bytes). Such an MPDU takes 1,434 of staging's 2,048 words, so with the whole
-worst case needed at the start the next one waited for its free, and one lane
-worked while the other waited. With the early start the next one lands 614
-words and its lane decrypts them meanwhile, so the lanes hold a job 92% of
-the time and an MPDU leaves every 8,222 cycles instead of 14,342 (see
-Allocation). In ``rxsec_s32`` two of the longest MPDUs fit, and a third starts
-to land, so both lanes stay busy (99% of the cycles) and the rate doubles.
-Up to 1,500 bytes the lanes set the rate, and the figures of the three
-columns agree within 2 bytes. Short MPDUs spend most of their cycles on the
-nonce, AAD and MIC blocks, so a 64-byte MPDU carries only 336 (CCMP-128) or
-400 (GCMP-256) payload bytes per 1,000 cycles.
+Against the three links' peak of about 1,067 bytes per 1,000 cycles, two lanes
+of ``rxsec`` 1.3 keep up in every case of the table, with 1,393 MPDU bytes for
+CCMP-128 MPDUs of 11,454 bytes. Release 1.2 fell short there (798 MPDU bytes).
+Such an MPDU takes 1,434 of staging's 2,048 words, so with the whole worst
+case needed at the start the next one waited for its free, and one lane worked
+while the other waited. With the early start the next one lands 614 words and
+its lane decrypts them meanwhile, so the lanes hold a job 92% of the time and
+an MPDU leaves every 8,222 cycles instead of 14,342 (see Allocation). In
+``rxsec_s32`` two of the longest MPDUs fit, and a third starts to land, so
+both lanes stay busy (99% of the cycles) and the rate doubles. Up to 1,500
+bytes the lanes set the rate, and the figures of the three columns agree
+within 2 bytes. Short MPDUs spend most of their cycles on the nonce, AAD and
+MIC blocks, so a 64-byte MPDU carries only 336 (CCMP-128) or 400 (GCMP-256)
+payload bytes per 1,000 cycles.
+
+The start window decides the rate when a longest MPDU is followed by a
+medium one. After an 11,454-byte MPDU 614 words are free, and a medium MPDU
+that lands whole can leave fewer free than the window. The next longest MPDU
+then waits for the first one's free, the second lane idles once the medium
+job ends, and the pair takes one longest MPDU's lane time (about 14,340
+cycles). With a window of 256 words, CCMP-128 MPDUs alternating 11,454 and
+2,862 bytes (regions of 1,434 and 360 words, 254 words left) gave 998 MPDU
+bytes per 1,000 cycles, below the peak (run throughput-r13-02). A sweep of
+the second length from 2,000 to 5,000 bytes in steps of 100 (run
+window-sweep-01) fell below the peak from 2,900 to 3,800 bytes with 256
+words. With 128 words every step stayed above, but by only 2 bytes at 3,900,
+and four MPDUs of 943 bytes in place of the medium one gave 1,052. Windows of
+64 words and less kept every step at 1,104 or more, and four MPDUs of 1,071
+bytes, the first such split that blocks a window of 64, gave 1,087.
+``rxsec`` therefore starts an MPDU in a window of 64 words, so the pair
+blocks only when the medium MPDUs take more than 550 words, which carry
+enough bytes to stay above the peak. A window of 64 words still holds the
+header region and the first payload blocks, and every later word waits for
+room in any case. A smaller window lets more of staging lie ahead of a
+stalled writer, and each word less raises the derived receive-stall bound by
+5 cycles (interface specification, Timing). ``rxsec_s32`` keeps 256 words, since
+its staging holds two longest MPDUs and its released netlist must not change.
 
 Staging ports
 -------------
@@ -1106,3 +1146,10 @@ Changes after the freeze:
   on in both designs. ``rxsec``'s parser gains the start window and the
   registered room check (see Allocation). No port, register or field
   changes. Run throughput-r13-01 measured the release 1.3 RTL.
+* The start window of release 1.3, for the design review's M6.1 and the
+  throughput case ``ccmp128_alternate``, which fails on the first release 1.3
+  RTL (998 MPDU bytes per 1,000 cycles against 1,067, run throughput-r13-02).
+  The window moved from the parser into the configuration package as
+  ``START_WORDS``, 64 words in ``rxsec`` (run window-sweep-01) and 256 in
+  ``rxsec_s32``, whose synthesized netlist is unchanged. No port, register or
+  field changes.

@@ -61,3 +61,6 @@ s32-06,rxsec_s32 with the routed design repaired to 10 ps of hold (the layout of
 signoff-s32-02,rxsec_s32 release sign-off from a clean checkout of 05ee961 (PASS at the release bars; layout equal to signoff-s32-01),30.4,0,11.0,0,0,12615.9,66.9,85061,signoff-s32-02.rst
 signoff-09,rxsec sign-off from a clean checkout of 8b552f0 on the parameterized RTL (PASS; layout and figures equal to signoff-07),7.4,0,9.3,0,0,11963.5,67.0,79707,signoff-09.rst
 throughput-r13-01,throughput of rxsec 1.3 with the early start at all lengths and the lag of the registered checks (15 of 15 PASS; 1387 and 1985 B/kcycle at 11454 bytes; lag 3 cycles after a free and 4 after a tag),,,,,,,,,throughput-r13-01.rst
+throughput-r13-02,alternating 11454- and 2862-byte CCMP-128 MPDUs on the 256-word start window (FAIL: 998 MPDU B/kcycle against 1067) and the directed stall cases,,,,,,,,,throughput-r13-02.rst
+window-sweep-01,start window sweep: second length 2000 to 5000 bytes for windows of 256 to 8 words (256: 10 of 31 below 1067; 128 to 8: all above; 64 chosen),,,,,,,,,window-sweep-01.rst
+throughput-r13-03,throughput and directed receive stalls of rxsec 1.3 with the 64-word start window (20 of 20 PASS; alternating case 1210 MPDU B/kcycle; longest stall 15904 cycles),,,,,,,,,throughput-r13-03.rst

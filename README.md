@@ -182,8 +182,8 @@ while a third starts to land: staging's bank count is a parameter of the RTL
 smaller of its worst case and 256 words is free, each later word then waiting
 for room (specification, Allocation). The bench's new `maxmpdu` run gives
 1,591 payload bytes per 1,000 cycles (run maxmpdu-01). Ports, clocks, modes,
-registers and promises are `rxsec`'s, but for the receive stall bound, which
-is 20,000 cycles (interface specification, Timing).
+registers and promises are `rxsec`'s, the receive stall bound of 24,000
+cycles included (interface specification, Timing).
 
 ![Final placement of rxsec_s32 with the cells coloured by unit and no wires](doc/units_s32.png)
 
@@ -308,12 +308,13 @@ Open:
   region step, timing only; the drain's fence; a lane clock gate on the
   inverted clock; a protected management frame's hold, not measured). A third
   draw of DRC windows found no marker.
-- The receive stall bound of 24,000 cycles (20,000 in `rxsec_s32`) is
-  derived, and no run reaches it (the longest measured is 12,907 and 11,459
-  cycles); the receive FIFOs are sized from the bound in the integration
-  notes. The bench's stall-cause check runs only in `maxmpdu`: `r6` showed a
-  zero-fill stall that the promise now names, `mixed` cannot be followed, and
-  `interleave` shows stretches without a cause in sight, not explained.
+- The receive stall bound of 24,000 cycles, in both designs, is derived, and
+  no run reaches it (the longest measured is 15,904 cycles in `rxsec` and
+  12,425 in `rxsec_s32`, run throughput-r13-03); the receive FIFOs are sized
+  from the bound in the integration notes. The bench's stall-cause check
+  runs only in `maxmpdu`: `r6` showed a zero-fill stall that the promise now
+  names, `mixed` cannot be followed, and `interleave` shows stretches without
+  a cause in sight, not explained.
 - A trial case with 30% gaps showed a 16-byte CCMP-128 job taking 25 cycles at
   the lane tail monitor against its 23-cycle limit; whether the
   specification's 25 cycles, counted from an earlier point, still hold there
