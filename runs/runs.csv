@@ -67,3 +67,6 @@ r13-02,r13-01 with the PN SRAM clocked one tree level higher (sign-off timing so
 r13-03,r13-02 with the register guide removed before the clock tree (not taken),23.5,0,9.8,0,154,12194,67.3,79709,r13-layout.rst
 tail-02,CCMP-128 tail against key copy write bursts and the monitor's job counts (every job 23 cycles plus one per write in the window; window ends three cycles before done; no RTL change),,,,,,,,,tail-02.rst
 mutants-r13-01,bench of rxsec 1.3 (maxmpdu goal run; stall cause check in every run) with coverage and mutant checks of both designs (PASS: rxsec 28 of 30 and 18 of 20; rxsec_s32 28 of 30 and 20 of 20),,,,,,,,,mutants-r13-01.rst
+throughput-r13-02,alternating 11454- and 2862-byte CCMP-128 MPDUs on the 256-word start window (FAIL: 998 MPDU B/kcycle against 1067) and the directed stall cases,,,,,,,,,throughput-r13-02.rst
+window-sweep-01,start window sweep: second length 2000 to 5000 bytes for windows of 256 to 8 words (256: 10 of 31 below 1067; 128 to 8: all above; 64 chosen),,,,,,,,,window-sweep-01.rst
+throughput-r13-03,throughput and directed receive stalls of rxsec 1.3 with the 64-word start window (20 of 20 PASS; alternating case 1210 MPDU B/kcycle; longest stall 15904 cycles),,,,,,,,,throughput-r13-03.rst
