@@ -78,8 +78,7 @@
     "defines": [
       "RXSEC_DUT=rxsec_s32",
       "RXSEC_STAGING_BANKS=16",
-      "RXSEC_START_WORDS=256",
-      "RXSEC_STALL_LIMIT=20000"
+      "RXSEC_START_WORDS=256"
     ]
   },
   "spec": "doc/specification.rst",

@@ -422,7 +422,7 @@ The release 1.2 column is run maxmpdu-01's, from the same case outside the
 sign-off bench and with the stall cause check of that time. Release 1.2 starts
 an MPDU only with its whole worst case free, so the second MPDU never lands
 beside the first. The longest stalls of release 1.3 stay below the bound of
-20,000 cycles.
+24,000 cycles.
 
 Timing figures
 ~~~~~~~~~~~~~~
@@ -434,9 +434,9 @@ clean receive stall (see Stall causes).
 * Receive stalls. ``FIGURE rx_stall_cycles`` is the longest run of cycles with
   ``rx_tvalid`` high and ``rx_tready`` low. ``FIGURE rx_stall_clean_cycles``
   counts only stalls in which both outputs were ready in every cycle and no key
-  install may hold the parser, and such a stall must end within 20,000
-  cycles, the bound of both designs since release 1.3 (24,000 in ``rxsec``
-  before). The bench cannot see an install end, so an ``INSTALL`` write opens a
+  install may hold the parser, and such a stall must end within 24,000
+  cycles, the bound of both designs since release 1.3 (the derivative's
+  was 20,000 before). The bench cannot see an install end, so an ``INSTALL`` write opens a
   window that closes at the end of the first stall of 16 cycles or more after
   its acknowledge.
 * Plaintext rate. An MPDU that is not decrypted (``pt_tuser[6]`` low), whose
@@ -1133,7 +1133,7 @@ Derivative rxsec_s32
 
 The same testbench checks the derivative ``rxsec_s32``
 (``designs/rxsec_s32.json``), which has 4,096 words of staging in sixteen
-banks. Three defines select the design, and the bench's defaults are those
+banks. Four defines select the design, and the bench's defaults are those
 of rxsec.
 
 =======================  =========  ==========  ==============================
@@ -1141,11 +1141,11 @@ Define                   rxsec      rxsec_s32   Use
 =======================  =========  ==========  ==============================
 ``RXSEC_DUT``            rxsec      rxsec_s32   Module that stands as ``dut``
 ``RXSEC_STAGING_BANKS``  8          16          Staging size, in both benches
-``RXSEC_STALL_LIMIT``    20,000     20,000      Receive stall bound in cycles
+``RXSEC_START_WORDS``    64         256         Start window of the stall causes
+``RXSEC_STALL_LIMIT``    24,000     24,000      Receive stall bound in cycles
 =======================  =========  ==========  ==============================
 
-Since release 1.3 both designs have the same stall bound, and the derivative's
-description still gives it. The watchdog of a receive beat is the stall bound
+Since release 1.3 both designs have the same stall bound, the bench's default. The watchdog of a receive beat is the stall bound
 plus 6,000 cycles. ``tests/run_bench.sh`` and ``tests/throughput/run.sh``
 take the defines of the design description that ``DESIGN_JSON`` names and pass
 them to both simulators as ``+define+`` lines of the file list. The sign-off

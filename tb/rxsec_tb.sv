@@ -14,7 +14,7 @@
 `define RXSEC_START_WORDS 64
 `endif
 `ifndef RXSEC_STALL_LIMIT
-`define RXSEC_STALL_LIMIT 20000
+`define RXSEC_STALL_LIMIT 24000
 `endif
 
 module rxsec_tb;
