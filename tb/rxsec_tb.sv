@@ -128,6 +128,7 @@ module rxsec_tb;
   stim_t        stim[$];
   beat_t        expect_pt[$];
   logic [127:0] expect_desc[$];
+  logic [127:0] expect_desc_other[$];
   int           packet_of_arrival[int];
 
   // Monitor state
@@ -174,6 +175,12 @@ module rxsec_tb;
     realtime core_fall_time;
     realtime core_rise_time;
     realtime reg_cut_time;
+    realtime req_rise_time;
+    realtime ack_rise_time;
+    bit      either_order;
+    int      order_seen;
+    bit      race_watch;
+    realtime race_pt_time;
   } shared_t;
 
   shared_t shared;
@@ -502,10 +509,34 @@ module rxsec_tb;
       fail($sformatf("descriptor %h beyond the %0d expected", desc, expect_desc.size()));
     expected = expect_desc[shared.desc_count];
     expected[111:96] = expected[111:96] + 16'(shared.arrival_base);
-    if (desc !== expected)
+    if (shared.either_order)
+      accept_either_order(desc, expected);
+    else if (desc !== expected)
       fail($sformatf("descriptor %0d: got %h, expected %h (differing bits %h)",
                      shared.desc_count, desc, expected, desc ^ expected));
     shared.desc_count++;
+  endtask
+
+  // Two orders allowed (1: expect_desc, 2: expect_desc_other). Each descriptor must match
+  // one of them, and every descriptor that tells them apart the same one.
+  task automatic accept_either_order(input logic [127:0] desc, input logic [127:0] expected);
+    logic [127:0] other;
+    bit first;
+    bit second;
+    int order;
+    other = expect_desc_other[shared.desc_count];
+    other[111:96] = other[111:96] + 16'(shared.arrival_base);
+    first = desc === expected;
+    second = desc === other;
+    if (!first && !second)
+      fail($sformatf("descriptor %0d: got %h, expected %h or %h", shared.desc_count, desc, expected, other));
+    if (first != second) begin
+      order = first ? 1 : 2;
+      if (shared.order_seen != 0 && shared.order_seen != order)
+        fail($sformatf("descriptor %0d: %h follows order %0d, the descriptors before it order %0d",
+                       shared.desc_count, desc, order, shared.order_seen));
+      shared.order_seen = order;
+    end
   endtask
 
   task automatic accept_beat();
@@ -527,6 +558,8 @@ module rxsec_tb;
                      beat_text(expected.data, expected.keep, expected.user, expected.last), expected.care));
     if (shared.packet_bytes_open == 0)
       packet_header_open = header_bytes(pt_tdata[15:0]);
+    if (shared.race_watch && pt_tuser[7] && shared.race_pt_time < 0.0)
+      shared.race_pt_time = $realtime;
     shared.packet_bytes_open += keep_bytes(pt_tkeep);
     if (pt_tlast) begin
       packet_bytes.push_back(shared.packet_bytes_open);
@@ -839,6 +872,12 @@ module rxsec_tb;
   always @(posedge reg_clk)
     if (reg_ack === 1'b1 && reg_req === 1'b1)
       shared.last_ack_time = $realtime;
+
+  always @(posedge reg_req)
+    shared.req_rise_time = $realtime;
+
+  always @(posedge reg_ack)
+    shared.ack_rise_time = $realtime;
 
   task automatic assert_resets(input bit core, input bit regs);
     if (core) begin
@@ -1197,6 +1236,183 @@ module rxsec_tb;
     $display("resets: an access abandoned and the next one requested behind it");
     abandoned_access(1'b1);
     abandoned_access(1'b0);
+
+    $display("resets: rst_n in the middle of a packet, and the rest of the packet after it");
+    core_reset_in_packet();
+
+    $display("resets: a BAR write in each cycle around the arrival of an MPDU of its session");
+    bar_race();
+  endtask
+
+  // The rest of a packet after a core reset is a packet of its own to the scanner, so the
+  // subframe that resets_cut carries in its payload comes out of resets_cut_rest. The
+  // whole packet, played first, gives the outer MPDU alone.
+  task automatic core_reset_in_packet();
+    int rest_beats;
+    int cut;
+    int sent;
+    load_case("resets_cut_rest");
+    rest_beats = 0;
+    foreach (stim[i])
+      rest_beats += int'(stim[i].kind == "B");
+
+    between_reg_edges();
+    assert_resets(1'b1, 1'b0);
+    #(RESET_MIN_NS);
+    release_resets(1'b1, 1'b0);
+    first_access_read(ADDR_HOLE_TIMEOUT, 32'h0, "core reset ahead of the whole packet");
+    play_segment("resets_cut");
+
+    cut = -rest_beats;
+    foreach (stim[i])
+      cut += int'(stim[i].kind == "B");
+    if (cut <= 0)
+      fail($sformatf("resets_cut_rest has %0d beats, not fewer than resets_cut", rest_beats));
+    restart_segment();
+    shared.beats_sent = 0;
+    clock_step();
+    sent = 0;
+    foreach (stim[i]) begin
+      if (sent == cut)
+        break;
+      if (stim[i].kind != "B")
+        fail($sformatf("resets_cut: record %0d ahead of the cut is not a beat", i));
+      drive_beat(stim[i]);
+      sent++;
+    end
+    idle_stream();
+    repeat (100) clock_step();
+    between_reg_edges();
+    assert_resets(1'b1, 1'b0);
+    #(RESET_MIN_NS);
+    release_resets(1'b1, 1'b0);
+    first_access_read(ADDR_HOLE_TIMEOUT, 32'h0, "rst_n in the middle of a packet");
+    play_segment("resets_cut_rest");
+    $display("resets_cut: rst_n after %0d of %0d beats, then the rest as a packet, descriptors %0d",
+             cut, cut + rest_beats, expect_desc.size());
+  endtask
+
+  // BAR race. In resets_bar the BAR0 write follows the beats of SN 100, and in
+  // resets_bar_after it comes ahead of them. Each play starts the write RACE_WRITE_WAIT
+  // cycles in and the beats `delay` cycles in, and must give one of the two orders. The
+  // MPDU must come first when its first plaintext beat was accepted before reg_req rose,
+  // and the move when its first byte was accepted after reg_ack rose (interface
+  // specification, Details). With delays of 0 to 99 cycles the beats start from well
+  // ahead of the write to well after it, so both bounds are reached.
+  localparam int RACE_WRITE_WAIT = 40;
+  localparam int RACE_DELAYS = 100;
+
+  task automatic bar_race();
+    logic [127:0] other[$];
+    beat_t other_pt[$];
+    int order;
+    bit mpdu_first;
+    bit move_first;
+    int required[3];
+    int free[3];
+    load_case("resets_bar_after");
+    other = expect_desc;
+    other_pt = expect_pt;
+    start_segment("resets_bar");
+    if (other.size() != expect_desc.size() || other_pt.size() != expect_pt.size())
+      fail("resets_bar and resets_bar_after differ in their number of outputs");
+    foreach (other_pt[i])
+      if (other_pt[i] !== expect_pt[i])
+        fail($sformatf("resets_bar and resets_bar_after differ in plaintext beat %0d", i));
+    expect_desc_other = other;
+    required = '{0, 0, 0};
+    free = '{0, 0, 0};
+
+    for (int delay = 0; delay < RACE_DELAYS; delay++) begin
+      restart_segment();
+      shared.either_order = 1'b1;
+      play_race(delay, order, mpdu_first, move_first);
+      shared.either_order = 1'b0;
+      shared.arrival_base += expect_desc.size();
+      if (order == 0)
+        fail($sformatf("BAR race, delay %0d: no descriptor told the two orders apart", delay));
+      if (mpdu_first && order != 1)
+        fail($sformatf("BAR race, delay %0d: the move went first, but the MPDU's first plaintext beat was accepted before reg_req rose",
+                       delay));
+      if (move_first && order != 2)
+        fail($sformatf("BAR race, delay %0d: the MPDU went first, but its first byte was accepted after reg_ack rose",
+                       delay));
+      if (mpdu_first || move_first)
+        required[order]++;
+      else
+        free[order]++;
+    end
+
+    $display("BAR race: %0d plays, MPDU first in %0d (%0d of them required), move first in %0d (%0d required)",
+             RACE_DELAYS, required[1] + free[1], required[1], required[2] + free[2], required[2]);
+    if (required[1] == 0 || required[2] == 0)
+      fail("BAR race: the delays did not reach both bounds");
+  endtask
+
+  // One play of the loaded case, its first write after a beat started beside the stream.
+  // The first beat holds the delimiter and the first bytes of the MPDU.
+  task automatic play_race(input int delay, output int order, output bit mpdu_first, output bit move_first);
+    stim_t hold[$];
+    int first;
+    int raced;
+    realtime rx_time;
+    realtime request;
+    realtime acknowledge;
+    first = -1;
+    raced = -1;
+    foreach (stim[i]) begin
+      if (first < 0 && stim[i].kind == "B")
+        first = i;
+      else if (first >= 0 && raced < 0 && stim[i].kind == "W")
+        raced = i;
+    end
+    if (first < 0 || raced < 0)
+      fail("race case without a write after a beat");
+    for (int i = 0; i < first; i++) begin
+      if (stim[i].kind != "W")
+        fail($sformatf("race case: record %0d ahead of the beats is not a write", i));
+      reg_write(stim[i].addr, stim[i].word);
+    end
+
+    shared.order_seen = 0;
+    shared.race_pt_time = -1.0;
+    shared.race_watch = 1'b1;
+    rx_time = -1.0;
+    fork
+      begin
+        repeat (delay) clock_step();
+        for (int i = first; i < raced; i++) begin
+          if (stim[i].kind != "B")
+            fail($sformatf("race case: record %0d ahead of the write is not a beat", i));
+          drive_beat(stim[i]);
+          if (i == first)
+            rx_time = $realtime - STREAM_SKEW_NS;
+        end
+        idle_stream();
+      end
+      begin
+        repeat (RACE_WRITE_WAIT) clock_step();
+        reg_write(stim[raced].addr, stim[raced].word);
+        request = shared.req_rise_time;
+        acknowledge = shared.ack_rise_time;
+      end
+    join
+
+    hold = stim;
+    stim = hold[raced + 1:$];
+    play_case();
+    stim = hold;
+    shared.race_watch = 1'b0;
+    if (shared.race_pt_time < 0.0)
+      fail($sformatf("BAR race, delay %0d: no plaintext beat", delay));
+    order = shared.order_seen;
+    mpdu_first = shared.race_pt_time < request;
+    move_first = rx_time > acknowledge;
+    $display("BAR race, delay %0d: %s first; from reg_req, first byte %0.2f ns, first plaintext beat %0.2f ns, reg_ack %0.2f ns",
+             delay, order == 1 ? "MPDU" : "move", rx_time - request, shared.race_pt_time - request,
+             acknowledge - request);
+    if (mpdu_first && move_first)
+      fail($sformatf("BAR race, delay %0d: first plaintext beat before reg_req and first byte after reg_ack", delay));
   endtask
 
   // The held MPDUs are lost with the reset, so the start of session 0 in resets_window

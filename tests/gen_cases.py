@@ -1499,6 +1499,8 @@ def resets():
         paths += case.finish()
     paths += held_at_reset(traffic)
     paths += held_sweep(traffic)
+    paths += cut_packet(Traffic(14))
+    paths += bar_race(Traffic(15))
     return paths
 
 
@@ -1560,6 +1562,63 @@ def held_sweep(traffic):
     frames += [add_fcs(traffic.qos(101, 8, tid=tid)) for tid in range(4)]
     case.beats(ampdu(frames))
     return case.finish()
+
+
+def cut_packet(traffic):
+    """An unprotected MPDU whose payload carries a whole subframe (delimiter, QoS data
+    frame and FCS) at a 4-byte boundary of the PSDU. resets_cut is the packet as the link
+    sends it, which gives the outer MPDU alone. The bench plays it again with a core reset
+    after its first beats and then sends the rest, which the block takes as a packet of
+    its own. resets_cut_rest is that rest, in which the scanner finds the subframe."""
+    cut_beats = 8
+    inner = subframe(add_fcs(data_frame(STATION, ACCESS_POINT, SOURCE, seq=77, tid=6,
+                                        payload=traffic.payload(40), from_ds=1)))
+    # Delimiter and a 26-byte header ahead of the payload, so the subframe starts at 128
+    ahead = traffic.payload(98)
+    outer = add_fcs(data_frame(STATION, ACCESS_POINT, SOURCE, seq=76, tid=5,
+                               payload=ahead + inner + traffic.payload(300), from_ds=1))
+    packet = ampdu([outer])
+    assert packet.index(inner) == 128
+
+    whole = CaseWriter("resets_cut", lanes=LANES)
+    whole.beats(packet)
+    assert [d.sn for d in whole.block.descriptor_records] == [76]
+    paths = whole.finish()
+
+    rest = CaseWriter("resets_cut_rest", lanes=LANES)
+    rest.beats(packet[8 * cut_beats:])
+    assert [(d.sn, d.verdict) for d in rest.block.descriptor_records] == [(77, GOOD)]
+    return paths + rest.finish()
+
+
+def bar_race(traffic):
+    """Session 0 starts at SN 100, and SN 100 arrives while BAR0 = 110 is written. If the
+    MPDU comes first it leaves in sequence, and if the move comes first it is old.
+    resets_bar is the first order and resets_bar_after the second, with the same
+    plaintext. The bench plays resets_bar with the write started beside the stream, once
+    for each cycle of lead, and holds each play to the orders that the interface allows
+    there. SN 110 then finds WinStart at 110 in both."""
+    first = add_fcs(data_frame(STATION, ACCESS_POINT, SOURCE, seq=100, tid=2,
+                               payload=traffic.payload(40), from_ds=1))
+    second = add_fcs(data_frame(STATION, ACCESS_POINT, SOURCE, seq=110, tid=2,
+                                payload=traffic.payload(40), from_ds=1))
+    paths = []
+    outcomes = []
+    for name, move_first in (("resets_bar", False), ("resets_bar_after", True)):
+        case = CaseWriter(name, lanes=LANES)
+        case.write(keymap(0, 0, 0), 0x10 | 3)
+        case.write(SESSION0, session_word(2, 3, 100))
+        if move_first:
+            case.write(BAR0, 110)
+        case.beats(ampdu([first]))
+        if not move_first:
+            case.write(BAR0, 110, settle=False)
+        case.quiesce()
+        case.beats(ampdu([second]))
+        outcomes.append([(d.sn, d.in_session, d.old) for d in case.block.descriptor_records])
+        paths += case.finish()
+    assert outcomes == [[(100, 1, 0), (110, 1, 0)], [(100, 1, 1), (110, 1, 0)]]
+    return paths
 
 
 # Lane-level tail test: key copy rows, staging words and jobs for one lane
