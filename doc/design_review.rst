@@ -852,12 +852,34 @@ nothing. The findings and what became of them:
        allocation, while the interface counts it when the MPDU starts on the
        stream, so an MPDU waiting for the start window can come out ``old``
        where the interface promises it in sequence. (minor)
-     - Open.
+     - Fixed in the text (interface specification, Reorder and replay and
+       Details; specification, Reorder and replay). A ``BAR``, ``SESSION``
+       or ``INSTALL`` write and a hole timeout meet the MPDUs at their
+       allocation. An MPDU whose first byte is accepted after the write's
+       ``reg_ack`` comes after it, one whose first plaintext beat was
+       accepted before ``reg_req`` rose comes before it, and either order is
+       allowed in between. The reset run now places a ``BAR0`` write in 100
+       positions around the arrival of a session MPDU and holds each play to
+       these bounds. In run resets-r13-01 the MPDU came first in 47 plays and
+       the move in 53, both bounds were reached, and the check failed with the
+       two expectations swapped and on an RTL copy whose move came 60 cycles
+       late. Open: the review's case of an MPDU held at the parser for the
+       start window, and races of ``SESSION`` and ``INSTALL`` writes and of a
+       hole timeout, were not played.
    * - M6.9
      - The receive stream after a core reset in the middle of a packet is
        not specified, and a false delimiter in the rest of the payload could
        open a spurious MPDU. (minor)
-     - Open.
+     - Fixed in the text (interface specification, Resets; specification,
+       Scanner to parser; integration notes, Resets). The scanner takes the
+       first beat after a core reset as the start of a packet and searches
+       from it, so the source must restart at a packet boundary. The reset run
+       now resets the core after 8 beats of a packet whose MPDU carries a
+       whole subframe at byte 128 of the packet and then sends the other 56
+       beats. In run resets-r13-01 the subframe came out as a good 70-byte
+       MPDU, as the text states, and an expectation of no output failed. The
+       RTL is unchanged, so the block relies on the source's restart. How
+       often random ciphertext gives a false delimiter was not measured.
    * - M6.10
      - The frozen notch is 77.76 um high, 44.4% of the height, not the
        requirements' 45% (78.73 um), so the block covers a strip of about

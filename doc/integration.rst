@@ -195,8 +195,9 @@ The host sets up a session in the block for each block ack agreement whose
 MPDUs should be reordered. The following rules keep the windows moving.
 
 * Write ``SESSION`` with WinStart at the agreement's starting sequence
-  number before the ADDBA Response is sent, so that no MPDU of the agreement
-  arrives before the session exists. An MPDU that arrives earlier is released
+  number, and wait for its ``reg_ack`` before the ADDBA Response is sent, so
+  that no MPDU of the agreement arrives before the session exists (interface
+  specification, Details). An MPDU that arrives earlier is released
   outside the session, and its sequence number stays a hole in the window. It
   also raises the replay counter, so that a later MPDU of the session can fail
   the early replay check.
@@ -269,7 +270,9 @@ up and hold each low for at least 20 ns (four ``reg_clk`` cycles) with both
 clocks running. They can be released in either order: a register request that
 arrives while the core is in reset waits until the core reset ends. After a
 core reset the key contexts must be installed again, because the SRAM contents
-are not cleared but the installed flags are.
+are not cleared but the installed flags are. The receive stream must also
+restart at a packet boundary, because the block takes the first beat after a
+core reset as the start of a packet (interface specification, Resets).
 
 Scan
 ----

@@ -103,7 +103,9 @@ arrival order is the order in which MPDUs start on the stream, and the
 ``arrival`` field, the reorder windows and the replay check follow it. Where
 one key context or one session takes MPDUs from more than one link, the
 interleaving can change which of two MPDUs is the replay or which one a
-window move flushes, exactly as two orders of arrival would.
+window move flushes, exactly as two orders of arrival would. Register writes
+and hole timeouts meet the MPDUs later, at their allocation inside the block
+(Reorder and replay).
 
 A-MPDU delimiters
 ~~~~~~~~~~~~~~~~~
@@ -425,12 +427,18 @@ For a good session MPDU with sequence number SN, with d = (SN - WinStart) mod
 * d >= 2048: it is released at once as ``old``.
 
 A window move from a block-ack request (register ``BAR``), a hole timeout or a
-key install waits until every MPDU that arrived before the request has left
-the plaintext stream, and only then moves the window. It releases the held
-MPDUs behind the new start in sequence order with ``flushed``, followed by the
-run of held MPDUs from the new start. A hole timeout moves WinStart to the
-lowest held sequence number. It fires when a session has held at least one
-MPDU for ``HOLE_TIMEOUT`` x 1,024 core cycles without a release.
+key install waits until every MPDU that the block allocated before the request
+has left the plaintext stream, and only then moves the window. A ``SESSION``
+write waits in the same way before it ends or starts the session. The block
+allocates an MPDU once its MAC header and, for a protected frame, its CCMP or
+GCMP header have arrived, and it can hold an MPDU for any time after its first
+beats. A request can therefore fall between the start of an MPDU on the
+stream and its allocation (Details gives the bounds that the ports show). The
+move releases the held MPDUs behind the new start in sequence order with
+``flushed``, followed by the run of held MPDUs from the new start. A hole
+timeout moves WinStart to the lowest held sequence number. It fires when a
+session has held at least one MPDU for ``HOLE_TIMEOUT`` x 1,024 core cycles
+without a release.
 
 The block keeps a 48-bit replay counter for each key context and replay
 class. The class is the TID of a QoS data frame and 15 for every other data
@@ -782,6 +790,21 @@ reset: a context must be installed again after a core reset.
   done on the reset registers.
 * The first access after either reset ends may start in the first
   ``reg_clk`` cycle after the reset is released.
+* A core reset drops every beat that the block has accepted but not yet
+  finished with, and the scanner keeps nothing across it. It takes the first
+  beat accepted after the reset as the first beat of a packet, with the link
+  from its ``rx_tuser``, and searches for a delimiter from its first word.
+  The source must therefore restart the receive stream at a packet boundary
+  after a core reset: it drops the rest of any packet that it was sending
+  when ``rst_n`` fell, up to and including that packet's ``rx_tlast`` beat,
+  and sends its next packet from a legal cut (Receive stream). If it sends
+  the rest of a packet instead, each 4-byte word of that rest is read as a
+  possible delimiter. In random payload about one word in 65,536 has a
+  valid CRC and signature, and such a word opens an MPDU that was never sent
+  (aborted at ``rx_tlast`` if it runs past it) or gives a length-error
+  descriptor. A subframe that the payload carries whole at a 4-byte offset of
+  the PSDU is delivered as an MPDU of its own, with ``good`` if its FCS
+  holds.
 
 Details
 -------
@@ -824,6 +847,27 @@ model follows them.
   counter.
 * A BAR moves the window only when 0 < (SSN - WinStart) mod 4096 < 2048, and
   is ignored on a session that is not valid.
+* A ``BAR``, ``SESSION`` or ``INSTALL`` write takes its place among the
+  MPDUs in the core cycle after the write is carried out, and a hole timeout
+  in the cycle in which it fires. An MPDU that the parser allocated before
+  that cycle comes before the request, and any other after it. The bounds are
+  those of the MLD registers. An MPDU whose first byte is accepted on the
+  receive stream after the write's ``reg_ack`` comes after the write. One
+  whose first plaintext beat was accepted before the write's ``reg_req`` rose
+  comes before it. Any MPDU in between may come on either side. That includes
+  an MPDU whose first beats were accepted long before the write, while the
+  parser held it for the start window, a free tag, a lane or a key install.
+  For a length-error delimiter, which has no bytes and no plaintext, the beat
+  that holds the delimiter and the descriptor take the place of the first
+  byte and the first plaintext beat. A hole timeout cannot be seen at the
+  ports, so an MPDU in flight may come on either side of it. For example,
+  session 0 has WinStart 100 and the host writes ``BAR0`` = 110 while SN 100
+  arrives. If SN 100 comes first, it is released in sequence and the move
+  then takes WinStart from 101 to 110. If the move comes first, SN 100 lies
+  4,086 behind the new WinStart and is released as ``old``. A host that needs
+  an MPDU to count before a write raises ``reg_req`` only after the MPDU's
+  first plaintext beat. The integration notes give the order for a session
+  start.
 * A key install, and a session end, release every held MPDU of the sessions of
   that context (or of that session) in sequence order with ``flushed``,
   WinStart moving past the last one. They are checked against the old

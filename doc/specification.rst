@@ -80,6 +80,18 @@ holds the next one's delimiter marks only the first. The lost-data flag closes
 only the MPDU of its own packet. The parser and every later unit work per MPDU
 with the link that comes with it, and none of them looks at packet boundaries.
 
+A core reset clears the input buffer, the decode stage and the record queue,
+closes no MPDU and sets the walk to the start of a packet, as ``rx_tlast``
+does. The scanner does not drop beats up to the next ``rx_tlast``. It cannot
+tell a fresh packet from the rest of one that the reset cut, so it takes the
+first beat after the reset as a packet's first, loads the link from it and
+searches from its first word. The interface specification (Resets) therefore
+asks the source to restart at a packet boundary. Run resets-r13-01 reset the
+core after 8 beats of a 64-beat packet whose MPDU carries a whole subframe in
+its payload, at byte 128 of the packet, and then sent the other 56 beats. The
+block gave that subframe's 70-byte MPDU with ``good``, and nothing else. The
+same packet without the reset gave the outer MPDU alone.
+
 Staging layout
 --------------
 
@@ -249,7 +261,9 @@ delimiter) and ``info_valid`` is set. ``info_end``, ``info_fcs_error`` and
 staging. The drain frees tags in order with ``tag_free``, and the parser then
 clears that entry. With 16 tags in use the parser stalls. ``arrival_next``
 counts every tag ever given out, modulo 65,536; the entry's ``arrival`` is
-that count.
+that count. Tags are given at allocation, in stream order, so
+``arrival_next`` is also where a register request meets the MPDUs (Reorder
+and replay).
 
 ``hdr_bytes`` is the MAC header length for a decrypted MPDU and 0 otherwise.
 ``body_bytes`` is the payload length for a decrypted MPDU and the MPDU length
@@ -694,10 +708,28 @@ bits and a hole timer. Held descriptors are stored in the reorder SRAMs
 second, row {session bit 0, SN mod 128}. The SRAMs are single-port, so a
 completion writing a slot and a release reading one take turns.
 
-A window move request (BAR, hole timeout, install flush, session end) records
-``arrival_next`` when it is made and is carried out once the completions
-received reach that count. Completions that arrive meanwhile are handled in
-order, before the move.
+A window move request (BAR, hole timeout, install flush, session start or
+end) records ``arrival_next`` when it is made and is carried out once the
+completions received reach that count. Completions that arrive meanwhile are
+handled in order, before the move. A write makes its request in the cycle
+after the register block carries it out, with ``bar_valid``, ``sess_start``
+or ``sess_stop``, or the rise of ``flush_req`` for an install. A hole timeout
+makes it in the cycle in which the timer fires. An MPDU allocated in an
+earlier cycle is in the count and comes before the request, and one allocated
+in that cycle or later comes after it. The parser allocates an MPDU before
+writing its fourth word, once the header is decoded and the start window, a
+tag, a lane and any install hold allow, so the allocation can follow the
+MPDU's first accepted beat by any time. It always comes before the MPDU's
+first plaintext beat. A write's request follows the rise of its ``reg_req``
+by at least one ``reg_clk`` edge and the core side of the crossing, and its
+``reg_ack`` rises at the fifth ``reg_clk`` edge after the access is carried
+out at the earliest. These give the interface's bounds (interface
+specification, Details). In run resets-r13-01, with a 70-byte unprotected
+MPDU and a ``BAR0`` write, ``reg_ack`` rose 29.0 ns after ``reg_req``. The
+MPDU came first in every play in which its first byte was accepted 0.10 ns or
+more before ``reg_req`` rose, and the move in every play from 0.48 ns after.
+The allocation therefore followed the first byte by about as long as the
+request followed ``reg_req``.
 
 Releases go to the replay check one at a time. The replay check reads the PN
 counter row {context, class} of the PN SRAM (``rxsec_sram_256x64``, PN in bits
@@ -870,13 +902,14 @@ and fragments released in arrival order, are those of release 1.0.
        instead of at release, and at d = 0 or in a free slot it leaves a hole
        (see below). The fragment's own hole is there in release 1.0 too.
    * - Session start and end
-     - A ``SESSION`` write takes effect once every MPDU that arrived before it
-       has completed. MPDUs of the agreement that arrive earlier are released
-       outside the session in arrival order and write the counter of their
-       TID, and their sequence numbers are never filled in the window. A
-       session MPDU decided later with a PN not above theirs fails early. It
-       is a retransmitted copy of one of them, or an MPDU assigned before one
-       of them that arrives after it. A session end releases the held MPDUs
+     - A ``SESSION`` write takes effect once every MPDU allocated before it
+       has completed (interface specification, Details). MPDUs of the
+       agreement that arrive earlier are released outside the session in
+       arrival order and write the counter of their TID, and their sequence
+       numbers are never filled in the window. A session MPDU decided later
+       with a PN not above theirs fails early. It is a retransmitted copy of
+       one of them, or an MPDU assigned before one of them that arrives after
+       it. A session end releases the held MPDUs
        with ``flushed``, checked at release, and the MPDUs of the TID that
        follow are outside the session.
      - The holes of the MPDUs released before the ``SESSION`` write are there
@@ -884,12 +917,12 @@ and fragments released in arrival order, are those of release 1.0.
        changes. Release 1.0 released it with ``replay`` and moved WinStart
        past it. The block releases it at once and the hole stays.
    * - Block-ack request
-     - A BAR moves the window as in 10.25.6.6.3, but only once every
-       completion that arrived before it has been handled, never during a
-       probe. The MPDUs that it releases are checked at release. A later MPDU
-       behind the new start is old, and its probe result is ignored. Every
-       other later MPDU was assigned by the transmitter after the released
-       ones, so it has a higher PN.
+     - A BAR moves the window as in 10.25.6.6.3, but only once every MPDU
+       allocated before it has been handled, never during a probe. The MPDUs
+       that it releases are checked at release. A later MPDU behind the new
+       start is old, and its probe result is ignored. Every other later MPDU
+       was assigned by the transmitter after the released ones, so it has a
+       higher PN.
      - No change.
    * - Hole timeout
      - It moves WinStart to the lowest held sequence number and releases the

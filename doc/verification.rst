@@ -529,6 +529,25 @@ per session behind a missing SN and then the missing ones. Its sweep covers
 held count left nonzero by a reset makes the next play's session start walk
 the window without end, so the MPDUs ahead of the Q record never come out.
 
+Two more cases end the run. ``resets_cut`` is one 64-beat packet whose
+unprotected MPDU carries a whole subframe in its payload, at byte 128 of the
+packet. It is played whole once, then again with ``rst_n`` after its first 8
+beats, and after the reset ``resets_cut_rest`` sends the other 56 beats as
+they are. The block must take them as a packet of its own and give the
+subframe's MPDU (interface specification, Resets).
+
+``resets_bar`` starts session 0 at WinStart 100, sends SN 100 and writes
+``BAR0`` = 110 behind it. ``resets_bar_after`` has the write ahead of SN 100,
+and both then send SN 110. The run plays ``resets_bar`` 100 times with the
+write taken out of the stream's order. It is requested 40 cycles into each
+play, and the beats of SN 100 start 0 to 99 cycles in. Each descriptor must
+match one of the two cases, and all that tell them apart the same one. SN 100
+must come first where its first plaintext beat was accepted before the
+write's ``reg_req`` rose, and the move where its first byte was accepted after
+``reg_ack`` rose (interface specification, Details). The run fails if no play
+reaches one of these two bounds. The ``SESSION`` write at the start of each
+play restarts the window, so the plays need no reset between them.
+
 While the core is in reset, from 10 core cycles after ``rst_n`` falls to 2
 cycles after it rises, ``rx_tready``, ``pt_tvalid`` and ``desc_valid`` must
 be low. An acknowledge already on its way may still come at the first three
@@ -600,6 +619,14 @@ unless an access acknowledged just before the release has not yet seen
        after that
      - Only the ``CAPABILITY`` read is acknowledged, with its own value.
        ``HOLE_TIMEOUT`` then reads 0xAA0 and ``KEYMAP5`` 0
+   * - ``resets_cut`` whole, then ``rst_n`` after 8 of its 64 beats and the
+       other 56 beats after the reset
+     - The whole packet gives the outer MPDU alone. After the reset,
+       ``resets_cut_rest`` exact: the MPDU of the subframe, with ``good``
+   * - A ``BAR0`` write in 100 positions around the arrival of SN 100
+     - Each play gives the outputs of ``resets_bar`` or of
+       ``resets_bar_after``, within the interface's bounds, and plays reach
+       both bounds
 
 Lane tail
 ~~~~~~~~~
@@ -708,12 +735,14 @@ it for the Verilator build. The 12 runs took 9.6 s together in Verilator (3.6 s
 in ``resets``) and 14.0 s in the four-state simulator. With the scenarios of
 the third mutant draw the Verilator runs took 9.9 s (3.9 s in ``resets``) and
 the four-state runs 48 s, measured while a sign-off run shared the machine.
+The two cases that end the reset run take ``resets`` from 243 us to 286 us of
+simulated time, and from 3.3 s to about 4 s in Verilator (run resets-r13-01).
 
 Test plan
 ---------
 
-The runs of ``design.json``, in order. Review findings R4 to R9 are those of
-the design review, M1 to M3 those of the protocol models.
+The runs of ``design.json``, in order. Review findings R4 to R9 and M6.8 and
+M6.9 are those of the design review, M1 to M3 those of the protocol models.
 
 The sign-off's bench takes twelve runs at most. Release 1.2 adds ``mld``, so
 the ``errors`` scenario, a run of its own among the 12 runs of release 1.1, is
@@ -803,10 +832,13 @@ back-pressure.
      - ordering
    * - ``test=resets +bp=10``
      - The reset run above, with the reset sweeps of a CCMP-128 and a GCMP-256
-       MPDU and of four sessions that hold and release MPDUs, and two register
-       accesses abandoned with the next access already requested
-     - R9, resets, a core reset in each cycle of a lane's job and of the
-       reorder's holds, abandoned accesses
+       MPDU and of four sessions that hold and release MPDUs, two register
+       accesses abandoned with the next access already requested, a core
+       reset in the middle of a packet, and a ``BAR`` write around the
+       arrival of a session MPDU
+     - R9, M6.8, M6.9, resets, a core reset in each cycle of a lane's job and
+       of the reorder's holds, abandoned accesses, the rest of a packet after
+       a core reset, the order of a write and an MPDU
    * - ``test=m3_windows +gaps=10 +bp=20``
      - The ``m3`` scenario, then ``windows``. In ``m3`` a CCMP-128 session and
        a GCMP-256 session (starting at SN 2,000, with PNs that cross 2^32)

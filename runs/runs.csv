@@ -61,3 +61,4 @@ s32-06,rxsec_s32 with the routed design repaired to 10 ps of hold (the layout of
 signoff-s32-02,rxsec_s32 release sign-off from a clean checkout of 05ee961 (PASS at the release bars; layout equal to signoff-s32-01),30.4,0,11.0,0,0,12615.9,66.9,85061,signoff-s32-02.rst
 signoff-09,rxsec sign-off from a clean checkout of 8b552f0 on the parameterized RTL (PASS; layout and figures equal to signoff-07),7.4,0,9.3,0,0,11963.5,67.0,79707,signoff-09.rst
 throughput-r13-01,throughput of rxsec 1.3 with the early start at all lengths and the lag of the registered checks (15 of 15 PASS; 1387 and 1985 B/kcycle at 11454 bytes; lag 3 cycles after a free and 4 after a tag),,,,,,,,,throughput-r13-01.rst
+resets-r13-01,bench run resets with a core reset in mid-packet and a BAR write in 100 positions around an MPDU (24 of 24 PASS in both simulators; the rest of the packet gives the carried subframe; every play within the bounds),,,,,,,,,resets-r13-01.rst
