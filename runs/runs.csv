@@ -70,3 +70,4 @@ mutants-r13-01,bench of rxsec 1.3 (maxmpdu goal run; stall cause check in every 
 throughput-r13-02,alternating 11454- and 2862-byte CCMP-128 MPDUs on the 256-word start window (FAIL: 998 MPDU B/kcycle against 1067) and the directed stall cases,,,,,,,,,throughput-r13-02.rst
 window-sweep-01,start window sweep: second length 2000 to 5000 bytes for windows of 256 to 8 words (256: 10 of 31 below 1067; 128 to 8: all above; 64 chosen),,,,,,,,,window-sweep-01.rst
 throughput-r13-03,throughput and directed receive stalls of rxsec 1.3 with the 64-word start window (20 of 20 PASS; alternating case 1210 MPDU B/kcycle; longest stall 15904 cycles),,,,,,,,,throughput-r13-03.rst
+resets-r13-01,bench run resets with a core reset in mid-packet and a BAR write in 100 positions around an MPDU (24 of 24 PASS in both simulators; the rest of the packet gives the carried subframe; every play within the bounds),,,,,,,,,resets-r13-01.rst
