@@ -252,6 +252,55 @@ Release 1.1's layout is route-04's with the functional ECO of run eco-01, which 
 it reads +16.0 ps of setup at SS and +8.5 ps of hold at FF, with 78,254 cells and 66.5%
 final utilization (run eco-01).
 
+Release 1.3
+-----------
+
+Release 1.3 is laid out from synthesis, where releases 1.1 and 1.2 were ECOs on release
+1.0's routed layout. It keeps release 1.2's outline, pins, pin order and layers, so that
+chip integration keeps its LEF. ``flow/rxsec/`` holds its settings, which add to
+``flow/settings.tcl``, and its floorplan, which is release 1.0's with the pins read from
+release 1.2's LEF (kept in ``release/1.2/rxsec.lef``): every signal pin is placed with
+the layer and shape that the LEF gives it, and the script stops if a pin or the outline
+differs. The LEF that ``make handoff`` writes from the new layout is release 1.2's byte
+for byte. Releases 1.0 to 1.2 are still built with ``flow/floorplan.tcl`` and the base
+settings (``make ... RELEASE=1.2``).
+
+The netlist has grown since release 1.0's floorplan was drawn. It has 13,885
+registers, 249 more: the 243 of the MLD addresses, release 1.1's five early-check
+registers and the early start's registered room check. With the 64-word start window,
+cells with scan flops and taps take 11,234 um2 against 11,039 um2, so the same core
+starts at 64.6% rather than 64.0% (runs r13-04 and r13-05), within the floorplan check's
+one point around 64%.
+
+Five layouts judged the floorplan at placement and global route, then through routing
+(``runs/r13-layout.rst``). The changes and their reasons:
+
+* The PN SRAM is clocked one tree level higher than the other SRAMs. Its read data feed
+  the early replay check's 48-bit compare, the worst path of the first layout at
+  +0.6 ps, with the SRAM clocked about 24 ps after the compare's register. Its inputs
+  had 40 ps of setup slack to give. Setup went from +0.6 to +33.0 ps (runs r13-01 and
+  r13-02).
+* Repair on the global routes aims at 30 ps, not 15. With the 64-word start window the
+  worst paths after routing were ordinary drain, parser and scanner logic left near the
+  old aim (+27.2 ps, run r13-04). The new aim gave +36.3 ps at global route and +38.2 ps
+  routed, for 0.3% more cell area (run r13-05). The ECO on the routed design repairs to
+  35 ps when extraction reads less.
+* The register guide stays in place through the clock tree. In the derivative it had
+  to be removed, because its leaves pushed the clock slew at TT to 69 ps. Removing it
+  here took the worst slew at SS from 63.7 to 55.7 ps but setup from +33.0 to +23.5 ps
+  (run r13-03), and sign-off read 46.0 ps at TT with the guide in place (run so-r13-02).
+* The ingress column keeps its 37.8 um. The derivative narrowed its own to give the PN
+  SRAM a wider channel in a bottom arm crowded by sixteen banks. Here the channel from
+  staging to the PN SRAM is 66.6 um, the receive port paths had +41 ps (run r13-02),
+  and global routing found free tracks on every edge.
+
+Global routing of r13-05 had 363 edges over the capacity less its 25% adjustment, all
+with free tracks, and detailed routing left only the 154 markers at the register pins on
+the notch edge. The flow read +38.2 ps of setup at SS and +9.8 ps of hold at FF, with
+81,071 cells, 67.4% final utilization and 70.8% RVT. The worst setup paths are the AES
+rounds' S-box paths of both lanes, followed by the early replay check's compare and the
+scanner's input queue. Sign-off's figures of the recorded run are in the README.
+
 Derivative rxsec_s32
 --------------------
 
