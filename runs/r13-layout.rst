@@ -1,4 +1,4 @@
-r13-01 to r13-03: rxsec 1.3 laid out from synthesis
+r13-01 to r13-05: rxsec 1.3 laid out from synthesis
 ===================================================
 
 Runs r13-01 to r13-03 lay out the RTL of release 1.3 (commit e2b66ed, the early start in
@@ -70,3 +70,39 @@ within 16.0 ps of the mean arrival and clock-pin slew of 46.0 ps at TT. The floo
 layout and early checks and the equivalence of the final netlist to the RTL passed on
 r13-02 as well (``make check-floorplan check-layout early equivalence``). The LEF that
 ``make handoff`` wrote for it is byte for byte release 1.2's.
+
+r13-04 and r13-05: the 64-word start window
+-------------------------------------------
+
+The start window of 64 words (design review M6.1, commit 2cb2296) changed the netlist:
+synthesis gave 70,856 cells where it had given 69,870, and the floorplan started at
+64.6% (cells with scan flops and taps 11,234 um2). Run r13-04 laid it out with r13-02's
+settings. Its worst paths after routing were no longer one structure but ordinary
+logic spread over the drain (``cmpl_tag`` to ``cmpl_length``), the parser (``cursor``
+to ``job_armed``) and the scanner (``open_words`` to its queue), +27 to +30 ps, which
+repair on the global routes had left near its 15 ps aim (+19.5 ps there). Run r13-05
+aims that repair at 30 ps and the routed ECO at 35 ps. Global route came out at +36.3 ps
+and the routed design at +38.2 ps, so the ECO had nothing to do, for 0.3% more cell
+area than r13-04. Its worst paths are the AES rounds' S-box paths of both lanes, then
+the early replay check's compare (+41.5 ps) and the scanner's queue (+41.8 ps).
+
+=============================  ==========  ==========
+Figure                         r13-04      r13-05
+=============================  ==========  ==========
+Setup after placement (ps)     +15.6       +15.6
+Setup after the tree (ps)      +7.5        +7.5
+Setup at global route (ps)     +19.5       +36.3
+Setup routed, extracted (ps)   +20.3       +38.2
+Setup final (ps)               +27.2       +38.2
+Hold final at FF (ps)          +10.0       +9.8
+Clock-pin slew, worst (ps)     63.0        62.9
+Cells placed                   81,300      81,071
+Cell area (um2)                12,227      12,264
+RVT / LVT                      69.9 / 30.1 70.8 / 29.2
+Global route, edges over the   328         363
+adjusted capacity
+=============================  ==========  ==========
+
+Both routed with free tracks on every edge and only the 154 notch markers. r13-05 is the
+layout of release 1.3: ``make`` on commit 2cb2296 and later rebuilds it byte for byte
+(final DEF e8c3a0d3...), and the hand-off views of commit 3d0091b come from it.

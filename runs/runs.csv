@@ -71,3 +71,5 @@ throughput-r13-02,alternating 11454- and 2862-byte CCMP-128 MPDUs on the 256-wor
 window-sweep-01,start window sweep: second length 2000 to 5000 bytes for windows of 256 to 8 words (256: 10 of 31 below 1067; 128 to 8: all above; 64 chosen),,,,,,,,,window-sweep-01.rst
 throughput-r13-03,throughput and directed receive stalls of rxsec 1.3 with the 64-word start window (20 of 20 PASS; alternating case 1210 MPDU B/kcycle; longest stall 15904 cycles),,,,,,,,,throughput-r13-03.rst
 resets-r13-01,bench run resets with a core reset in mid-packet and a BAR write in 100 positions around an MPDU (24 of 24 PASS in both simulators; the rest of the packet gives the carried subframe; every play within the bounds),,,,,,,,,resets-r13-01.rst
+r13-04,rxsec 1.3 with the 64-word start window on r13-02's settings,27.2,0,10.0,0,154,12227,67.3,81300,r13-layout.rst
+r13-05,r13-04 with repair aimed at 30 ps on the global routes and 35 ps in the ECO (the layout of release 1.3),38.2,0,9.8,0,154,12264,67.4,81071,r13-layout.rst
