@@ -5,6 +5,64 @@ Hinnoya-RXSEC is delivered as one flat hard macro, ``rxsec``, for the Wi-Fi 7
 client chipset's receive path. These notes are for the engineers who place it
 at chip level. The ports and registers are in the interface specification.
 
+Changes in release 1.3
+----------------------
+
+Release 1.3 starts an MPDU in staging before all of it fits (specification,
+Allocation), and is laid out again from synthesis on release 1.2's outline and
+pins. For chip integration:
+
+* Pins, pin order, outline and the LEF abstract are those of release 1.2.
+  ``views/rxsec.lef`` is byte for byte the same. The notch is 77.76 um high,
+  44.4% of the block's height rather than 45%, as in every release, so the
+  block takes a strip of 0.97 by 104.98 um from the corner of 104.98 by 78.73 um
+  that the requirements give the MAC controller's memories (design review,
+  M6.10).
+* Ports, registers, fields and reset values do not change.
+* Staging starts an MPDU once the smaller of its worst case and 64 words is
+  free, and writes each later word as the drain frees room. With CCMP-128
+  MPDUs of 11,454 bytes the block carries 1,387 payload bytes per 1,000
+  cycles (release 1.2: 795), and 1,985 with GCMP-256 (1,136), above the three
+  links' peak (runs throughput-r13-01 and throughput-r13-03). Every length up
+  to 1,500 bytes runs as before.
+* The receive-stall promise stays 24,000 cycles (17.8 us) with both outputs
+  ready, no key install in progress and the core out of reset, so the receive
+  FIFOs stay about 25.7 KB (Receive FIFOs below). It is now derived for every
+  stall cause, the zero fill of a cut MPDU and the reorder stage's read-out
+  included.
+* Two host rules are new in the interface specification. A ``BAR``,
+  ``SESSION`` or ``INSTALL`` write meets the MPDUs at their allocation in
+  staging, and the interface gives the bounds at the ports within which either
+  order can come (Reorder and replay, Details). After a core reset alone the
+  source must restart the receive stream at a packet boundary, because the
+  scanner reads the first beat after the reset as a packet's first (Resets).
+* The CCMP-128 tail stays 23 cycles without contention. A key install's copy
+  writes that fall in a lane's last block add a cycle each, up to 27 cycles
+  with an install's four writes (interface specification, Timing).
+* The 16 scan chains hold 867 or 868 flops (13,885 in all, the early start's
+  room register added).
+* The timing models are made from the new layout, so every arc changes. The
+  largest change of each group, taken at the new tables' points
+  (``scripts/liberty_compare.py``), is:
+
+  ==============================  =======  =======  =======
+  Arcs                            SS (ps)  TT (ps)  FF (ps)
+  ==============================  =======  =======  =======
+  ``rx_*``                        83.4     61.8     47.4
+  ``pt_*``                        132.0    65.1     63.3
+  ``desc_*``                      249.6    201.2    199.6
+  ``reg_*``, ``reg_clk`` included 185.3    118.7    78.0
+  ``scan_in``, ``scan_out``       398.5    270.4    309.5
+  ``clk``, ``rst_n``, others      51.3     36.5     28.5
+  ==============================  =======  =======  =======
+
+  The largest changes are output transitions at the tables' largest loads,
+  where the output drivers differ from release 1.2's. A ``scan_out`` port is
+  driven by its chain's last flop without a buffer, and at SS it now reaches
+  178 ps of transition at 11.5 fF (75 ps at 11.7 fF in release 1.2), within
+  the shift mode's 10 ns period. The ``clk`` minimum period at SS is 702.5 ps
+  (737.2 ps in release 1.2) and the ``reg_clk`` one 782.9 ps (968.2 ps).
+
 Changes in release 1.2
 ----------------------
 
@@ -444,8 +502,9 @@ bytes. Its ports, pin names, clocks, modes, constraints, registers, descriptor
 and plaintext stream are those of ``rxsec``, and so is everything these notes
 say about sessions, resets, scan and the host's rules. It is a separate macro,
 laid out from synthesis (``make ... VARIANT=s32``), with its own views in
-``views/rxsec_s32/`` and ``build/s32/handoff/``. Release 1.2 of ``rxsec`` is
-unchanged. What differs for chip integration:
+``views/rxsec_s32/`` and ``build/s32/handoff/``. Its release is unchanged by
+``rxsec``'s release 1.3, whose start window of 64 words is set in ``rxsec``'s
+configuration package alone. What differs for chip integration:
 
 ==============================  ================================  ================================
 Item                            ``rxsec``                         ``rxsec_s32``
@@ -459,9 +518,9 @@ Register port pins              notch's horizontal edge, M5       notch's vertic
                                                                   y = 134.0 to 170.5 um
 Other pins                      left and bottom edges             the same edges and order
 Scan chains                     16 of 867 or 868 flops            16 of 905 or 906 flops
-``clk`` minimum period in the   737.2 / 553.8 / 480.9 ps          714.4 / 571.3 / 500.7 ps
+``clk`` minimum period in the   702.5 / 561.1 / 489.7 ps          714.4 / 571.3 / 500.7 ps
 models, SS / TT / FF
-``reg_clk`` minimum period,     968.2 / 690.8 / 535.1 ps          761.1 / 560.5 / 449.6 ps
+``reg_clk`` minimum period,     782.9 / 572.1 / 457.2 ps          761.1 / 560.5 / 449.6 ps
 SS / TT / FF
 Receive stall bound (promise)   24,000 cycles (17.8 us)           24,000 cycles (17.8 us)
 Receive FIFOs for the bound     about 25.7 KB                     about 25.7 KB
