@@ -646,7 +646,11 @@ back-pressures (198 runs a design), and over the throughput cases with 0 and
 20% back-pressure (24 runs a design), never found a run without a cause longer
 than 3 cycles. Seven runs of ``mixed`` on ``rxsec`` and three on
 ``rxsec_s32``, with 30% gaps or 50% back-pressure, stopped earlier at the tail
-monitor (see Failed and open).
+monitor as it stood before run tail-02. With the monitor of tail-02, which
+counts key copy writes from two cycles before the lane's last read, all 27
+runs of ``mixed`` pass on both designs, and on ``rxsec`` so do 27 more with
+20, 40 and 50% gaps. The job of 24 or 25 cycles in them now counts as one
+with key writes.
 
 The check still cannot see everything:
 

@@ -175,7 +175,10 @@ Failed or unchecked
 * The lane tail monitor, which sign-off's bench does not compile, failed 7 of
   27 sweep runs of ``mixed`` on ``rxsec`` and 3 on the derivative, all with
   30% gaps or 50% back-pressure, at a CCMP-128 job of 24 or 25 cycles that it
-  judged uncontended, against its limit of 23. The twelve runs pass it.
+  judged uncontended, against its limit of 23. The twelve runs pass it. With
+  the monitor of run tail-02, merged after this run, the same 27 runs pass
+  on both designs (rerun on commit f030933), and the job counts as one with a
+  key copy write.
 * The stall allowance counts at most four words written without a beat at an
   MPDU's end. That count and the 12 words of the receive path come from reading
   the parser and the scanner, not from the specification. Header decoding has

@@ -24,43 +24,45 @@ layout is 262.44 by 174.96 um with a 104.98 by 77.76 um notch.
 
 Release 1.1 adds an early replay check to the reorder stage, as a functional
 ECO on release 1.0's routed layout, and release 1.2 the MLD addresses of the
-AAD and nonce, as a functional ECO on release 1.1's (see the release sections
-below).
+AAD and nonce, as a functional ECO on release 1.1's. Release 1.3 starts an MPDU
+in staging before all of it fits, so that 11,454-byte MPDUs reach the three
+links' peak, and is laid out again from synthesis on release 1.2's outline and
+pins (see the release sections below).
 
 ## Targets and results
 
-Figures from the recorded run signoff-07, `make signoff` from a clean checkout
-of commit 4069788, which gave SIGNOFF PASS (`runs/signoff-07.rst`), and equal
-to those of the release run signoff-08 (commit 3bfc133, SIGNOFF PASS at the
-release bars, `runs/signoff-08.rst`). The layout
-is release 1.1's with the functional ECO of release 1.2 (run eco-02). Release
+Release 1.3's figures are from the recorded run signoff-10, `make signoff`
+from a clean checkout of commit 9d4b770, which gave «R13VERDICT»
+(`runs/signoff-10.rst`), «R13RELEASE». Release 1.2's figures are those of
+its recorded run signoff-07 (commit 4069788), equal to those of its release
+run signoff-08; its layout is release 1.1's with a functional ECO. Release
 1.1's figures are those of its release run signoff-06, release 1.0's those of
 signoff-04. The last column is the derivative `rxsec_s32`'s, from its recorded
 run signoff-s32-01 (commit 11dc339, see below), equal to those of its release
 run signoff-s32-02, with its own limits where they differ. Records are in `runs/`.
 
-| Target | Limit | Release 1.2 | Release 1.1 | Release 1.0 | rxsec_s32 |
-|---|---|---|---|---|---|
-| Setup at SS, 5% OCV, 22 ps uncertainty | 0 ps or better | +7.4 ps | +25.2 ps | +29.4 ps | +30.4 ps |
-| Hold at FF / SS, 8 ps uncertainty | 0 ps or better | +9.3 / +29.6 ps | +8.1 / +29.6 ps | +8.0 / +29.6 ps | +11.0 / +32.9 ps |
-| Scan shift mode, setup at SS / hold at FF | 0 ps or better | +368.1 / +9.3 ps | +368.1 / +8.1 ps | +368.1 / +8.0 ps | +496.1 / +11.0 ps |
-| Port budgets (330 ps in, 370 ps out, 2.0 ns register port) | met | met, port registers 23.8 ps from the mean | met, 21.8 ps | met, 21.7 ps | met, 30.7 ps |
-| Die area of the bounding rectangle | at most 45,917 um2 | 45,916.5 um2 | 45,916.5 um2 | 45,916.5 um2 | 57,953.8 um2 (goal at most 57,954) |
-| Starting utilization on the L | 64% | 64.0% (67.0% routed) | 64.0% (66.5% routed) | 64.0% (66.4% routed) | 64.5% (66.9% routed) |
-| Static IR drop | 3% | 2.40% (16.8 mV) | 2.37% (16.6 mV) | 2.37% (16.6 mV) | 1.74% (12.2 mV) |
-| SLVT share / RVT share | at most 35% / at least 35% | 0% / 75.5% (LVT 24.5%) | 0% / 75.8% (LVT 24.2%) | 0% / 75.8% | 0% / 70.5% (LVT 29.5%) |
-| CCMP-128 tail, last block to MIC verdict | 25 cycles | 23 cycles | 23 cycles | 23 cycles | 23 cycles |
-| Sustained CCMP-128 throughput a lane | 750 bytes per 1,000 cycles | 768 | 768 | 768 | 769 |
-| Signals | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 |
-| DRC, LVS, routing | no marker | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 |
-| Clock-pin slew at TT (sign-off's limit) | 60 ps | 49.6 ps | 46.6 ps | 46.6 ps | 32.0 ps |
-| Coverage, lines / branches (design's bench) | 90% / 90% | 98.9% / 98.8% | 98.9% / 98.6% | 98.9% / 98.6% | 98.9% / 98.9% |
-| Mutants caught by the design's bench, all / control logic | 26 of 30 / 14 of 20 | 28 / 19 (second draw 28 / 20; third draw 26 / 14, 28 / 15 with later tests) | 28 / 19 (second draw 24 / 19, 27 / 19 with later tests) | 28 / 19 | 26 / 18 (28 / 20 with later tests) |
-| Scan chains | balanced, all registers | 16 of 867 or 868 flops, every register | 16 of 852 or 853; 5 ECO registers off the chains | 16 of 852 or 853 | 16 of 905 or 906 flops, every register |
-| ECO: base cells moved / removed / resized, cells added | goals of each release | 2 / 0 / 5 (release 1.1's five registers made scan flops), 1,453 of at most 1,527 | 0 / 0 / 0, 128 of at most 200 | | (laid out from synthesis) |
-| Placed cells (plan: about 80,000) | | 79,707 with 13 SRAMs | 78,254 | 78,126 | 85,061 with 21 SRAMs (limit 170,000) |
-| Power in the workload at TT | | 97.6 mW | 96.9 mW | 96.9 mW | 120.7 mW |
-| CCMP-128 with 11,454-byte MPDUs, three links | rxsec_s32: at least 1,067 bytes per 1,000 cycles | 795 | 795 | 795 | 1,591 |
+| Target | Limit | Release 1.3 | Release 1.2 | Release 1.1 | Release 1.0 | rxsec_s32 |
+|---|---|---|---|---|---|---|
+| Setup at SS, 5% OCV, 22 ps uncertainty | 0 ps or better | «SETUP» | +7.4 ps | +25.2 ps | +29.4 ps | +30.4 ps |
+| Hold at FF / SS, 8 ps uncertainty | 0 ps or better | «HOLD» | +9.3 / +29.6 ps | +8.1 / +29.6 ps | +8.0 / +29.6 ps | +11.0 / +32.9 ps |
+| Scan shift mode, setup at SS / hold at FF | 0 ps or better | «SHIFT» | +368.1 / +9.3 ps | +368.1 / +8.1 ps | +368.1 / +8.0 ps | +496.1 / +11.0 ps |
+| Port budgets (330 ps in, 370 ps out, 2.0 ns register port) | met | «PORT» | met, port registers 23.8 ps from the mean | met, 21.8 ps | met, 21.7 ps | met, 30.7 ps |
+| Die area of the bounding rectangle | at most 45,917 um2 | 45,916.5 um2 | 45,916.5 um2 | 45,916.5 um2 | 45,916.5 um2 | 57,953.8 um2 (goal at most 57,954) |
+| Starting utilization on the L | 64% | 64.6% («UTIL» routed) | 64.0% (67.0% routed) | 64.0% (66.5% routed) | 64.0% (66.4% routed) | 64.5% (66.9% routed) |
+| Static IR drop | 3% | «IR» | 2.40% (16.8 mV) | 2.37% (16.6 mV) | 2.37% (16.6 mV) | 1.74% (12.2 mV) |
+| SLVT share / RVT share | at most 35% / at least 35% | «VT» | 0% / 75.5% (LVT 24.5%) | 0% / 75.8% (LVT 24.2%) | 0% / 75.8% | 0% / 70.5% (LVT 29.5%) |
+| CCMP-128 tail, last block to MIC verdict | 25 cycles | 23 cycles (27 with an install's four key copy writes in the window) | 23 cycles | 23 cycles | 23 cycles | 23 cycles |
+| Sustained CCMP-128 throughput a lane | 750 bytes per 1,000 cycles | «TPUT» | 768 | 768 | 768 | 769 |
+| Signals | M1 to M7 | «LAYERS» | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 |
+| DRC, LVS, routing | no marker | «DRC» | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 |
+| Clock-pin slew at TT (sign-off's limit) | 60 ps | «SLEW» | 49.6 ps | 46.6 ps | 46.6 ps | 32.0 ps |
+| Coverage, lines / branches (design's bench) | 90% / 90% | «COV» | 98.9% / 98.8% | 98.9% / 98.6% | 98.9% / 98.6% | 98.9% / 98.9% |
+| Mutants caught by the design's bench, all / control logic | 26 of 30 / 14 of 20 | «MUT» | 28 / 19 (second draw 28 / 20; third draw 26 / 14, 28 / 15 with later tests) | 28 / 19 (second draw 24 / 19, 27 / 19 with later tests) | 28 / 19 | 26 / 18 (28 / 20 with later tests) |
+| Scan chains | balanced, all registers | 16 of 867 or 868 flops, every register | 16 of 867 or 868 flops, every register | 16 of 852 or 853; 5 ECO registers off the chains | 16 of 852 or 853 | 16 of 905 or 906 flops, every register |
+| ECO: base cells moved / removed / resized, cells added | goals of each release | (laid out from synthesis) | 2 / 0 / 5 (release 1.1's five registers made scan flops), 1,453 of at most 1,527 | 0 / 0 / 0, 128 of at most 200 | | (laid out from synthesis) |
+| Placed cells (plan: about 80,000) | | «CELLS» with 13 SRAMs | 79,707 with 13 SRAMs | 78,254 | 78,126 | 85,061 with 21 SRAMs (limit 170,000) |
+| Power in the workload at TT | | «POWER» | 97.6 mW | 96.9 mW | 96.9 mW | 120.7 mW |
+| CCMP-128 with 11,454-byte MPDUs, three links | at least 1,067 bytes per 1,000 cycles (release 1.3, rxsec_s32) | 1,387 | 795 | 795 | 795 | 1,591 |
 
 ## Release 1.0
 
@@ -170,13 +172,76 @@ At the release bars the design's own bench caught 28 of 30 mutants and 19 of
 run records and a fix to a unit bench's port list; the RTL, the flow and the
 layout are those of 4069788.
 
+## Release 1.3
+
+Release 1.3 settles three weaknesses of release 1.2 in the RTL, its tests and a new
+layout. Every target stays as it was.
+
+The CCMP-128 tail. The lane tail monitor starts in the cycle in which the staging
+bank's output register holds the last payload block's second word and ends at the
+lane's verdict, the specification's two points, and both give 23 cycles (run tail-01,
+design review M4.21). A trial case with 30% receive gaps had taken 25 cycles because
+two key copy writes of an install stalled the lane after it had sent its last read.
+Key copy writes are contention: the specification now counts them from two cycles
+before the lane requests the last block until three cycles before the verdict, and
+each adds one cycle, up to 27 cycles with an install's four writes. In a sweep over
+receive gaps of 0 to 50% every CCMP-128 job without contention took 23 cycles, and in
+bursts of one to four writes every job took 23 cycles and one per write in that window
+(runs tail-01 and tail-02). The monitor holds every job to that rule. No RTL changed
+for the tail.
+
+The early start. Staging now starts an MPDU once the smaller of its worst case and a
+start window of 64 words is free and writes each later word when room is left
+(specification, Allocation, with its case table and why no allocation state can
+deadlock). The configuration package sets both (`EARLY_START`, `START_WORDS`);
+`rxsec_s32` keeps its 256-word window and its released netlist. With CCMP-128 MPDUs of
+11,454 bytes the block carries 1,387 payload bytes per 1,000 cycles (release 1.2:
+795), above the three links' peak of 1,067, and 1,985 with GCMP-256 (run
+throughput-r13-01). A window of 256 words fell to 998 with 11,454-byte and
+2,862-byte MPDUs in turn, and 64 words gives 1,210 there and stays above the peak over
+a sweep of the second length from 2,000 to 5,000 bytes (runs throughput-r13-02,
+window-sweep-01 and throughput-r13-03, design review M6.1). The receive-stall promise
+is derived again for every cause, the zero fill of a cut MPDU and the reorder stage's
+read-out included, and stays 24,000 cycles, now in both designs, so the receive FIFOs
+stay about 25.7 KB. No field at a port changes.
+
+Review and tests. Before the layout, the plan was reviewed against the requirements
+and the specification alone, and the 14 findings are in the design review (M6.1 to
+M6.14) with their outcomes. The bench runs `maxmpdu` in `rxsec`'s sign-off runs, with a
+goal of at least 1,067 on its figure, and checks the cause of every clean receive
+stall in every run, allowing the 9 cycles of lag that the specification gives
+(`tests/stall_causes/bad_inputs.sh` shows it failing on three faults). The `resets`
+run now also races a `BAR0` write against a session MPDU in 100 positions and cuts a
+packet with a core reset (run resets-r13-01).
+
+The layout. Release 1.3 is laid out from synthesis with release 1.0's floorplan, every
+signal pin placed from release 1.2's LEF (`flow/rxsec/`, floorplan notes, Release
+1.3). Its LEF is release 1.2's byte for byte, and sign-off's frozen check holds the
+ports, pins, pin order and outline to the rebuilt release 1.2. It does not hold the
+placement, clock tree, wires or timing models, which are new. Five layouts judged the
+changes (runs r13-01 to r13-05): the PN SRAM clocked a tree level earlier, which took
+setup from +0.6 to +33.0 ps, and repair on the global routes aimed at 30 ps. The
+derivative's register guide and narrow ingress column were tried or weighed and not
+taken. The starting utilization is 64.6% on the L against 64%, because the netlist
+has 249 registers more than release 1.0's floorplan was sized for.
+
+«R13RUNS»
+
+Releases that stay buildable. `make check-release` rebuilds release 1.2 from its own
+sources (`release/1.2`, `make ... RELEASE=1.2`) and holds its final DEF and netlist to
+the digests of signoff-07. It takes about 12 minutes, so it left CI and runs in `make
+signoff`, where the recorded run passed it. `rxsec_s32`'s RTL still synthesizes to its
+released netlist (`make check-release-synth VARIANT=s32`, in CI), and `make signoff`
+also rebuilds its released layout and holds it to its digests (`release/rxsec_s32`).
+Release 1.3's RTL and layout digests are kept in `release/1.3`.
+
 ## Derivative rxsec_s32
 
 `rxsec_s32` is `rxsec` with 32 KB of staging in sixteen 256x64 banks, for the
 chip's next receive path. With CCMP-128 MPDUs of 11,454 bytes, the largest
-that the three links carry, `rxsec`'s 16 KB holds one such MPDU at a time and
-the block runs at one lane's rate, 795 payload bytes per 1,000 cycles against
-the links' peak of 1,067. In the derivative two such MPDUs stand in the lanes
+that the three links carry, release 1.2 of `rxsec` held one such MPDU at a time
+in its 16 KB and ran at one lane's rate, 795 payload bytes per 1,000 cycles
+against the links' peak of 1,067. In the derivative two such MPDUs stand in the lanes
 while a third starts to land: staging's bank count is a parameter of the RTL
 (package `rxsec_config`), and in the larger staging an MPDU starts once the
 smaller of its worst case and 256 words is free, each later word then waiting
@@ -196,11 +261,9 @@ with the register pins on the notch's vertical edge.
 The derivative is laid out from synthesis on the same L, sized for 64%
 starting utilization, at 294.84 by 196.56 um with 21 SRAMs (`make ...
 VARIANT=s32`, `flow/s32/`, floorplan notes). Its plan was reviewed before the
-layout (design review, M5.1 to M5.13). With the current RTL at eight banks
-`rxsec` synthesizes to release 1.2's netlist byte for byte, and `make` still
-rebuilds release 1.2's final DEF and netlist against their digests (run
-release-eq-01, `make check-release`). `make signoff` of `rxsec` from a clean
-checkout of 8b552f0, with the parameterized RTL and the new scenarios, gave
+layout (design review, M5.1 to M5.13). Until release 1.3, the RTL at eight
+banks synthesized to release 1.2's netlist byte for byte (run release-eq-01),
+and `make signoff` of `rxsec` from a clean checkout of 8b552f0 gave
 **SIGNOFF PASS** with the layout and every recorded figure of signoff-07
 (`runs/signoff-09.rst`).
 
