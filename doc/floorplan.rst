@@ -387,7 +387,7 @@ logic. The placer puts 1,490 um2 of cells there (43% of the space), most of them
 parser's and the scanner's, and leaves the ingress column at 18%. The key bus to lane 0's
 SRAM runs the length of the arm and is registered at both ends in the RTL.
 
-We first stood lane 1's key SRAM left of its guide (MY), like lane 0's. That put an 84 um
+Run s32-01 stood lane 1's key SRAM left of its guide (MY), like lane 0's. That put an 84 um
 SRAM across the arm between the two lanes. Over an SRAM only M6 runs horizontally, and the
 job and key buses that both lanes share were 1,006 of the 1,687 nets that had to cross it.
 Global routing stopped with overflow in a band through both arms at the SRAM's x (up to

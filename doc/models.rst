@@ -240,7 +240,7 @@ rules. Both show the errors again.
 Without ``EARLY_CHECK``, both models stop at the first replay that takes a
 slot. In the release pipeline model, frame 0 (SN 6) is written to its slot and
 read out, which moves the start to 7. A copy of frame 0 with SN 7 arrives and
-is written to the slot of SN 7. We also ran a copy of the model with the two
+is written to the slot of SN 7. A copy of the model was also run with the two
 replay assertions deleted and the copy's SN held to one of the three places.
 The reference window then finds the harm in each of them:
 

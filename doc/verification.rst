@@ -34,7 +34,7 @@ File                Contents
                     key copy
 ==================  ==========================================================
 
-The cipher code is our own. The frame builders (``data_frame``,
+The cipher code is the project's own. The frame builders (``data_frame``,
 ``protect_ccmp``, ``protect_gcmp``, ``ampdu``) play the transmitter, and the
 block model decrypts what they build with its own parser, so a test frame
 passes through both sides.
@@ -1362,7 +1362,7 @@ Five mutants that had survived are now caught, each of them by that run.
        short (the lane's staging assertion fires first when assertions are
        on). 6 of the 48 trials reach the case, 3 of them in entry 1
 
-These survive, and we expect no test to catch them.
+These survive, and no test is expected to catch them.
 
 .. list-table::
    :header-rows: 1
@@ -1387,8 +1387,8 @@ These survive, and we expect no test to catch them.
 The second draw (``--seed 2``, run signoff-06) caught 24 of the 30 mutants over
 all modules, under the bar of 26, and 19 of the 20 in control logic. Three of
 its survivors are now caught by scenarios at the ends of ``r7`` and
-``m3_windows``. We applied each of them by hand to a copy of the RTL and ran
-the run in Verilator, and also ran the sign-off's own mutant build of that draw
+``m3_windows``. Each of them was applied by hand to a copy of the RTL and
+the run played in Verilator, and also ran the sign-off's own mutant build of that draw
 on the new cases. Each mutant fails in both builds as listed below, and both
 runs pass on the RTL as it is. With them the mutant check alone on that draw
 (``--only mutants --seed 2``) caught 27 of 30 and 19 of 20 in 414 s, and the 12
@@ -1449,8 +1449,8 @@ This one is equivalent. The check's proof did not finish in its time limit.
        no output can change
 
 A reset sweep at the end of ``resets`` now catches the survivor of the second
-draw that needed a reset on one exact cycle. We applied it by hand to a copy of
-the RTL of release 1.1, and ``resets`` fails with it in Verilator and in the
+draw that needed a reset on one exact cycle. Applied by hand to a copy of
+the RTL of release 1.1, it makes ``resets`` fail in Verilator and in the
 four-state simulator. The sign-off's own mutant build of that draw catches it
 in the same run, and the run passes on the RTL as it is. With the sweep the
 mutant check alone on that draw (``--only mutants --seed 2``, on the RTL of
@@ -1484,7 +1484,7 @@ runs took 5.5 s to 7.6 s together in Verilator in three runs of
 The other two survivors of that draw only move outputs in time. The bench now
 checks the cycle figures that the interface specification gives (see Timing
 figures), and on the RTL of release 1.1 neither mutant breaks one. To measure
-what each one moves, we recorded the cycle of every accepted receive beat,
+what each one moves, the bench recorded the cycle of every accepted receive beat,
 receive stall cycle, plaintext beat and descriptor in the 12 runs of release
 1.1 on that RTL and on a copy with the mutant applied by hand, and compared
 the two records event by event. The figures in the table are from those runs.
@@ -1626,7 +1626,7 @@ write. On the RTL the read is
 acknowledged 157 cycles after that write starts, 343 cycles before the held
 descriptor leaves.
 
-These six survive, and we expect no test at the ports to catch them. Five
+These six survive, and no test at the ports is expected to catch them. Five
 change no output, and one moves outputs in time only. The figures are from
 probes on a copy of the RTL in the 12 runs and from port events of
 sign-off's own mutant builds, compared cycle by cycle with the build without
