@@ -1388,8 +1388,8 @@ The second draw (``--seed 2``, run signoff-06) caught 24 of the 30 mutants over
 all modules, under the bar of 26, and 19 of the 20 in control logic. Three of
 its survivors are now caught by scenarios at the ends of ``r7`` and
 ``m3_windows``. Each of them was applied by hand to a copy of the RTL and
-the run played in Verilator, and also ran the sign-off's own mutant build of that draw
-on the new cases. Each mutant fails in both builds as listed below, and both
+the run played in Verilator, and the sign-off's own mutant build of that draw
+was run on the new cases too. Each mutant fails in both builds as listed below, and both
 runs pass on the RTL as it is. With them the mutant check alone on that draw
 (``--only mutants --seed 2``) caught 27 of 30 and 19 of 20 in 414 s, and the 12
 runs of release 1.1 took 6.0 s together in Verilator (``tests/run_bench.sh``).

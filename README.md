@@ -288,32 +288,31 @@ those of 11dc339.
 Closed:
 
 - The RTL of every unit at full size, frozen (see the specification, which
-  lists the four changes made since the freeze, the early replay check and
-  the MLD addresses among them). The testbench's 12 runs pass in Verilator
-  and in the four-state simulator, among them `interleave`, in which the
-  three links' A-MPDUs share the receive stream subframe by subframe,
-  `m3_windows`, in which recorded frames come back in the three ways of M3,
-  and `mld`, in which an AP MLD's frames carry the MLD addresses in their
-  AAD and nonce. Every run checks the cycle figures that the interface
-  specification promises. A second bench shows that the lane and
+  lists the changes made since the freeze, the early replay check, the MLD
+  addresses and the early start among them). The testbench's 12 runs pass in
+  Verilator and in the four-state simulator on both designs, among them
+  `interleave`, in which the three links' A-MPDUs share the receive stream
+  subframe by subframe, `m3_windows`, `mld` and `maxmpdu`. Every run checks
+  the cycle figures that the interface specification promises and the cause
+  of every clean receive stall. A second bench shows that the lane and
   staging-bank clock gates gate.
 - The layout through GDS, signed off in both modes: release 1.0 in signoff-03
   and signoff-04, release 1.1 in signoff-05 and at the release bars in
-  signoff-06, release 1.2 in signoff-07, each with the project's own scripts
-  passing in the same make call (floorplan and layout checks, equivalence,
-  Vt mix, tail, scan shift through 16 chains, of 867 to 868 flops in release
-  1.2, four-state reset check, the timing models in a wrapper); release 1.2
-  also at the release bars in signoff-08.
+  signoff-06, release 1.2 in signoff-07 and signoff-08, release 1.3 in
+  «R13CLOSED», each with the project's own scripts passing in the same make
+  call (floorplan and layout checks, equivalence, Vt mix, tail, scan shift
+  through 16 chains, four-state reset check, the timing models in a wrapper,
+  and from release 1.3 the rebuilds of release 1.2 and of the derivative's
+  release).
 - The hand-off views: `make handoff` builds the GDS, the LEF abstract, Liberty
   at SS, TT and FF, the netlists, the SPEF, the SDC of each mode and the Vt-mix
   report. The LEF and Liberty are kept in `views/`, and sign-off holds them
-  equal to a fresh build.
+  equal to a fresh build. Release 1.3's LEF is release 1.2's byte for byte.
 - The derivative `rxsec_s32`: the RTL with sixteen staging banks and its
-  allocation rule, its bench (`rxsec`'s runs and `maxmpdu`, in Verilator and
-  the four-state simulator, and on its netlists in sign-off), its layout
-  through GDS signed off in signoff-s32-01 and at the release bars in
-  signoff-s32-02 with the own scripts, and its
-  hand-off views, kept in `views/rxsec_s32/` and held equal to a fresh build.
+  allocation rule, its bench, its layout through GDS signed off in
+  signoff-s32-01 and at the release bars in signoff-s32-02 with the own
+  scripts, and its hand-off views, kept in `views/rxsec_s32/` and held equal to
+  a fresh build. Its RTL still synthesizes to its released netlist.
 - The protocol models (`make model`) and the reference model's tests.
 
 Open:
@@ -321,9 +320,30 @@ Open:
 - The router's own check counts 154 markers where the register pins meet the
   notch edge, because it checks them against obstructions that its database
   lays over the notch. Sign-off's routing and DRC checks find none, and the
-  smallest case (`make notch-case`, `runs/notch-pins.rst`) shows the cause.
-  The row `layout:router_notch` of `signoff/pending` holds it for the
-  project's own layout check.
+  smallest case (`make notch-case`, `runs/notch-pins.rst`) shows the cause;
+  release 1.3's layout shows the same 154. The row `layout:router_notch` of
+  `signoff/pending` holds it for the project's own layout check.
+- The frozen notch is 77.76 um high, 44.4% of the block's height rather than
+  the requirements' 45%, so the block takes a strip of 0.97 by 104.98 um from
+  the MAC memories' corner (design review, M6.10). Rounding it up needs a new
+  LEF agreed with the chip floorplan.
+- Key copy writes of an install lengthen a CCMP-128 tail by a cycle each, up
+  to 27 cycles. Holding them off while a lane finishes its last block was not
+  done (M6.5). The tail monitor counts writes rather than the lane's stalls,
+  and jobs with a late MIC have no bound.
+- The receive stall bound of 24,000 cycles, in both designs, is derived, and
+  no run reaches it (the longest measured is 15,904 cycles in `rxsec` and
+  12,425 in `rxsec_s32`, run throughput-r13-03). No case puts the reorder
+  stage's read-out on a stall's critical path, and none is sized for the
+  derivative's staging (M6.2). The stop with one word free after a cycle
+  without a write has no directed test (M6.3). The stall-cause check does not
+  judge stalls with an output not ready or while an install may hold the
+  parser.
+- Register requests meet MPDUs at their allocation, and the interface gives
+  the bounds at the ports; only `BAR` writes were raced in the bench (M6.8).
+  After a core reset alone the source must restart the receive stream at a
+  packet boundary, or a subframe inside a payload can come out as an MPDU
+  (M6.9, integration notes).
 - A captured frame that has not been released yet (its PN is above the
   counter) can still be sent again with another sequence number, which the
   MIC does not cover, and act on a window, as at the standard's receiver
@@ -339,55 +359,20 @@ Open:
   available, and no independent known-answer vectors were run (design review,
   M4.4). Address 4 of a four-address A-MSDU is kept as received (M4.5). One
   TID sent on several links outside a block-ack session can make a genuine
-  MPDU with a lower PN fail as a replay (M4.12). The other review findings of
-  release 1.2 that stay open are listed in the design review.
-- With CCMP-128 MPDUs of 11,454 bytes, `rxsec`'s staging holds one MPDU at a
-  time and the block runs at one lane's rate (795 payload bytes per 1,000
-  cycles), below the three links' peak of about 1,067 (runs throughput-01 and
-  maxmpdu-01). The derivative `rxsec_s32` carries it (1,591). An early start in
-  `rxsec`'s own staging would give 1,387 (run early-start-01), but would be a
-  new release of `rxsec`.
+  MPDU with a lower PN fail as a replay (M4.12). The other review findings
+  that stay open are listed in the design review.
 - For `rxsec_s32`: the notch follows the L's proportions rather than the MAC
   memories' size in um (design review, M5.1); no capability field tells the
-  two designs apart (M5.9); the stall promise does not state the cycles by
-  which the parser's registered checks lag a free (M5.12); the register pins'
-  154 router markers are held by the same pending row as `rxsec`'s; mutant
-  survivors 11 (plaintext beats up to 6 cycles later) and 20 (no port event)
-  of its draw.
+  two designs apart (M5.9); mutant survivors 11 (plaintext beats up to 6
+  cycles later, which no promise bounds) and 20 (no port event moved),
+  measured and argued in `runs/mutants-r13-01.rst`. Its bench now prints
+  figures that its recorded run does not have, so a new sign-off of the
+  derivative would need a new record.
 - IR drop is fed at every M9 strap of the block's mesh, since no chip-level
   bump positions were given. The SRAM views are typical-only, derated.
-- Mutant survivors: the second reorder SRAM's write enable and bit 329 of the
-  MPDU table, both explained in `doc/verification.rst`. The second draw of
-  the mutant check (`--seed 2`) now catches 28 of 30 and 20 of 20 on the
-  release 1.2 RTL and bench (`runs/signoff-07.rst`). Its survivors 8 (staging
-  bank 7's arbitration) and 28 (a parser region step) only move outputs in
-  time, within the cycle figures that the interface specification promises;
-  the verification notes give the cycles that each moves.
-- The third mutant draw (`--seed 3`, after the release run, `runs/signoff-08.rst`)
-  passed at the bars with ten survivors. Later scenarios in `r7` and `order`
-  catch three (28 of 30 and 15 of 20 with them); two are equivalent; five
-  stay open (a reset of the reorder stage's held count, which a copy with the
-  mutant applied by hand fails but sign-off's mutant survives; the parser's
-  region step, timing only; the drain's fence; a lane clock gate on the
-  inverted clock; a protected management frame's hold, not measured). A third
-  draw of DRC windows found no marker.
-- The receive stall bound of 24,000 cycles, in both designs, is derived, and
-  no run reaches it (the longest measured is 15,904 cycles in `rxsec` and
-  12,425 in `rxsec_s32`, run throughput-r13-03); the receive FIFOs are sized
-  from the bound in the integration notes. The bench's stall-cause check
-  runs only in `maxmpdu`: `r6` showed a zero-fill stall that the promise now
-  names, `mixed` cannot be followed, and `interleave` shows stretches without
-  a cause in sight, not explained.
-- The CCMP-128 tail is promised without contention, which the specification
-  now states exactly: no key copy write from two cycles before the lane
-  requests the last block until three cycles before the verdict, and the MIC
-  in staging at the start. The 30% gaps trial's 25-cycle job had two such
-  writes. Every job without contention in the sweep over receive gaps of 0 to
-  50% took 23 cycles (`runs/tail-01.rst`), and in the lane bench every job
-  took 23 cycles and one per write in that window, up to 27 with four
-  (`runs/tail-02.rst`). Key copy writes still lengthen a tail; holding them
-  off while a lane finishes its last block was not done. Jobs with a late MIC
-  have no bound.
+- «R13MUTANTS»
+- The third mutant draw of release 1.2 (`--seed 3`, `runs/signoff-08.rst`)
+  left five survivors open, listed in the verification notes.
 
 The block is one flat level, so flat timing across a hierarchy does not apply.
 
@@ -399,31 +384,27 @@ The test command, which CI runs (`.ci/run`), is
 
 It runs the reference model's tests, the sign-off command on the lock, the
 design description, the testbench, its mutants and coverage, the lane-level
-tail test, the bench runs in the four-state simulator, the unit benches, the
-four-state reset check, the flow at full size through GDS (releases 1.0 and
-1.1 rebuilt and checked against their digests, then release 1.2's functional
-ECO, checked against release 1.2's digests) with its
-router, timing and layout checks, the early sign-off on the placed design, the
-floorplan check, the equivalence check of the last netlist against the RTL
-and of the current RTL's netlist against release 1.2's,
-the Vt mix, the scan shift through every chain, the hand-off views with
-sign-off's check that they equal the kept ones, the LEF check on its bad
-inputs, the throughput runs, the notch case and the own checks on their bad
-inputs, then the derivative's design description and bench in sign-off and
-its layout through placement with the early sign-off and the floorplan check.
-It took 41 minutes on this machine from an empty build folder (clean
-checkout of c87a523, empty HOME, passed, beside a whole sign-off run); before
-the derivative was added it took 30.
+tail tests and sweep, the bench runs in the four-state simulator, the unit
+benches, the four-state reset check, `rxsec` at full size from synthesis
+through GDS with its router, timing and layout checks, the early sign-off on
+the placed design, the floorplan check, the equivalence check of the last
+netlist against the RTL, the Vt mix, the scan shift through every chain, the
+hand-off views with sign-off's check that they equal the kept ones, the LEF
+check on its bad inputs, the throughput runs, the notch case and the own checks
+on their bad inputs, then the derivative's design description and bench in
+sign-off and its synthesis against its released netlist. Release 1.2's rebuild
+and the derivative's layout are left to `make signoff`. «CITIME»
 
 Other targets:
 
 | Target | What it does |
 |---|---|
-| `make final`, `make gds` | release 1.0 rebuilt in `build/flow/release-1.1/release-1.0` and release 1.1 in `build/flow/release-1.1`, each checked against its digests, then release 1.2's functional ECO and the finish stage in `build/flow` |
-| `make place` (and `synth`, `floorplan`, `pdn`, `cts`, `route`) | the flow of the current RTL up to that stage, in `build/flow`; `ECO=` builds the whole layout from synthesis instead of the ECO |
+| `make final`, `make gds` | `rxsec` from synthesis to the final layout and its stream, in `build/flow` |
+| `make place` (and `synth`, `floorplan`, `pdn`, `cts`, `route`) | the flow up to that stage, in `build/flow` |
 | `make grt` | the flow up to global routing with its timing repair, saved before detailed routing |
+| `make ... RELEASE=1.2` (or `1.1`, `1.0`) | that release from its own sources in `release/`, release 1.0 from synthesis and each later one as its functional ECO on the one before, checked against each base's digests |
+| `make check-release` | release 1.2 rebuilt in `build/flow/release-1.2` and held to its digests; with `VARIANT=s32`, the derivative's synthesis and layout held to its release's digests (`check-release-synth` for the synthesis alone) |
 | `make ... VARIANT=s32` | the same targets for the derivative `rxsec_s32` (sixteen staging banks), from synthesis in `build/s32`, with `signoff/rxsec_s32.toml`; `early` runs sign-off's early checks on its placed design, and `handoff-views` copies its views into `views/rxsec_s32/` |
-| `make equivalence-release`, `make check-release` | the current RTL's netlist against release 1.2's; release 1.2's layout digests against the rebuilt layout |
 | `make signoff` | rebuilds everything to GDS, builds the hand-off views, runs the whole sign-off and then the project's own scripts (`SIGNOFF_FLAGS=--release` applies the release bars in place of writing the record) |
 | `make handoff`, `make handoff-check`, `make handoff-views` | the hand-off views; their check against a sign-off run; the copy of the LEF and Liberty into `views/` |
 | `make unit-picture` | the picture above |
