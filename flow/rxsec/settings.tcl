@@ -17,6 +17,15 @@ set frozen_pin_lef release/1.2/rxsec.lef
 # inputs had 40 ps of setup slack to give.
 set srams_clocked_early {u_replay.u_pn_sram.u_macro}
 
+# The guides fill the upper arm's height (lanes) and the rows under the notch edge
+# (registers), so the tree could only put their leaf buffers in the free rows left
+# between them. Eight leaves in one short row piece under lane 1's guide drew 3.52% of
+# static drop on VSS against the limit of 3% (run signoff-10). With the lane guides
+# removed before the tree the leaves gathered by lane 1's key SRAM instead (3.56% on
+# VDD, run r13-06); with all three removed the drop was 1.89% (run r13-07). The guides
+# are removed once placement has put their cells in place.
+set guides_opened_for_clock_tree {lane_0 lane_1 registers}
+
 # Routing
 # With the release 1.3 RTL the worst paths after routing were ordinary drain, parser and
 # scanner logic that repair on the global routes had left near its 15 ps aim, +27 to
