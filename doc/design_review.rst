@@ -1011,8 +1011,11 @@ nothing. The findings and what became of them:
    * - M6.14
      - Static IR drop should be judged with release 1.3's activity, in which
        both lanes are busy most of the time with long MPDUs. (minor)
-     - Already so. Sign-off's power and static drop take the activity of the
+     - Fixed. Sign-off's power and static drop take the activity of the
        ``workload`` run, which streams 1,500-byte CCMP-128 MPDUs at full
        rate, so both lanes stay busy until the input ends (verification,
-       Throughput). The recorded run of release 1.3 judges its own layout
-       with that run.
+       Throughput). With it the first sign-off of the new layout failed at
+       3.52% of drop on VSS (run signoff-10), not for more power (98.0 mW
+       against 97.6 in release 1.2) but because the clock tree put eight
+       leaf buffers into one short row piece under lane 1's full guide. With
+       every guide removed before the tree the drop read 1.89% (run r13-07).

@@ -272,7 +272,7 @@ cells with scan flops and taps take 11,234 um2 against 11,039 um2, so the same c
 starts at 64.6% rather than 64.0% (runs r13-04 and r13-05), within the floorplan check's
 one point around 64%.
 
-Five layouts judged the floorplan at placement and global route, then through routing
+Seven layouts judged the floorplan at placement and global route, then through routing
 (``runs/r13-layout.rst``). The changes and their reasons:
 
 * The PN SRAM is clocked one tree level higher than the other SRAMs. Its read data feed
@@ -285,21 +285,29 @@ Five layouts judged the floorplan at placement and global route, then through ro
   old aim (+27.2 ps, run r13-04). The new aim gave +36.3 ps at global route and +38.2 ps
   routed, for 0.3% more cell area (run r13-05). The ECO on the routed design repairs to
   35 ps when extraction reads less.
-* The register guide stays in place through the clock tree. In the derivative it had
-  to be removed, because its leaves pushed the clock slew at TT to 69 ps. Removing it
-  here took the worst slew at SS from 63.7 to 55.7 ps but setup from +33.0 to +23.5 ps
-  (run r13-03), and sign-off read 46.0 ps at TT with the guide in place (run so-r13-02).
+* Every guide is removed before the clock tree, once placement has put its cells in
+  place. The lane guides fill the upper arm's height and the register guide the rows
+  under the notch edge, so the tree could put their registers' leaf buffers only in
+  the free rows between the guides. In r13-05 eight leaves stood within 3 um in a short
+  row piece under lane 1's guide, and sign-off read 3.52% of static drop on VSS there
+  (run signoff-10). With the lane guides removed the leaves gathered by lane 1's key
+  SRAM (3.56%, run r13-06), and with all three removed the drop was 1.89% (run r13-07).
+  The derivative needed the same for its register guide, there for the clock slew.
+  Removing the register guide alone had taken setup from +33.0 to +23.5 ps in run
+  r13-03, before the aim at global route was raised; with all three removed r13-07
+  keeps +35.8 ps.
 * The ingress column keeps its 37.8 um. The derivative narrowed its own to give the PN
   SRAM a wider channel in a bottom arm crowded by sixteen banks. Here the channel from
   staging to the PN SRAM is 66.6 um, the receive port paths had +41 ps (run r13-02),
   and global routing found free tracks on every edge.
 
-Global routing of r13-05 had 363 edges over the capacity less its 25% adjustment, all
-with free tracks, and detailed routing left only the 154 markers at the register pins on
-the notch edge. The flow read +38.2 ps of setup at SS and +9.8 ps of hold at FF, with
-81,071 cells, 67.4% final utilization and 70.8% RVT. The worst setup paths are the AES
-rounds' S-box paths of both lanes, followed by the early replay check's compare and the
-scanner's input queue. Sign-off's figures of the recorded run are in the README.
+Global routing of r13-07, the layout of release 1.3, had 373 edges over the capacity
+less its 25% adjustment, all with free tracks, and detailed routing left only the 154
+markers at the register pins on the notch edge. The flow read +35.8 ps of setup at SS
+and +10.4 ps of hold at FF, with 81,375 cells, 67.4% final utilization and 68.6% RVT.
+Its worst setup paths are the receive port paths into the scanner's input buffer and
+the scanner's own queue logic. Sign-off's figures of the recorded run are in the
+README.
 
 Derivative rxsec_s32
 --------------------

@@ -1,4 +1,4 @@
-r13-01 to r13-05: rxsec 1.3 laid out from synthesis
+r13-01 to r13-07: rxsec 1.3 laid out from synthesis
 ===================================================
 
 Runs r13-01 to r13-03 lay out the RTL of release 1.3 (commit e2b66ed, the early start in
@@ -103,6 +103,45 @@ Global route, edges over the   328         363
 adjusted capacity
 =============================  ==========  ==========
 
-Both routed with free tracks on every edge and only the 154 notch markers. r13-05 is the
-layout of release 1.3: ``make`` on commit 2cb2296 and later rebuilds it byte for byte
-(final DEF e8c3a0d3...), and the hand-off views of commit 3d0091b come from it.
+Both routed with free tracks on every edge and only the 154 notch markers. ``make`` on
+commit 2cb2296 rebuilds r13-05 byte for byte (final DEF e8c3a0d3...), as the recorded run
+signoff-10 did.
+
+r13-06 and r13-07: the guides and the static drop
+-------------------------------------------------
+
+Sign-off of r13-05 (run signoff-10) failed one check: the static drop on VSS read 3.52%
+(24.6 mV) against 3%, where release 1.2 read 2.40%. The drop was confined to one short
+row piece at y = 94.5 um, between the third and fourth staging columns and right under
+lane 1's guide, where eight of the clock tree's leaf buffers stood within 3 um (the 24
+nodes above 2.1% all lie there). The lane guides fill the upper arm's height and the
+register guide the rows under the notch edge, so the tree could put the leaves of those
+registers only in the free rows between the guides. That is the derivative's finding
+for its register guide, here for the lanes.
+
+Run r13-06 removed the two lane guides before the tree. The leaves then gathered in the
+pocket between lane 1's key SRAM, the register guide and staging, and sign-off's
+``--only power,ir`` read 3.56% on VDD at (136.9, 95.9). Run r13-07 removed all three
+guides, and the drop fell to 1.89% (13.2 mV) with the same power (97.5 mW). The guides
+have placed their cells by then, and legalization after the tree moves few.
+
+=============================  ==========  ==========  ==========
+Figure                         r13-05      r13-06      r13-07
+=============================  ==========  ==========  ==========
+Guides removed before the      none        lanes       lanes and
+tree                                                   registers
+Setup after the tree (ps)      +7.5        +15.3       +5.0
+Setup at global route (ps)     +36.3       +32.5       +33.1
+Setup final (ps)               +38.2       +36.4       +35.8
+Hold final at FF (ps)          +9.8        +9.5        +10.4
+Clock-pin slew, worst (ps)     62.9        56.4        56.6
+Cells placed                   81,071      80,960      81,375
+RVT / LVT                      70.8 / 29.2 72.4 / 27.6 68.6 / 31.4
+Static drop, sign-off          3.52% VSS   3.56% VDD   1.89%
+=============================  ==========  ==========  ==========
+
+r13-07 is the layout of release 1.3 (commit 6807d1a), with final DEF 0070f671... and
+the hand-off views of that commit. Its worst setup paths in the flow's timing are the
+receive port paths into the scanner's input buffer and the scanner's own queue logic,
++35.8 to +36.7 ps. Both new runs routed with free tracks on every edge and only the 154
+notch markers.
