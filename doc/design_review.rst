@@ -980,8 +980,8 @@ nothing. The findings and what became of them:
      - Starting utilization is 64.4% against 64%, and the register counts
        and chain lengths of release 1.3 are not stated. (minor)
      - Fixed in the text (floorplan notes, Release 1.3). The floorplan's own
-       report gives 64.4% on the L (run r13-02), within the check's one
-       point around 64%. The outline is frozen, so the utilization follows the
+       report gave 64.4% on the L (run r13-02) and 64.6% with the 64-word
+       start window (run r13-05), within the check's one point around 64%. The outline is frozen, so the utilization follows the
        cells. Release 1.3 has 13,885 registers, 249 more than release 1.0:
        243 of the MLD addresses, release 1.1's five early-check registers and
        the early start's registered room check. The chains stay 16 of 867

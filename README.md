@@ -218,12 +218,15 @@ The layout. Release 1.3 is laid out from synthesis with release 1.0's floorplan,
 signal pin placed from release 1.2's LEF (`flow/rxsec/`, floorplan notes, Release
 1.3). Its LEF is release 1.2's byte for byte, and sign-off's frozen check holds the
 ports, pins, pin order and outline to the rebuilt release 1.2. It does not hold the
-placement, clock tree, wires or timing models, which are new. Five layouts judged the
-changes (runs r13-01 to r13-05): the PN SRAM clocked a tree level earlier, which took
-setup from +0.6 to +33.0 ps, and repair on the global routes aimed at 30 ps. The
-derivative's register guide and narrow ingress column were tried or weighed and not
-taken. The starting utilization is 64.6% on the L against 64%, because the netlist
-has 249 registers more than release 1.0's floorplan was sized for.
+placement, clock tree, wires or timing models, which are new. Seven layouts judged
+the changes (runs r13-01 to r13-07): the PN SRAM clocked a tree level earlier, which
+took setup from +0.6 to +33.0 ps, repair on the global routes aimed at 30 ps, and,
+after the first sign-off failed at 3.52% of static drop under a cluster of clock leaf
+buffers (run signoff-10), every placement guide removed before the clock tree, as the
+derivative had needed for its register guide (1.89%). The derivative's narrow ingress
+column was weighed and not taken. The starting utilization is 64.6% on the L against
+64%, because the netlist has 249 registers more than release 1.0's floorplan was
+sized for.
 
 «R13RUNS»
 
