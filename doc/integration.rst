@@ -48,20 +48,22 @@ pins. For chip integration:
   ==============================  =======  =======  =======
   Arcs                            SS (ps)  TT (ps)  FF (ps)
   ==============================  =======  =======  =======
-  ``rx_*``                        83.4     61.8     47.4
-  ``pt_*``                        132.0    65.1     63.3
-  ``desc_*``                      249.6    201.2    199.6
-  ``reg_*``, ``reg_clk`` included 185.3    118.7    78.0
-  ``scan_in``, ``scan_out``       398.5    270.4    309.5
-  ``clk``, ``rst_n``, others      51.3     36.5     28.5
+  ``rx_*``                        123.9    82.3     58.6
+  ``pt_*``                        132.0    65.1     44.7
+  ``desc_*``                      249.6    201.3    200.2
+  ``reg_*``, ``reg_clk`` included 188.6    121.1    81.4
+  ``scan_in``, ``scan_out``       398.5    255.5    294.6
+  ``clk``, ``rst_n``, others      32.4     10.6     9.4
   ==============================  =======  =======  =======
 
   The largest changes are output transitions at the tables' largest loads,
   where the output drivers differ from release 1.2's. A ``scan_out`` port is
   driven by its chain's last flop without a buffer, and at SS it now reaches
   178 ps of transition at 11.5 fF (75 ps at 11.7 fF in release 1.2), within
-  the shift mode's 10 ns period. The ``clk`` minimum period at SS is 702.5 ps
-  (737.2 ps in release 1.2) and the ``reg_clk`` one 782.9 ps (968.2 ps).
+  the shift mode's 10 ns period. The ``rx_*`` change is a setup constraint of
+  the receive inputs, which now lands on the scanner's input buffer. The
+  ``clk`` minimum period at SS is 704.8 ps (737.2 ps in release 1.2) and the
+  ``reg_clk`` one 779.6 ps (968.2 ps).
 
 Changes in release 1.2
 ----------------------
@@ -518,9 +520,9 @@ Register port pins              notch's horizontal edge, M5       notch's vertic
                                                                   y = 134.0 to 170.5 um
 Other pins                      left and bottom edges             the same edges and order
 Scan chains                     16 of 867 or 868 flops            16 of 905 or 906 flops
-``clk`` minimum period in the   702.5 / 561.1 / 489.7 ps          714.4 / 571.3 / 500.7 ps
+``clk`` minimum period in the   704.8 / 560.5 / 489.4 ps          714.4 / 571.3 / 500.7 ps
 models, SS / TT / FF
-``reg_clk`` minimum period,     782.9 / 572.1 / 457.2 ps          761.1 / 560.5 / 449.6 ps
+``reg_clk`` minimum period,     779.6 / 569.7 / 453.7 ps          761.1 / 560.5 / 449.6 ps
 SS / TT / FF
 Receive stall bound (promise)   24,000 cycles (17.8 us)           24,000 cycles (17.8 us)
 Receive FIFOs for the bound     about 25.7 KB                     about 25.7 KB
