@@ -60,9 +60,7 @@ pins. For chip integration:
   where the output drivers differ from release 1.2's. A ``scan_out`` port is
   driven by its chain's last flop without a buffer, and at SS it now reaches
   178 ps of transition at 11.5 fF (75 ps at 11.7 fF in release 1.2), within
-  the shift mode's 10 ns period. The ``rx_*`` change is a setup constraint of
-  the receive inputs, which now lands on the scanner's input buffer. The
-  ``clk`` minimum period at SS is 704.8 ps (737.2 ps in release 1.2) and the
+  the shift mode's 10 ns period. The ``clk`` minimum period at SS is 704.8 ps (737.2 ps in release 1.2) and the
   ``reg_clk`` one 779.6 ps (968.2 ps).
 
 Changes in release 1.2
