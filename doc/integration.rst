@@ -431,14 +431,15 @@ clock, the one nearest the clock's mean arrival.
 Vt mix
 ~~~~~~
 
-From ``build/flow/handoff/vt_mix.rpt`` of the final layout (logic cells only;
-leakage from the power analysis at each corner with the block's parasitics):
+From ``build/flow/handoff/vt_mix.rpt`` of release 1.3's final layout (run r13-07;
+logic cells only; leakage from the power analysis at each corner with the block's
+parasitics):
 
 ======  ======  ======  =========  ==============  ==============  ==============
 Vt      Cells   Share   Area, um2  Leakage SS, uW  Leakage TT, uW  Leakage FF, uW
 ======  ======  ======  =========  ==============  ==============  ==============
-RVT     59,189  75.8%   9,578.0    100.04          7.33            5.47
-LVT     18,937  24.2%   2,170.7    186.38          19.15           10.39
+RVT     55,805  68.6%   9,090.7    94.95           6.96            5.11
+LVT     25,570  31.4%   2,993.0    250.85          25.73           13.95
 SLVT    0       0.0%    0.0        0.00            0.00            0.00
 SRAMs                              1,675.70        1,675.70        1,675.70
 ======  ======  ======  =========  ==============  ==============  ==============
@@ -446,10 +447,11 @@ SRAMs                              1,675.70        1,675.70        1,675.70
 The limits are met: SLVT at most 35% of cells, RVT at least 35%, and at most
 160,000 cells. No limit bounds leakage or LVT. The SRAMs' leakage is the same
 at every corner because they have a typical view only. As an opportunity, not
-taken, 10,874 LVT cells have at least 74.1 ps of setup slack at SS (10% of the
-period). Put back to RVT they would save about 9.5 uW at TT, but cells on one
-path share their slack, so each swap must be timed again. The 926 LVT cells of
-the clock trees are left out.
+taken, 18,704 LVT cells have at least 74.1 ps of setup slack at SS (10% of the
+period). Put back to RVT they would save about 16 uW at TT, against the block's
+98 mW in the workload, but cells on one path share their slack, so each swap
+must be timed again. The 957 LVT cells of the clock trees are left out.
+Release 1.2 had 18,937 LVT cells (24.2%).
 
 Wrapper check
 ~~~~~~~~~~~~~
