@@ -460,40 +460,40 @@ Wrapper check
 only instantiates ``rxsec``, gives the wrapper's ports the block's budgets at
 that corner (moved by the clock's arrival at sign-off's reference register),
 and compares the result with sign-off's port slack. It fails where a model is
-more than 5 ps optimistic, and it fails as it should with the SS model in
-place of the FF one. Slack in ps, worst over the data ports, from the views of
-the final layout against the sign-off of the release 1.1 layout (run
-signoff-05):
+more than 5 ps optimistic against sign-off, and it fails as it should with the SS
+model in place of the FF one. Slack in ps, worst over the data ports, from the
+views of release 1.3's final layout against the sign-off of the same layout (run
+signoff-11):
 
 ======  ============  ========  ==========  =======  ==========
 Corner  Check         Sign-off  Flat, own   Model    Model less
                                 reading              sign-off
 ======  ============  ========  ==========  =======  ==========
-SS      input setup   32.7      32.0        32.3     -0.4
-SS      input hold    45.4      46.2        43.8     -1.6
-SS      output setup  123.3     95.9        101.7    -21.6
-SS      output hold   115.7     88.3        95.4     -20.2
-TT      input setup   143.4     141.3       141.6    -1.8
-TT      input hold    23.5      23.5        20.4     -3.0
-TT      output setup  195.6     174.8       182.2    -13.4
-TT      output hold   80.3      56.4        61.7     -18.6
-FF      input setup   203.5     203.5       203.9    +0.4
-FF      input hold    9.9       10.6        7.7      -2.2
-FF      output setup  234.3     219.1       224.4    -10.0
-FF      output hold   57.3      42.1        46.0     -11.3
+SS      input setup   22.8      23.2        23.2     +0.4
+SS      input hold    41.3      43.1        41.0     -0.3
+SS      output setup  122.0     88.5        99.7     -22.3
+SS      output hold   111.9     79.7        87.0     -25.0
+TT      input setup   144.6     142.4       142.7    -1.9
+TT      input hold    21.9      21.8        19.0     -2.9
+TT      output setup  200.3     177.4       185.1    -15.2
+TT      output hold   71.1      46.3        51.6     -19.5
+FF      input setup   197.5     195.6       195.9    -1.5
+FF      input hold    12.3      11.8        9.1      -3.2
+FF      output setup  239.3     227.1       225.1    -14.1
+FF      output hold   47.0      28.3        32.5     -14.5
 ======  ============  ========  ==========  =======  ==========
 
-The inputs agree within 3 ps, the models being slightly pessimistic because a
+The inputs agree within 4 ps, the models being slightly pessimistic because a
 numeric budget gets none of the common-path credit between the reference
-register and the capturing one. At the outputs the models read 10 to 22 ps
+register and the capturing one. At the outputs the models read 14 to 25 ps
 less than sign-off. Most of that is how sign-off reads an output budget: it
 takes the reference register's late arrival for setup and its early one for
-hold, which is the optimistic side for a register outside. The flat block read
-on the pessimistic side ("Flat, own reading") is lower still, and against it
-the models are 4 to 7 ps optimistic at the outputs. That remainder was not
-traced. Every figure keeps at least 42 ps of margin at the outputs. Release
-1.0's models gave the same picture (12 to 29 ps below sign-off, 4 to 11 ps
-optimistic against the flat reading, run signoff-03).
+hold, which is the optimistic side for a register outside. Against the flat
+block read on the pessimistic side ("Flat, own reading") the models are at most
+11.2 ps optimistic at the outputs (SS output setup). That remainder was not
+traced. Every figure keeps at least 28 ps of margin at the outputs. The worst
+input setup, +22.8 ps at SS, is the receive data into the scanner's input
+buffer. Release 1.2's models gave the same picture.
 
 Derivative rxsec_s32
 --------------------

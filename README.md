@@ -396,7 +396,9 @@ hand-off views with sign-off's check that they equal the kept ones, the LEF
 check on its bad inputs, the throughput runs, the notch case and the own checks
 on their bad inputs, then the derivative's design description and bench in
 sign-off and its synthesis against its released netlist. Release 1.2's rebuild
-and the derivative's layout are left to `make signoff`. «CITIME»
+and the derivative's layout are left to `make signoff`. It took 55 minutes on this machine from an empty build folder (clean
+checkout of 9d4b770, empty HOME, passed, beside a whole sign-off run and a second
+build); before release 1.3 it took 41.
 
 Other targets:
 
