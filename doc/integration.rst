@@ -310,20 +310,21 @@ driver no weaker than ``BUFx4_ASAP7_75t_R``, and every output is timed into
 
 Budgets count from the mean arrival of the clock at the block's registers, so
 the chip-level tree should balance ``clk`` and ``reg_clk`` to these arrivals
-(the block's clock insertion delay, run signoff-05):
+(the block's clock insertion delay, release 1.3, run signoff-11):
 
 ===========  =========  =========  =========
 Clock        SS (ps)    TT (ps)    FF (ps)
 ===========  =========  =========  =========
-``clk``      317.8      236.0      190.1
-``reg_clk``  161.6      123.5      103.0
+``clk``      314.0      235.0      190.7
+``reg_clk``  138.9      102.9      83.0
 ===========  =========  =========  =========
 
-These are within 0.2 ps of release 1.0's. The registers on port paths lie
-within 21.8 ps of the mean (signoff-05). The block met every budget, with
-+25.2 ps of setup at SS and +8.1 ps of hold at FF over the whole block
-(signoff-05). The port slack at each corner is in the
-wrapper check's table below.
+Release 1.2's were 317.8, 236.0 and 190.1 ps for ``clk`` and 161.6, 123.5 and
+103.0 ps for ``reg_clk`` (run signoff-05), so the chip's tree must follow the
+new ``reg_clk`` arrival, 23 ps earlier at SS. The registers on port paths lie
+within 11.2 ps of the mean. The block met every budget, with +22.8 ps of setup
+at SS and +10.0 ps of hold at FF over the whole block (signoff-11). The port
+slack at each corner is in the wrapper check's table below.
 
 ``clk`` and ``reg_clk`` are asynchronous in functional mode. Only the register
 handshake and the two resets cross between them, through the block's own
@@ -366,9 +367,10 @@ The block's supply pins are the straps of its top mesh on M8 and M9 (``VDD``
 and ``VSS``). Signals use M1 to M7 only, so the chip can route over the block
 on M8 and above where the mesh leaves room. The static IR drop limit of 3% is
 the block's share. It was judged with a source at every M9 strap, because no
-bump map was given, and read 2.37% (runs signoff-03 and signoff-05). The chip grid's own drop
-to those straps adds to that figure, so the chip must keep its share within
-the rest of the supply budget. Power in the workload was 96.9 mW at TT.
+bump map was given, and read 1.89% in release 1.3 (run signoff-11; 2.40% in
+release 1.2). The chip grid's own drop to those straps adds to that figure, so
+the chip must keep its share within the rest of the supply budget. Power in the
+workload was 97.5 mW at TT (97.6 mW in release 1.2).
 
 Hand-off views
 --------------
@@ -540,8 +542,8 @@ receive stall bound, because in both the writer waits for room word by word
 and a stall ends once the oldest MPDUs have left (interface specification,
 Timing). In the recorded run signoff-s32-01 the derivative
 drew 120.7 mW in the workload at TT (82.1 mW of it the SRAMs' figures), and its
-static IR drop read 1.74% with a source at every M9 strap, against 97.6 mW and
-2.40% for ``rxsec``. Its timing models carry no derate to be added at the chip,
+static IR drop read 1.74% with a source at every M9 strap, against 97.5 mW and
+1.89% for ``rxsec`` 1.3. Its timing models carry no derate to be added at the chip,
 as ``rxsec``'s, and the wrapper check found none more than 5 ps optimistic
 against sign-off.
 

@@ -31,9 +31,11 @@ pins (see the release sections below).
 
 ## Targets and results
 
-Release 1.3's figures are from the recorded run signoff-10, `make signoff`
-from a clean checkout of commit 9d4b770, which gave «R13VERDICT»
-(`runs/signoff-10.rst`), «R13RELEASE». Release 1.2's figures are those of
+Release 1.3's figures are from the recorded run signoff-11, `make signoff`
+from a clean checkout of commit 6807d1a, which gave SIGNOFF PASS
+(`runs/signoff-11.rst`), followed by the project's own scripts in the same make
+call. Release 1.3 has no release run yet: `--release` at that commit is still
+to be run. Release 1.2's figures are those of
 its recorded run signoff-07 (commit 4069788), equal to those of its release
 run signoff-08; its layout is release 1.1's with a functional ECO. Release
 1.1's figures are those of its release run signoff-06, release 1.0's those of
@@ -43,25 +45,25 @@ run signoff-s32-02, with its own limits where they differ. Records are in `runs/
 
 | Target | Limit | Release 1.3 | Release 1.2 | Release 1.1 | Release 1.0 | rxsec_s32 |
 |---|---|---|---|---|---|---|
-| Setup at SS, 5% OCV, 22 ps uncertainty | 0 ps or better | «SETUP» | +7.4 ps | +25.2 ps | +29.4 ps | +30.4 ps |
-| Hold at FF / SS, 8 ps uncertainty | 0 ps or better | «HOLD» | +9.3 / +29.6 ps | +8.1 / +29.6 ps | +8.0 / +29.6 ps | +11.0 / +32.9 ps |
-| Scan shift mode, setup at SS / hold at FF | 0 ps or better | «SHIFT» | +368.1 / +9.3 ps | +368.1 / +8.1 ps | +368.1 / +8.0 ps | +496.1 / +11.0 ps |
-| Port budgets (330 ps in, 370 ps out, 2.0 ns register port) | met | «PORT» | met, port registers 23.8 ps from the mean | met, 21.8 ps | met, 21.7 ps | met, 30.7 ps |
+| Setup at SS, 5% OCV, 22 ps uncertainty | 0 ps or better | +22.8 ps | +7.4 ps | +25.2 ps | +29.4 ps | +30.4 ps |
+| Hold at FF / SS, 8 ps uncertainty | 0 ps or better | +10.0 / +30.2 ps | +9.3 / +29.6 ps | +8.1 / +29.6 ps | +8.0 / +29.6 ps | +11.0 / +32.9 ps |
+| Scan shift mode, setup at SS / hold at FF | 0 ps or better | +490.5 / +10.0 ps | +368.1 / +9.3 ps | +368.1 / +8.1 ps | +368.1 / +8.0 ps | +496.1 / +11.0 ps |
+| Port budgets (330 ps in, 370 ps out, 2.0 ns register port) | met | met, port registers 11.2 ps from the mean | met, port registers 23.8 ps from the mean | met, 21.8 ps | met, 21.7 ps | met, 30.7 ps |
 | Die area of the bounding rectangle | at most 45,917 um2 | 45,916.5 um2 | 45,916.5 um2 | 45,916.5 um2 | 45,916.5 um2 | 57,953.8 um2 (goal at most 57,954) |
-| Starting utilization on the L | 64% | 64.6% («UTIL» routed) | 64.0% (67.0% routed) | 64.0% (66.5% routed) | 64.0% (66.4% routed) | 64.5% (66.9% routed) |
-| Static IR drop | 3% | «IR» | 2.40% (16.8 mV) | 2.37% (16.6 mV) | 2.37% (16.6 mV) | 1.74% (12.2 mV) |
-| SLVT share / RVT share | at most 35% / at least 35% | «VT» | 0% / 75.5% (LVT 24.5%) | 0% / 75.8% (LVT 24.2%) | 0% / 75.8% | 0% / 70.5% (LVT 29.5%) |
+| Starting utilization on the L | 64% | 64.6% (67.4% routed) | 64.0% (67.0% routed) | 64.0% (66.5% routed) | 64.0% (66.4% routed) | 64.5% (66.9% routed) |
+| Static IR drop | 3% | 1.89% (13.2 mV) | 2.40% (16.8 mV) | 2.37% (16.6 mV) | 2.37% (16.6 mV) | 1.74% (12.2 mV) |
+| SLVT share / RVT share | at most 35% / at least 35% | 0% / 68.6% (LVT 31.4%) | 0% / 75.5% (LVT 24.5%) | 0% / 75.8% (LVT 24.2%) | 0% / 75.8% | 0% / 70.5% (LVT 29.5%) |
 | CCMP-128 tail, last block to MIC verdict | 25 cycles | 23 cycles (27 with an install's four key copy writes in the window) | 23 cycles | 23 cycles | 23 cycles | 23 cycles |
-| Sustained CCMP-128 throughput a lane | 750 bytes per 1,000 cycles | «TPUT» | 768 | 768 | 768 | 769 |
-| Signals | M1 to M7 | «LAYERS» | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 |
-| DRC, LVS, routing | no marker | «DRC» | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 |
-| Clock-pin slew at TT (sign-off's limit) | 60 ps | «SLEW» | 49.6 ps | 46.6 ps | 46.6 ps | 32.0 ps |
-| Coverage, lines / branches (design's bench) | 90% / 90% | «COV» | 98.9% / 98.8% | 98.9% / 98.6% | 98.9% / 98.6% | 98.9% / 98.9% |
-| Mutants caught by the design's bench, all / control logic | 26 of 30 / 14 of 20 | «MUT» | 28 / 19 (second draw 28 / 20; third draw 26 / 14, 28 / 15 with later tests) | 28 / 19 (second draw 24 / 19, 27 / 19 with later tests) | 28 / 19 | 26 / 18 (28 / 20 with later tests) |
+| Sustained CCMP-128 throughput a lane | 750 bytes per 1,000 cycles | 768 | 768 | 768 | 768 | 769 |
+| Signals | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 |
+| DRC, LVS, routing | no marker | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 |
+| Clock-pin slew at TT (sign-off's limit) | 60 ps | 31.6 ps | 49.6 ps | 46.6 ps | 46.6 ps | 32.0 ps |
+| Coverage, lines / branches (design's bench) | 90% / 90% | 98.9% / 98.9% | 98.9% / 98.8% | 98.9% / 98.6% | 98.9% / 98.6% | 98.9% / 98.9% |
+| Mutants caught by the design's bench, all / control logic | 26 of 30 / 14 of 20 | 29 / 18 (own bench alone 28 / 18) | 28 / 19 (second draw 28 / 20; third draw 26 / 14, 28 / 15 with later tests) | 28 / 19 (second draw 24 / 19, 27 / 19 with later tests) | 28 / 19 | 26 / 18 (28 / 20 with later tests) |
 | Scan chains | balanced, all registers | 16 of 867 or 868 flops, every register | 16 of 867 or 868 flops, every register | 16 of 852 or 853; 5 ECO registers off the chains | 16 of 852 or 853 | 16 of 905 or 906 flops, every register |
 | ECO: base cells moved / removed / resized, cells added | goals of each release | (laid out from synthesis) | 2 / 0 / 5 (release 1.1's five registers made scan flops), 1,453 of at most 1,527 | 0 / 0 / 0, 128 of at most 200 | | (laid out from synthesis) |
-| Placed cells (plan: about 80,000) | | «CELLS» with 13 SRAMs | 79,707 with 13 SRAMs | 78,254 | 78,126 | 85,061 with 21 SRAMs (limit 170,000) |
-| Power in the workload at TT | | «POWER» | 97.6 mW | 96.9 mW | 96.9 mW | 120.7 mW |
+| Placed cells (plan: about 80,000) | | 81,375 with 13 SRAMs | 79,707 with 13 SRAMs | 78,254 | 78,126 | 85,061 with 21 SRAMs (limit 170,000) |
+| Power in the workload at TT | | 97.5 mW | 97.6 mW | 96.9 mW | 96.9 mW | 120.7 mW |
 | CCMP-128 with 11,454-byte MPDUs, three links | at least 1,067 bytes per 1,000 cycles (release 1.3, rxsec_s32) | 1,387 | 795 | 795 | 795 | 1,591 |
 
 ## Release 1.0
@@ -228,7 +230,17 @@ column was weighed and not taken. The starting utilization is 64.6% on the L aga
 64%, because the netlist has 249 registers more than release 1.0's floorplan was
 sized for.
 
-«R13RUNS»
+The recorded run signoff-11 was `make signoff` from a clean checkout of commit
+6807d1a with an empty build folder, and gave **SIGNOFF PASS** (29 checks passed,
+frozen, the goals and the kept views among them), with release 1.2 rebuilt byte for
+byte before sign-off and the project's own scripts after it (`runs/signoff-11.rst`).
+Its figures are in the targets table's first column. Setup at SS is +22.8 ps, on the
+receive data into the scanner's input buffer, whose paths carry hold buffers from the
+repair before routing; release 1.0's +29.4 ps was not reached. The first recorded run,
+signoff-10 on the layout before the guides were removed, failed only the static drop
+(`runs/signoff-10.rst`). The release run at the release bars, `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of the commit that adds signoff-11's
+record, has not been run yet.
 
 Releases that stay buildable. `make check-release` rebuilds release 1.2 from its own
 sources (`release/1.2`, `make ... RELEASE=1.2`) and holds its final DEF and netlist to
@@ -302,7 +314,7 @@ Closed:
 - The layout through GDS, signed off in both modes: release 1.0 in signoff-03
   and signoff-04, release 1.1 in signoff-05 and at the release bars in
   signoff-06, release 1.2 in signoff-07 and signoff-08, release 1.3 in
-  «R13CLOSED», each with the project's own scripts passing in the same make
+  signoff-11 (recorded; its release run is still to come), each with the project's own scripts passing in the same make
   call (floorplan and layout checks, equivalence, Vt mix, tail, scan shift
   through 16 chains, four-state reset check, the timing models in a wrapper,
   and from release 1.3 the rebuilds of release 1.2 and of the derivative's
@@ -320,6 +332,14 @@ Closed:
 
 Open:
 
+- Release 1.3 is recorded (signoff-11) but has not had its release run:
+  `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of the commit that
+  adds signoff-11's record is still to be run.
+- Release 1.3's setup at SS is +22.8 ps, short of release 1.0's +29.4 ps. It
+  binds on the receive data into the scanner's input buffer, whose paths carry
+  up to six hold buffers from the repair before routing while sign-off reads +57
+  to +59 ps of hold there; taking part of that padding back was not tried. The
+  flow's own final timing reads those paths 13 ps better than sign-off.
 - The router's own check counts 154 markers where the register pins meet the
   notch edge, because it checks them against obstructions that its database
   lays over the notch. Sign-off's routing and DRC checks find none, and the
@@ -373,7 +393,10 @@ Open:
   derivative would need a new record.
 - IR drop is fed at every M9 strap of the block's mesh, since no chip-level
   bump positions were given. The SRAM views are typical-only, derated.
-- «R13MUTANTS»
+- Mutant survivors of release 1.3 (signoff-11): 19 (the second reorder SRAM's
+  write enable), 92 (lane 1's GHASH input count at reset, reloaded by every job
+  before it is read) and 101 (bit 329 of the MPDU table), measured or argued in
+  `runs/mutants-r13-01.rst`.
 - The third mutant draw of release 1.2 (`--seed 3`, `runs/signoff-08.rst`)
   left five survivors open, listed in the verification notes.
 
