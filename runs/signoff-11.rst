@@ -17,14 +17,14 @@ models, which are new in this release. The LEF is release 1.2's byte for byte, w
 ``rebuilt`` holds against ``views/``. ``goals`` passed ``bench_ccmp_max_mpdu_bytes_per_kcycle``
 at 1,387 against at least 1,067.
 
-The project's own scripts, including the derivative's release rebuilt and held to its
-digests, ran in the same make call after sign-off. The same scripts on a second clean
-build of 6807d1a (the same final DEF) passed: floorplan and layout checks with their bad
-inputs, the equivalence of the final netlist to the RTL, release 1.2's and the
-derivative's layouts against their digests, the Vt mix, the lane tail and its sweep with
-their negative runs, the scan shift through 16 chains of 867 or 868 flops (13,885), the
-four-state reset check, and the wrapper check of the Liberty views against this run's
-timing (no model more than 5 ps optimistic) with its bad input.
+The project's own scripts passed in the same make call after sign-off (119 min in all):
+floorplan and layout checks with their bad inputs, the equivalence of the final netlist
+to the RTL (EQUIVALENT), release 1.2's layout against its digests, the derivative's
+synthesis and layout rebuilt and held to its release's digests, the Vt mix, the lane
+tail and its sweep with their negative runs, the scan shift through 16 chains of 867 or
+868 flops (13,885), the four-state reset check, the LEF check with its bad inputs, and
+the wrapper check of the Liberty views against this run's timing (no model more than
+5 ps optimistic) with its bad input.
 
 =========================================  ==============================  ================
 Figure                                     Limit or goal                   signoff-11
