@@ -9,7 +9,8 @@ and descriptors to the RX DMA. It is one flat ASAP7 macro, `rxsec`, closed at
 
 ![Final placement of rxsec with the cells coloured by unit and no wires](doc/units.png)
 
-The picture (`make unit-picture`, from the final DEF) shows the L-shaped block
+The picture (`make unit-picture`, from the final DEF of release 1.3, layout r13-07)
+shows the L-shaped block
 with the notch at the top right. Lane 0 is light blue and lane 1 dark blue,
 each beside its key SRAM at the top edge. The eight staging banks (dark green)
 stand in the bottom arm, with the scanner (orange), parser (yellow) and drain
