@@ -263,33 +263,44 @@ own-checks: $(BUILD)/final.gds
 	tools/scan_shift.sh $(BUILD)/final.v $(BUILD)/scan
 	tools/reset_xcheck.sh $(BUILD)/xcheck
 
-# Function, the lane tail, the layout through routing with its checks, the constraints on
-# the placed design, the equivalence of the final netlist, the hand-off views against the
-# committed ones, throughput by MPDU length and the notch case; then the derivative's
-# bench and its synthesis against its release. Release 1.2's rebuild and the derivative's
-# layout are left to make signoff, for time.
+# CI runs two groups side by side, on four threads each, and fails when either fails.
+# ci-function: the model's tests, function, coverage and mutants, the lane tail, the
+# four-state bench and reset check, the units, throughput by MPDU length, then the
+# derivative's bench and its synthesis against its release.
+# ci-layout: the layout through routing with its checks, the constraints on the placed
+# design, the equivalence of the final netlist, the hand-off views against the committed
+# ones, the notch case and the own checks' bad inputs.
+# Release 1.2's rebuild and the derivative's layout are left to make signoff, for time.
+# Each group's output is printed whole when it ends, and its own make calls run one
+# target at a time.
+.PHONY: ci-function ci-layout
 ci:
+	$(MAKE) -j 2 --output-sync=target ci-function ci-layout
+
+ci-function:
 	python3 -m pytest -q model
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage -j 4 --out $(SIGNOFF_OUT)/ci-function
 	tests/lane_tail/run.sh
 	tests/run_bench.sh four-state
 	tests/unit/run.sh
 	tools/reset_xcheck.sh $(BUILD)/xcheck
-	$(MAKE) final
-	$(MAKE) check-layout
-	$(MAKE) early
-	$(MAKE) check-floorplan
-	$(MAKE) equivalence
+	tests/throughput/run.sh $(BUILD)/throughput
+	signoff run signoff/rxsec_s32.toml --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/ci-s32-function
+	$(MAKE) -j 1 check-release-synth VARIANT=s32
+
+ci-layout:
+	$(MAKE) -j 1 final
+	$(MAKE) -j 1 check-layout
+	$(MAKE) -j 1 early
+	$(MAKE) -j 1 check-floorplan
+	$(MAKE) -j 1 equivalence
 	python3 scripts/vt_mix.py $(BUILD)/final.def
 	tools/scan_shift.sh $(BUILD)/final.v $(BUILD)/scan
-	$(MAKE) handoff
+	$(MAKE) -j 1 handoff
 	signoff run signoff/$(DESIGN).toml --only rebuilt -D build=$(BUILD) --out $(SIGNOFF_OUT)/ci-rebuilt
 	flow/handoff/lef_bad_inputs.sh $(BUILD)/final.def
-	tests/throughput/run.sh $(BUILD)/throughput
-	$(MAKE) notch-case
+	$(MAKE) -j 1 notch-case
 	BUILD=$(BUILD) PLACE_BUILD=$(PLACE_BUILD) tests/own_checks_fail.sh
-	signoff run signoff/rxsec_s32.toml --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/ci-s32-function
-	$(MAKE) check-release-synth VARIANT=s32
 
 # Router markers at M5 pins on the notch edge of a small L die, against a plain die and
 # the L with its notch obstructions redrawn
