@@ -74,3 +74,11 @@ retried. The L die gave the same markers case by case (two on an M5 pin at the n
 edge, one on a wide pin, one with a 0.024 um pull-back, none with 0.072 um, two on M7),
 the redrawn L and the rectangle none, and the release 1.2 ECO's detailed route of the
 block again reported 154. The row stays.
+
+notch-05 (release 1.3, ``make notch-case`` inside the CI run of a clean checkout of the
+tree of 5f87a21, laypnr 0.25.0 again) tried the case once more when the sign-off tool's
+notes asked for every tool item to be retried. The L die gave the same markers case by
+case (two on an M5 pin at the notch edge, two on a pin twice as long, one on a wide pin,
+one with a 0.024 um pull-back, none with 0.072 um, two on M7), the redrawn L and the
+rectangle none, and the detailed route of release 1.3's layout in the same CI run again
+left 154. The row stays.
