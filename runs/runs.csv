@@ -78,3 +78,4 @@ r13-06,r13-05 with the lane guides removed before the clock tree (sign-off drop 
 r13-07,r13-05 with every guide removed before the clock tree (sign-off drop 1.89%; the layout of release 1.3),35.8,0,10.4,0,154,12233,67.4,81375,r13-layout.rst
 signoff-11,rxsec 1.3 sign-off from a clean checkout of 6807d1a (PASS; recorded; layout r13-07),22.8,0,10.0,0,0,12083.7,67.4,81375,signoff-11.rst
 notch-05,notch case tried again on release 1.3 (same markers),,,,,,,,,notch-pins.rst
+signoff-12,rxsec 1.3 release run from a clean checkout of 41d5bc3 (PASS at the release bars; record 29 of 29; layout r13-07),22.8,0,10.0,0,0,12083.7,67.4,81375,signoff-12.rst

@@ -35,8 +35,8 @@ pins (see the release sections below).
 Release 1.3's figures are from the recorded run signoff-11, `make signoff`
 from a clean checkout of commit 6807d1a, which gave SIGNOFF PASS
 (`runs/signoff-11.rst`), followed by the project's own scripts in the same make
-call. Release 1.3 has no release run yet: `--release` at that commit is still
-to be run. Release 1.2's figures are those of
+call, and equal to those of its release run signoff-12 (clean checkout of
+41d5bc3, which adds the record). Release 1.2's figures are those of
 its recorded run signoff-07 (commit 4069788), equal to those of its release
 run signoff-08; its layout is release 1.1's with a functional ECO. Release
 1.1's figures are those of its release run signoff-06, release 1.0's those of
@@ -239,9 +239,13 @@ Its figures are in the targets table's first column. Setup at SS is +22.8 ps, on
 receive data into the scanner's input buffer, whose paths carry hold buffers from the
 repair before routing; release 1.0's +29.4 ps was not reached. The first recorded run,
 signoff-10 on the layout before the guides were removed, failed only the static drop
-(`runs/signoff-10.rst`). The release run at the release bars, `make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout of the commit that adds signoff-11's
-record, has not been run yet.
+(`runs/signoff-10.rst`). The release run signoff-12 was `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of commit 41d5bc3, which adds
+signoff-11's record and documents to 6807d1a, with an empty build folder. It gave
+**SIGNOFF PASS** at the release bars (30 checks passed, the record's 29 figures equal to
+signoff-11's), built the same final DEF and netlist, and the own scripts passed in the
+same make call (`runs/signoff-12.rst`). The commits after 41d5bc3 change documents, run
+records, the layout pictures and the order in which CI runs its checks, not what is built.
 
 Releases that stay buildable. `make check-release` rebuilds release 1.2 from its own
 sources (`release/1.2`, `make ... RELEASE=1.2`) and holds its final DEF and netlist to
@@ -315,7 +319,8 @@ Closed:
 - The layout through GDS, signed off in both modes: release 1.0 in signoff-03
   and signoff-04, release 1.1 in signoff-05 and at the release bars in
   signoff-06, release 1.2 in signoff-07 and signoff-08, release 1.3 in
-  signoff-11 (recorded; its release run is still to come), each with the project's own scripts passing in the same make
+  signoff-11 and at the release bars in signoff-12, each with the project's own
+  scripts passing in the same make
   call (floorplan and layout checks, equivalence, Vt mix, tail, scan shift
   through 16 chains, four-state reset check, the timing models in a wrapper,
   and from release 1.3 the rebuilds of release 1.2 and of the derivative's
@@ -333,9 +338,6 @@ Closed:
 
 Open:
 
-- Release 1.3 is recorded (signoff-11) but has not had its release run:
-  `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of the commit that
-  adds signoff-11's record is still to be run.
 - Release 1.3's setup at SS is +22.8 ps, short of release 1.0's +29.4 ps. It
   binds on the receive data into the scanner's input buffer, whose paths carry
   up to six hold buffers from the repair before routing while sign-off reads +57
