@@ -400,8 +400,6 @@ Open:
   write enable), 92 (lane 1's GHASH input count at reset, reloaded by every job
   before it is read) and 101 (bit 329 of the MPDU table), measured or argued in
   `runs/mutants-r13-01.rst`.
-- CI takes 37 minutes against its aim of 30 (two groups side by side; the
-  function group, with mutants and coverage, binds).
 - The third mutant draw of release 1.2 (`--seed 3`, `runs/signoff-08.rst`)
   left five survivors open, listed in the verification notes.
 
@@ -427,9 +425,9 @@ sign-off and its synthesis against its released netlist. Release 1.2's rebuild
 and the derivative's layout are left to `make signoff`. The checks run in two
 groups side by side on four threads each, function and layout, and each group's
 output is printed whole when it ends. From an empty build folder with an empty
-HOME it took 37 minutes on this machine (clean checkout of the tree of 5f87a21, passed,
-beside release 1.3's release run), against 60 minutes for the same checks one
-after the other (clean checkout of 41d5bc3, passed, beside the same run). The
+HOME it took 29 minutes on this machine alone (clean checkout of f395a79,
+passed) and 37 beside release 1.3's release run, against 60 minutes for the same
+checks one after the other beside the same run (clean checkout of 41d5bc3). The
 aim is 30 minutes.
 
 Other targets:
