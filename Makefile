@@ -23,6 +23,10 @@ override ECO :=
 FLOORPLAN_SCRIPT := flow/rxsec/floorplan.tcl
 export FLOW_SETTINGS := flow/rxsec/settings.tcl
 HANDOFF_VIEWS_DIR := views
+else ifeq ($(RELEASE),1.3)
+override ECO :=
+FLOORPLAN_SCRIPT := flow/rxsec/floorplan.tcl
+export FLOW_SETTINGS := release/1.3/settings.tcl
 else
 FLOORPLAN_SCRIPT := flow/floorplan.tcl
 override FLOW_SETTINGS :=
@@ -71,7 +75,7 @@ PATCH := rxsec_early_check
 PATCH_PREFIX := eco_early_check
 PATCH_SCOPE := --scope u_reorder
 ECO_SETTINGS :=
-else ifeq ($(RELEASE),1.0)
+else ifneq ($(filter 1.0 1.3,$(RELEASE)),)
 override ECO :=
 else ifneq ($(RELEASE),)
 $(error RELEASE=$(RELEASE): no such release)
@@ -208,15 +212,15 @@ check-layout: $(BUILD)/final.odb
 equivalence: $(BUILD)/final.odb
 	$(equivalence) 2>&1 | tee $(BUILD)/logs/equivalence.log
 
-# Released layouts rebuilt byte for byte: release 1.2 from its own sources in a folder of
-# its own, and rxsec_s32's release from the current RTL, whose synthesis must give its
-# released netlist
-RELEASE_12 := $(BUILD)/release-1.2
+# Released layouts rebuilt byte for byte: releases 1.2 and 1.3 from their own sources,
+# each in a folder of its own, and rxsec_s32's release from the current RTL, whose
+# synthesis must give its released netlist. Each rebuild runs its stages one at a time.
 ifeq ($(VARIANT),)
-$(RELEASE_12)/final.odb: FORCE
-	$(MAKE) final BUILD=$(RELEASE_12) RELEASE=1.2
-check-release: $(RELEASE_12)/final.odb
-	cd $(RELEASE_12) && sha256sum --check --strict $(CURDIR)/release/1.2/layout.sha256
+$(BUILD)/release-%/final.odb: FORCE
+	$(MAKE) -j 1 final BUILD=$(BUILD)/release-$* RELEASE=$*
+check-release-%: $(BUILD)/release-%/final.odb
+	cd $(BUILD)/release-$* && sha256sum --check --strict $(CURDIR)/release/$*/layout.sha256
+check-release: check-release-1.2 check-release-1.3
 else
 check-release-synth: $(BUILD)/synth/$(DESIGN).v
 	cd $(BUILD) && sha256sum --check --strict $(CURDIR)/release/$(DESIGN)/synth.sha256
@@ -247,8 +251,11 @@ SIGNOFF_OUT := $(BUILD)/signoff
 # record instead of writing it
 SIGNOFF_FLAGS ?= --record
 
-# rxsec's frozen check compares the layout with the rebuilt release 1.2
-signoff: $(BUILD)/final.gds handoff $(if $(VARIANT),,check-release)
+# rxsec's layout and the rebuilds of releases 1.2 and 1.3 run side by side, four threads
+# each; the frozen check compares the layout with the rebuilt release 1.3.
+signoff:
+	$(MAKE) -j 3 --output-sync=target gds $(if $(VARIANT),,check-release)
+	$(MAKE) handoff
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(DESIGN)
 	$(MAKE) own-checks handoff-check
 
@@ -299,6 +306,7 @@ ci-layout:
 	$(MAKE) -j 1 handoff
 	signoff run signoff/$(DESIGN).toml --only rebuilt -D build=$(BUILD) --out $(SIGNOFF_OUT)/ci-rebuilt
 	flow/handoff/lef_bad_inputs.sh $(BUILD)/final.def
+	flow/handoff/corner_bad_inputs.sh $(BUILD)/handoff/$(DESIGN).lef $(BUILD)/handoff/corner_bad_inputs
 	$(MAKE) -j 1 notch-case
 	BUILD=$(BUILD) PLACE_BUILD=$(PLACE_BUILD) tests/own_checks_fail.sh
 

@@ -1,6 +1,10 @@
-# rxsec floorplan from release 1.3: release 1.2's L and pins, macros, taps, scan flops and guides
+# rxsec floorplan from release 1.3: the L and its pins, macros, taps, scan flops and guides.
+# Release 1.3 keeps release 1.2's L and pins; release 2.0 lowers the notch's edge to the
+# specification's 45% of the height and moves the pins on that edge with it.
 
-source flow/rxsec/settings.tcl
+# The settings file that FLOW_SETTINGS names (this release's or release 1.3's) comes in
+# through the common settings.
+source flow/settings.tcl
 source flow/common.tcl
 set_thread_count $threads
 
@@ -28,9 +32,17 @@ set y1 [expr {$y0 + $core_height}]
 set outline_width [expr {$x1 + $core_margin}]
 set outline_height [expr {$y1 + $core_margin}]
 
-# Inner corner of the notch on the core, snapped to the same lattice
-set xn [expr {$x0 + $site_width * round(((1 - $notch_width_share) * $outline_width - $core_margin - $x0) / $site_width)}]
-set yn [expr {$y0 + $lattice * round(((1 - $notch_height_share) * $outline_height - $core_margin - $y0) / $lattice)}]
+# Inner corner of the notch on the core. Up to release 1.3 it is snapped to the nearest
+# point of the same lattice, which gave a notch of 44.4% of the height (77.76 um). With
+# notch_at_least set, each edge goes to the lattice point that leaves the notch at least
+# its share: the vertical edge on sites, the horizontal one on notch_lattice.
+if {[info exists notch_at_least] && $notch_at_least} {
+  set xn [expr {$x0 + $site_width * floor(((1 - $notch_width_share) * $outline_width - $core_margin - $x0) / $site_width + 1e-9)}]
+  set yn [expr {$y0 + $notch_lattice * floor(((1 - $notch_height_share) * $outline_height - $core_margin - $y0) / $notch_lattice + 1e-9)}]
+} else {
+  set xn [expr {$x0 + $site_width * round(((1 - $notch_width_share) * $outline_width - $core_margin - $x0) / $site_width)}]
+  set yn [expr {$y0 + $lattice * round(((1 - $notch_height_share) * $outline_height - $core_margin - $y0) / $lattice)}]
+}
 set notch_x [expr {$xn + $core_margin}]
 set notch_y [expr {$yn + $core_margin}]
 
@@ -148,8 +160,8 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # Pins
-# Each signal pin takes the layer and shape that release 1.2's LEF gives it, and the
-# outline must be that LEF's too.
+# Each signal pin takes the layer and shape that the frozen LEF gives it (release 1.2's,
+# which release 1.3 kept byte for byte), and the bounding rectangle must be that LEF's too.
 proc lef_pins {path} {
   set text [read [set channel [open $path]]]
   close $channel
@@ -169,11 +181,40 @@ proc lef_pins {path} {
 
 lassign [lef_pins $frozen_pin_lef] lef_width lef_height lef_pins
 if {abs($lef_width - $outline_width) > 1e-6 || abs($lef_height - $outline_height) > 1e-6} {
-  error [format "outline %.3f x %.3f um, release 1.2's %s x %s" $outline_width $outline_height $lef_width $lef_height]
+  error [format "outline %.3f x %.3f um, the frozen LEF's %s x %s" $outline_width $outline_height $lef_width $lef_height]
+}
+
+# With notch_pins_follow_edge set, the pins that touch no side of the bounding rectangle
+# are those on the notch's horizontal edge. They keep their x, layer and shape and move
+# down with the edge; every other pin stays where the LEF has it.
+if {[info exists notch_pins_follow_edge] && $notch_pins_follow_edge} {
+  set edge_tops {}
+  foreach pin $lef_pins {
+    lassign $pin name layer xa ya xb yb
+    if {$xa > 0 && $ya > 0 && $xb < $lef_width && $yb < $lef_height} {
+      lappend edge_tops $yb
+    }
+  }
+  set edge_tops [lsort -unique -real $edge_tops]
+  if {[llength $edge_tops] != 1} {
+    error "the frozen LEF's notch-edge pins end at [llength $edge_tops] heights: $edge_tops"
+  }
+  set edge_shift [expr {$notch_y - [lindex $edge_tops 0]}]
+  set moved 0
+  set lef_pins [lmap pin $lef_pins {
+    lassign $pin name layer xa ya xb yb
+    if {$xa > 0 && $ya > 0 && $xb < $lef_width && $yb < $lef_height} {
+      incr moved
+      list $name $layer $xa [format %.3f [expr {$ya + $edge_shift}]] $xb [format %.3f [expr {$yb + $edge_shift}]]
+    } else {
+      set pin
+    }
+  }]
+  puts [format "pins: %d on the notch edge moved by %.3f um, from %s to %.3f um" $moved $edge_shift [lindex $edge_tops 0] $notch_y]
 }
 set ports [lmap term [$block getBTerms] { expr {[$term getSigType] in {POWER GROUND} ? [continue] : [$term getName]} }]
 if {[lsort $ports] ne [lsort [lmap pin $lef_pins { lindex $pin 0 }]]} {
-  error "the ports differ from release 1.2's"
+  error "the ports differ from the frozen LEF's"
 }
 foreach pin $lef_pins {
   lassign $pin name layer xa ya xb yb
@@ -183,11 +224,11 @@ foreach pin $lef_pins {
   set placed [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$value / double($dbu)} }]
   foreach value $placed expected [list $xa $ya $xb $yb] {
     if {abs($value - $expected) > 1e-6} {
-      error "pin $name placed at $placed, release 1.2's at $xa $ya $xb $yb"
+      error "pin $name placed at $placed, expected at $xa $ya $xb $yb"
     }
   }
 }
-puts "pins: [llength $lef_pins] placed as in release 1.2"
+puts "pins: [llength $lef_pins] placed from $frozen_pin_lef"
 
 # Scan flops
 source flow/scan_swap.tcl
