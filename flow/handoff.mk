@@ -23,7 +23,7 @@ handoff_views := $(HANDOFF)/$(DESIGN).gds $(handoff_lef) $(handoff_libs) \
   $(foreach mode,$(handoff_modes),$(HANDOFF)/$(DESIGN)_$(mode).sdc) \
   $(HANDOFF)/vt_mix.rpt
 
-handoff: $(handoff_views) $(HANDOFF)/lef_check.log
+handoff: $(handoff_views) $(HANDOFF)/lef_check.log $(HANDOFF)/corner_check.log
 
 # Stream and netlists
 $(HANDOFF)/$(DESIGN).gds: $(HANDOFF_LAYOUT)/final.gds
@@ -45,6 +45,12 @@ $(handoff_lef): $(HANDOFF_LAYOUT)/final.odb flow/handoff/lef.tcl $(handoff_input
 
 $(HANDOFF)/lef_check.log: $(handoff_lef) $(HANDOFF_LAYOUT)/final.def $(HANDOFF_LAYOUT)/final.odb scripts/lef_check.py
 	python3 scripts/lef_check.py $< $(HANDOFF_LAYOUT)/final.def 2>&1 | tee $@
+
+# The corner that the chip gives the MAC controller's memories: no shape of the LEF or the
+# GDS in it, and the die's notch holds it
+$(HANDOFF)/corner_check.log: $(handoff_lef) $(HANDOFF)/$(DESIGN).gds $(HANDOFF_LAYOUT)/final.def scripts/corner_check.py
+	python3 scripts/corner_check.py --lef $< --def $(HANDOFF_LAYOUT)/final.def --gds $(HANDOFF)/$(DESIGN).gds 2>&1 | tee $@.new
+	mv $@.new $@
 
 # Parasitics: the flow's extraction of the final layout, one file a corner. The kit has
 # one set of extraction rules, so the three files are the same.
@@ -114,6 +120,7 @@ $(HANDOFF)/wrapper_check.rpt: $(handoff_libs) $(HANDOFF)/$(DESIGN)_func.sdc $(HA
 
 handoff-check: handoff $(HANDOFF)/wrapper_check.rpt
 	flow/handoff/lef_bad_inputs.sh $(HANDOFF_LAYOUT)/final.def
+	flow/handoff/corner_bad_inputs.sh $(handoff_lef) $(HANDOFF)/corner_bad_inputs
 	DESIGN=$(DESIGN) flow/handoff/wrapper_bad_input.sh $(HANDOFF) $(HANDOFF_LAYOUT)/final.v $(HANDOFF_SIGNOFF_TIMING)
 
 # The views that the repository keeps, copied from the build; sign-off holds them equal
