@@ -68,12 +68,17 @@ if {[llength $points] != 6 || [llength $corners] != 1} {
   set width_share [expr {double([$die xMax] - $notch_x) / [$die dx]}]
   set height_share [expr {double([$die yMax] - $notch_y) / [$die dy]}]
   set aspect [expr {double([$die dx]) / [$die dy]}]
-  if {abs($width_share - $notch_width_share) > 0.01 || abs($height_share - $notch_height_share) > 0.01 || abs($aspect - 1.5) > 0.01} {
+  # The notch is at least its share of each side (a lattice rounds it outward), and at
+  # most one point more.
+  if {$width_share < $notch_width_share - 1e-9 || $height_share < $notch_height_share - 1e-9} {
+    miss [format "notch of %.4f by %.4f of the rectangle, short of %.2f by %.2f" $width_share $height_share \
+      $notch_width_share $notch_height_share]
+  } elseif {$width_share > $notch_width_share + 0.01 || $height_share > $notch_height_share + 0.01 || abs($aspect - 1.5) > 0.01} {
     miss [format "outline %.3f:1 with a notch of %.3f by %.3f" $aspect $width_share $height_share]
   } else {
-    pass [format "outline %.1f x %.1f um, notch %.1f x %.1f um" [expr {[$die dx] / double($dbu)}] \
+    pass [format "outline %.2f x %.2f um, notch %.3f x %.2f um (%.2f%% x %.2f%%)" [expr {[$die dx] / double($dbu)}] \
       [expr {[$die dy] / double($dbu)}] [expr {([$die xMax] - $notch_x) / double($dbu)}] \
-      [expr {([$die yMax] - $notch_y) / double($dbu)}]]
+      [expr {([$die yMax] - $notch_y) / double($dbu)}] [expr {100 * $width_share}] [expr {100 * $height_share}]]
   }
 }
 

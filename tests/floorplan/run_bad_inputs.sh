@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# Feeds the floorplan check a placed design with one SRAM flipped to MX and, apart, the
-# flow's settings with signals up to M8. Each run must fail with its own miss.
+# Feeds the floorplan check a placed design with one SRAM flipped to MX, the same with
+# release 1.3's outline and, apart, the flow's settings with signals up to M8. Each run must fail with its own miss.
 # Needs a placed design: make place (BUILD selects the build folder).
 set -uo pipefail
 cd "$(dirname "$0")/../.."
@@ -28,6 +28,11 @@ expect_miss() {
 sed -E '0,/(u_staging[^ ]* fakeram_256x64 \+ FIXED \([^)]*\)) (N|FN) ;/s//\1 FS ;/' \
   "$build/place.def" > "$work/flipped.def"
 expect_miss flipped_sram "stands MX" DEF_FILE="$work/flipped.def"
+
+# The notch's horizontal edge 1.08 um higher, as release 1.3 had it (44.4% of the height)
+sed -E '0,/^DIEAREA .*$/s//DIEAREA ( 0 0 ) ( 0 174960 ) ( 157464 174960 ) ( 157464 97200 ) ( 262440 97200 ) ( 262440 0 ) ;/' \
+  "$build/place.def" > "$work/short_notch.def"
+expect_miss short_notch "short of 0.40 by 0.45" DEF_FILE="$work/short_notch.def"
 
 # Signals allowed onto the mesh layers
 printf 'source %s\nset signal_layers M2-M8\n' "${FLOW_SETTINGS:-flow/settings.tcl}" > "$work/settings.tcl"
