@@ -18,9 +18,31 @@ proc open_stage {previous {tree_built 0}} {
   set ::clock_tree_built $tree_built
   read_corner_libraries
   read_db $build_dir/$previous.odb
-  read_sdc constraints/rxsec_func.sdc
+  if {$tree_built && [constraints_after_parasitics]} {
+    set ::constraints_pending 1
+  } else {
+    read_sdc constraints/rxsec_func.sdc
+  }
   source $platform_dir/setRC.tcl
   set_dont_use $dont_use
+}
+
+# Behind the tree the SDC counts the port budgets from the register whose clock arrival is
+# nearest the mean, and picks that register when it is read. Read before any parasitics,
+# it picked by the cells' delays alone, a register whose arrival with wires was 13 ps
+# early of sign-off's pick at SS (release 1.3's final layout), so the flow read the
+# receive data's setup 13 ps better than sign-off and padded their hold at the tree.
+# With constraints_after_parasitics set, a stage behind the tree reads the SDC once its
+# wires are estimated or extracted, as sign-off and the hand-off sessions do. The SDC is
+# read once a session, since an input delay with a reference pin cannot be replaced.
+proc constraints_after_parasitics {} {
+  expr {[info exists ::constraints_after_parasitics] && $::constraints_after_parasitics}
+}
+proc read_pending_constraints {} {
+  if {[info exists ::constraints_pending] && $::constraints_pending} {
+    read_sdc constraints/rxsec_func.sdc
+    set ::constraints_pending 0
+  }
 }
 
 # Each stage leaves a database, and a DEF for the open tools and sign-off

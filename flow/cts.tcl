@@ -137,7 +137,12 @@ foreach entry $hung {
 
 # Port budgets now count from the built tree
 set ::clock_tree_built 1
-read_sdc constraints/rxsec_func.sdc
+if {[constraints_after_parasitics]} {
+  estimate_parasitics -placement
+  read_sdc constraints/rxsec_func.sdc
+} else {
+  read_sdc constraints/rxsec_func.sdc
+}
 estimate_parasitics -placement
 set reports $build_dir/reports
 report_clock_skew > $reports/cts_skew.rpt

@@ -14,6 +14,7 @@ write_spef $build_dir/eco.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/eco.spef
 }
+read_pending_constraints
 set setup [worst_slack -max]
 set hold [worst_slack -min]
 puts [format "FIGURES eco_before wns_ps=%.1f tns_ps=%.0f hold_ps=%.1f" $setup [total_negative_slack -max] $hold]

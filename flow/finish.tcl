@@ -21,6 +21,7 @@ write_spef $build_dir/final.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/final.spef
 }
+read_pending_constraints
 
 foreach corner {slow fast} {
   report_checks -corner $corner -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 \

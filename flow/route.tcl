@@ -12,6 +12,7 @@ set reports $build_dir/reports
 # Global route, which must end without overflow
 global_route -congestion_report_file $reports/route_congestion.rpt
 estimate_parasitics -global_routing
+read_pending_constraints
 
 # Repair on the global routes, each followed by legalization and a new route of the
 # nets that moved
