@@ -23,6 +23,7 @@ override ECO :=
 FLOORPLAN_SCRIPT := flow/rxsec/floorplan.tcl
 export FLOW_SETTINGS := flow/rxsec/settings.tcl
 HANDOFF_VIEWS_DIR := views
+PREVIOUS_LEF := release/1.3/rxsec.lef
 else ifeq ($(RELEASE),1.3)
 override ECO :=
 FLOORPLAN_SCRIPT := flow/rxsec/floorplan.tcl

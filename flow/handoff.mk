@@ -23,7 +23,8 @@ handoff_views := $(HANDOFF)/$(DESIGN).gds $(handoff_lef) $(handoff_libs) \
   $(foreach mode,$(handoff_modes),$(HANDOFF)/$(DESIGN)_$(mode).sdc) \
   $(HANDOFF)/vt_mix.rpt
 
-handoff: $(handoff_views) $(HANDOFF)/lef_check.log $(HANDOFF)/corner_check.log
+handoff: $(handoff_views) $(HANDOFF)/lef_check.log $(HANDOFF)/corner_check.log \
+  $(if $(PREVIOUS_LEF),$(HANDOFF)/lef_pins.log)
 
 # Stream and netlists
 $(HANDOFF)/$(DESIGN).gds: $(HANDOFF_LAYOUT)/final.gds
@@ -45,6 +46,12 @@ $(handoff_lef): $(HANDOFF_LAYOUT)/final.odb flow/handoff/lef.tcl $(handoff_input
 
 $(HANDOFF)/lef_check.log: $(handoff_lef) $(HANDOFF_LAYOUT)/final.def $(HANDOFF_LAYOUT)/final.odb scripts/lef_check.py
 	python3 scripts/lef_check.py $< $(HANDOFF_LAYOUT)/final.def 2>&1 | tee $@
+
+# The signal pins against the previous release's LEF: only the notch-edge pins may move,
+# together, in y (PREVIOUS_LEF, set by the Makefile for rxsec)
+$(HANDOFF)/lef_pins.log: $(handoff_lef) $(PREVIOUS_LEF) scripts/lef_pins.py scripts/lef_check.py
+	python3 scripts/lef_pins.py $(PREVIOUS_LEF) $< 2>&1 | tee $@.new
+	mv $@.new $@
 
 # The corner that the chip gives the MAC controller's memories: no shape of the LEF or the
 # GDS in it, and the die's notch holds it

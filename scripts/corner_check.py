@@ -157,29 +157,31 @@ def check_gds(path):
     corner = kdb.Box(int(-(-cx.numerator // cx.denominator)), int(-(-cy.numerator // cy.denominator)),
                      box.right, box.top)
     faults = []
-    shapes = 0
+    layers = 0
     for index in layout.layer_indexes():
         info = layout.get_info(index)
-        region = kdb.Region(top.begin_shapes_rec(index))
-        shapes += region.count()
-        inside = region & kdb.Region(corner)
+        if top.bbox_per_layer(index).empty():
+            continue
+        layers += 1
+        # Only what overlaps the corner is read, at every level of the hierarchy
+        shapes = top.begin_shapes_rec_overlapping(index, corner)
+        inside = kdb.Region(shapes) & kdb.Region(corner)
         if not inside.is_empty():
             first = next(iter(inside.each()))
             faults.append(f"GDS: {inside.count()} shapes on layer {info.layer}/{info.datatype} lie in the corner, "
                           f"such as {first.bbox().to_dtype(layout.dbu)}")
-        texts = top.begin_shapes_rec(index)
+        texts = top.begin_shapes_rec_overlapping(index, corner)
         while not texts.at_end():
             shape = texts.shape()
             if shape.is_text():
-                point = shape.text.trans.disp.to_p()
-                point = texts.trans() * point
+                point = texts.trans() * shape.text.trans.disp.to_p()
                 if corner.left < point.x < corner.right and corner.bottom < point.y < corner.top:
                     faults.append(f"GDS: text '{shape.text.string}' on layer {info.layer}/{info.datatype} "
                                   f"lies in the corner")
             texts.next()
-    if not shapes:
+    if not layers:
         raise Unreadable(f"{path}: no shapes")
-    label = (f"GDS {path}: {shapes} shapes, bounding box {float(width * dbu):g} x {float(height * dbu):g} um, "
+    label = (f"GDS {path}: {layers} layers, bounding box {float(width * dbu):g} x {float(height * dbu):g} um, "
              f"corner from ({float(corner.left * dbu):g}, {float(corner.bottom * dbu):g})")
     return faults, label
 

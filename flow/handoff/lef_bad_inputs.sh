@@ -29,4 +29,17 @@ expect_fault() {
 
 expect_fault pin_moved.lef "pin reg_req: shapes differ"
 expect_fault obs_over_notch.lef "outside the outline (over the notch)"
+
+# The comparison with the previous release's pins, on the same moved pin
+output=$(python3 scripts/lef_pins.py release/1.3/rxsec.lef $cases/pin_moved.lef)
+if [ $? -eq 0 ]; then
+  echo "LEF pin comparison, pin_moved.lef: passed on a bad input"
+  failed=1
+elif ! grep -qF "pin reg_req moved in x" <<<"$output"; then
+  echo "LEF pin comparison, pin_moved.lef: failed without naming the fault"
+  echo "$output"
+  failed=1
+else
+  echo "LEF pin comparison, pin_moved.lef: fails as it should: $(grep -F "pin reg_req moved in x" <<<"$output")"
+fi
 exit $failed
