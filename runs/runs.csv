@@ -79,3 +79,6 @@ r13-07,r13-05 with every guide removed before the clock tree (sign-off drop 1.89
 signoff-11,rxsec 1.3 sign-off from a clean checkout of 6807d1a (PASS; recorded; layout r13-07),22.8,0,10.0,0,0,12083.7,67.4,81375,signoff-11.rst
 notch-05,notch case tried again on release 1.3 (same markers),,,,,,,,,notch-pins.rst
 signoff-12,rxsec 1.3 release run from a clean checkout of 41d5bc3 (PASS at the release bars; record 29 of 29; layout r13-07),22.8,0,10.0,0,0,12083.7,67.4,81375,signoff-12.rst
+port-timing-01,release 1.3 rebuilt and timed by sign-off (--only timing); the flow's port slack with the SDC read before and after the parasitics,22.8,0,10.0,,,,,81375,port-timing-01.rst
+r20-01,rxsec 2.0: release 1.3's RTL on the outline with a 78.84 um notch; SDC read after the parasitics (flow figures),35.8,0,10.4,0,154,12147,67.3,80344,r20-layout.rst
+so-r20-01,sign-off's timing and layout groups on r20-01 (--only timing and --only layout; passed),38.8,0,10.0,,,,,80344,r20-layout.rst

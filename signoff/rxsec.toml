@@ -11,15 +11,25 @@ synth = "$build/synth/rxsec.v"
 def = "$build/$layout.def"
 gds = "$build/final.gds"
 
-# From release 1.3 the block is laid out from synthesis on release 1.2's outline and pins,
-# so that chip integration keeps its LEF. The flow rebuilds release 1.2 and checks it
-# against its digests before sign-off.
+# Release 2.0 is laid out from synthesis on the rectangle of release 1.3 with the notch
+# lowered to 45% of the height, and keeps release 1.3's ports and pin order. The flow
+# rebuilds release 1.3 from its own sources and checks it against its digests before
+# sign-off.
 [frozen]
-start = "$build/release-1.2/final.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = """Release 1.3 is a new layout of new RTL with the ports, pin shapes, pin order and \
-outline of release 1.2, which the chip's floorplan and its LEF view rest on. Cells, clock \
-tree and wires are new."""
+start = "$build/release-1.3/final.def"
+keep = ["ports", "pin_order"]
+except = ["reg_rdata[5]", "reg_rdata[6]", "reg_rdata[7]"]
+reason = """Release 2.0 is release 1.3's RTL on an outline whose notch is 78.84 um high instead \
+of 77.76 um (45% of the height, as the specification's outline asks). Its ports and the \
+order of the pins on every edge stay those of release 1.3, which the chip's floorplan and \
+its wiring rest on. The outline and the shapes of the 77 register-port pins on the notch \
+edge change (each moves 1.08 um down with the edge and keeps its x; the other pins keep \
+their shapes), so outline and pins are not kept; scripts/lef_pins.py compares every pin \
+of the two LEFs. The check sorts each pin to the nearest side of the bounding rectangle, \
+and three notch-edge pins lie about 78 um from both the top and the right side: lowering \
+the edge by 1.08 um sorts reg_rdata[5] to reg_rdata[7] to the right side, although the \
+pins keep their x and their order along the notch edge, so those three are excepted. \
+Cells, clock tree and wires are a new layout."""
 
 # CCMP-128 MPDUs of 11,454 bytes back to back on the three links (the bench's maxmpdu run):
 # plaintext payload bytes per 1,000 cycles of the whole block, at least the three links'

@@ -1,14 +1,35 @@
-# rxsec flow settings from release 1.3, laid out from synthesis on release 1.2's outline
-# and pins
+# rxsec flow settings of release 2.0: release 1.3's settings and layout on an outline whose
+# notch is the specification's 40% of the width by 45% of the height. Release 1.3's own
+# settings are kept in release/1.3/settings.tcl.
 
 # flow/settings.tcl reads this file when FLOW_SETTINGS names it, so the name is set first
 # to keep it from doing so again below.
 set ::derivative rxsec
 source flow/settings.tcl
 
+# Outline
+# Release 1.3 rounded the notch's height to the nearest eight rows: 77.76 um, 44.4% of the
+# 174.96 um height, so the block covered a 0.97 um strip of the corner that the chip gives
+# the MAC controller's memories. The notch now takes the first lattice point at or past
+# 45% (78.73 um). The lattice is two rows, 0.54 um: any whole number of rows keeps the
+# rows under the edge whole, and an even number keeps the M1 and M2 rails of the last row
+# the same supply as before. The notch becomes 78.84 um high (45.06%) and the core loses
+# 1.08 um by 104.976 um (113 um2), half of what the eight-row lattice's next point would
+# (79.92 um, 45.7%). The vertical edge is unchanged at 40.0% (104.976 um).
+set notch_at_least 1
+set notch_lattice [expr {2 * $row_height}]
+
 # Pins
-# Release 1.2's LEF gives every signal pin's layer and shape, so the chip keeps its view.
-set frozen_pin_lef release/1.2/rxsec.lef
+# Release 1.3's LEF (release 1.2's byte for byte) gives every signal pin's layer and
+# shape, so the chip keeps its view. The register port's pins on the notch's horizontal
+# edge move down with it and keep their x and order.
+set frozen_pin_lef release/1.3/rxsec.lef
+set notch_pins_follow_edge 1
+
+# Port timing
+# Stages behind the tree read the SDC once their wires are estimated or extracted, so that
+# the port budgets count from the register that sign-off counts from (flow/common.tcl).
+set constraints_after_parasitics 1
 
 # Clock trees
 # The PN SRAM's read data feed the early replay check's 48-bit compare, which was the
