@@ -7,8 +7,9 @@
 include tools/tools.mk
 -include models/model.mk
 
-# rxsec from release 1.3 is laid out from synthesis on release 1.2's outline and pins, with
-# its own settings and floorplan. RELEASE=1.0, 1.1 or 1.2 builds that release's layout from
+# rxsec from release 1.3 is laid out from synthesis with its own settings and floorplan
+# (flow/rxsec/): release 1.3 on release 1.2's outline and pins, release 2.0 with the notch
+# at 45% of the height. RELEASE=1.0, 1.1, 1.2, 1.3 or 2.0 builds that release's layout from
 # its own sources (see below). Derivatives: VARIANT=s32 builds rxsec_s32 (sixteen staging
 # banks) from synthesis, in a build folder of its own, with its own settings and
 # floorplan. The other stages are rxsec's.
@@ -24,10 +25,10 @@ FLOORPLAN_SCRIPT := flow/rxsec/floorplan.tcl
 export FLOW_SETTINGS := flow/rxsec/settings.tcl
 HANDOFF_VIEWS_DIR := views
 PREVIOUS_LEF := release/1.3/rxsec.lef
-else ifeq ($(RELEASE),1.3)
+else ifneq ($(filter 1.3 2.0,$(RELEASE)),)
 override ECO :=
 FLOORPLAN_SCRIPT := flow/rxsec/floorplan.tcl
-export FLOW_SETTINGS := release/1.3/settings.tcl
+export FLOW_SETTINGS := release/$(RELEASE)/settings.tcl
 else
 FLOORPLAN_SCRIPT := flow/floorplan.tcl
 override FLOW_SETTINGS :=
@@ -76,7 +77,7 @@ PATCH := rxsec_early_check
 PATCH_PREFIX := eco_early_check
 PATCH_SCOPE := --scope u_reorder
 ECO_SETTINGS :=
-else ifneq ($(filter 1.0 1.3,$(RELEASE)),)
+else ifneq ($(filter 1.0 1.3 2.0,$(RELEASE)),)
 override ECO :=
 else ifneq ($(RELEASE),)
 $(error RELEASE=$(RELEASE): no such release)
