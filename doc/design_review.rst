@@ -968,14 +968,22 @@ nothing. The findings and what became of them:
      - The frozen notch is 77.76 um high, 44.4% of the height, not the
        requirements' 45% (78.73 um), so the block covers a strip of about
        102 um2 of the MAC memories' corner. (major)
-     - Stands, since the outline is frozen. Release 1.0 snapped the notch's
-       inner corner to the core's 2.16 um lattice (floorplan notes,
-       Outline), which made it 77.76 um high, and release 1.3 keeps release
-       1.2's outline and pins so that integration keeps its LEF (the LEF of
-       release 1.3 is release 1.2's byte for byte). The strip of 0.97 by
-       104.98 um that the block takes from the corner of 104.98 by 78.73 um
-       is listed for integration (integration notes, Release 1.3). Open: a
-       notch of 78.84 um would need a new LEF agreed with the chip floorplan.
+     - Stood in release 1.3, whose outline was frozen: release 1.0 snapped
+       the notch's inner corner to the core's 2.16 um lattice, which made it
+       77.76 um high, and release 1.3 kept release 1.2's outline and pins.
+       Closed in release 2.0 (layout r20-01, recorded run signoff-13). Each
+       notch edge now goes to the first lattice point that leaves the notch at
+       least its share: 104.976 by 78.84 um, 40.00% by 45.06% (floorplan
+       notes, Outline, with the lattices weighed). The 77 register pins on the
+       edge move 1.08 um down with it and keep their x and order, so the LEF
+       is new (integration notes, Changes in release 2.0). The floorplan
+       check now requires at least 40% by 45% and fails on release 1.3's
+       outline; ``scripts/corner_check.py`` holds the LEF's pins and
+       obstructions, the GDS's shapes and the DEF's outline to the corner of
+       104.98 by 78.73 um and fails on release 1.3's LEF (84 shapes in the
+       corner) and outline, on an obstruction and on a GDS box planted in
+       the corner, and, run by hand, on release 1.3's rebuilt GDS (89
+       faults); release 2.0's views pass it.
    * - M6.11
      - Starting utilization is 64.4% against 64%, and the register counts
        and chain lengths of release 1.3 are not stated. (minor)

@@ -30,16 +30,41 @@ With a die height H and a core margin of 2.16 um on every edge, the core's notch
 a multiple of 2.16 um (eight rows, and 45 M4 tracks), so that an SRAM standing on a core
 edge has its pins on track. On that lattice 174.96 um gives 64.0%, and the heights on
 either side 65.9% (172.80 um) and 62.6% (177.12 um), so the die is 174.96 um high and
-262.44 um wide. The notch's inner corner is snapped to the same lattice, which makes it 44.4% of the
-height.
+262.44 um wide. Up to release 1.3 the notch's inner corner was snapped to the nearest
+point of the same lattice, which made it 44.4% of the height (77.76 um), so the block
+took a strip of 0.97 um of the corner that belongs to the MAC controller's memories.
+From release 2.0 each edge of the notch goes to the first lattice point that leaves the
+notch at least its share (the architecture's rule: a lattice rounds the notch outward).
+The vertical edge lies on the site grid at exactly 40% (104.976 um). For the horizontal
+edge three lattices were weighed:
+
+===========================  ==============  ============  ==========================
+Lattice of the notch's       Notch height    Share of the  Core lost against release
+horizontal edge                              height        1.3 (um2)
+===========================  ==============  ============  ==========================
+Eight rows (2.16 um)         79.92 um        45.68%        226.8
+Two rows (0.54 um), taken    78.84 um        45.06%        113.4
+One row (0.27 um)            78.84 um        45.06%        113.4
+===========================  ==============  ============  ==========================
+
+The eight-row lattice exists so that an SRAM standing on a core edge has its pins on
+M4 tracks; no SRAM stands on the notch's horizontal edge (lane 1's key SRAM stands
+against the vertical edge, which does not move), so that reason does not apply here.
+Any whole number of rows keeps the rows under the edge whole, and an even number keeps
+the M1 and M2 rails of the top row under the edge the same supply as before, so the
+two-row lattice is taken; on the one-row lattice the first point past 45% is the same
+78.84 um. The register-port pins on that edge move down with it (Pins below).
 
 =====================  ==========================================
 Figure                 Value
 =====================  ==========================================
-Die                    262.44 x 174.96 um
-Notch                  104.98 x 77.76 um, from (157.46, 97.20)
-Core (L)               35,883 um2
-Utilization            64.0% at the floorplan, 66.7% finished
+Die                    262.44 x 174.96 um (45,916.5 um2)
+Notch                  104.976 x 78.84 um, from (157.464, 96.12),
+                       40.00% x 45.06% (release 1.3: 77.76 um
+                       high, from (157.464, 97.20))
+Core (L)               35,769 um2 (release 1.3: 35,883)
+Utilization            64.8% at the floorplan, 67.3% finished
+                       (release 2.0, r20-01)
 =====================  ==========================================
 
 Rows, cells, the power grid and wires stay out of the notch. The die area is the L
@@ -308,6 +333,45 @@ and +10.4 ps of hold at FF, with 81,375 cells, 67.4% final utilization and 68.6%
 Its worst setup paths are the receive port paths into the scanner's input buffer and
 the scanner's own queue logic. Sign-off's figures of the recorded run are in the
 README.
+
+Release 2.0
+-----------
+
+Release 2.0 is release 1.3's RTL on the outline above, with the notch at 45.06% of the
+height. ``flow/rxsec/`` holds its settings and the floorplan script, which release 1.3
+still builds with its own settings (``release/1.3/settings.tcl``, ``make ...
+RELEASE=1.3``). The floorplan was revisited only where the notch's horizontal edge
+moved (run r20-01, ``runs/r20-layout.rst``):
+
+* SRAMs: none stands on that edge. Lane 1's key SRAM stands against the vertical edge,
+  which keeps its place, and the staging banks, PN SRAM and reorder SRAMs are below the
+  edge by more than their halo. All 13 keep release 1.3's places and orientations.
+* Rows under the edge: the core's notch corner moves from 95.04 to 93.96 um, four rows
+  lower, across the right arm's 105 um. The register guide, which the script
+  hangs from that corner, ends 1.08 um lower; it is still removed before the tree.
+* Register-port pins: the 77 pins of ``reg_req``, ``reg_we``, ``reg_addr``,
+  ``reg_wdata``, ``reg_ack`` and ``reg_rdata`` take release 1.3's LEF shapes moved down
+  with the edge, the same x and layer, so their order along the edge is kept. The script
+  stops if the LEF's notch-edge pins do not all end at one height or any placed pin
+  differs from its expected rectangle.
+* Grid: the straps follow the core, so the ten M9 straps under the notch now end at
+  95.12 um, and no strap reaches the corner. Static drop in sign-off: 1.81% on VDD,
+  1.75% on VSS (run so-r20-01; release 1.3: 1.89%).
+
+The core loses 113.4 um2 and starts at 64.8% (release 1.3: 64.6%), within the floorplan
+check's point around 64%. It cost nothing measurable: global routing of r20-01 had 250
+edges over the adjusted capacity after repair, against 360 for release 1.3 rebuilt, all
+with free tracks, and the flow read +35.8 ps at SS in both.
+
+The flow now reads the SDC behind the tree only once the wires are estimated or
+extracted, as sign-off does (run port-timing-01): the port budgets count from the same
+register in both, the pre-route hold repair no longer pads the receive data, and
+sign-off's setup at SS rose from +22.8 ps to +38.8 ps, past release 1.0's +29.4 ps. The
+worst setup paths are now the scanner's queue logic (``u_scanner.open_words`` into
+``u_scanner.queue`` and ``u_scanner.skid``), the worst hold paths the hold repair's
+10 ps aim on the scan inputs of the replay and drain registers.
+
+Detailed routing leaves the same 154 markers, now at the lowered edge (y 96.12 um).
 
 Derivative rxsec_s32
 --------------------

@@ -5,6 +5,65 @@ Hinnoya-RXSEC is delivered as one flat hard macro, ``rxsec``, for the Wi-Fi 7
 client chipset's receive path. These notes are for the engineers who place it
 at chip level. The ports and registers are in the interface specification.
 
+Changes in release 2.0
+----------------------
+
+Release 2.0 is release 1.3's RTL laid out again on the specification's outline. Up to
+release 1.3 the notch was 77.76 um high, 44.4% of the block's height, so the block took
+a strip of 0.97 by 104.98 um from the corner of 104.98 by 78.73 um that the
+requirements give the MAC controller's memories (design review, M6.10). The LEF
+changes, so this is a new major release for chip integration:
+
+* Outline: the same 262.44 by 174.96 um rectangle (45,916.5 um2) less a notch of
+  104.976 by 78.84 um at the top right, from (157.464, 96.12) um: 40.00% of the width by
+  45.06% of the height. Release 1.3's notch started at (157.464, 97.2). No shape of the
+  block lies in the corner: ``scripts/corner_check.py`` holds the LEF's pins and
+  obstructions, the GDS's shapes on every layer and the DEF's die outline to it, and
+  fails on release 1.3's LEF and outline (and, run by hand, on its rebuilt GDS).
+* Pins: the 77 register-port pins on the notch's horizontal edge (``reg_req``,
+  ``reg_we``, ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``) move 1.08 um down
+  with the edge, from y 96.96 to 97.2 um to y 95.88 to 96.12 um. Each keeps its x, its
+  layer (M5) and its size, so their order along the edge is release 1.3's. Every other
+  signal pin keeps its shape (``scripts/lef_pins.py`` compares the two LEFs pin by pin;
+  the table below is its output). ``reg_clk`` and ``reg_rst_n`` stay on the left edge.
+* LEF: besides the outline comment and those 77 pins, the obstructions on M1 to M7
+  follow the new L (their upper edge over the right arm is 96.12 um), and the ten M9
+  straps of ``VDD`` and ``VSS`` under the notch end at 95.12 um instead of 96.2 um. The
+  cell area in the Liberty models is that of the new L, 37,640.2 um2 (37,753.6).
+* Ports, registers, fields, reset values and function do not change: the RTL and the
+  synthesized netlist are release 1.3's.
+* The layout is new: cells, clock tree and wires. The port budgets now count, in the
+  flow as in sign-off, from the register nearest the clock's mean arrival with the
+  wires' delays in, so the receive data carry fewer hold buffers (72 on the 80 stream
+  input trunks, against 280) and setup at SS is +38.8 ps (release 1.3: +22.8 ps).
+* The clock's mean arrival moves a few ps (Timing at the boundary below): ``clk``
+  308.4 ps at SS (314.0), ``reg_clk`` 130.2 ps (138.9).
+* The timing models are made from the new layout, so every arc changes. The largest
+  change of each group, taken at the new tables' points (``scripts/liberty_compare.py``
+  against release 1.3's models), is:
+
+  =================================  =======  =======  =======
+  Arcs                               SS (ps)  TT (ps)  FF (ps)
+  =================================  =======  =======  =======
+  ``rx_*``                           205.4    142.0    108.5
+  ``pt_*``                           48.7     54.7     62.3
+  ``desc_*``                         230.9    177.0    167.1
+  ``reg_*``, ``reg_clk`` included    131.0    91.2     68.4
+  ``scan_in``, ``scan_out``          407.5    223.3    205.7
+  ``clk``, ``rst_n``, others         14.2     12.9     12.3
+  =================================  =======  =======  =======
+
+  The largest changes are output transitions at the tables' largest loads
+  (``rx_tready``, ``desc_data``, ``scan_out``), where the output drivers differ from
+  release 1.3's. The ``clk`` minimum period at SS is 704.9 ps (704.8 ps in release
+  1.3) and the ``reg_clk`` one 765.3 ps (779.6 ps).
+
+The pins that moved (written by ``python3 scripts/lef_pins.py release/1.3/rxsec.lef
+views/rxsec.lef --rst doc/lef_pins_2.0.rst``; ``make handoff`` runs the same comparison
+on every build):
+
+.. include:: lef_pins_2.0.rst
+
 Changes in release 1.3
 ----------------------
 
@@ -45,16 +104,16 @@ pins. For chip integration:
   largest change of each group, taken at the new tables' points
   (``scripts/liberty_compare.py``), is:
 
-  ==============================  =======  =======  =======
-  Arcs                            SS (ps)  TT (ps)  FF (ps)
-  ==============================  =======  =======  =======
-  ``rx_*``                        123.9    82.3     58.6
-  ``pt_*``                        132.0    65.1     44.7
-  ``desc_*``                      249.6    201.3    200.2
-  ``reg_*``, ``reg_clk`` included 188.6    121.1    81.4
-  ``scan_in``, ``scan_out``       398.5    255.5    294.6
-  ``clk``, ``rst_n``, others      32.4     10.6     9.4
-  ==============================  =======  =======  =======
+  =================================  =======  =======  =======
+  Arcs                               SS (ps)  TT (ps)  FF (ps)
+  =================================  =======  =======  =======
+  ``rx_*``                           123.9    82.3     58.6
+  ``pt_*``                           132.0    65.1     44.7
+  ``desc_*``                         249.6    201.3    200.2
+  ``reg_*``, ``reg_clk`` included    188.6    121.1    81.4
+  ``scan_in``, ``scan_out``          398.5    255.5    294.6
+  ``clk``, ``rst_n``, others         32.4     10.6     9.4
+  =================================  =======  =======  =======
 
   The largest changes are output transitions at the tables' largest loads,
   where the output drivers differ from release 1.2's. A ``scan_out`` port is
@@ -310,21 +369,23 @@ driver no weaker than ``BUFx4_ASAP7_75t_R``, and every output is timed into
 
 Budgets count from the mean arrival of the clock at the block's registers, so
 the chip-level tree should balance ``clk`` and ``reg_clk`` to these arrivals
-(the block's clock insertion delay, release 1.3, run signoff-11):
+(the block's clock insertion delay, release 2.0, run signoff-13):
 
 ===========  =========  =========  =========
 Clock        SS (ps)    TT (ps)    FF (ps)
 ===========  =========  =========  =========
-``clk``      314.0      235.0      190.7
-``reg_clk``  138.9      102.9      83.0
+``clk``      308.4      231.4      188.4
+``reg_clk``  130.2      101.9      86.8
 ===========  =========  =========  =========
 
-Release 1.2's were 317.8, 236.0 and 190.1 ps for ``clk`` and 161.6, 123.5 and
-103.0 ps for ``reg_clk`` (run signoff-05), so the chip's tree must follow the
-new ``reg_clk`` arrival, 23 ps earlier at SS. The registers on port paths lie
-within 11.2 ps of the mean. The block met every budget, with +22.8 ps of setup
-at SS and +10.0 ps of hold at FF over the whole block (signoff-11). The port
-slack at each corner is in the wrapper check's table below.
+Release 1.3's were 314.0, 235.0 and 190.7 ps for ``clk`` and 138.9, 102.9 and
+83.0 ps for ``reg_clk`` (run signoff-11), so the chip's tree must follow the new
+arrivals, 5.6 ps and 8.7 ps earlier at SS. Release 1.2's were 317.8, 236.0 and
+190.1 ps for ``clk`` and 161.6, 123.5 and 103.0 ps for ``reg_clk`` (run
+signoff-05). The registers on port paths lie within 11.5 ps of the mean. The
+block met every budget, with +38.8 ps of setup at SS and +10.0 ps of hold at FF
+over the whole block (signoff-13). The port slack at each corner is in the
+wrapper check's table below.
 
 ``clk`` and ``reg_clk`` are asynchronous in functional mode. Only the register
 handshake and the two resets cross between them, through the block's own
@@ -367,10 +428,10 @@ The block's supply pins are the straps of its top mesh on M8 and M9 (``VDD``
 and ``VSS``). Signals use M1 to M7 only, so the chip can route over the block
 on M8 and above where the mesh leaves room. The static IR drop limit of 3% is
 the block's share. It was judged with a source at every M9 strap, because no
-bump map was given, and read 1.89% in release 1.3 (run signoff-11; 2.40% in
-release 1.2). The chip grid's own drop to those straps adds to that figure, so
+bump map was given, and read 1.81% in release 2.0 (run signoff-13; 1.89% in
+release 1.3, 2.40% in release 1.2). The chip grid's own drop to those straps adds to that figure, so
 the chip must keep its share within the rest of the supply budget. Power in the
-workload was 97.5 mW at TT (97.6 mW in release 1.2).
+workload was 97.5 mW at TT (97.5 mW in release 1.3, 97.6 mW in release 1.2).
 
 Hand-off views
 --------------
@@ -408,6 +469,11 @@ rectangle as taken. The MAC controller's memories in the notch must be placed
 and fixed by hand. ``scripts/lef_check.py`` compares the LEF with the layout
 (size, the obstructions against the die's polygon, every pin's layer and
 shape) and fails on the two bad abstracts in ``tests/cases/handoff/``.
+``scripts/corner_check.py`` holds the LEF, the GDS and the DEF's outline to the
+corner of 40% of the width by 45% of the height, and ``scripts/lef_pins.py``
+holds every signal pin to release 1.3's LEF but the notch-edge pins, which may
+move only together and only in y; both run in ``make handoff`` and fail on
+their bad inputs.
 
 Each timing model is written in a session that holds one corner alone, because
 with several corners loaded the fast model took the slow corner's
@@ -420,10 +486,10 @@ clock port's driver into every arc. They cover the functional mode only, so
 already in the arcs, so the chip should set no derate on the ``rxsec``
 instance. The SRAM delays rest on a typical-only SRAM model, so every figure
 through an SRAM is an estimate, and each file says so. The cell area is that
-of the L, 37,753.6 um2.
+of the L, 37,640.2 um2 (37,753.6 um2 up to release 1.3).
 
 ``rxsec.v`` is the final netlist without fill and tap cells, and
-``rxsec_physical.v`` has the 386,814 fill and tap cells as well. The SPEF
+``rxsec_physical.v`` has the 373,845 fill and tap cells as well. The SPEF
 files are the flow's extraction of the final layout, one per corner. The kit
 has one set of extraction rules, so the three are the same. Each mode's SDC is
 read on the routed block with all three corners loaded and written out again,
@@ -433,15 +499,15 @@ clock, the one nearest the clock's mean arrival.
 Vt mix
 ~~~~~~
 
-From ``build/flow/handoff/vt_mix.rpt`` of release 1.3's final layout (run r13-07;
-logic cells only; leakage from the power analysis at each corner with the block's
-parasitics):
+From ``build/flow/handoff/vt_mix.rpt`` of release 2.0's final layout (run r20-01,
+rebuilt in signoff-13; logic cells only; leakage from the power analysis at each
+corner with the block's parasitics):
 
 ======  ======  ======  =========  ==============  ==============  ==============
 Vt      Cells   Share   Area, um2  Leakage SS, uW  Leakage TT, uW  Leakage FF, uW
 ======  ======  ======  =========  ==============  ==============  ==============
-RVT     55,805  68.6%   9,090.7    94.95           6.96            5.11
-LVT     25,570  31.4%   2,993.0    250.85          25.73           13.95
+RVT     58,464  72.8%   9,411.6    97.91           7.18            5.31
+LVT     21,880  27.2%   2,586.6    220.21          22.59           12.25
 SLVT    0       0.0%    0.0        0.00            0.00            0.00
 SRAMs                              1,675.70        1,675.70        1,675.70
 ======  ======  ======  =========  ==============  ==============  ==============
@@ -449,11 +515,11 @@ SRAMs                              1,675.70        1,675.70        1,675.70
 The limits are met: SLVT at most 35% of cells, RVT at least 35%, and at most
 160,000 cells. No limit bounds leakage or LVT. The SRAMs' leakage is the same
 at every corner because they have a typical view only. As an opportunity, not
-taken, 18,704 LVT cells have at least 74.1 ps of setup slack at SS (10% of the
-period). Put back to RVT they would save about 16 uW at TT, against the block's
-98 mW in the workload, but cells on one path share their slack, so each swap
-must be timed again. The 957 LVT cells of the clock trees are left out.
-Release 1.2 had 18,937 LVT cells (24.2%).
+taken, 15,875 LVT cells have at least 74.1 ps of setup slack at SS (10% of the
+period). Put back to RVT they would save about 14 uW at TT, against the block's
+97 mW in the workload, but cells on one path share their slack, so each swap
+must be timed again. The 963 LVT cells of the clock trees are left out.
+Release 1.3 had 25,570 LVT cells (31.4%), release 1.2 18,937 (24.2%).
 
 Wrapper check
 ~~~~~~~~~~~~~
@@ -464,38 +530,40 @@ that corner (moved by the clock's arrival at sign-off's reference register),
 and compares the result with sign-off's port slack. It fails where a model is
 more than 5 ps optimistic against sign-off, and it fails as it should with the SS
 model in place of the FF one. Slack in ps, worst over the data ports, from the
-views of release 1.3's final layout against the sign-off of the same layout (run
-signoff-11):
+views of release 2.0's final layout against the sign-off of the same layout (run
+signoff-13):
 
 ======  ============  ========  ==========  =======  ==========
 Corner  Check         Sign-off  Flat, own   Model    Model less
                                 reading              sign-off
 ======  ============  ========  ==========  =======  ==========
-SS      input setup   22.8      23.2        23.2     +0.4
-SS      input hold    41.3      43.1        41.0     -0.3
-SS      output setup  122.0     88.5        99.7     -22.3
-SS      output hold   111.9     79.7        87.0     -25.0
-TT      input setup   144.6     142.4       142.7    -1.9
-TT      input hold    21.9      21.8        19.0     -2.9
-TT      output setup  200.3     177.4       185.1    -15.2
-TT      output hold   71.1      46.3        51.6     -19.5
-FF      input setup   197.5     195.6       195.9    -1.5
-FF      input hold    12.3      11.8        9.1      -3.2
-FF      output setup  239.3     227.1       225.1    -14.1
-FF      output hold   47.0      28.3        32.5     -14.5
+SS      input setup   58.0      48.8        48.8     -9.2
+SS      input hold    46.7      45.4        45.7     -1.0
+SS      output setup  95.4      72.5        73.6     -21.8
+SS      output hold   107.5     77.5        84.2     -23.3
+TT      input setup   155.2     152.2       152.4    -2.8
+TT      input hold    24.1      24.1        24.2     +0.1
+TT      output setup  170.5     145.9       154.8    -15.6
+TT      output hold   75.5      53.4        58.3     -17.2
+FF      input setup   208.0     205.6       205.8    -2.2
+FF      input hold    13.6      13.6        13.7     +0.1
+FF      output setup  212.6     194.2       201.0    -11.6
+FF      output hold   53.6      40.0        40.7     -12.9
 ======  ============  ========  ==========  =======  ==========
 
-The inputs agree within 4 ps, the models being slightly pessimistic because a
-numeric budget gets none of the common-path credit between the reference
-register and the capturing one. At the outputs the models read 14 to 25 ps
-less than sign-off. Most of that is how sign-off reads an output budget: it
-takes the reference register's late arrival for setup and its early one for
+The inputs agree within 3 ps at TT and FF, the models being slightly pessimistic
+because a numeric budget gets none of the common-path credit between the
+reference register and the capturing one; at SS the model reads the worst input
+setup 9.2 ps below sign-off (``rx_tvalid`` in the model, ``desc_ready`` in
+sign-off), which was not traced further. At the outputs the models read 12 to
+23 ps less than sign-off. Most of that is how sign-off reads an output budget:
+it takes the reference register's late arrival for setup and its early one for
 hold, which is the optimistic side for a register outside. Against the flat
 block read on the pessimistic side ("Flat, own reading") the models are at most
-11.2 ps optimistic at the outputs (SS output setup). That remainder was not
-traced. Every figure keeps at least 28 ps of margin at the outputs. The worst
-input setup, +22.8 ps at SS, is the receive data into the scanner's input
-buffer. Release 1.2's models gave the same picture.
+8.9 ps optimistic at the outputs (TT output setup); that remainder was not
+traced. Every figure keeps at least 13 ps of margin.
+Release 1.3's models gave the same picture, with its worst input setup, +22.8 ps
+at SS, on the receive data into the scanner's input buffer.
 
 Derivative rxsec_s32
 --------------------
@@ -564,7 +632,7 @@ Open and weak points
 * The router marks each register pin on the notch edge, because it checks
   the pins against obstructions that its database lays over the notch.
   Sign-off's routing and DRC checks find nothing there (runs notch-01 and
-  notch-02).
+  notch-02, and r20-01 on release 2.0's lowered edge).
 * The SRAM views are typical-only, derated by 10%, so every path through an
   SRAM, in the block and in the models, is an estimate.
 * With CCMP-128 MPDUs of 11,454 bytes one lane of ``rxsec`` waits for words

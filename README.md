@@ -9,7 +9,7 @@ and descriptors to the RX DMA. It is one flat ASAP7 macro, `rxsec`, closed at
 
 ![Final placement of rxsec with the cells coloured by unit and no wires](doc/units.png)
 
-The picture (`make unit-picture`, from the final DEF of release 1.3, layout r13-07)
+The picture (`make unit-picture`, from the final DEF of release 2.0, layout r20-01)
 shows the L-shaped block
 with the notch at the top right. Lane 0 is light blue and lane 1 dark blue,
 each beside its key SRAM at the top edge. The eight staging banks (dark green)
@@ -21,18 +21,23 @@ port buffers.
 
 The block has two crypto lanes (`LANES` = 2, set from the first synthesis by
 the plan's cell-count rule, see `runs/synth-01-lanes.rst`) and 13 SRAMs. The
-layout is 262.44 by 174.96 um with a 104.98 by 77.76 um notch.
+layout is 262.44 by 174.96 um with a notch of 104.976 by 78.84 um at the top right
+(40.00% of the width by 45.06% of the height; up to release 1.3, 77.76 um high).
 
 Release 1.1 adds an early replay check to the reorder stage, as a functional
 ECO on release 1.0's routed layout, and release 1.2 the MLD addresses of the
 AAD and nonce, as a functional ECO on release 1.1's. Release 1.3 starts an MPDU
 in staging before all of it fits, so that 11,454-byte MPDUs reach the three
 links' peak, and is laid out again from synthesis on release 1.2's outline and
-pins (see the release sections below).
+pins. Release 2.0 is release 1.3's RTL laid out on the requirements' outline, with
+the notch at 45% of the height and a new LEF (see the release sections below).
 
 ## Targets and results
 
-Release 1.3's figures are from the recorded run signoff-11, `make signoff`
+Release 2.0's figures are from the recorded run signoff-13, `make signoff` from
+a clean checkout of commit d7ef578, which gave SIGNOFF PASS
+(`runs/signoff-13.rst`), followed by the project's own scripts in the same make
+call. Release 1.3's figures are from the recorded run signoff-11, `make signoff`
 from a clean checkout of commit 6807d1a, which gave SIGNOFF PASS
 (`runs/signoff-11.rst`), followed by the project's own scripts in the same make
 call, and equal to those of its release run signoff-12 (clean checkout of
@@ -44,28 +49,29 @@ signoff-04. The last column is the derivative `rxsec_s32`'s, from its recorded
 run signoff-s32-01 (commit 11dc339, see below), equal to those of its release
 run signoff-s32-02, with its own limits where they differ. Records are in `runs/`.
 
-| Target | Limit | Release 1.3 | Release 1.2 | Release 1.1 | Release 1.0 | rxsec_s32 |
-|---|---|---|---|---|---|---|
-| Setup at SS, 5% OCV, 22 ps uncertainty | 0 ps or better | +22.8 ps | +7.4 ps | +25.2 ps | +29.4 ps | +30.4 ps |
-| Hold at FF / SS, 8 ps uncertainty | 0 ps or better | +10.0 / +30.2 ps | +9.3 / +29.6 ps | +8.1 / +29.6 ps | +8.0 / +29.6 ps | +11.0 / +32.9 ps |
-| Scan shift mode, setup at SS / hold at FF | 0 ps or better | +490.5 / +10.0 ps | +368.1 / +9.3 ps | +368.1 / +8.1 ps | +368.1 / +8.0 ps | +496.1 / +11.0 ps |
-| Port budgets (330 ps in, 370 ps out, 2.0 ns register port) | met | met, port registers 11.2 ps from the mean | met, port registers 23.8 ps from the mean | met, 21.8 ps | met, 21.7 ps | met, 30.7 ps |
-| Die area of the bounding rectangle | at most 45,917 um2 | 45,916.5 um2 | 45,916.5 um2 | 45,916.5 um2 | 45,916.5 um2 | 57,953.8 um2 (goal at most 57,954) |
-| Starting utilization on the L | 64% | 64.6% (67.4% routed) | 64.0% (67.0% routed) | 64.0% (66.5% routed) | 64.0% (66.4% routed) | 64.5% (66.9% routed) |
-| Static IR drop | 3% | 1.89% (13.2 mV) | 2.40% (16.8 mV) | 2.37% (16.6 mV) | 2.37% (16.6 mV) | 1.74% (12.2 mV) |
-| SLVT share / RVT share | at most 35% / at least 35% | 0% / 68.6% (LVT 31.4%) | 0% / 75.5% (LVT 24.5%) | 0% / 75.8% (LVT 24.2%) | 0% / 75.8% | 0% / 70.5% (LVT 29.5%) |
-| CCMP-128 tail, last block to MIC verdict | 25 cycles | 23 cycles (27 with an install's four key copy writes in the window) | 23 cycles | 23 cycles | 23 cycles | 23 cycles |
-| Sustained CCMP-128 throughput a lane | 750 bytes per 1,000 cycles | 768 | 768 | 768 | 768 | 769 |
-| Signals | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 |
-| DRC, LVS, routing | no marker | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 |
-| Clock-pin slew at TT (sign-off's limit) | 60 ps | 31.6 ps | 49.6 ps | 46.6 ps | 46.6 ps | 32.0 ps |
-| Coverage, lines / branches (design's bench) | 90% / 90% | 98.9% / 98.9% | 98.9% / 98.8% | 98.9% / 98.6% | 98.9% / 98.6% | 98.9% / 98.9% |
-| Mutants caught by the design's bench, all / control logic | 26 of 30 / 14 of 20 | 29 / 18 (own bench alone 28 / 18) | 28 / 19 (second draw 28 / 20; third draw 26 / 14, 28 / 15 with later tests) | 28 / 19 (second draw 24 / 19, 27 / 19 with later tests) | 28 / 19 | 26 / 18 (28 / 20 with later tests) |
-| Scan chains | balanced, all registers | 16 of 867 or 868 flops, every register | 16 of 867 or 868 flops, every register | 16 of 852 or 853; 5 ECO registers off the chains | 16 of 852 or 853 | 16 of 905 or 906 flops, every register |
-| ECO: base cells moved / removed / resized, cells added | goals of each release | (laid out from synthesis) | 2 / 0 / 5 (release 1.1's five registers made scan flops), 1,453 of at most 1,527 | 0 / 0 / 0, 128 of at most 200 | | (laid out from synthesis) |
-| Placed cells (plan: about 80,000) | | 81,375 with 13 SRAMs | 79,707 with 13 SRAMs | 78,254 | 78,126 | 85,061 with 21 SRAMs (limit 170,000) |
-| Power in the workload at TT | | 97.5 mW | 97.6 mW | 96.9 mW | 96.9 mW | 120.7 mW |
-| CCMP-128 with 11,454-byte MPDUs, three links | at least 1,067 bytes per 1,000 cycles (release 1.3, rxsec_s32) | 1,387 | 795 | 795 | 795 | 1,591 |
+| Target | Limit | Release 2.0 | Release 1.3 | Release 1.2 | Release 1.1 | Release 1.0 | rxsec_s32 |
+|---|---|---|---|---|---|---|---|
+| Setup at SS, 5% OCV, 22 ps uncertainty | 0 ps or better | +38.8 ps | +22.8 ps | +7.4 ps | +25.2 ps | +29.4 ps | +30.4 ps |
+| Hold at FF / SS, 8 ps uncertainty | 0 ps or better | +10.0 / +30.9 ps | +10.0 / +30.2 ps | +9.3 / +29.6 ps | +8.1 / +29.6 ps | +8.0 / +29.6 ps | +11.0 / +32.9 ps |
+| Scan shift mode, setup at SS / hold at FF | 0 ps or better | +435.0 / +10.0 ps | +490.5 / +10.0 ps | +368.1 / +9.3 ps | +368.1 / +8.1 ps | +368.1 / +8.0 ps | +496.1 / +11.0 ps |
+| Port budgets (330 ps in, 370 ps out, 2.0 ns register port) | met | met, port registers 11.5 ps from the mean | met, port registers 11.2 ps from the mean | met, port registers 23.8 ps from the mean | met, 21.8 ps | met, 21.7 ps | met, 30.7 ps |
+| Die area of the bounding rectangle | at most 45,917 um2 | 45,916.5 um2 | 45,916.5 um2 | 45,916.5 um2 | 45,916.5 um2 | 45,916.5 um2 | 57,953.8 um2 (goal at most 57,954) |
+| Notch at the top right, width x height | at least 40% x 45% of the rectangle | 104.976 x 78.84 um (40.00% x 45.06%) | 104.976 x 77.76 um (40.00% x 44.44%) | 104.976 x 77.76 um | 104.976 x 77.76 um | 104.976 x 77.76 um | 117.936 x 88.56 um (40.00% x 45.05%) |
+| Starting utilization on the L | 64% | 64.8% (67.3% routed) | 64.6% (67.4% routed) | 64.0% (67.0% routed) | 64.0% (66.5% routed) | 64.0% (66.4% routed) | 64.5% (66.9% routed) |
+| Static IR drop | 3% | 1.81% (12.7 mV) | 1.89% (13.2 mV) | 2.40% (16.8 mV) | 2.37% (16.6 mV) | 2.37% (16.6 mV) | 1.74% (12.2 mV) |
+| SLVT share / RVT share | at most 35% / at least 35% | 0% / 72.8% (LVT 27.2%) | 0% / 68.6% (LVT 31.4%) | 0% / 75.5% (LVT 24.5%) | 0% / 75.8% (LVT 24.2%) | 0% / 75.8% | 0% / 70.5% (LVT 29.5%) |
+| CCMP-128 tail, last block to MIC verdict | 25 cycles | 23 cycles (27 with an install's four key copy writes in the window) | 23 cycles (27 with an install's four key copy writes in the window) | 23 cycles | 23 cycles | 23 cycles | 23 cycles |
+| Sustained CCMP-128 throughput a lane | 750 bytes per 1,000 cycles | 768 | 768 | 768 | 768 | 768 | 769 |
+| Signals | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 |
+| DRC, LVS, routing | no marker | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 |
+| Clock-pin slew at TT (sign-off's limit) | 60 ps | 31.8 ps | 31.6 ps | 49.6 ps | 46.6 ps | 46.6 ps | 32.0 ps |
+| Coverage, lines / branches (design's bench) | 90% / 90% | 98.9% / 98.9% | 98.9% / 98.9% | 98.9% / 98.8% | 98.9% / 98.6% | 98.9% / 98.6% | 98.9% / 98.9% |
+| Mutants caught by the design's bench, all / control logic | 26 of 30 / 14 of 20 | 29 / 18 (own bench alone 28 / 18) | 29 / 18 (own bench alone 28 / 18) | 28 / 19 (second draw 28 / 20; third draw 26 / 14, 28 / 15 with later tests) | 28 / 19 (second draw 24 / 19, 27 / 19 with later tests) | 28 / 19 | 26 / 18 (28 / 20 with later tests) |
+| Scan chains | balanced, all registers | 16 of 867 or 868 flops, every register | 16 of 867 or 868 flops, every register | 16 of 867 or 868 flops, every register | 16 of 852 or 853; 5 ECO registers off the chains | 16 of 852 or 853 | 16 of 905 or 906 flops, every register |
+| ECO: base cells moved / removed / resized, cells added | goals of each release | (laid out from synthesis) | (laid out from synthesis) | 2 / 0 / 5 (release 1.1's five registers made scan flops), 1,453 of at most 1,527 | 0 / 0 / 0, 128 of at most 200 | | (laid out from synthesis) |
+| Placed cells (plan: about 80,000) | | 80,344 with 13 SRAMs | 81,375 with 13 SRAMs | 79,707 with 13 SRAMs | 78,254 | 78,126 | 85,061 with 21 SRAMs (limit 170,000) |
+| Power in the workload at TT | | 97.5 mW | 97.5 mW | 97.6 mW | 96.9 mW | 96.9 mW | 120.7 mW |
+| CCMP-128 with 11,454-byte MPDUs, three links | at least 1,067 bytes per 1,000 cycles (release 1.3, rxsec_s32) | 1,387 | 1,387 | 795 | 795 | 795 | 1,591 |
 
 ## Release 1.0
 
@@ -255,6 +261,75 @@ released netlist (`make check-release-synth VARIANT=s32`, in CI), and `make sign
 also rebuilds its released layout and holds it to its digests (`release/rxsec_s32`).
 Release 1.3's RTL and layout digests are kept in `release/1.3`.
 
+## Release 2.0
+
+Release 2.0 gives the block the requirements' outline. Up to release 1.3 the notch was
+77.76 um high, 44.4% of the height, so the block took a strip of 0.97 by 104.98 um from
+the corner that belongs to the MAC controller's memories (design review, M6.10). The
+RTL is release 1.3's and the function does not change; the LEF does, so this is a new
+major release for chip integration.
+
+The outline. The rectangle stays 262.44 by 174.96 um (the locked die-area goal). Each
+edge of the notch now goes to the first lattice point that leaves it at least its
+share, the horizontal one on a lattice of two rows: the notch is 104.976 by 78.84 um,
+40.00% by 45.06% (floorplan notes, Outline, where three lattices are weighed). The core
+loses 113.4 um2 and the floorplan starts at 64.8% on the L against 64% (release 1.3:
+64.6%). No shape of the block lies in the corner: the floorplan check now requires at
+least 40% by 45%, and `scripts/corner_check.py`, run by `make handoff`, holds the LEF's
+pins and obstructions, the GDS's shapes on every layer and the DEF's outline to the
+corner. Its bad inputs (`flow/handoff/corner_bad_inputs.sh`) are release 1.3's LEF and
+outline, an obstruction and a GDS box planted in the corner; run by hand on release
+1.3's rebuilt GDS it found 89 faults there.
+
+The pins. The 77 register-port pins on the notch's horizontal edge move 1.08 um down
+with it and keep their x, layer and size, so their order along the edge is kept; every
+other signal pin keeps release 1.3's shape. `scripts/lef_pins.py` compares the two LEFs
+pin by pin and fails on any other change; the integration notes list every moved pin
+(Changes in release 2.0). Sign-off's frozen check holds the ports and the pin order to
+the rebuilt release 1.3. It does not hold the outline and the pin shapes, which change,
+and it excepts three notch-edge pins that it sorts to the right side of the rectangle
+once the edge is lower, though they keep their x and order (the reason is in
+`signoff/rxsec.toml`). Cells, clock tree and wires are a new layout.
+
+The layout and its port timing. Layout r20-01 is release 1.3's floorplan on the new
+outline (`runs/r20-layout.rst`): no SRAM stands on the moved edge, the register guide
+and the rows under the edge end 1.08 um lower, and the ten M9 straps under the notch
+end at 95.12 um. Global routing had fewer crowded edges than release 1.3 (250 against
+360 over the adjusted capacity). Before repair, the flow's port timing was made to
+agree with sign-off's (run port-timing-01): the SDC counts every port budget from the
+register nearest the clock's mean arrival and picks it when it is read, and the flow
+read it before any parasitics, so it counted from a register whose arrival with wires
+was about 13 ps early. On release 1.3's layout the flow read the port paths 11.8 ps
+better in setup and 12.7 ps worse in hold than sign-off on average, and its hold repair
+had put up to seven buffers on a receive data trunk. The flow now reads the SDC once
+the wires are estimated or extracted, as sign-off does: the differences fall to -3.0
+and -0.5 ps, the stream input trunks carry 72 hold buffers instead of 280, and sign-off
+reads +38.8 ps of setup at SS, past release 1.0's +29.4 ps (release 1.3: +22.8 ps).
+
+The recorded run signoff-13 was `make signoff` from a clean checkout of commit
+d7ef578 with an empty build folder and an empty HOME, and gave **SIGNOFF PASS** (29
+checks passed, frozen, the goals and the kept views among them), with releases 1.2
+and 1.3 rebuilt byte for byte beside the layout and the project's own scripts after
+sign-off, the corner check and the pin comparison among them (`runs/signoff-13.rst`,
+108.5 minutes in all). Its figures are in the targets table's first column, with the
+five worst paths of each mode and what limits them in the run record: setup binds on
+the scanner's queue logic at +38.8 ps, hold on scan-chain hops at the hold repair's
+10 ps aim. The release run at the release bars is made from a clean checkout of
+the commit that adds this record and these documents.
+
+Releases that stay buildable. `make check-release` rebuilds releases 1.2 and 1.3 from
+their own sources (`release/1.2`, `release/1.3`, with `RELEASE=1.2` or `1.3`) in folders
+of their own and holds their final DEF and netlist to their digests; `make signoff`
+runs both beside release 2.0's layout, four threads each, before sign-off, and its own
+checks rebuild `rxsec_s32`'s released layout (`make check-release VARIANT=s32`). CI
+runs only the derivative's synthesis against its released netlist (`make
+check-release-synth VARIANT=s32`), for its time. In signoff-13 release 2.0's layout
+took 6 minutes from synthesis to GDS, the rebuilds of releases 1.2 and 1.3 about 9
+minutes each beside it, and the derivative's layout 6.5 minutes in the own scripts. CI
+took 32 minutes on a clean checkout of 516ac4b beside that run (Building and testing).
+Release 2.0's RTL, settings and layout digests are kept in `release/2.0` (`make
+RELEASE=2.0 final`).
+
 ## Derivative rxsec_s32
 
 `rxsec_s32` is `rxsec` with 32 KB of staging in sixteen 256x64 banks, for the
@@ -319,16 +394,18 @@ Closed:
 - The layout through GDS, signed off in both modes: release 1.0 in signoff-03
   and signoff-04, release 1.1 in signoff-05 and at the release bars in
   signoff-06, release 1.2 in signoff-07 and signoff-08, release 1.3 in
-  signoff-11 and at the release bars in signoff-12, each with the project's own
+  signoff-11 and at the release bars in signoff-12, release 2.0 in signoff-13
+  and at the release bars in signoff-14, each with the project's own
   scripts passing in the same make
   call (floorplan and layout checks, equivalence, Vt mix, tail, scan shift
   through 16 chains, four-state reset check, the timing models in a wrapper,
-  and from release 1.3 the rebuilds of release 1.2 and of the derivative's
-  release).
+  from release 1.3 the rebuilds of release 1.2 and of the derivative's
+  release, and from release 2.0 that of release 1.3 and the corner check).
 - The hand-off views: `make handoff` builds the GDS, the LEF abstract, Liberty
   at SS, TT and FF, the netlists, the SPEF, the SDC of each mode and the Vt-mix
   report. The LEF and Liberty are kept in `views/`, and sign-off holds them
-  equal to a fresh build. Release 1.3's LEF is release 1.2's byte for byte.
+  equal to a fresh build. Release 1.3's LEF is release 1.2's byte for byte;
+  release 2.0's differs from it only at the notch (integration notes).
 - The derivative `rxsec_s32`: the RTL with sixteen staging banks and its
   allocation rule, its bench, its layout through GDS signed off in
   signoff-s32-01 and at the release bars in signoff-s32-02 with the own
@@ -338,21 +415,21 @@ Closed:
 
 Open:
 
-- Release 1.3's setup at SS is +22.8 ps, short of release 1.0's +29.4 ps. It
-  binds on the receive data into the scanner's input buffer, whose paths carry
-  up to six hold buffers from the repair before routing while sign-off reads +57
-  to +59 ps of hold there; taking part of that padding back was not tried. The
-  flow's own final timing reads those paths 13 ps better than sign-off.
 - The router's own check counts 154 markers where the register pins meet the
   notch edge, because it checks them against obstructions that its database
   lays over the notch. Sign-off's routing and DRC checks find none, and the
   smallest case (`make notch-case`, `runs/notch-pins.rst`) shows the cause;
-  release 1.3's layout shows the same 154. The row `layout:router_notch` of
+  release 1.3's layout shows the same 154, and so does release 2.0's on the
+  lowered edge (run r20-01). The row `layout:router_notch` of
   `signoff/pending` holds it for the project's own layout check.
-- The frozen notch is 77.76 um high, 44.4% of the block's height rather than
-  the requirements' 45%, so the block takes a strip of 0.97 by 104.98 um from
-  the MAC memories' corner (design review, M6.10). Rounding it up needs a new
-  LEF agreed with the chip floorplan.
+- Sign-off's frozen check sorts each pin to the nearest side of the bounding
+  rectangle, so three of release 2.0's notch-edge pins (`reg_rdata[5]` to
+  `reg_rdata[7]`) count as moved to the right side although they keep their x
+  and order; they are excepted in `signoff/rxsec.toml`, and `scripts/lef_pins.py`
+  holds every pin instead. The flow's port timing still differs from
+  sign-off's by up to 13 ps on single paths (3 ps on average, on the
+  pessimistic side), because sign-off picks its reference register per corner
+  (run port-timing-01).
 - Key copy writes of an install lengthen a CCMP-128 tail by a cycle each, up
   to 27 cycles. Holding them off while a lane finishes its last block was not
   done (M6.5). The tail monitor counts writes rather than the lane's stalls,
@@ -419,13 +496,15 @@ through GDS with its router, timing and layout checks, the early sign-off on
 the placed design, the floorplan check, the equivalence check of the last
 netlist against the RTL, the Vt mix, the scan shift through every chain, the
 hand-off views with sign-off's check that they equal the kept ones, the LEF
-check on its bad inputs, the throughput runs, the notch case and the own checks
-on their bad inputs, then the derivative's design description and bench in
-sign-off and its synthesis against its released netlist. Release 1.2's rebuild
-and the derivative's layout are left to `make signoff`. The checks run in two
+check, the pin comparison with release 1.3's LEF and the corner check on their
+bad inputs, the throughput runs, the notch case and the own checks on their bad
+inputs, then the derivative's design description and bench in sign-off and its
+synthesis against its released netlist. The rebuilds of releases 1.2 and 1.3
+and of the derivative's layout are left to `make signoff`. The checks run in two
 groups side by side on four threads each, function and layout, and each group's
 output is printed whole when it ends. From an empty build folder with an empty
-HOME it took 29 minutes on this machine alone (clean checkout of f395a79,
+HOME it took 32 minutes beside release 2.0's recorded run (clean checkout of
+516ac4b, passed), 29 minutes alone for release 1.3 (clean checkout of f395a79,
 passed) and 37 beside release 1.3's release run, against 60 minutes for the same
 checks one after the other beside the same run (clean checkout of 41d5bc3). The
 aim is 30 minutes.
@@ -433,15 +512,15 @@ aim is 30 minutes.
 Other targets:
 
 | Target | What it does |
-|---|---|
+|---|---| --- |
 | `make final`, `make gds` | `rxsec` from synthesis to the final layout and its stream, in `build/flow` |
 | `make place` (and `synth`, `floorplan`, `pdn`, `cts`, `route`) | the flow up to that stage, in `build/flow` |
 | `make grt` | the flow up to global routing with its timing repair, saved before detailed routing |
-| `make ... RELEASE=1.2` (or `1.1`, `1.0`) | that release from its own sources in `release/`, release 1.0 from synthesis and each later one as its functional ECO on the one before, checked against each base's digests |
-| `make check-release` | release 1.2 rebuilt in `build/flow/release-1.2` and held to its digests; with `VARIANT=s32`, the derivative's synthesis and layout held to its release's digests (`check-release-synth` for the synthesis alone) |
+| `make ... RELEASE=2.0` (or `1.3`, `1.2`, `1.1`, `1.0`) | that release from its own sources in `release/`: releases 1.3 and 2.0 from synthesis with their own settings, release 1.0 from synthesis and releases 1.1 and 1.2 each as its functional ECO on the one before, checked against each base's digests |
+| `make check-release` | releases 1.2 and 1.3 rebuilt in `build/flow/release-1.2` and `release-1.3` and held to their digests (`check-release-1.2`, `check-release-1.3` for one); with `VARIANT=s32`, the derivative's synthesis and layout held to its release's digests (`check-release-synth` for the synthesis alone) |
 | `make ... VARIANT=s32` | the same targets for the derivative `rxsec_s32` (sixteen staging banks), from synthesis in `build/s32`, with `signoff/rxsec_s32.toml`; `early` runs sign-off's early checks on its placed design, and `handoff-views` copies its views into `views/rxsec_s32/` |
-| `make signoff` | rebuilds everything to GDS, builds the hand-off views, runs the whole sign-off and then the project's own scripts (`SIGNOFF_FLAGS=--release` applies the release bars in place of writing the record) |
-| `make handoff`, `make handoff-check`, `make handoff-views` | the hand-off views; their check against a sign-off run; the copy of the LEF and Liberty into `views/` |
+| `make signoff` | rebuilds everything to GDS beside the rebuilds of releases 1.2 and 1.3, builds the hand-off views, runs the whole sign-off and then the project's own scripts (`SIGNOFF_FLAGS=--release` applies the release bars in place of writing the record) |
+| `make handoff`, `make handoff-check`, `make handoff-views` | the hand-off views with the LEF check, the pin comparison with release 1.3's LEF and the corner check; their check against a sign-off run and the bad inputs; the copy of the LEF and Liberty into `views/` |
 | `make unit-picture` | the picture above |
 | `make notch-case` | the router-marker case at the notch edge |
 | `make model` | the two protocol models (outside CI; installs `rumur`) |
@@ -455,14 +534,15 @@ reruns when the content of its inputs changes.
 The project needs the sign-off command `signoff`, which judges every check of
 the block, together with the synthesis, place-and-route, simulation and
 equivalence tools listed with their versions in [tools/README.rst](tools/README.rst),
-and the open tools Verilator, Python 3 with pytest and the `cryptography`
-package (`tests/requirements.txt`), OpenROAD (timing of the wrapper check and
-pictures), KLayout (GDS) and rumur (protocol models).
+and the open tools Verilator, Python 3 with pytest, the `cryptography`
+package and KLayout's module (`tests/requirements.txt`; the corner check reads
+the GDS with it), OpenROAD (timing of the wrapper check and pictures), KLayout
+(GDS) and rumur (protocol models).
 
 ## Documents
 
 | Document | Contents |
-|---|---|
+|---|---| --- |
 | [doc/specification.rst](doc/specification.rst) | the plan: units, their interfaces, the lane schedule, throughput, reorder and replay, key install, resets |
 | [doc/interface.rst](doc/interface.rst) | ports, streams, descriptor, registers and resets, as seen from outside |
 | [doc/floorplan.rst](doc/floorplan.rst) | outline, macro and pin placement, power grid and clock structure |
