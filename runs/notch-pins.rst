@@ -63,7 +63,7 @@ them on the edge removes them. Not checked: the redrawn obstructions in the whol
 (pin placement, the grid, global routing and later stages), and the connection to the
 pins from a parent that abuts the notch.
 
-Run notch-03 (``make notch-case`` with laypnr 0.25.0, the same version, on release 1.1's
+Run notch-03 (``make notch-case`` with the router at version 0.25.0, the same version, on release 1.1's
 tree) tried the case again after the sign-off tool's notes asked for every tool item to
 be retried. It gave the same markers case by case, and the functional ECO's detailed
 route of the block reported the same 154 (DRT-9950). The row stays.
@@ -76,9 +76,19 @@ the redrawn L and the rectangle none, and the release 1.2 ECO's detailed route o
 block again reported 154. The row stays.
 
 notch-05 (release 1.3, ``make notch-case`` inside the CI run of a clean checkout of the
-tree of 5f87a21, laypnr 0.25.0 again) tried the case once more when the sign-off tool's
+tree of 5f87a21, the router at 0.25.0 again) tried the case once more when the sign-off tool's
 notes asked for every tool item to be retried. The L die gave the same markers case by
 case (two on an M5 pin at the notch edge, two on a pin twice as long, one on a wide pin,
 one with a 0.024 um pull-back, none with 0.072 um, two on M7), the redrawn L and the
 rectangle none, and the detailed route of release 1.3's layout in the same CI run again
 left 154. The row stays.
+
+notch-06 (release 2.0) tried the markers on the new edge. Layout r20-01 lowers the
+notch's horizontal edge by 1.08 um to y 96.12 um and moves the 77 register pins with it;
+its detailed route left 154 markers, 77 end-of-line and 77 shorts on M5, one pair at each
+moved pin against the notch's obstruction, and none elsewhere (run r20-01), and the
+recorded run signoff-13's layout is the same. ``make notch-case`` inside the CI run of a
+clean checkout of 516ac4b gave the same markers case by case as notch-05 (two on an M5
+pin at the notch edge, two on a pin twice as long, one on a wide pin, one with a 0.024 um
+pull-back, none with 0.072 um, two on M7; the redrawn L and the rectangle none). The row
+stays, with the new edge in its text.
