@@ -84,3 +84,4 @@ r20-01,rxsec 2.0: release 1.3's RTL on the outline with a 78.84 um notch; SDC re
 so-r20-01,sign-off's timing and layout groups on r20-01 (--only timing and --only layout; passed),38.8,0,10.0,,,,,80344,r20-layout.rst
 signoff-13,rxsec 2.0 sign-off from a clean checkout of d7ef578 (PASS; recorded; layout r20-01),38.8,0,10.0,0,0,11998.2,67.3,80344,signoff-13.rst
 notch-06,notch case and router markers on release 2.0's lowered edge (same markers),,,,,154,,,,notch-pins.rst
+signoff-14,rxsec 2.0 release run from a clean checkout of 5ca5ae2 (PASS at the release bars; record 29 of 29; layout r20-01),38.8,0,10.0,0,0,11998.2,67.3,80344,signoff-14.rst

@@ -37,7 +37,8 @@ the notch at 45% of the height and a new LEF (see the release sections below).
 Release 2.0's figures are from the recorded run signoff-13, `make signoff` from
 a clean checkout of commit d7ef578, which gave SIGNOFF PASS
 (`runs/signoff-13.rst`), followed by the project's own scripts in the same make
-call. Release 1.3's figures are from the recorded run signoff-11, `make signoff`
+call, and equal to those of its release run signoff-14 (clean checkout of
+5ca5ae2, which adds the record). Release 1.3's figures are from the recorded run signoff-11, `make signoff`
 from a clean checkout of commit 6807d1a, which gave SIGNOFF PASS
 (`runs/signoff-11.rst`), followed by the project's own scripts in the same make
 call, and equal to those of its release run signoff-12 (clean checkout of
@@ -314,8 +315,14 @@ sign-off, the corner check and the pin comparison among them (`runs/signoff-13.r
 108.5 minutes in all). Its figures are in the targets table's first column, with the
 five worst paths of each mode and what limits them in the run record: setup binds on
 the scanner's queue logic at +38.8 ps, hold on scan-chain hops at the hold repair's
-10 ps aim. The release run at the release bars is made from a clean checkout of
-the commit that adds this record and these documents.
+10 ps aim. The release run signoff-14 was `make signoff SIGNOFF_FLAGS=--release`
+from a clean checkout of commit 5ca5ae2, which adds signoff-13's record and the
+release documents to d7ef578, with an empty build folder and HOME. It gave
+**SIGNOFF PASS** at the release bars (30 checks passed, the record's 29 figures
+equal to signoff-13's; mutants by the design's own bench 28 of 30 and 18 of 20),
+built the same final DEF and netlist, and the own scripts passed in the same make
+call (`runs/signoff-14.rst`, 101 minutes). The commits after 5ca5ae2 change run
+records and documents, not what is built.
 
 Releases that stay buildable. `make check-release` rebuilds releases 1.2 and 1.3 from
 their own sources (`release/1.2`, `release/1.3`, with `RELEASE=1.2` or `1.3`) in folders
