@@ -480,8 +480,8 @@ Open:
   derivative would need a new record.
 - IR drop is fed at every M9 strap of the block's mesh, since no chip-level
   bump positions were given. The SRAM views are typical-only, derated.
-- Mutant survivors of release 1.3 (signoff-11): 19 (the second reorder SRAM's
-  write enable), 92 (lane 1's GHASH input count at reset, reloaded by every job
+- Mutant survivors of releases 1.3 and 2.0, whose RTL is the same (signoff-11,
+  signoff-13): 19 (the second reorder SRAM's write enable), 92 (lane 1's GHASH input count at reset, reloaded by every job
   before it is read) and 101 (bit 329 of the MPDU table), measured or argued in
   `runs/mutants-r13-01.rst`.
 - The third mutant draw of release 1.2 (`--seed 3`, `runs/signoff-08.rst`)
