@@ -42,6 +42,11 @@ override ECO :=
 FLOORPLAN_SCRIPT := flow/s32/floorplan.tcl
 export FLOW_SETTINGS := flow/s32/settings.tcl
 HANDOFF_VIEWS_DIR := views/rxsec_s32
+# The derivative's first release, RELEASE=1.0, from its own copy of the RTL
+ifneq ($(filter-out 1.0,$(RELEASE)),)
+$(error VARIANT=s32 RELEASE=$(RELEASE): no such release)
+endif
+RELEASE_SOURCES := release/rxsec_s32
 else
 $(error VARIANT=$(VARIANT): no such derivative)
 endif
@@ -50,7 +55,8 @@ SETTINGS_FILES := flow/settings.tcl $(FLOW_SETTINGS)
 export BUILD_DIR := $(BUILD)
 export FLOW_HOME
 export DESIGN DESIGN_JSON
-export RTL_FILES := $(if $(RELEASE),$(shell cat release/$(RELEASE)/files),\
+RELEASE_SOURCES ?= release/$(RELEASE)
+export RTL_FILES := $(if $(RELEASE),$(shell cat $(RELEASE_SOURCES)/files),\
   $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))'))
 
 # Releases 1.0 to 1.2 are built in layers, each from the one before it:
@@ -214,20 +220,23 @@ check-layout: $(BUILD)/final.odb
 equivalence: $(BUILD)/final.odb
 	$(equivalence) 2>&1 | tee $(BUILD)/logs/equivalence.log
 
-# Released layouts rebuilt byte for byte: releases 1.2 and 1.3 from their own sources,
-# each in a folder of its own, and rxsec_s32's release from the current RTL, whose
-# synthesis must give its released netlist. Each rebuild runs its stages one at a time.
+# Released layouts rebuilt byte for byte from their own sources, each in a folder of its
+# own: releases 1.2, 1.3 and 2.0 of rxsec, and release 1.0 of rxsec_s32, whose synthesis
+# must also give its released netlist. Each rebuild runs its stages one at a time.
 ifeq ($(VARIANT),)
 $(BUILD)/release-%/final.odb: FORCE
 	$(MAKE) -j 1 final BUILD=$(BUILD)/release-$* RELEASE=$*
 check-release-%: $(BUILD)/release-%/final.odb
 	cd $(BUILD)/release-$* && sha256sum --check --strict $(CURDIR)/release/$*/layout.sha256
-check-release: check-release-1.2 check-release-1.3
+check-release: check-release-1.2 check-release-1.3 check-release-2.0
 else
-check-release-synth: $(BUILD)/synth/$(DESIGN).v
-	cd $(BUILD) && sha256sum --check --strict $(CURDIR)/release/$(DESIGN)/synth.sha256
-check-release: check-release-synth $(BUILD)/final.odb
-	cd $(BUILD) && sha256sum --check --strict $(CURDIR)/release/$(DESIGN)/layout.sha256
+check-release-synth:
+	$(MAKE) -j 1 synth BUILD=$(BUILD)/release-1.0 RELEASE=1.0
+	cd $(BUILD)/release-1.0 && sha256sum --check --strict $(CURDIR)/$(RELEASE_SOURCES)/synth.sha256
+check-release:
+	$(MAKE) -j 1 final BUILD=$(BUILD)/release-1.0 RELEASE=1.0
+	cd $(BUILD)/release-1.0 && sha256sum --check --strict $(CURDIR)/$(RELEASE_SOURCES)/synth.sha256
+	cd $(BUILD)/release-1.0 && sha256sum --check --strict $(CURDIR)/$(RELEASE_SOURCES)/layout.sha256
 endif
 
 # Pictures of the placed and finished layouts, drawn by OpenROAD from the DEF
@@ -253,10 +262,10 @@ SIGNOFF_OUT := $(BUILD)/signoff
 # record instead of writing it
 SIGNOFF_FLAGS ?= --record
 
-# rxsec's layout and the rebuilds of releases 1.2 and 1.3 run side by side, four threads
-# each; the frozen check compares the layout with the rebuilt release 1.3.
+# The layout and the rebuilds of earlier releases run side by side, three at a time on
+# four threads each; the frozen check compares the layout with the rebuilt last release.
 signoff:
-	$(MAKE) -j 3 --output-sync=target gds $(if $(VARIANT),,check-release)
+	$(MAKE) -j 3 --output-sync=target gds check-release
 	$(MAKE) handoff
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(DESIGN)
 	$(MAKE) own-checks handoff-check

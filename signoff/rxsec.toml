@@ -11,25 +11,15 @@ synth = "$build/synth/rxsec.v"
 def = "$build/$layout.def"
 gds = "$build/final.gds"
 
-# Release 2.0 is laid out from synthesis on the rectangle of release 1.3 with the notch
-# lowered to 45% of the height, and keeps release 1.3's ports and pin order. The flow
-# rebuilds release 1.3 from its own sources and checks it against its digests before
-# sign-off.
+# Release 2.1 keeps release 2.0's outline, ports and pins. The flow rebuilds release 2.0
+# from its own sources and checks it against its digests before sign-off.
 [frozen]
-start = "$build/release-1.3/final.def"
-keep = ["ports", "pin_order"]
-except = ["reg_rdata[5]", "reg_rdata[6]", "reg_rdata[7]"]
-reason = """Release 2.0 is release 1.3's RTL on an outline whose notch is 78.84 um high instead \
-of 77.76 um (45% of the height, as the specification's outline asks). Its ports and the \
-order of the pins on every edge stay those of release 1.3, which the chip's floorplan and \
-its wiring rest on. The outline and the shapes of the 77 register-port pins on the notch \
-edge change (each moves 1.08 um down with the edge and keeps its x; the other pins keep \
-their shapes), so outline and pins are not kept; scripts/lef_pins.py compares every pin \
-of the two LEFs. The check sorts each pin to the nearest side of the bounding rectangle, \
-and three notch-edge pins lie about 78 um from both the top and the right side: lowering \
-the edge by 1.08 um sorts reg_rdata[5] to reg_rdata[7] to the right side, although the \
-pins keep their x and their order along the notch edge, so those three are excepted. \
-Cells, clock tree and wires are a new layout."""
+start = "$build/release-2.0/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = """Release 2.1 mends release 2.0's RTL and is laid out again from synthesis on \
+release 2.0's outline, ports and pins, which the chip's floorplan and wiring rest on. \
+Cells, clock tree and wires are a new layout, and the abstract gains obstructions on M8 \
+and M9 but no pin change."""
 
 # CCMP-128 MPDUs of 11,454 bytes back to back on the three links (the bench's maxmpdu run):
 # plaintext payload bytes per 1,000 cycles of the whole block, at least the three links'
