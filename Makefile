@@ -307,7 +307,7 @@ ci-layout:
 	tools/scan_shift.sh $(BUILD)/final.v $(BUILD)/scan
 	$(MAKE) -j 1 handoff
 	signoff run signoff/$(DESIGN).toml --only rebuilt -D build=$(BUILD) --out $(SIGNOFF_OUT)/ci-rebuilt
-	flow/handoff/lef_bad_inputs.sh $(BUILD)/final.def
+	flow/handoff/lef_bad_inputs.sh $(BUILD)/final.def $(BUILD)/handoff/$(DESIGN).lef $(BUILD)/handoff/lef_bad_inputs
 	flow/handoff/corner_bad_inputs.sh $(BUILD)/handoff/$(DESIGN).lef $(BUILD)/handoff/corner_bad_inputs
 	$(MAKE) -j 1 notch-case
 	BUILD=$(BUILD) PLACE_BUILD=$(PLACE_BUILD) tests/own_checks_fail.sh

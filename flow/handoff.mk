@@ -126,7 +126,7 @@ $(HANDOFF)/wrapper_check.rpt: $(handoff_libs) $(HANDOFF)/$(DESIGN)_func.sdc $(HA
 	  --netlist $(HANDOFF_LAYOUT)/final.v --signoff-timing $(HANDOFF_SIGNOFF_TIMING) 2>&1 | tee $(handoff_logs)/wrapper_check.log
 
 handoff-check: handoff $(HANDOFF)/wrapper_check.rpt
-	flow/handoff/lef_bad_inputs.sh $(HANDOFF_LAYOUT)/final.def
+	flow/handoff/lef_bad_inputs.sh $(HANDOFF_LAYOUT)/final.def $(handoff_lef) $(HANDOFF)/lef_bad_inputs
 	flow/handoff/corner_bad_inputs.sh $(handoff_lef) $(HANDOFF)/corner_bad_inputs
 	DESIGN=$(DESIGN) flow/handoff/wrapper_bad_input.sh $(HANDOFF) $(HANDOFF_LAYOUT)/final.v $(HANDOFF_SIGNOFF_TIMING)
 

@@ -109,13 +109,19 @@ def read_def(path):
     layout = {"pins": {}, "die": None, "design": None}
     dbu = None
     declared = None
+    sections = {"PINS": [], "VIAS": [], "SPECIALNETS": []}
+    section = None
     with open(path) as def_file:
-        text = []
         for line in def_file:
             words = line.split()
             if not words:
                 continue
-            if words[0] == "DESIGN":
+            if section:
+                if words[:2] == ["END", section]:
+                    section = None
+                else:
+                    sections[section].extend(words)
+            elif words[0] == "DESIGN":
                 layout["design"] = words[1]
             elif words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
                 dbu = int(words[3])
@@ -126,16 +132,14 @@ def read_def(path):
                     (x1, y1), (x2, y2) = points
                     points = [(x1, y1), (x1, y2), (x2, y2), (x2, y1)]
                 layout["die"] = points
-            elif words[0] == "PINS":
-                declared = int(words[1])
-                text = []
-            elif words[:2] == ["END", "PINS"]:
-                break
-            elif declared is not None:
-                text.extend(words)
+            elif words[0] in sections:
+                section = words[0]
+                if section == "PINS":
+                    declared = int(words[1])
     if dbu is None or layout["die"] is None or declared is None:
         raise Unreadable("DEF has no UNITS, DIEAREA or PINS")
     scale = Fraction(1, dbu)
+    text = sections["PINS"]
     layout["die"] = [(x * scale, y * scale) for x, y in layout["die"]]
 
     for entry in " ".join(text).split(" ;"):
@@ -189,7 +193,170 @@ def read_def(path):
         layout["pins"][name] = pin
     if len(layout["pins"]) != declared:
         raise Unreadable(f"PINS declares {declared} and lists {len(layout['pins'])}")
+    if not sections["SPECIALNETS"]:
+        raise Unreadable("DEF has no SPECIALNETS")
+    vias = read_vias(sections["VIAS"])
+    layout["supply"] = [(net, layer, *(value * scale for value in rect))
+                        for net, layer, rect in special_shapes(sections["SPECIALNETS"], vias)
+                        if layer in SUPPLY_LAYERS]
     return layout
+
+
+def read_vias(words):
+    """Each via of the DEF as its metal rectangles around its origin, by layer."""
+    vias = {}
+    for entry in " ".join(words).split(" ;"):
+        words = entry.split()
+        if not words:
+            continue
+        if words[0] != "-":
+            raise Unreadable(f"VIAS entry {' '.join(words[:6])}")
+        name, fields, rects = words[1], {}, []
+        at = 2
+        while at < len(words):
+            if words[at] != "+":
+                raise Unreadable(f"via {name}: {words[at]}")
+            key = words[at + 1]
+            if key == "RECT":
+                layer = words[at + 2]
+                at += 3
+                if words[at] == "+" and words[at + 1] == "MASK":
+                    at += 3
+                values = [int(word) for word in words[at:at + 8] if word not in "()"]
+                rects.append((layer, normal_rect(values)))
+                at += 8
+            elif key == "POLYGON":
+                raise Unreadable(f"via {name}: POLYGON shapes are not read")
+            else:
+                end = at + 2
+                while end < len(words) and words[end] != "+":
+                    end += 1
+                fields[key] = words[at + 2:end]
+                at = end
+        if "VIARULE" in fields:
+            rects = generated_via(name, fields)
+        vias[name] = rects
+    return vias
+
+
+def normal_rect(values):
+    x1, y1, x2, y2 = values
+    return min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)
+
+
+def generated_via(name, fields):
+    try:
+        cut_x, cut_y = (int(value) for value in fields["CUTSIZE"])
+        bottom, _, top = fields["LAYERS"]
+        space_x, space_y = (int(value) for value in fields["CUTSPACING"])
+        enclosure = [int(value) for value in fields["ENCLOSURE"]]
+        rows, columns = (int(value) for value in fields.get("ROWCOL", ["1", "1"]))
+        origin = [int(value) for value in fields.get("ORIGIN", ["0", "0"])]
+        offset = [int(value) for value in fields.get("OFFSET", ["0", "0", "0", "0"])]
+    except (KeyError, ValueError) as error:
+        raise Unreadable(f"via {name}: {error}")
+    width = columns * cut_x + (columns - 1) * space_x
+    height = rows * cut_y + (rows - 1) * space_y
+    rects = []
+    for layer, (enclose_x, enclose_y), (shift_x, shift_y) in (
+            (bottom, enclosure[0:2], offset[0:2]), (top, enclosure[2:4], offset[2:4])):
+        half_x, half_y = Fraction(width, 2) + enclose_x, Fraction(height, 2) + enclose_y
+        x, y = origin[0] + shift_x, origin[1] + shift_y
+        rects.append((layer, (x - half_x, y - half_y, x + half_x, y + half_y)))
+    return rects
+
+
+def special_shapes(words, vias):
+    """Every wire, rectangle and via shape of the special nets, in DEF units."""
+    shapes = []
+    for entry in " ".join(words).split(" ;"):
+        words = entry.split()
+        if not words:
+            continue
+        if words[0] != "-":
+            raise Unreadable(f"SPECIALNETS entry {' '.join(words[:6])}")
+        net = words[1]
+        layer, width, last = None, 0, None
+        at = words.index("+") if "+" in words else len(words)
+        while at < len(words):
+            word = words[at]
+            if word == "+" or word == "NEW":
+                key = words[at + 1] if word == "+" else "NEW"
+                at += 1 if word == "NEW" else 2
+                if key == "SHIELD":
+                    at += 1
+                if key in ("ROUTED", "FIXED", "COVER", "SHIELD", "NEW"):
+                    layer, width, last = words[at], int(words[at + 1]), None
+                    at += 2
+                elif key in ("RECT", "POLYGON"):
+                    if key == "POLYGON" and words[at] in SUPPLY_LAYERS:
+                        raise Unreadable(f"net {net}: POLYGON on {words[at]} is not read")
+                    rect_layer = words[at]
+                    at += 1
+                    if words[at:at + 2] == ["+", "MASK"]:
+                        at += 3
+                    if key == "RECT":
+                        values = [int(value) for value in words[at:at + 8] if value not in "()"]
+                        shapes.append((net, rect_layer, normal_rect(values)))
+                        at += 8
+                    else:
+                        while at < len(words) and (words[at] in ("(", ")", "*") or is_number(words[at])):
+                            at += 1
+                elif key in ("SHAPE", "STYLE", "MASK", "USE", "SOURCE", "WEIGHT", "VOLTAGE", "ORIGINAL", "PATTERN"):
+                    at += 1
+                elif key == "VIA":
+                    raise Unreadable(f"net {net}: + VIA statements are not read")
+                else:
+                    raise Unreadable(f"net {net}: + {key}")
+            elif word == "(":
+                end = words.index(")", at)
+                values = words[at + 1:end]
+                x = last[0] if values[0] == "*" else int(values[0])
+                y = last[1] if values[1] == "*" else int(values[1])
+                extension = int(values[2]) if len(values) > 2 else 0
+                if last is not None and width:
+                    shapes.append((net, layer, segment(last, (x, y), width, extension)))
+                last = (x, y)
+                at = end + 1
+            elif last is not None and word in vias:
+                orientation = "N"
+                at += 1
+                if at < len(words) and words[at] in ORIENTATIONS:
+                    orientation = words[at]
+                    at += 1
+                repeat, step = (1, 1), (0, 0)
+                if at < len(words) and words[at] == "DO":
+                    repeat = (int(words[at + 1]), int(words[at + 3]))
+                    step = (int(words[at + 5]), int(words[at + 6]))
+                    at += 7
+                turn = ORIENTATIONS[orientation]
+                for column in range(repeat[0]):
+                    for row in range(repeat[1]):
+                        x, y = last[0] + column * step[0], last[1] + row * step[1]
+                        for via_layer, (x1, y1, x2, y2) in vias[word]:
+                            corners = [turn(x1, y1), turn(x2, y2)]
+                            shapes.append((net, via_layer, normal_rect(
+                                [x + corners[0][0], y + corners[0][1], x + corners[1][0], y + corners[1][1]])))
+            elif last is not None and layer in ("M7", "M8", "M9") and not is_number(word) and word != "*":
+                raise Unreadable(f"net {net}: via {word} on {layer} is not in the DEF's VIAS")
+            else:
+                at += 1
+    return shapes
+
+
+def is_number(word):
+    return word.lstrip("-").isdigit()
+
+
+def segment(start, end, width, extension):
+    """A special wire's rectangle: flush with its end points unless an extension is given."""
+    (x1, y1), (x2, y2) = start, end
+    half = Fraction(width, 2)
+    if x1 == x2:
+        return x1 - half, min(y1, y2) - extension, x1 + half, max(y1, y2) + extension
+    if y1 == y2:
+        return min(x1, x2) - extension, y1 - half, max(x1, x2) + extension, y1 + half
+    raise Unreadable(f"diagonal wire from {start} to {end}")
 
 
 def polygon_area(points):
@@ -253,8 +420,8 @@ def compare(macro, layout):
         if open_area:
             faults.append(f"{layer}: {float(open_area):.3f} um2 of the outline not blocked")
     for layer, *rect in macro["obs"]:
-        if layer not in SIGNAL_LAYERS:
-            faults.append(f"obstruction on {layer}, outside M1 to M7: {fmt(rect)}")
+        if layer not in SIGNAL_LAYERS and layer not in SUPPLY_LAYERS:
+            faults.append(f"obstruction on {layer}, outside M1 to M9: {fmt(rect)}")
         outside = sum(area for cx, cy, area, covered in cells([rect], outline) if covered and not inside(outline, cx, cy))
         if outside:
             faults.append(f"obstruction on {layer} {fmt(rect)} lies {float(outside):.3f} um2 outside the outline (over the notch)")
@@ -285,7 +452,70 @@ def compare(macro, layout):
     if not any(pin["use"] == "POWER" for pin in macro["pins"].values()) or \
             not any(pin["use"] == "GROUND" for pin in macro["pins"].values()):
         faults.append("no power or no ground pin")
-    return faults, outline
+
+    # Supply metal on M8 and M9: every shape under a pin or an obstruction, and no
+    # obstruction off the metal, so that the open area is where the chip may route
+    summary = []
+    for layer in sorted(SUPPLY_LAYERS):
+        pins = [tuple(rect) for pin in macro["pins"].values() for shape_layer, *rect in pin["shapes"] if shape_layer == layer]
+        obstructions = [tuple(rect) for obs_layer, *rect in macro["obs"] if obs_layer == layer]
+        metal = [(net, tuple(value - offset for value, offset in zip(rect, shift * 2)))
+                 for net, shape_layer, *rect in layout["supply"] if shape_layer == layer]
+        if not metal:
+            faults.append(f"{layer}: the layout has no supply metal")
+            continue
+        bare = [(net, rect) for net, rect in metal if uncovered_area(rect, pins + obstructions)]
+        if bare:
+            faults.append(f"{layer}: {len(bare)} of {len(metal)} supply shapes of the layout not covered by a pin or an "
+                          f"obstruction, {float(union_area([rect for _, rect in bare])):.3f} um2: "
+                          + ", ".join(f"{net} {fmt(rect)}" for net, rect in bare[:4]) + (" ..." if len(bare) > 4 else ""))
+        shapes = [rect for _, rect in metal]
+        for rect in obstructions:
+            extra = uncovered_area(rect, shapes)
+            if extra:
+                faults.append(f"obstruction on {layer} {fmt(rect)} blocks {float(extra):.3f} um2 where the layout has no metal")
+        blocked = union_area([clip for rect in pins + obstructions for clip in clipped_to(rect, outline)])
+        summary.append(f"{layer} {len(metal)} supply shapes, {len(obstructions)} obstructions, "
+                       f"{float(1 - blocked / polygon_area(outline)):.1%} of the L open")
+    return faults, outline, summary
+
+
+def union_area(rects):
+    """Area of a union of rectangles, slab by slab in x."""
+    xs = sorted({x for rect in rects for x in (rect[0], rect[2])})
+    total = 0
+    for left, right in zip(xs, xs[1:]):
+        spans = sorted((rect[1], rect[3]) for rect in rects if rect[0] <= left and rect[2] >= right)
+        covered, top = 0, None
+        for bottom, upper in spans:
+            if top is None or bottom > top:
+                covered += upper - bottom
+                top = upper
+            elif upper > top:
+                covered += upper - top
+                top = upper
+        total += covered * (right - left)
+    return total
+
+
+def uncovered_area(rect, covers):
+    """The part of a rectangle that no cover overlaps."""
+    x1, y1, x2, y2 = rect
+    parts = [(max(x1, a1), max(y1, b1), min(x2, a2), min(y2, b2)) for a1, b1, a2, b2 in covers
+             if a1 < x2 and a2 > x1 and b1 < y2 and b2 > y1]
+    return (x2 - x1) * (y2 - y1) - union_area(parts)
+
+
+def clipped_to(rect, outline):
+    """A rectangle cut to the outline's slabs, for areas inside the L."""
+    xs = sorted({x for x, _ in outline})
+    ys = sorted({y for _, y in outline})
+    for xa, xb in zip(xs, xs[1:]):
+        for ya, yb in zip(ys, ys[1:]):
+            if inside(outline, (xa + xb) / 2, (ya + yb) / 2):
+                part = (max(rect[0], xa), max(rect[1], ya), min(rect[2], xb), min(rect[3], yb))
+                if part[0] < part[2] and part[1] < part[3]:
+                    yield part
 
 
 def fmt(rect):
@@ -309,13 +539,15 @@ def main():
     except (OSError, ValueError, IndexError, Unreadable) as error:
         print(f"lef_check FAIL: cannot read: {error}")
         return 1
-    faults, outline = compare(macro, layout)
+    faults, outline, summary = compare(macro, layout)
     for fault in faults:
         print(f"lef_check FAIL: {fault}")
     signals = sum(pin["use"] not in ("POWER", "GROUND") for pin in macro["pins"].values())
     print(f"lef_check: {macro['name']} {float(macro['size'][0]):g} x {float(macro['size'][1]):g} um, outline "
           f"{' '.join(fmt(point) for point in outline)}, area {float(polygon_area(outline)):.1f} um2, "
           f"{signals} signal pins, {len(macro['pins']) - signals} supply pins, {len(macro['obs'])} obstructions")
+    for line in summary:
+        print(f"lef_check: {line}")
     if faults:
         print(f"lef_check FAIL: {len(faults)} faults")
         return 1

@@ -1,34 +1,63 @@
 #!/usr/bin/env bash
-# The LEF check must fail on each bad abstract in tests/cases/handoff, and name the fault
-# that was planted there.
-# Usage: flow/handoff/lef_bad_inputs.sh LAYOUT.def
+# The LEF check must fail on each bad abstract in tests/cases/handoff, and on the layout's
+# own LEF with one M8 cover removed or stretched, and name the fault that was planted.
+# Usage: flow/handoff/lef_bad_inputs.sh LAYOUT.def LAYOUT.lef WORK_DIR
 set -uo pipefail
 def_file=$1
+lef_file=${2:-}
+work=${3:-}
 cases=tests/cases/handoff
 failed=0
+design=$(awk '$1 == "DESIGN" { print $2; exit }' "$def_file")
 
 expect_fault() {
-  local lef=$cases/$1 fault=$2 output
+  local lef=$1 fault=$2 name output
+  name=$(basename "$lef")
   if [ ! -s "$lef" ]; then
-    echo "LEF check, $1: bad input missing"
+    echo "LEF check, $name: bad input missing"
     failed=1
     return
   fi
   output=$(python3 scripts/lef_check.py "$lef" "$def_file")
   if [ $? -eq 0 ]; then
-    echo "LEF check, $1: passed on a bad input"
+    echo "LEF check, $name: passed on a bad input"
     failed=1
   elif ! grep -qF -- "$fault" <<<"$output"; then
-    echo "LEF check, $1: failed without naming the fault ($fault)"
+    echo "LEF check, $name: failed without naming the fault ($fault)"
     echo "$output"
     failed=1
   else
-    echo "LEF check, $1: fails as it should: $(grep -F -- "$fault" <<<"$output" | head -1)"
+    echo "LEF check, $name: fails as it should: $(grep -F -- "$fault" <<<"$output" | head -1 | cut -c1-240)"
   fi
 }
 
-expect_fault pin_moved.lef "pin reg_req: shapes differ"
-expect_fault obs_over_notch.lef "outside the outline (over the notch)"
+expect_fault $cases/pin_moved.lef "pin reg_req: shapes differ"
+expect_fault $cases/obs_over_notch.lef "outside the outline (over the notch)"
+
+# The released abstract of the block: its M8 via pads are neither pin nor obstruction
+expect_fault $cases/${design}_pads_open.lef "supply shapes of the layout not covered by a pin or an obstruction"
+
+# The layout's own LEF without its first M8 cover, and with that cover stretched 10 um
+# up its strap, over M8 tracks that the mesh leaves open
+if [ -n "$lef_file" ] && [ -n "$work" ]; then
+  mkdir -p "$work"
+  cover=$(awk '/^    LAYER M8 ;$/ { getline; print $2, $3, $4, $5; exit }' "$lef_file")
+  if [ -z "$cover" ]; then
+    echo "LEF check: the layout's LEF $lef_file has no M8 obstruction"
+    failed=1
+  else
+    read -r x0 y0 x1 y1 <<<"$cover"
+    awk '/^    LAYER M8 ;$/ && !seen { seen = 1; print; getline; next } { print }' "$lef_file" > "$work/cover_removed.lef"
+    expect_fault "$work/cover_removed.lef" "($x0 $y0 $x1 $y1)"
+    y2=$(awk -v y="$y1" 'BEGIN { printf "%g", y + 10 }')
+    awk -v old="RECT $x0 $y0 $x1 $y1 ;" -v new="RECT $x0 $y0 $x1 $y2 ;" \
+      '!done && index($0, old) { sub(old, new); done = 1 } { print }' "$lef_file" > "$work/cover_stretched.lef"
+    expect_fault "$work/cover_stretched.lef" "obstruction on M8 ($x0 $y0 $x1 $y2) blocks"
+  fi
+else
+  echo "LEF check: no LEF of the layout and no work folder given"
+  failed=1
+fi
 
 # The comparison with the previous release's pins, on the same moved pin
 output=$(python3 scripts/lef_pins.py release/1.3/rxsec.lef $cases/pin_moved.lef)
