@@ -167,7 +167,9 @@ M9     mesh, 1.6 um, 21.6 um pitch      block supply pins
 The M5 and M6 straps run over cells and SRAMs alike. M7 carries no straps, only the via
 stacks, so it stays a signal layer. A stack from M5 to M8 was tried first and made no
 vias, because an M6 pad on a 1.6 um crossing would short the opposite net's M6 straps.
-The stacks therefore start at M6, under the M9 straps. The V6 cuts stand at 0.34 by
+The stacks therefore start at M6, under the M9 straps, and each lands on an M8 pad of
+0.394 by 0.272 um, one every 10.8 um along its strap. The pads are not part of the
+supply pins, so the LEF gives each one as an M8 obstruction. The V6 cuts stand at 0.34 by
 0.08 um and the V8 cuts at 0.114 um, wider than the LEF asks, because the kit's deck wants
 45 nm between V6 cuts. A stack is two columns of cuts wide, because under the 1.6 um
 mesh strap four columns made M7 pads of 1.39 um, where the deck allows 640 nm (run

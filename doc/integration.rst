@@ -425,12 +425,25 @@ Power
 -----
 
 The block's supply pins are the straps of its top mesh on M8 and M9 (``VDD``
-and ``VSS``). Signals use M1 to M7 only, so the chip can route over the block
-on M8 and above where the mesh leaves room. The static IR drop limit of 3% is
-the block's share. It was judged with a source at every M9 strap, because no
-bump map was given, and read 1.81% in release 2.0 (run signoff-13; 1.89% in
-release 1.3, 2.40% in release 1.2). The chip grid's own drop to those straps adds to that figure, so
-the chip must keep its share within the rest of the supply budget. Power in the
+and ``VSS``, 1.6 um wide, a strap of each net every 21.6 um). The M8 straps run
+along x and the M9 straps along y. The via stacks from the M6 straps land on
+M8 pads of 0.394 by 0.272 um under every M9 strap, one every 10.8 um along it,
+and the pads of all straps line up in bands 0.66 um high that repeat every
+10.8 um in y (the lowest from y = 2.537 to 3.193 um in both designs). The pads are
+not part of the pins, so the LEF gives each of them as an M8 obstruction of its
+own, and a chip router must keep its wires off them as off any other metal.
+
+Signals in the block use M1 to M7 only, and the LEF blocks those layers over the
+whole L. Above the L the chip may route on M9 in the 9.2 um between neighbouring
+straps, and on M8 between the straps and off the pad bands, which leaves about
+85% of the L's area open on each of the two layers. Every layer is free over
+the notch.
+
+The static IR drop limit of 3% is the block's share. It was judged with a
+source at every M9 strap, because no bump map was given, and read 1.81% in
+release 2.0 (run signoff-13; 1.89% in release 1.3, 2.40% in release 1.2). The
+chip grid's own drop to those straps adds to that figure, so the chip must keep
+its share within the rest of the supply budget. Power in the
 workload was 97.5 mW at TT (97.5 mW in release 1.3, 97.6 mW in release 1.2).
 
 Hand-off views
@@ -461,14 +474,20 @@ The SRAMs stay empty cells, because the kit has no layout for them.
 
 The abstract holds the pins as drawn (M4 on the left edge, M5 on the bottom
 edge and on the notch's horizontal edge), ``VDD`` and ``VSS`` as the straps of
-the M8 and M9 mesh, and obstructions on M1 to M7 over the L only. Nothing is
-drawn over the notch on any layer. LEF cannot give a macro an L-shaped size
+the M8 and M9 mesh, obstructions on M1 to M7 over the L only, and one M8
+obstruction over each via pad of the mesh (Power above). Nothing is drawn over
+the notch on any layer. LEF cannot give a macro an L-shaped size
 without an overlap layer, which the kit's technology LEF does not have, so
 ``SIZE`` is the bounding rectangle and a chip-level placer treats the whole
 rectangle as taken. The MAC controller's memories in the notch must be placed
 and fixed by hand. ``scripts/lef_check.py`` compares the LEF with the layout
 (size, the obstructions against the die's polygon, every pin's layer and
-shape) and fails on the two bad abstracts in ``tests/cases/handoff/``.
+shape). On M8 and M9 it takes every shape of the DEF's special nets, wires and
+vias alike, and fails when one is neither under a pin nor under an obstruction,
+or when an obstruction there covers area that has no metal. It fails on the
+bad abstracts in ``tests/cases/handoff/`` (the released LEF among them, whose
+via pads are left open) and on the layout's own LEF with one pad's cover
+removed or stretched.
 ``scripts/corner_check.py`` holds the LEF, the GDS and the DEF's outline to the
 corner of 40% of the width by 45% of the height, and ``scripts/lef_pins.py``
 holds every signal pin to release 1.3's LEF but the notch-edge pins, which may
