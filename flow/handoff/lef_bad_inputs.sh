@@ -8,7 +8,6 @@ lef_file=${2:-}
 work=${3:-}
 cases=tests/cases/handoff
 failed=0
-design=$(awk '$1 == "DESIGN" { print $2; exit }' "$def_file")
 
 expect_fault() {
   local lef=$1 fault=$2 name output
@@ -34,9 +33,6 @@ expect_fault() {
 expect_fault $cases/pin_moved.lef "pin reg_req: shapes differ"
 expect_fault $cases/obs_over_notch.lef "outside the outline (over the notch)"
 
-# The released abstract of the block: its M8 via pads are neither pin nor obstruction
-expect_fault $cases/${design}_pads_open.lef "supply shapes of the layout not covered by a pin or an obstruction"
-
 # The layout's own LEF without its first M8 cover, and with that cover stretched 10 um
 # up its strap, over M8 tracks that the mesh leaves open
 if [ -n "$lef_file" ] && [ -n "$work" ]; then
@@ -47,6 +43,10 @@ if [ -n "$lef_file" ] && [ -n "$work" ]; then
     failed=1
   else
     read -r x0 y0 x1 y1 <<<"$cover"
+    # Every M8 cover dropped, as the abstracts up to release 2.0 were written
+    awk '/^    LAYER M8 ;$/ { skip = 1; next } skip && /^      RECT / { next } { skip = 0; print }' \
+      "$lef_file" > "$work/pads_open.lef"
+    expect_fault "$work/pads_open.lef" "supply shapes of the layout not covered by a pin or an obstruction"
     awk '/^    LAYER M8 ;$/ && !seen { seen = 1; print; getline; next } { print }' "$lef_file" > "$work/cover_removed.lef"
     expect_fault "$work/cover_removed.lef" "($x0 $y0 $x1 $y1)"
     y2=$(awk -v y="$y1" 'BEGIN { printf "%g", y + 10 }')
