@@ -865,8 +865,9 @@ module rxsec_header_parser
     entry.no_key = decide_no_key;
     entry.unsupported = decide_unsupported;
     entry.pn = decide_decrypt ? pn : 48'd0;
-    entry.sn = (frame_type == 2'd1) ? 12'd0 : sn;
-    entry.fragment = (frame_type == 2'd1) ? 4'd0 : fragment;
+    // No Sequence Control in control (1) or extension (3) frames
+    entry.sn = frame_type[0] ? 12'd0 : sn;
+    entry.fragment = frame_type[0] ? 4'd0 : fragment;
     entry.tid = tid;
     entry.ctx = decide_ctx;
     entry.link = capture_link;

@@ -151,8 +151,9 @@ def parse(m):
     tid = (qos_low & 0xF) if qos else 0
     e["tid"] = tid
     e["replay_class"] = tid if qos else 15
-    e["sn"] = 0 if ftype == 1 else (raw[22] >> 4) | (raw[23] << 4)
-    e["fragment"] = 0 if ftype == 1 else raw[22] & 0xF
+    # Control and extension frames have no Sequence Control
+    e["sn"] = 0 if ftype in (1, 3) else (raw[22] >> 4) | (raw[23] << 4)
+    e["fragment"] = 0 if ftype in (1, 3) else raw[22] & 0xF
     e["session_candidate"] = int(bool(qos) and not group and (raw[22] & 0xF) == 0 and not (fc1 >> 2) & 1)
     e["link"] = m.link
     e["group"] = group
@@ -445,10 +446,21 @@ def case_stream_qos(rng):
     return stream_case(rng, True, 980)
 
 
+def case_frame_type(rng):
+    # Sequence Control fields 0x7f74 (SN 2039, fragment 4) in frames of every type
+    a = Ampdu()
+    for ftype, subtype, protected in ((3, 12, 0), (3, 12, 1), (1, 13, 0), (0, 8, 0), (0, 13, 1), (2, 0, 0)):
+        header = bytearray(mac_header(rng, ftype=ftype, protected=protected, seq=0x7F7, frag=4))
+        header[0] = (ftype << 2) | (subtype << 4)
+        a.add(finish(bytes(header) + rng.randbytes(36)))
+    return [a.packet()], {}, a.mpdus
+
+
 def main():
     os.makedirs(OUT, exist_ok=True)
     for name, builder in (("mixed", case_mixed), ("truncate", case_truncate), ("hold", case_hold),
-                          ("stream_plain", case_stream_plain), ("stream_qos", case_stream_qos)):
+                          ("stream_plain", case_stream_plain), ("stream_qos", case_stream_qos),
+                          ("frame_type", case_frame_type)):
         rng = random.Random(name)
         parts, settings, mpdus = builder(rng)
         write_case(name, parts, settings, mpdus)
