@@ -18,9 +18,7 @@ module rxsec_header_parser
   input  logic                  mpdu_valid,
   output logic                  mpdu_ready,
   input  logic [63:0]           mpdu_data,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [7:0]            mpdu_keep,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic                  mpdu_first,
   input  logic                  mpdu_last,
   input  logic [13:0]           mpdu_length,
@@ -151,6 +149,8 @@ module rxsec_header_parser
   logic [CAPTURE_BITS-1:0]  capture;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [2:0]               capture_beats;
+  logic [5:0]               capture_bytes;
+  logic [3:0]               beat_bytes;
   logic                     capture_last;
   logic                     capture_aborted;
   logic [13:0]              capture_length;
@@ -159,10 +159,23 @@ module rxsec_header_parser
   logic                     allocate;
   logic                     allocate_error;
 
+  always_comb begin
+    beat_bytes = 4'd0;
+    for (int i = 0; i < 8; i++) begin
+      if (mpdu_keep[i]) begin
+        beat_bytes = 4'(i + 1);
+      end
+    end
+  end
+
+  // Bytes are counted over the six captured beats only. Every beat but the last is
+  // full, so an MPDU with more beats has at least 48, more than any header and its 8
+  // bytes of CCMP or GCMP header need.
   always_ff @(posedge clk) begin
     if (accept && mpdu_first) begin
       capture <= {{(CAPTURE_BITS-64){1'b0}}, mpdu_data};
       capture_beats <= 3'd1;
+      capture_bytes <= 6'(beat_bytes);
       capture_last <= mpdu_last;
       capture_aborted <= mpdu_last && mpdu_aborted;
       capture_length <= mpdu_length;
@@ -182,6 +195,7 @@ module rxsec_header_parser
           end
         end
         capture_beats <= capture_beats + 3'd1;
+        capture_bytes <= capture_bytes + 6'(beat_bytes);
       end
       if (mpdu_last) begin
         capture_last <= 1'b1;
@@ -250,6 +264,7 @@ module rxsec_header_parser
   logic        short_header;
   logic        short_ccmp;
   logic        short_gcmp;
+  logic        short_received;
 
   always_ff @(posedge clk) begin
     logic [13:0] ccmp_body;
@@ -267,6 +282,7 @@ module rxsec_header_parser
     short_header <= capture_length < 14'(header_bytes) + 14'd12;
     short_ccmp <= capture_length < 14'(header_bytes) + 14'd20;
     short_gcmp <= capture_length < 14'(header_bytes) + 14'd28;
+    short_received <= capture_bytes < header_bytes + 6'd8;
   end
 
   // Security header and key map
@@ -340,7 +356,7 @@ module rxsec_header_parser
     logic context_gcmp;
     context_installed = ctx_valid[key_ctx];
     context_gcmp = ctx_gcmp[key_ctx];
-    cut_early = capture_aborted && (capture_beats <= header_need_beat);
+    cut_early = capture_aborted && short_received;
     candidate = frame_data && frame_protected && !cut_early;
     header_present = candidate && !short_header;
     extended_iv = security_extended_iv;
