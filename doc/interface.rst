@@ -87,8 +87,8 @@ gap.
 Bit            Meaning
 =============  ============================================================
 ``[1:0]``      link number (0 to 2 in use, 3 is accepted and keyed alike)
-``[2]``        receive error: the MPDU that holds this beat fails as an FCS
-               error
+``[2]``        receive error: every MPDU with a byte in this beat fails as an
+               FCS error
 ``[3]``        data was lost ahead of this beat: the MPDU in progress is
                aborted and the delimiter search starts again at this beat
 =============  ============================================================

@@ -154,6 +154,7 @@ module rxsec_delimiter_scanner
   logic [3:0]  dec_user;
   logic        dec_last;
   logic [3:0]  dec_bytes;
+  logic        dec_error_upper;
   delimiter_t  dec_delimiter [2];
   logic        dec_take;
   logic        dec_load;
@@ -174,9 +175,13 @@ module rxsec_delimiter_scanner
   always_ff @(posedge clk) begin
     if (dec_load) begin
       dec_data <= skid[0].data;
-      dec_user <= skid[0].user;
       dec_last <= skid[0].last;
       dec_bytes <= skid_bytes;
+      // The receive error counts only where the beat holds bytes of the MPDU: any byte
+      // for one already open, the upper word for one whose delimiter is the lower word.
+      // A null beat holds none, and delimiter and padding bytes belong to no MPDU.
+      dec_user <= {skid[0].user[3], skid[0].user[2] && (skid_bytes != 4'd0), skid[0].user[1:0]};
+      dec_error_upper <= skid[0].user[2] && (skid_bytes > 4'd4);
       dec_delimiter[0] <= decode_delimiter(skid[0].data[31:0]);
       dec_delimiter[1] <= decode_delimiter(skid[0].data[63:32]);
     end
@@ -345,7 +350,7 @@ module rxsec_delimiter_scanner
       slot0.first = 1'b1;
       slot0.last = 1'b1;
       slot0.aborted = 1'b1;
-      slot0.rx_error = dec_user[2];
+      slot0.rx_error = dec_error_upper;
       slot0.length = dec_delimiter[0].length;
       slot0.link = link_now;
       slot0_valid = 1'b1;
@@ -380,7 +385,7 @@ module rxsec_delimiter_scanner
       next_first_due = 1'b1;
       next_length = dec_delimiter[0].length;
       next_tail = (dec_delimiter[0].length[1:0] == 2'd0) ? 3'd4 : {1'b0, dec_delimiter[0].length[1:0]};
-      next_rx_error = dec_user[2];
+      next_rx_error = dec_error_upper;
       next_cur_link = link_now;
     end else if (start1) begin
       next_open_words = words1;

@@ -26,6 +26,7 @@ runs=(
   "frontend/stream_plain tests/unit/frontend/frontend.f        tb_frontend      +case=stream_plain"
   "frontend/stream_qos   tests/unit/frontend/frontend.f        tb_frontend      +case=stream_qos"
   "frontend/header_cut   tests/unit/frontend/frontend.f        tb_frontend      +case=header_cut"
+  "frontend/error_flag   tests/unit/frontend/frontend.f        tb_frontend      +case=error_flag"
   "frontend/frame_type   tests/unit/frontend/frontend.f        tb_frontend      +case=frame_type"
   "staging/full          tests/unit/frontend/staging.f         tb_staging"
   "staging/half_ingress  tests/unit/frontend/staging.f         tb_staging       +ingress=50"

@@ -505,6 +505,80 @@ def case_header_cut(rng):
     return parts, {}, mpdus
 
 
+def case_error_flag(rng):
+    parts = []
+    mpdus = []
+
+    def opened(a, length):
+        a.pad()
+        a.stream += delimiter(length)
+        m = Mpdu(bytearray(rng.randbytes(length)))
+        m.link = a.link
+        m.start = len(a.stream)
+        a.stream += m.data
+        a.mpdus.append(m)
+        return m
+
+    def flag_last_beat(a):
+        a.flags[(len(a.stream) - 1) // 8] = 4
+
+    # The next MPDU's delimiter alone in the lower word of the flagged last beat
+    a = Ampdu(link=1)
+    a.add(plain_frame(rng, 16))
+    m = opened(a, 90)
+    a.cut(m, 0)
+    flag_last_beat(a)
+    parts.append(a.packet())
+    mpdus += a.mpdus
+
+    # The same in the upper word, behind the last bytes of the MPDU before it
+    a = Ampdu(link=1)
+    first = a.add(plain_frame(rng, 12))
+    m = opened(a, 90)
+    a.cut(m, 0)
+    flag_last_beat(a)
+    first.rx_error = True
+    parts.append(a.packet())
+    mpdus += a.mpdus
+
+    # Three bytes of the next MPDU after its delimiter
+    a = Ampdu(link=2)
+    a.add(plain_frame(rng, 16))
+    m = opened(a, 90)
+    a.cut(m, 3)
+    flag_last_beat(a)
+    m.rx_error = True
+    parts.append(a.packet())
+    mpdus += a.mpdus
+
+    # A null last beat, flagged or behind a flagged beat, after either alignment
+    for aligned in (False, True):
+        for flag_before in (False, True):
+            a = Ampdu()
+            if aligned:
+                a.add_padding_delimiter()
+            m = a.add(plain_frame(rng, 32))
+            offset = 44 if not aligned else 40
+            a.cut(m, offset, null_tail=True)
+            if flag_before:
+                a.rx_error_at(m, offset - 1)
+            else:
+                a.flags[len(a.stream) // 8] = 4
+            parts.append(a.packet())
+            mpdus += a.mpdus
+
+    # A flagged beat of padding delimiters between two MPDUs
+    a = Ampdu()
+    a.add(plain_frame(rng, 16))
+    a.add_padding_delimiter()
+    a.add_padding_delimiter()
+    a.flags[(len(a.stream) - 1) // 8] = 4
+    a.add(plain_frame(rng, 30))
+    parts.append(a.packet())
+    mpdus += a.mpdus
+    return parts, {}, mpdus
+
+
 def case_frame_type(rng):
     # Sequence Control fields 0x7f74 (SN 2039, fragment 4) in frames of every type
     a = Ampdu()
@@ -519,7 +593,8 @@ def main():
     os.makedirs(OUT, exist_ok=True)
     for name, builder in (("mixed", case_mixed), ("truncate", case_truncate), ("hold", case_hold),
                           ("stream_plain", case_stream_plain), ("stream_qos", case_stream_qos),
-                          ("header_cut", case_header_cut), ("frame_type", case_frame_type)):
+                          ("header_cut", case_header_cut), ("error_flag", case_error_flag),
+                          ("frame_type", case_frame_type)):
         rng = random.Random(name)
         parts, settings, mpdus = builder(rng)
         write_case(name, parts, settings, mpdus)
