@@ -251,11 +251,11 @@ receive FIFO needs to hold only a few subframes, never a whole PPDU.
 
 The link's logic must walk the delimiters exactly as the block's scanner does
 (interface specification, A-MPDU delimiters), and may cut wherever that walk
-has no MPDU open. After a delimiter with a bad CRC every 4-byte offset is such
-a place, so the link need not wait for the next valid delimiter. A packet
-that ends inside an MPDU, because the PPDU ended early or the FIFO overflowed,
-gives that MPDU as cut (``aborted``), and the link's next packet starts at a
-later legal cut.
+has no MPDU open, or at the end of the PSDU. After a delimiter with a bad CRC
+every 4-byte offset is such a place, so the link need not wait for the next
+valid delimiter. A packet that ends inside an MPDU, because the PPDU ended
+early or the FIFO overflowed, gives that MPDU as cut (``aborted``), and the
+link's next packet starts at a later legal cut.
 
 Receive FIFOs
 ~~~~~~~~~~~~~
@@ -337,11 +337,11 @@ MPDUs should be reordered. The following rules keep the windows moving.
   Std 802.11-2020, 10.2.6). Fragments are not session MPDUs, so they leave in
   arrival order, leave holes in the window and raise the counter of their
   TID.
-* Set ``HOLE_TIMEOUT`` to a value other than 0. It counts units of 1,024 core
-  cycles (758.5 ns), so its 16 bits reach 65,535 units, that is 67,107,840
-  cycles or 49.71 ms. With the reset value of 0 a hole left by a lost MPDU,
-  or by a genuine MPDU that failed the early replay check, is cleared only by
-  a ``BAR`` write or a later MPDU beyond the window.
+* Set ``HOLE_TIMEOUT`` to a value other than 0. It is given in units of
+  1,024 core cycles (758.5 ns), so its 16 bits reach 65,535 units, that is
+  67,107,840 cycles or 49.71 ms. With the reset value of 0 a hole left by a
+  lost MPDU, or by a genuine MPDU that failed the early replay check, is
+  cleared only by a ``BAR`` write or a later MPDU beyond the window.
 * When the host knows that sequence number SN cannot be filled, a ``BAR``
   write of SN + 1 (modulo 4,096) clears the hole.
 * Avoid a session on TID 15. Its replay class is shared with the context's
@@ -387,9 +387,11 @@ block met every budget, with +38.8 ps of setup at SS and +10.0 ps of hold at FF
 over the whole block (signoff-13). The port slack at each corner is in the
 wrapper check's table below.
 
-``clk`` and ``reg_clk`` are asynchronous in functional mode. Only the register
-handshake and the two resets cross between them, through the block's own
-synchronizers. In scan shift both clocks run in phase at 100 MHz.
+``clk`` and ``reg_clk`` are asynchronous in functional mode, and the
+``reg_clk`` period must be more than four ``clk`` periods (interface
+specification, Resets). Only the register handshake and the two resets cross
+between them, through the block's own synchronizers. In scan shift both
+clocks run in phase at 100 MHz.
 
 Resets
 ------

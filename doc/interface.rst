@@ -47,9 +47,11 @@ Port             Dir  Width   Clock     Use
 ``scan_out``     out  16                scan chain outputs
 ===============  ===  ======  ========  ===========================================
 
-Both streams follow AXI4-Stream. Once ``tvalid`` is high, data and sideband
-stay stable until the beat is accepted. Only the last beat of a packet may have
-``tkeep`` other than all ones.
+The receive and plaintext streams follow AXI4-Stream. Once ``tvalid`` is
+high, data and sideband stay stable until the beat is accepted. Only the last
+beat of a packet may have ``tkeep`` other than all ones. The descriptor stream
+follows the same rule: ``desc_data`` stays stable and ``desc_valid`` high until
+the descriptor is accepted.
 
 Receive stream
 --------------
@@ -71,7 +73,8 @@ and a length error each advance the walk by 4 bytes, and any other valid
 length opens an MPDU of that many bytes, rounded up to 4. So while the walk is
 searching after a bad delimiter, every 4-byte offset is a legal cut, and the
 link should cut there as usual rather than hold the stream until the next
-valid delimiter. Every packet therefore starts at a 4-byte offset of the PSDU.
+valid delimiter. A packet can also end at the end of its PSDU. Every packet
+therefore starts at a 4-byte offset of the PSDU.
 A packet may hold only padding delimiters or pad bytes. It then gives nothing.
 
 A packet ends inside an MPDU only when the link cannot deliver the rest, that
@@ -385,7 +388,9 @@ Bits         Field             Meaning
 ``79:78``    ``session``       session number when ``in_session``
 ``93:80``    ``length``        bytes delivered on the plaintext stream
 ``95:94``    ``key_id``        Key ID from the CCMP or GCMP header
-``111:96``   ``arrival``       arrival count of the MPDU, modulo 65,536
+``111:96``   ``arrival``       arrival count of the MPDU, modulo 65,536,
+                               from 0 after a core reset, length-error
+                               delimiters included
 ``119:112``  verdict           as on the plaintext stream
 ``120``      ``replay``        PN not above the replay counter
 ``121``      ``old``           sequence number behind the session window
@@ -436,9 +441,8 @@ beats. A request can therefore fall between the start of an MPDU on the
 stream and its allocation (Details gives the bounds that the ports show). The
 move releases the held MPDUs behind the new start in sequence order with
 ``flushed``, followed by the run of held MPDUs from the new start. A hole
-timeout moves WinStart to the lowest held sequence number. It fires when a
-session has held at least one MPDU for ``HOLE_TIMEOUT`` x 1,024 core cycles
-without a release.
+timeout moves WinStart to the lowest held sequence number when the session's
+hole timer fires (Details).
 
 The block keeps a 48-bit replay counter for each key context and replay
 class. The class is the TID of a QoS data frame and 15 for every other data
@@ -516,16 +520,23 @@ Plaintext rate         The stream can carry a beat in every cycle. MPDUs leave
                        in arrival order, so no beat of an MPDU leaves before
                        the last beat of the MPDU ahead of it has been accepted.
                        Take an MPDU that is not decrypted and whose bytes are
-                       all in staging when its first beat is offered. From its
-                       first beat until the one before its last has been
-                       accepted, ``pt_tvalid`` is high in every cycle in which
-                       ``pt_tready`` is high. Its last beat carries the
-                       verdict, so it waits for the MPDU's own FCS result, and
-                       it can also wait until the block has completed the
-                       MPDU ahead of it. That wait has no bound here. A
-                       decrypted MPDU's beats leave as its lane writes the
-                       plaintext back, and its last beat waits for the lane's
-                       verdict.
+                       all in staging when its first beat is offered, as they
+                       are when the receive beat with its last byte was
+                       accepted at least 32 cycles before and the parser was
+                       not held in between for room, the start window, a tag, a
+                       lane or a key install. From its first beat until the one
+                       before its last has been accepted, ``pt_tvalid`` is high
+                       in every cycle in which ``pt_tready`` is high, except
+                       that each word that the parser writes into staging
+                       meanwhile (for a receive beat, a pad word, or the zero
+                       fill of an MPDU cut short) can take one cycle, because a
+                       staging bank serves the write before the drain's read.
+                       Its last beat carries the verdict, so it waits for the
+                       MPDU's own FCS result, and it can also wait until the
+                       block has completed the MPDU ahead of it. That wait has
+                       no bound here. A decrypted MPDU's beats leave as its
+                       lane writes the plaintext back, and its last beat waits
+                       for the lane's verdict.
 CCMP-128 tail          Inside the block, at most 25 cycles (the
                        specification's limit) from the cycle in which the last
                        payload block leaves staging to the lane's MIC verdict,
@@ -656,9 +667,9 @@ Registers
 ---------
 
 Addresses are 32-bit word addresses on ``reg_addr``. Reserved addresses read 0
-and ignore writes. WO registers read 0. Reserved bits read 0, and the host
-must write them as 0, so that a later release can give them a meaning as
-release 1.2 did with ``INSTALL[5]``.
+and ignore writes. WO registers read 0, and writes to RO registers are
+ignored. Reserved bits read 0, and the host must write them as 0, so that a
+later release can give them a meaning as release 1.2 did with ``INSTALL[5]``.
 
 ========  ================  ====  =================================================
 Address   Name              Acc.  Fields
@@ -703,8 +714,9 @@ Address   Name              Acc.  Fields
 0x057     ``CNT_WINDOW``    RO    old and duplicate descriptors
 0x060-6F  ``CONTEXT0-15``   RO    [0] key installed, [1] cipher, [2] mark
                                   written by the last ``INSTALL`` of the
-                                  context, from the start of that install (see
-                                  Key install); reset 0
+                                  context, from the start of that install.
+                                  [0] and [1] read 0 from the start of an
+                                  install to its end (see Key install); reset 0
 ========  ================  ====  =================================================
 
 Octet 0 of an MLD address is its first octet on the air, and bit 0 of octet 0
@@ -719,10 +731,15 @@ Access protocol
 An access starts at a ``reg_clk`` edge where ``reg_req`` is high and no access
 is in progress. ``reg_we``, ``reg_addr`` and ``reg_wdata`` must be stable from
 that edge until ``reg_ack``. ``reg_ack`` is high for exactly one ``reg_clk``
-cycle, with ``reg_rdata`` valid in that cycle (0 for a write). The host then
-drops ``reg_req``, and the next access starts only after ``reg_req`` has been
+cycle, with ``reg_rdata`` valid in that cycle (0 for a write), and it rises
+only at a ``reg_clk`` edge at which ``reg_req`` is high. The host then drops
+``reg_req``, and the next access starts only after ``reg_req`` has been
 sampled low. One access is in flight at a time. An access takes about five
 ``reg_clk`` cycles, because it crosses into the core clock and back.
+
+An access whose ``reg_req`` falls before its ``reg_ack`` is abandoned. It is
+not acknowledged, and it may or may not have been carried out, so the host
+reads the register back, or repeats a write that is safe to repeat.
 
 Key install
 ~~~~~~~~~~~
@@ -748,13 +765,13 @@ then releases the parser. ``STATUS[0]`` is high throughout. A write to
 never meet new-key counters. Writes to ``OWN_MLD_*`` and ``AP_MLD_*`` do not
 wait for an install.
 
-The mark is written at the start of the install, in the core cycle after the
-``INSTALL`` write is carried out, while the installed flag and the cipher
-change at its end. A ``CONTEXT`` read during an install can therefore give the
-new mark in [2] with [0] at 0 and the old cipher in [1]. No MPDU of the
-context is allocated while the install holds it, so an MPDU decrypted with the
-old key always uses the old mark and one decrypted with the new key the new
-mark.
+The installed flag and the cipher are cleared when the ``INSTALL`` write is
+carried out, the mark is written in the next core cycle, and the flag and the
+new cipher are set at the end of the install. From the start of an install to
+its end, a ``CONTEXT`` read therefore gives [0] and [1] at 0 and the new mark
+in [2]. No MPDU of the context is allocated while the install holds it, so an
+MPDU decrypted with the old key always uses the old mark and one decrypted
+with the new key the new mark.
 
 Association with an AP MLD
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -819,35 +836,44 @@ counters). ``reg_rst_n`` resets only the register port's own half of the
 handshake. Both are asynchronous inputs, active low, synchronized inside the
 block and then used as synchronous resets. Each must be held low for at least
 20 ns (4 ``reg_clk`` cycles), which covers two synchronizer stages and the
-distribution register in either clock. The SRAM contents are not cleared by a
-reset: a context must be installed again after a core reset.
+distribution register in either clock. The register port crossing and this
+figure need the ``reg_clk`` period to be more than four ``clk`` periods, so
+with ``clk`` at 1.35 GHz the 20 ns holds for ``reg_clk`` from 200 MHz up to
+337 MHz. The SRAM contents are not cleared by a reset: a context must be
+installed again after a core reset.
 
 * While the core is in reset, ``rx_tready``, ``pt_tvalid`` and ``desc_valid``
-  are low, and ``reg_ack`` stays low. A register request waits, and completes
-  after the core reset ends, on the registers' reset values. The acknowledge of
-  an access that the core finished before its reset can still come at the
-  first four ``reg_clk`` edges after ``rst_n`` falls (and after ``reg_rst_n``
-  falls); none comes after that until the reset ends.
-* An access whose ``reg_req`` falls before its ``reg_ack`` is abandoned and is
-  not acknowledged.
+  are low, and ``reg_ack`` stays low. ``rx_tready`` is low from the fourth
+  ``clk`` edge after ``rst_n`` falls, and ``pt_tvalid`` and ``desc_valid`` from
+  the fifth, each one edge later when the synchronizer's first sample resolves
+  late. Until then the block still accepts receive beats, which the reset then
+  drops. A register request waits, and completes after the core reset ends,
+  on the registers' reset values. The acknowledge of an access that the core
+  finished before its reset can still rise at one of the first four
+  ``reg_clk`` edges after ``rst_n`` falls (or after ``reg_rst_n`` falls). None
+  rises after that until the reset ends.
 * Either reset clears both halves of the register handshake. A reset of one
   domain alone never produces a false ``reg_ack`` and never replays the last
-  access. A request that is in flight when ``reg_rst_n`` is asserted is lost,
-  and ``reg_ack`` is not given for it. A request in flight when only ``rst_n``
-  is asserted is not acknowledged until the core leaves reset, and is then
-  done on the reset registers.
+  access. A request that is in flight when ``reg_rst_n`` is asserted is not
+  acknowledged, and may or may not have been carried out, as an abandoned
+  access (Access protocol). A request in flight when only ``rst_n`` is
+  asserted is not acknowledged until the core leaves reset, and is then done
+  on the reset registers.
 * The first access after either reset ends may start in the first
-  ``reg_clk`` cycle after the reset is released.
+  ``reg_clk`` cycle after the reset is released. A request that is high while
+  ``reg_rst_n`` is low gets no ``reg_ack`` during the reset and is taken once
+  after the release.
 * A core reset drops every beat that the block has accepted but not yet
   finished with, and the scanner keeps nothing across it. It takes the first
   beat accepted after the reset as the first beat of a packet, with the link
   from its ``rx_tuser``, and searches for a delimiter from its first word.
   The source must therefore restart the receive stream at a packet boundary
-  after a core reset: it drops the rest of any packet that it was sending
-  when ``rst_n`` fell, up to and including that packet's ``rx_tlast`` beat,
-  and sends its next packet from a legal cut (Receive stream). If it sends
-  the rest of a packet instead, each 4-byte word of that rest is read as a
-  possible delimiter. In random payload about one word in 65,536 has a
+  after a core reset: it drops the rest of the packet that it was sending
+  when ``rst_n`` fell and of every packet that had a beat accepted after
+  that, up to and including the packet's ``rx_tlast`` beat, and sends its
+  next packet from a legal cut (Receive stream). If it sends the rest of a
+  packet instead, each 4-byte word of that rest is read as a possible
+  delimiter. In random payload about one word in 65,536 has a
   valid CRC and signature, and such a word opens an MPDU that was never sent
   (aborted at ``rx_tlast`` if it runs past it) or gives a length-error
   descriptor. A subframe that the payload carries whole at a 4-byte offset of
@@ -872,11 +898,13 @@ model follows them.
   bytes after the cut are undefined. For a decrypted MPDU the whole payload is
   undefined. Header bytes that never arrived read as 0, and a protected data
   frame cut before the end of its CCMP or GCMP header is not decrypted and has
-  no status bit but ``aborted``.
-* The parser's checks, first match only: shorter than the MAC header plus 8
-  bytes gives ``length_error``; then Extended IV clear gives ``unsupported``;
-  then a key map entry that is not valid or a context with no key gives
-  ``no_key``; then shorter than header, 8, MIC and FCS gives
+  no status bit but ``aborted``, and ``fcs_error`` if a flagged beat came
+  before the cut. In an MPDU shorter than its MAC header, header fields that
+  lie on the FCS take the FCS bytes, and those past its last byte read as 0.
+* The parser's checks, first match only: shorter than the MAC header, 8
+  bytes and the FCS gives ``length_error``; then Extended IV clear gives
+  ``unsupported``; then a key map entry that is not valid or a context with
+  no key gives ``no_key``; then shorter than header, 8, MIC and FCS gives
   ``length_error``.
 * The MAC header is delivered as received, Protected Frame bit and link
   addresses included, also when the AAD and nonce took the MLD addresses.
@@ -923,11 +951,17 @@ model follows them.
   starts it with the new fields.
 * A ``SESSION`` read gives TID, context and valid as last written. WinStart is
   the written value, then follows the window while the session is valid.
+  While a move is read out, a read can give any WinStart that the move
+  passes.
 * The key and starting PN registers keep their values after an install.
 * A session's hole timer starts when it holds an MPDU and has none released
   for the timeout, and restarts at every release from its window (at d = 0,
   from a slot, or flushed). Duplicate, old and early replay releases do not
-  restart it. A write of ``HOLE_TIMEOUT`` takes effect at the next count.
+  restart it. It fires ``HOLE_TIMEOUT`` x 1,024 core cycles after the timer
+  starts or restarts. A ``HOLE_TIMEOUT`` write applies from the next cycle,
+  so a timer already past the new value fires at once.
+* Moves of different sessions that fall due at the same completion can leave
+  in either order.
 * An MPDU takes ``OWN_MLD_*`` and ``AP_MLD_*`` all at once, when the parser
   allocates it in staging, after its MAC and CCMP or GCMP header have arrived.
   Output back-pressure can delay the allocation for any time. A write to one

@@ -370,10 +370,11 @@ the job is that of release 1.1.
 The mark and the key of an MPDU always come from the same install. The install
 sets ``hold_ctx[c]`` in the core cycle in which the ``INSTALL`` write is
 carried out and writes the mark in the next cycle, at the start of the
-install. The installed flag is set and the cipher written at its end. The
-parser does not allocate an MPDU of a held context. An MPDU allocated before
-the hold was therefore built with the old mark, and it is decrypted with the
-old round keys, which the install writes only after the context has drained.
+install. The installed flag and the cipher are cleared in the cycle of the
+write and set at the end of the install. The parser does not allocate an MPDU
+of a held context. An MPDU allocated before the hold was therefore built with
+the old mark, and it is decrypted with the old round keys, which the install
+writes only after the context has drained.
 An MPDU allocated after the install was built with the new mark and is
 decrypted with the new round keys. No MPDU is allocated with the new mark and
 the old key, or the reverse. An assertion of this, and a directed test that
@@ -499,8 +500,8 @@ checked against the standards' text.
        MPDUs of the old key were built with the old mark. MPDUs of the new
        key, whether held at the parser during the install or arriving after
        it, take the new mark. ``CONTEXT[2]`` reads the new mark from the
-       start of the install, while ``CONTEXT[0]`` is set and ``CONTEXT[1]``
-       takes the new cipher only at its end.
+       start of the install, while ``CONTEXT[0]`` and ``CONTEXT[1]`` read 0
+       until its end.
      - The install now also writes the mark.
    * - Key map writes
      - The MPDU's context, and with it the mark, is the one that the key map
@@ -1159,6 +1160,12 @@ its distribution register, and the synchronized acknowledge passes two more
 a pending request. A reset of one domain alone thus never gives a false
 acknowledge and never replays the last access.
 
+A register port reset clears the request toggle one ``reg_clk`` edge after it
+reaches the register side, and the cleared toggle reaches the core side up to
+four ``clk`` periods later. The crossing counts on the core side still
+tracking then, two ``reg_clk`` periods after the reset reached the register
+side, so the ``reg_clk`` period must be more than four ``clk`` periods.
+
 Resets
 ------
 
@@ -1166,7 +1173,8 @@ Each reset port is synchronized by ``rxsec_sync`` in its own clock and
 distributed through one register at the top and one in each unit. The minimum
 reset length of 20 ns (4 ``reg_clk`` cycles) covers two synchronizer stages,
 the distribution registers and one edge in the slower clock, and both clocks
-must run during reset.
+must run during reset. It holds for ``reg_clk`` from 200 MHz up to the
+crossing's limit of four ``clk`` periods (337 MHz at 1.35 GHz).
 
 Scan and clock gates
 --------------------

@@ -156,10 +156,12 @@ Cut MPDU, classification               Header bytes not received read as 0.
                                        A protected data frame cut before the
                                        end of its CCMP or GCMP header is not
                                        decrypted and has no status bit but
-                                       ``aborted``.
+                                       ``aborted``, and ``fcs_error`` if a
+                                       flagged beat came before the cut.
 Frame shorter than its header          Header fields beyond the MPDU (FCS
                                        excluded) read as 0.
-Order of parser checks                 Shorter than MAC header plus 8 bytes:
+Order of parser checks                 Shorter than MAC header, 8 bytes and
+                                       FCS:
                                        ``length_error``. Then Extended IV
                                        clear: ``unsupported``. Then key map
                                        entry not valid or context not
