@@ -722,7 +722,10 @@ that edge until ``reg_ack``. ``reg_ack`` is high for exactly one ``reg_clk``
 cycle, with ``reg_rdata`` valid in that cycle (0 for a write). The host then
 drops ``reg_req``, and the next access starts only after ``reg_req`` has been
 sampled low. One access is in flight at a time. An access takes about five
-``reg_clk`` cycles, because it crosses into the core clock and back.
+``reg_clk`` cycles, because it crosses into the core clock and back. Up to
+eight ``BAR``, ``SESSION`` and ``INSTALL`` writes can wait to take their place
+among the MPDUs (Details). A further such write waits, and its ``reg_ack``
+comes once one of them has been carried out.
 
 Key install
 ~~~~~~~~~~~
@@ -899,8 +902,10 @@ model follows them.
   MPDUs in the core cycle after the write is carried out, and a hole timeout
   in the cycle in which it fires. An MPDU that the parser allocated before
   that cycle comes before the request, and any other after it. The bounds are
-  those of the MLD registers. An MPDU whose first byte is accepted on the
-  receive stream after the write's ``reg_ack`` comes after the write. One
+  those of the MLD registers. Requests of one session are carried out in the
+  order they were made, and moves of different sessions that fall due
+  together may leave in either order. An MPDU whose first byte is accepted
+  on the receive stream after the write's ``reg_ack`` comes after the write. One
   whose first plaintext beat was accepted before the write's ``reg_req`` rose
   comes before it. Any MPDU in between may come on either side. That includes
   an MPDU whose first beats were accepted long before the write, while the
@@ -926,7 +931,8 @@ model follows them.
 * The key and starting PN registers keep their values after an install.
 * A session's hole timer starts when it holds an MPDU and has none released
   for the timeout, and restarts at every release from its window (at d = 0,
-  from a slot, or flushed). Duplicate, old and early replay releases do not
+  from a slot, or flushed). Such a release also drops a timeout that has fired
+  and not yet acted. Duplicate, old and early replay releases do not
   restart it. A write of ``HOLE_TIMEOUT`` takes effect at the next count.
 * An MPDU takes ``OWN_MLD_*`` and ``AP_MLD_*`` all at once, when the parser
   allocates it in staging, after its MAC and CCMP or GCMP header have arrived.

@@ -810,6 +810,17 @@ more before ``reg_req`` rose, and the move in every play from 0.48 ns after.
 The allocation therefore followed the first byte by about as long as the
 request followed ``reg_req``.
 
+Requests from the register block wait in a queue of eight, in the order they
+were made. A hole timeout waits beside the queue, one per session, with the
+number of requests queued before it fired, and runs once its own count is
+reached and those requests have run. So every session's requests run in the
+order they were made. A ``BAR``, ``SESSION`` or ``INSTALL`` write that finds
+the queue full is held without ``reg_ack`` until a request has run. Only
+completions empty the queue, so the data path never waits for the register
+port. Eight is two requests for each session, more than the host's ordinary
+use (a BAR for each block-ack request, a session start or end, a re-key)
+queues while at most 16 MPDUs are ahead of a request.
+
 Releases go to the replay check one at a time. The replay check reads the PN
 counter row {context, class} of the PN SRAM (``rxsec_sram_256x64``, PN in bits
 [47:0]), registers the macro output, then compares and writes the row. A
@@ -835,8 +846,9 @@ the RTL follows:
 * After any window move, the held slots from the new start onward are
   released in order.
 * A window move request whose count has been reached runs before the next
-  completion is taken. A newer request of the same kind for the same session
-  replaces one that is still waiting.
+  completion is taken. A release from a session's window drops the session's
+  hole timeout if it has fired and not yet run, because the hole it timed has
+  moved.
 * In the slot SRAM a completion write goes before a release read.
 
 Early replay check

@@ -104,6 +104,7 @@ module rxsec
   logic [11:0]             bar_ssn;
   logic [15:0]             hole_timeout;
   logic [SESSIONS*12-1:0]  sess_winstart;
+  logic                    request_full;
   logic                    flush_req;
   logic [3:0]              flush_ctx;
   logic                    ks_start;
@@ -365,6 +366,7 @@ module rxsec
     .flush_ctx              (flush_ctx),
     .arrival_next           (arrival_next),
     .sess_winstart          (sess_winstart),
+    .request_full           (request_full),
     .rel_valid              (rel_valid),
     .rel_ready              (rel_ready),
     .rel_desc               (rel_desc),
@@ -433,6 +435,7 @@ module rxsec
     .bar_ssn        (bar_ssn),
     .hole_timeout   (hole_timeout),
     .sess_winstart  (sess_winstart),
+    .request_full   (request_full),
     .flush_req      (flush_req),
     .flush_ctx      (flush_ctx),
     .ks_start       (ks_start),

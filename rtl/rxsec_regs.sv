@@ -43,6 +43,7 @@ module rxsec_regs
   output logic [11:0]            bar_ssn,
   output logic [15:0]            hole_timeout,
   input  logic [SESSIONS*12-1:0] sess_winstart,
+  input  logic                   request_full,
   output logic                   flush_req,
   output logic [3:0]             flush_ctx,
 
@@ -142,13 +143,17 @@ module rxsec_regs
     end
   end
 
-  // Execute. Key, starting PN and install writes wait for a running install.
+  // Execute. Key, starting PN and install writes wait for a running install,
+  // and writes that make a window move request wait for room in the reorder
+  // stage's request queue.
   logic install_busy;
   logic gated;
+  logic queued;
   logic write;
 
   assign gated = acc_we && (sel_key || sel_pn_lo || sel_pn_hi || sel_install);
-  assign acc_done = exec_pending && !acc_abort && !(gated && install_busy);
+  assign queued = acc_we && (sel_session || sel_bar || sel_install);
+  assign acc_done = exec_pending && !acc_abort && !(gated && install_busy) && !(queued && request_full);
   assign write = acc_done && acc_we;
 
   // Register file

@@ -33,6 +33,7 @@ module rxsec_reorder
   input  logic [3:0]             flush_ctx,
   input  logic [15:0]            arrival_next,
   output logic [SESSIONS*12-1:0] sess_winstart,
+  output logic                   request_full,
 
   output logic                   rel_valid,
   input  logic                   rel_ready,
@@ -130,127 +131,152 @@ module rxsec_reorder
     end
   end
 
-  // Pending requests, one of each kind per session. A newer request of the
-  // same kind replaces an older one that has not been carried out.
-  logic [SESSIONS-1:0] config_pending;
-  logic [SESSIONS-1:0] config_start;
-  logic [11:0]         config_sn      [SESSIONS];
-  logic [3:0]          config_tid     [SESSIONS];
-  logic [3:0]          config_ctx     [SESSIONS];
-  logic [4:0]          config_arrival [SESSIONS];
-  logic [SESSIONS-1:0] bar_pending;
-  logic [11:0]         bar_sn         [SESSIONS];
-  logic [4:0]          bar_arrival    [SESSIONS];
-  logic [SESSIONS-1:0] timeout_pending;
-  logic [4:0]          timeout_arrival[SESSIONS];
-  logic                flush_pending;
-  logic [3:0]          flush_target;
-  logic [4:0]          flush_arrival;
+  // Requests of the register block wait in a queue in the order they were
+  // made, so that one session's requests act in that order. The queue's head
+  // is read straight from its first entry.
+  localparam int QUEUE_DEPTH = 8;
+  localparam int QUEUE_W     = $clog2(QUEUE_DEPTH + 1);
+
+  typedef enum logic [1:0] {
+    REQUEST_START,
+    REQUEST_STOP,
+    REQUEST_BAR,
+    REQUEST_FLUSH
+  } request_kind_t;
+
+  typedef struct packed {
+    request_kind_t kind;
+    logic [1:0]    session;
+    logic [11:0]   sn;
+    logic [3:0]    tid;
+    logic [3:0]    ctx;
+    logic [4:0]    arrival;
+  } request_t;
+
+  request_t            queue [QUEUE_DEPTH];
+  logic [QUEUE_W-1:0]  queue_count;
+  logic [QUEUE_W-1:0]  queue_count_next;
+  request_t            request_new;
+  logic                request_push;
+  logic                request_pop;
   logic                flush_req_q;
-  logic [SESSIONS-1:0] timeout_fire;
+  logic                flush_rise;
 
-  logic [SESSIONS-1:0] config_due;
-  logic [SESSIONS-1:0] bar_due;
-  logic [SESSIONS-1:0] timeout_due;
-  logic                flush_due;
-  logic                any_due;
+  assign flush_rise   = flush_req && !flush_req_q;
+  assign request_push = |{sess_start, sess_stop, bar_valid, flush_rise};
 
-  logic [SESSIONS-1:0] config_take;
-  logic [SESSIONS-1:0] bar_take;
-  logic [SESSIONS-1:0] timeout_take;
-  logic                flush_done;
+  // At most one register access makes a request in a cycle
+  always_comb begin
+    request_new         = '0;
+    request_new.sn      = |bar_valid ? bar_ssn : sess_start_sn;
+    request_new.arrival = arrival;
+    for (int s = 0; s < SESSIONS; s++) begin
+      if (sess_start[s] || sess_stop[s]) begin
+        request_new.kind    = sess_start[s] ? REQUEST_START : REQUEST_STOP;
+        request_new.session = 2'(s);
+        request_new.tid     = sess_tid[s*4 +: 4];
+        request_new.ctx     = sess_ctx[s*4 +: 4];
+      end
+      if (bar_valid[s]) begin
+        request_new.kind    = REQUEST_BAR;
+        request_new.session = 2'(s);
+      end
+    end
+    if (flush_rise) begin
+      request_new.kind = REQUEST_FLUSH;
+      request_new.ctx  = flush_ctx;
+    end
+  end
+
+  assign queue_count_next = queue_count + QUEUE_W'(request_push) - QUEUE_W'(request_pop);
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
-      config_pending  <= '0;
-      bar_pending     <= '0;
-      timeout_pending <= '0;
-      flush_pending   <= 1'b0;
-      flush_req_q     <= 1'b0;
+      queue_count  <= '0;
+      request_full <= 1'b0;
+      flush_req_q  <= 1'b0;
     end else begin
-      flush_req_q <= flush_req;
+      queue_count  <= queue_count_next;
+      request_full <= queue_count_next == QUEUE_W'(QUEUE_DEPTH);
+      flush_req_q  <= flush_req;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      if (request_push && QUEUE_W'(i) == queue_count - QUEUE_W'(request_pop)) begin
+        queue[i] <= request_new;
+      end else if (request_pop && i < QUEUE_DEPTH - 1) begin
+        queue[i] <= queue[(i + 1) % QUEUE_DEPTH];
+      end
+    end
+  end
+
+  // Hole timeouts stay beside the queue, one per session, each with the
+  // number of queued requests made before it. A release from the session's
+  // window cancels a timeout that has not been carried out, because the hole
+  // it timed has then moved.
+  logic [SESSIONS-1:0] timeout_pending;
+  logic [4:0]          timeout_arrival [SESSIONS];
+  logic [QUEUE_W-1:0]  timeout_ahead   [SESSIONS];
+  logic [SESSIONS-1:0] timeout_fire;
+  logic [SESSIONS-1:0] timeout_take;
+  logic [SESSIONS-1:0] window_release;
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      timeout_pending <= '0;
+    end else begin
       for (int s = 0; s < SESSIONS; s++) begin
-        if (config_take[s]) begin
-          config_pending[s] <= 1'b0;
-        end
-        if (bar_take[s]) begin
-          bar_pending[s] <= 1'b0;
-        end
-        if (timeout_take[s]) begin
+        if (timeout_take[s] || window_release[s]) begin
           timeout_pending[s] <= 1'b0;
-        end
-        if (sess_start[s] || sess_stop[s]) begin
-          config_pending[s] <= 1'b1;
-        end
-        if (bar_valid[s]) begin
-          bar_pending[s] <= 1'b1;
         end
         if (timeout_fire[s]) begin
           timeout_pending[s] <= 1'b1;
         end
       end
-      if (flush_done) begin
-        flush_pending <= 1'b0;
-      end
-      if (flush_req && !flush_req_q) begin
-        flush_pending <= 1'b1;
-      end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < SESSIONS; s++) begin
-      if (sess_start[s] || sess_stop[s]) begin
-        config_start[s]   <= sess_start[s];
-        config_sn[s]      <= sess_start_sn;
-        config_tid[s]     <= sess_tid[s*4 +: 4];
-        config_ctx[s]     <= sess_ctx[s*4 +: 4];
-        config_arrival[s] <= arrival;
-      end
-      if (bar_valid[s]) begin
-        bar_sn[s]      <= bar_ssn;
-        bar_arrival[s] <= arrival;
-      end
       if (timeout_fire[s]) begin
         timeout_arrival[s] <= arrival;
+        timeout_ahead[s]   <= queue_count_next;
+      end else if (request_pop && timeout_ahead[s] != '0) begin
+        timeout_ahead[s] <= timeout_ahead[s] - 1'b1;
       end
-    end
-    if (flush_req && !flush_req_q) begin
-      flush_target  <= flush_ctx;
-      flush_arrival <= arrival;
     end
   end
 
-  logic [SESSIONS-1:0] config_reached;
-  logic [SESSIONS-1:0] bar_reached;
   logic [SESSIONS-1:0] timeout_reached;
-  logic                flush_reached;
+  logic                request_reached;
 
   always_comb begin
     for (int s = 0; s < SESSIONS; s++) begin
-      config_reached[s]  = config_pending[s] && config_arrival[s] == cmpl_count;
-      bar_reached[s]     = bar_pending[s] && bar_arrival[s] == cmpl_count;
       timeout_reached[s] = timeout_pending[s] && timeout_arrival[s] == cmpl_count;
     end
-    flush_reached = flush_pending && flush_arrival == cmpl_count;
+    request_reached = queue_count != '0 && queue[0].arrival == cmpl_count;
   end
 
   // A request is due once the completions reach the arrival count taken with
   // it. The flags are registered. The engine is busy for at least three
-  // cycles after it takes a completion, so it never acts on a stale flag.
+  // cycles after it takes a completion, so it never acts on a stale flag, and
+  // the queue's flag is cleared for the cycle after a pop, while the next
+  // head is compared.
+  logic [SESSIONS-1:0] timeout_due;
+  logic                request_due;
+  logic                any_due;
+
   always_ff @(posedge clk) begin
     if (rst_q) begin
-      config_due  <= '0;
-      bar_due     <= '0;
       timeout_due <= '0;
-      flush_due   <= 1'b0;
+      request_due <= 1'b0;
       any_due     <= 1'b0;
     end else begin
-      config_due  <= config_reached;
-      bar_due     <= bar_reached;
       timeout_due <= timeout_reached;
-      flush_due   <= flush_reached;
-      any_due     <= |{config_reached, bar_reached, timeout_reached, flush_reached};
+      request_due <= request_reached && !request_pop;
+      any_due     <= |{timeout_reached, request_reached};
     end
   end
 
@@ -287,7 +313,7 @@ module rxsec_reorder
                  work_desc[TID_LSB +: 4] == session_tid[s] &&
                  work_desc[CTX_LSB +: 4] == session_ctx[s] &&
                  (work_desc[DECRYPTED] || (!work_desc[PROTECTED] && !ctx_valid[session_ctx[s]]));
-      flush_match[s] = active[s] && session_ctx[s] == flush_target && held_count[s] != 7'd0;
+      flush_match[s] = active[s] && session_ctx[s] == queue[0].ctx && held_count[s] != 7'd0;
     end
   end
 
@@ -429,7 +455,6 @@ module rxsec_reorder
   logic       release_slot;
   logic       hold_work;
   logic       walk_done;
-  logic [SESSIONS-1:0] window_release;
 
   always_comb begin
     release_work       = 1'b0;
@@ -507,7 +532,7 @@ module rxsec_reorder
     for (int s = 0; s < SESSIONS; s++) begin
       window_release[s] = session == 2'(s) &&
                           (release_slot || (release_work && state == ENG_DECIDE && distance_zero));
-      timeout_fire[s]   = hole_timeout != 16'd0 && !timeout_pending[s] &&
+      timeout_fire[s]   = hole_timeout != 16'd0 && !timeout_pending[s] && !window_release[s] &&
                           hole_timer[s][25:10] >= hole_timeout;
     end
   end
@@ -523,36 +548,30 @@ module rxsec_reorder
     end
   end
 
-  // Request dispatch, in a fixed order when several are due
+  // Request dispatch. A due timeout with no request queued ahead of it goes
+  // first, then the queue's head. A flush stays at the head until no session
+  // of its context holds an MPDU.
+  logic [SESSIONS-1:0] timeout_ready;
+  logic                request_go;
+  logic                request_flush;
+  logic                request_act;
+
   always_comb begin
-    config_take  = '0;
-    bar_take     = '0;
+    for (int s = 0; s < SESSIONS; s++) begin
+      timeout_ready[s] = timeout_due[s] && timeout_pending[s] && timeout_ahead[s] == '0;
+    end
     timeout_take = '0;
-    flush_done   = 1'b0;
-    if (state == ENG_IDLE) begin
-      if (|(config_due & config_pending)) begin
-        for (int s = SESSIONS - 1; s >= 0; s--) begin
-          if (config_due[s] && config_pending[s]) begin
-            config_take = SESSIONS'(1) << s;
-          end
-        end
-      end else if (|(bar_due & bar_pending)) begin
-        for (int s = SESSIONS - 1; s >= 0; s--) begin
-          if (bar_due[s] && bar_pending[s]) begin
-            bar_take = SESSIONS'(1) << s;
-          end
-        end
-      end else if (|(timeout_due & timeout_pending)) begin
-        for (int s = SESSIONS - 1; s >= 0; s--) begin
-          if (timeout_due[s] && timeout_pending[s]) begin
-            timeout_take = SESSIONS'(1) << s;
-          end
-        end
-      end else if (flush_due && flush_pending && flush_match == '0) begin
-        flush_done = 1'b1;
+    for (int s = SESSIONS - 1; s >= 0; s--) begin
+      if (state == ENG_IDLE && timeout_ready[s]) begin
+        timeout_take = SESSIONS'(1) << s;
       end
     end
   end
+
+  assign request_go    = state == ENG_IDLE && timeout_ready == '0 && request_due;
+  assign request_flush = queue[0].kind == REQUEST_FLUSH;
+  assign request_pop   = request_go && (!request_flush || flush_match == '0);
+  assign request_act   = request_go && (!request_flush || flush_match != '0);
 
   // WinStart moves on by one after an in-order release, a released slot or an empty slot
   logic window_step;
@@ -584,29 +603,38 @@ module rxsec_reorder
     end else begin
       case (state)
         ENG_IDLE: begin
-          if (config_take != '0) begin
-            session   <= lowest(config_take);
-            operation <= config_start[lowest(config_take)] ? OP_START : OP_STOP;
-            target    <= config_sn[lowest(config_take)];
-            start_tid <= config_tid[lowest(config_take)];
-            start_ctx <= config_ctx[lowest(config_take)];
-            walk      <= WALK_EMPTY;
-            state     <= ENG_LOOK;
-          end else if (bar_take != '0) begin
-            session   <= lowest(bar_take);
-            operation <= OP_MOVE;
-            target    <= bar_sn[lowest(bar_take)];
-            state     <= active[lowest(bar_take)] ? ENG_BAR : ENG_IDLE;
-          end else if (timeout_take != '0) begin
+          if (timeout_take != '0) begin
             session   <= lowest(timeout_take);
             operation <= OP_MOVE;
             walk      <= WALK_SEEK;
             state     <= active[lowest(timeout_take)] ? ENG_LOOK : ENG_IDLE;
-          end else if (flush_due && flush_pending && flush_match != '0) begin
-            session   <= lowest(flush_match);
-            operation <= OP_MOVE;
-            walk      <= WALK_EMPTY;
-            state     <= ENG_LOOK;
+          end else if (request_act) begin
+            session   <= queue[0].session;
+            target    <= queue[0].sn;
+            start_tid <= queue[0].tid;
+            start_ctx <= queue[0].ctx;
+            case (queue[0].kind)
+              REQUEST_START: begin
+                operation <= OP_START;
+                walk      <= WALK_EMPTY;
+                state     <= ENG_LOOK;
+              end
+              REQUEST_STOP: begin
+                operation <= OP_STOP;
+                walk      <= WALK_EMPTY;
+                state     <= ENG_LOOK;
+              end
+              REQUEST_BAR: begin
+                operation <= OP_MOVE;
+                state     <= active[queue[0].session] ? ENG_BAR : ENG_IDLE;
+              end
+              default: begin
+                session   <= lowest(flush_match);
+                operation <= OP_MOVE;
+                walk      <= WALK_EMPTY;
+                state     <= ENG_LOOK;
+              end
+            endcase
           end else if (cmpl_accept) begin
             operation <= OP_COMPLETION;
             state     <= ENG_MATCH;
@@ -766,6 +794,11 @@ module rxsec_reorder
   a_lookup_index: assert property (@(posedge clk) disable iff (rst_q !== 1'b0) use_work_slot == (state == ENG_WINDOW || state == ENG_DECIDE));
 
   a_arrival_window: assert property (@(posedge clk) disable iff (rst_q !== 1'b0) 5'(arrival - cmpl_count) <= 5'd16);
+
+  // The register block holds a request's write while the queue is full
+  a_queue_room: assert property (@(posedge clk) disable iff (rst_q !== 1'b0) request_push |-> queue_count != QUEUE_W'(QUEUE_DEPTH));
+
+  a_one_request: assert property (@(posedge clk) disable iff (rst_q !== 1'b0) $onehot0({sess_start, sess_stop, bar_valid, flush_rise}));
 
   // The register block raises a session's valid bit with its start and
   // clears it with its end

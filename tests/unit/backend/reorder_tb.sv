@@ -29,6 +29,7 @@ module reorder_tb;
   logic [3:0]             flush_ctx = '0;
   logic [15:0]            arrival_next = '0;
   logic [SESSIONS*12-1:0] sess_winstart;
+  logic                   request_full;
   logic                   rel_valid;
   logic                   rel_ready;
   logic [127:0]           rel_desc;
@@ -70,6 +71,7 @@ module reorder_tb;
     .flush_ctx              (flush_ctx),
     .arrival_next           (arrival_next),
     .sess_winstart          (sess_winstart),
+    .request_full           (request_full),
     .rel_valid              (rel_valid),
     .rel_ready              (rel_ready),
     .rel_desc               (rel_desc),
@@ -262,6 +264,7 @@ module reorder_tb;
 
   completion_t to_send [$];
   int          gap_mode = 1;
+  logic        cmpl_hold = 1'b0;
   logic        cmpl_ready_seen = 1'b0;
   int          received_flags = 0;
 
@@ -270,7 +273,8 @@ module reorder_tb;
       if (cmpl_valid && cmpl_ready_seen) begin
         cmpl_valid <= 1'b0;
       end
-      if ((!cmpl_valid || cmpl_ready_seen) && to_send.size() != 0 && $urandom_range(gap_mode) == 0) begin
+      if ((!cmpl_valid || cmpl_ready_seen) && to_send.size() != 0 && !cmpl_hold &&
+          $urandom_range(gap_mode) == 0) begin
         completion_t c;
         c = to_send.pop_front();
         cmpl_valid             <= 1'b1;
@@ -388,11 +392,13 @@ module reorder_tb;
     send(d, 1'b1, ref_tid[s]);
   endtask
 
-  // A newer request of one kind replaces a pending one of the same session,
-  // so the scenarios wait until the block has taken each request.
-  task automatic wait_taken(int s);
-    @(negedge clk);
-    while (u_reorder.config_pending[s] || u_reorder.bar_pending[s]) begin
+  // Requests queue in the order made. The register block holds a write while
+  // the queue is full, and so do the scenarios. A request is compared with
+  // the completions two cycles after it is made, and in the block no MPDU
+  // allocated after it completes that soon, so the scenarios wait as long.
+  task automatic wait_room();
+    repeat (2) @(negedge clk);
+    while (request_full) begin
       @(negedge clk);
     end
   endtask
@@ -416,7 +422,7 @@ module reorder_tb;
     ref_start[s]  = sn;
     @(negedge clk);
     sess_start <= '0;
-    wait_taken(s);
+    wait_room();
   endtask
 
   task automatic pulse_stop(int s);
@@ -426,10 +432,10 @@ module reorder_tb;
     ref_active[s] = 1'b0;
     @(negedge clk);
     sess_stop <= '0;
-    wait_taken(s);
+    wait_room();
   endtask
 
-  task automatic pulse_bar(int s, logic [11:0] ssn);
+  task automatic pulse_bar(int s, logic [11:0] ssn, logic wait_for_room = 1'b1);
     logic [11:0] distance;
     bar_valid[s] <= 1'b1;
     bar_ssn      <= ssn;
@@ -439,10 +445,14 @@ module reorder_tb;
     end
     @(negedge clk);
     bar_valid <= '0;
-    wait_taken(s);
+    if (wait_for_room) begin
+      wait_room();
+    end else begin
+      @(negedge clk);
+    end
   endtask
 
-  task automatic do_flush(logic [3:0] ctx);
+  task automatic flush_begin(logic [3:0] ctx);
     flush_req <= 1'b1;
     flush_ctx <= ctx;
     for (int s = 0; s < SESSIONS; s++) begin
@@ -450,14 +460,23 @@ module reorder_tb;
         empty(s);
       end
     end
-    // The register block keeps the request up until the context has drained
+    wait_room();
+  endtask
+
+  // The register block keeps the request up until the context has drained
+  task automatic flush_end();
     repeat (3) @(negedge clk);
-    while (u_reorder.flush_pending) begin
+    while (u_reorder.queue_count != 0) begin
       @(negedge clk);
     end
     repeat ($urandom_range(20)) @(negedge clk);
     flush_req <= 1'b0;
     @(negedge clk);
+  endtask
+
+  task automatic do_flush(logic [3:0] ctx);
+    flush_begin(ctx);
+    flush_end();
   endtask
 
   task automatic pn_install(logic [3:0] ctx, logic [47:0] value);
@@ -708,6 +727,176 @@ module reorder_tb;
     drain_all();
   endtask
 
+  // Requests that wait behind a completion held back, so that they fall due
+  // together
+  task automatic hold_ahead();
+    logic [127:0] d;
+    d = random_desc();
+    d[DECRYPTED] = 1'b0;
+    d[PROTECTED] = 1'b0;
+    d[47:0] = '0;
+    cmpl_hold = 1'b1;
+    send(d, 1'b0, 4'd15);
+  endtask
+
+  task automatic unprotected(int s, logic [11:0] sn);
+    logic [127:0] d;
+    d = random_desc();
+    d[59:48] = sn;
+    d[TID_LSB +: 4] = ref_tid[s];
+    d[CTX_LSB +: 4] = ref_ctx[s];
+    d[DECRYPTED] = 1'b0;
+    d[PROTECTED] = 1'b0;
+    d[47:0] = '0;
+    send(d, 1'b1, ref_tid[s]);
+  endtask
+
+  task automatic wait_held(int s, int count);
+    while (u_reorder.held_count[s] != 7'(count)) begin
+      @(negedge clk);
+    end
+  endtask
+
+  // One session's requests act in the order they were made
+  task automatic scenario_order();
+    scenario = "two BARs while one waits";
+    pulse_start(0, 12'd0, 4'd3, 4'd4);
+    send_session(0, 12'd5);
+    send_session(0, 12'd6);
+    wait_held(0, 2);
+    hold_ahead();
+    pulse_bar(0, 12'd100);
+    pulse_bar(0, 12'd40);
+    cmpl_hold = 1'b0;
+    send_session(0, 12'd60);
+    drain_all();
+    pulse_stop(0);
+    drain_all();
+
+    scenario = "two starts while one waits";
+    hold_ahead();
+    pulse_start(1, 12'd100, 4'd3, 4'd2);
+    unprotected(1, 12'd100);
+    pulse_start(1, 12'd500, 4'd3, 4'd2);
+    cmpl_hold = 1'b0;
+    drain_all();
+    pulse_stop(1);
+    drain_all();
+
+    scenario = "BAR then restart";
+    pulse_start(0, 12'd100, 4'd3, 4'd4);
+    send_session(0, 12'd102);
+    send_session(0, 12'd103);
+    send_session(0, 12'd106);
+    wait_held(0, 3);
+    hold_ahead();
+    pulse_bar(0, 12'd104);
+    pulse_start(0, 12'd101, 4'd3, 4'd4);
+    send_session(0, 12'd101);
+    cmpl_hold = 1'b0;
+    drain_all();
+
+    scenario = "install flush then BAR";
+    pulse_start(0, 12'd102, 4'd3, 4'd4);
+    send_session(0, 12'd104);
+    send_session(0, 12'd105);
+    wait_held(0, 2);
+    hold_ahead();
+    flush_begin(4'd4);
+    pulse_bar(0, 12'd104);
+    cmpl_hold = 1'b0;
+    flush_end();
+    drain_all();
+
+    scenario = "BAR then session end";
+    pulse_start(0, 12'd106, 4'd3, 4'd4);
+    send_session(0, 12'd108);
+    send_session(0, 12'd109);
+    wait_held(0, 2);
+    hold_ahead();
+    pulse_bar(0, 12'd108);
+    pulse_stop(0);
+    cmpl_hold = 1'b0;
+    drain_all();
+
+    scenario = "install flush then hole timeout";
+    hole_timeout = 16'd2;
+    pulse_start(0, 12'd100, 4'd3, 4'd4);
+    send_session(0, 12'd102);
+    send_session(0, 12'd103);
+    wait_held(0, 2);
+    repeat (300) @(negedge clk);
+    hold_ahead();
+    flush_begin(4'd4);
+    repeat (2000) @(negedge clk);
+    cmpl_hold = 1'b0;
+    flush_end();
+    drain_all();
+
+    scenario = "hole timeout then BAR";
+    pulse_start(0, 12'd104, 4'd3, 4'd4);
+    send_session(0, 12'd106);
+    wait_held(0, 1);
+    hold_ahead();
+    repeat (2300) @(negedge clk);
+    ref_start[0] = 12'd106;
+    run(0);
+    pulse_bar(0, 12'd107);
+    cmpl_hold = 1'b0;
+    drain_all();
+
+    scenario = "hole timeout while a restart waits";
+    pulse_start(0, 12'd100, 4'd3, 4'd4);
+    send_session(0, 12'd102);
+    wait_held(0, 1);
+    repeat (1400) @(negedge clk);
+    hold_ahead();
+    pulse_start(0, 12'd500, 4'd3, 4'd4);
+    send_session(0, 12'd501);
+    send_session(0, 12'd502);
+    repeat (900) @(negedge clk);
+    cmpl_hold = 1'b0;
+    repeat (400) @(negedge clk);
+    send_session(0, 12'd500);
+    drain_all();
+
+    scenario = "hole timeout while a BAR waits";
+    pulse_start(0, 12'd200, 4'd3, 4'd4);
+    send_session(0, 12'd202);
+    send_session(0, 12'd204);
+    wait_held(0, 2);
+    hold_ahead();
+    pulse_bar(0, 12'd202);
+    repeat (2300) @(negedge clk);
+    cmpl_hold = 1'b0;
+    repeat (400) @(negedge clk);
+    send_session(0, 12'd203);
+    drain_all();
+    hole_timeout = 16'd0;
+    pulse_stop(0);
+    drain_all();
+
+    scenario = "full request queue";
+    pulse_start(0, 12'd102, 4'd3, 4'd4);
+    send_session(0, 12'd103);
+    wait_held(0, 1);
+    hold_ahead();
+    for (int i = 0; i < 8; i++) begin
+      pulse_bar(0, 12'd110 + 12'(10 * i), 1'b0);
+    end
+    if (!request_full) begin
+      $error("%s: the queue holds 8 requests but is not full", scenario);
+      errors++;
+    end
+    cmpl_hold = 1'b0;
+    wait_room();
+    pulse_bar(0, 12'd300);
+    send_session(0, 12'd300);
+    drain_all();
+    pulse_stop(0);
+    drain_all();
+  endtask
+
   // Early replay check
   logic [11:0] case_sn;
   logic [47:0] case_pn;
@@ -904,6 +1093,8 @@ module reorder_tb;
     scenario = "scenario_install";
     $display("%0t %s", $time, scenario);
     scenario_install();
+    $display("%0t scenario_order", $time);
+    scenario_order();
     $display("%0t scenario_early", $time);
     scenario_early(1, 12'd100, 4'd4, 4'd6, 1'b0);
     scenario_early(2, 12'd3900, 4'd9, 4'd7, 1'b1);

@@ -115,6 +115,7 @@ module tb_regs;
     .bar_ssn        (bar_ssn),
     .hole_timeout   (hole_timeout),
     .sess_winstart  (sess_winstart),
+    .request_full   (1'b0),
     .flush_req      (flush_req),
     .flush_ctx      (flush_ctx),
     .ks_start       (ks_start),
