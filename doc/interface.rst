@@ -889,7 +889,8 @@ model follows them.
   verdict.
 * An unprotected frame belongs to a session only when key map entry
   {link, 0, 0} is valid, names the session's context, and that context has no
-  key. When two sessions match, the lowest-numbered one takes the MPDU.
+  key and no install of it is running (a context's first install counts too).
+  When two sessions match, the lowest-numbered one takes the MPDU.
 * ``in_session`` and ``session`` are set on every good session MPDU, including
   those released at once, duplicates, old ones and early replays. ``flushed``
   is set only on MPDUs released behind a new WinStart; the in-sequence run

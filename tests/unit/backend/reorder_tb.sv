@@ -16,6 +16,7 @@ module reorder_tb;
   logic                   cmpl_session_candidate = 1'b0;
   logic [3:0]             cmpl_replay_class = '0;
   logic [CONTEXTS-1:0]    ctx_valid = '0;
+  logic [CONTEXTS-1:0]    hold_ctx = '0;
   logic [SESSIONS-1:0]    sess_valid = '0;
   logic [SESSIONS*4-1:0]  sess_tid = '0;
   logic [SESSIONS*4-1:0]  sess_ctx = '0;
@@ -58,6 +59,7 @@ module reorder_tb;
     .cmpl_session_candidate (cmpl_session_candidate),
     .cmpl_replay_class      (cmpl_replay_class),
     .ctx_valid              (ctx_valid),
+    .hold_ctx               (hold_ctx),
     .sess_valid             (sess_valid),
     .sess_tid               (sess_tid),
     .sess_ctx               (sess_ctx),
@@ -247,7 +249,7 @@ module reorder_tb;
     for (int s = 0; s < SESSIONS; s++) begin
       if (ref_active[s] && candidate && d[GOOD] && d[TID_LSB +: 4] == ref_tid[s] &&
           d[CTX_LSB +: 4] == ref_ctx[s] &&
-          (d[DECRYPTED] || (!d[PROTECTED] && !ctx_valid[ref_ctx[s]]))) begin
+          (d[DECRYPTED] || (!d[PROTECTED] && !ctx_valid[ref_ctx[s]] && !hold_ctx[ref_ctx[s]]))) begin
         place(s, d, class_id);
         return;
       end
@@ -873,6 +875,24 @@ module reorder_tb;
     send_session(0, 12'd203);
     drain_all();
     hole_timeout = 16'd0;
+    pulse_stop(0);
+    drain_all();
+
+    // The context counts as keyed while its install runs
+    scenario = "unprotected frame during an install";
+    pulse_start(0, 12'd100, 4'd3, 4'd4);
+    send_session(0, 12'd100);
+    drain_all();
+    ctx_valid[4] = 1'b0;
+    hold_ctx[4] = 1'b1;
+    flush_begin(4'd4);
+    unprotected(0, 12'd1100);
+    drain_all();
+    ctx_valid[4] = 1'b1;
+    hold_ctx[4] = 1'b0;
+    flush_end();
+    send_session(0, 12'd101);
+    drain_all();
     pulse_stop(0);
     drain_all();
 
