@@ -282,7 +282,8 @@ and replay).
 ``hdr_bytes`` is the MAC header length for a decrypted MPDU and 0 otherwise.
 ``body_bytes`` is the payload length for a decrypted MPDU and the MPDU length
 less the FCS otherwise. ``session_candidate`` marks a unicast QoS data frame
-with fragment number 0 and More Fragments clear. ``replay_class`` is the TID of
+with fragment number 0 and More Fragments clear, and an unprotected one only
+when its key map entry {link, 0, 0} is valid. ``replay_class`` is the TID of
 a QoS data frame and 15 otherwise. For an unprotected frame ``ctx`` is the key
 map entry for key ID 0 (used for session matching only).
 

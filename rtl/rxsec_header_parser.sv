@@ -318,6 +318,7 @@ module rxsec_header_parser
   logic        decide_holdable;
   logic        decide_hold;
   logic [3:0]  decide_ctx;
+  logic        decide_zero_valid;
   logic [1:0]  decide_key_id;
   logic [13:0] decide_body;
   logic [13:0] decide_region;
@@ -371,6 +372,7 @@ module rxsec_header_parser
     decide_unsupported <= unsupported;
     decide_holdable <= header_present && extended_iv && key_valid;
     decide_hold <= hold_ctx[key_ctx];
+    decide_zero_valid <= zero_key_valid;
     if (!frame_protected) begin
       decide_ctx <= zero_key_valid ? zero_key_ctx : 4'd0;
     end else if (header_present && extended_iv && key_valid) begin
@@ -859,7 +861,8 @@ module rxsec_header_parser
     entry.body_bytes = decide_body;
     entry.decrypt = decide_decrypt;
     entry.gcmp = decide_gcmp;
-    entry.session_candidate = frame_qos && !frame_group && (fragment == 4'd0) && !frame_more_frag;
+    entry.session_candidate = frame_qos && !frame_group && (fragment == 4'd0) && !frame_more_frag
+                              && (frame_protected || decide_zero_valid);
     entry.replay_class = frame_qos ? tid : 4'd15;
     entry.length_error = decide_length_error;
     entry.no_key = decide_no_key;
