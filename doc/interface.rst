@@ -735,7 +735,10 @@ cycle, with ``reg_rdata`` valid in that cycle (0 for a write), and it rises
 only at a ``reg_clk`` edge at which ``reg_req`` is high. The host then drops
 ``reg_req``, and the next access starts only after ``reg_req`` has been
 sampled low. One access is in flight at a time. An access takes about five
-``reg_clk`` cycles, because it crosses into the core clock and back.
+``reg_clk`` cycles, because it crosses into the core clock and back. Up to
+eight ``BAR``, ``SESSION`` and ``INSTALL`` writes can wait to take their place
+among the MPDUs (Details). A further such write waits, and its ``reg_ack``
+comes once one of them has been carried out.
 
 An access whose ``reg_req`` falls before its ``reg_ack`` is abandoned. It is
 not acknowledged, and it may or may not have been carried out, so the host
@@ -914,7 +917,8 @@ model follows them.
   verdict.
 * An unprotected frame belongs to a session only when key map entry
   {link, 0, 0} is valid, names the session's context, and that context has no
-  key. When two sessions match, the lowest-numbered one takes the MPDU.
+  key and no install of it is running (a context's first install counts too).
+  When two sessions match, the lowest-numbered one takes the MPDU.
 * ``in_session`` and ``session`` are set on every good session MPDU, including
   those released at once, duplicates, old ones and early replays. ``flushed``
   is set only on MPDUs released behind a new WinStart; the in-sequence run
@@ -927,8 +931,10 @@ model follows them.
   MPDUs in the core cycle after the write is carried out, and a hole timeout
   in the cycle in which it fires. An MPDU that the parser allocated before
   that cycle comes before the request, and any other after it. The bounds are
-  those of the MLD registers. An MPDU whose first byte is accepted on the
-  receive stream after the write's ``reg_ack`` comes after the write. One
+  those of the MLD registers. Requests of one session are carried out in the
+  order they were made, and moves of different sessions that fall due
+  together may leave in either order. An MPDU whose first byte is accepted
+  on the receive stream after the write's ``reg_ack`` comes after the write. One
   whose first plaintext beat was accepted before the write's ``reg_req`` rose
   comes before it. Any MPDU in between may come on either side. That includes
   an MPDU whose first beats were accepted long before the write, while the
@@ -956,12 +962,11 @@ model follows them.
 * The key and starting PN registers keep their values after an install.
 * A session's hole timer starts when it holds an MPDU and has none released
   for the timeout, and restarts at every release from its window (at d = 0,
-  from a slot, or flushed). Duplicate, old and early replay releases do not
+  from a slot, or flushed). Such a release also drops a timeout that has fired
+  and not yet acted. Duplicate, old and early replay releases do not
   restart it. It fires ``HOLE_TIMEOUT`` x 1,024 core cycles after the timer
   starts or restarts. A ``HOLE_TIMEOUT`` write applies from the next cycle,
   so a timer already past the new value fires at once.
-* Moves of different sessions that fall due at the same completion can leave
-  in either order.
 * An MPDU takes ``OWN_MLD_*`` and ``AP_MLD_*`` all at once, when the parser
   allocates it in staging, after its MAC and CCMP or GCMP header have arrived.
   Output back-pressure can delay the allocation for any time. A write to one
