@@ -40,13 +40,13 @@ DESIGN_JSON := designs/rxsec_s32.json
 BUILD ?= build/s32
 override ECO :=
 FLOORPLAN_SCRIPT := flow/s32/floorplan.tcl
-export FLOW_SETTINGS := flow/s32/settings.tcl
 HANDOFF_VIEWS_DIR := views/rxsec_s32
-# The derivative's first release, RELEASE=1.0, from its own copy of the RTL
+# The derivative's first release, RELEASE=1.0, from its own copies of the RTL and settings
 ifneq ($(filter-out 1.0,$(RELEASE)),)
 $(error VARIANT=s32 RELEASE=$(RELEASE): no such release)
 endif
 RELEASE_SOURCES := release/rxsec_s32
+export FLOW_SETTINGS := $(if $(RELEASE),$(RELEASE_SOURCES)/settings.tcl,flow/s32/settings.tcl)
 else
 $(error VARIANT=$(VARIANT): no such derivative)
 endif

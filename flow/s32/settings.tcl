@@ -27,6 +27,16 @@ set ingress_width 10.8
 # tree is built, once its cells are placed.
 set guides_opened_for_clock_tree {registers}
 
+# Routing
+# Laid out again with release 1.1's RTL, the routed design read +4.8 ps at SS, on a lane's
+# byte counts and on pt_tready into the drain, near the 15 ps aim of repair on global
+# routes. rxsec's release 1.3 settings aim at 30 ps there and 35 ps in the ECO (runs
+# r13-05, r20-01), and read the SDC after the parasitics so that the port budgets count
+# from sign-off's reference register (run port-timing-01).
+set route_setup_margin 30
+set eco_setup_margin 35
+set constraints_after_parasitics 1
+
 # ECO on the routed design
 # Sign-off's hold at FF read 3.6 ps under the flow's own figure on this floorplan (6.6
 # against 10.2 ps), so the routed design is repaired to 10 ps of hold rather than 3.
