@@ -121,7 +121,7 @@ Case files                    Record formats and Q totals of a small case
 Every test compares against its expected figures through the ``expect``
 fixture of ``model/conftest.py``. ``python3 -m pytest -q model --flip``
 inverts the lowest bit of each expected figure, and every test must then
-fail. The run gave 60 passed without the option and 60 failed with it.
+fail. The run gave 61 passed without the option and 61 failed with it.
 
 Model decisions
 ~~~~~~~~~~~~~~~

@@ -319,7 +319,7 @@ class Block:
             cuts = [offset for offset in lost_offsets if start <= offset < end]
             cut = min(cuts + [len(data), end])
             aborted = cut < end
-            rx_error = any(8 * b < cut and 8 * b + 8 > start for b in error_beats)
+            rx_error = any(max(8 * b, start) < min(8 * b + 8, cut) for b in error_beats)
             self._mpdu(link, length, data[start:cut], aborted, rx_error)
 
             if not aborted:

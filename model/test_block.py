@@ -274,6 +274,20 @@ def test_receive_error_flag(expect):
     assert [d.verdict for d in block.descriptor_records] == expect([FCS_ERROR, GOOD])
 
 
+
+def test_receive_error_flag_needs_a_byte_of_the_mpdu(expect):
+    # The flagged last beat holds only the delimiter of a second MPDU, which is cut there
+    block = make_block()
+    first = ampdu([mpdu(1, 1, payload=bytes(6))])
+    data = first + delimiter(90)
+    assert len(first) % 8 == 0 and len(data) == len(first) + 4
+    block.receive(data, error_at=len(first))
+    assert [d.verdict for d in block.descriptor_records] == expect([GOOD, ABORTED])
+    assert block.reg_read(CNT_FCS) == 0
+    # A flag on a beat that holds the MPDU's first byte still counts
+    block.receive(ampdu([mpdu(2, 2, payload=bytes(6))]) + ampdu([mpdu(3, 3)]), error_at=len(first) + 4)
+    assert [d.verdict for d in block.descriptor_records[2:]] == expect([GOOD, FCS_ERROR])
+
 def test_parser_statuses(expect):
     block = make_block()
     no_ext_iv = add_fcs(protect_ccmp(data_frame(STA, AP, AP, tid=0, payload=b"x" * 20), TK, 1,
