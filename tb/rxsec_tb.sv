@@ -1960,21 +1960,32 @@ module rxsec_tb;
                      landing_mpdus_max, min_landing_mpdus));
   endtask
 
-  // Runs that play a second case (+then=NAME) play it after both resets, so that it
-  // starts from the state that its own run starts from
+  // Runs that play more cases (+then=NAME or +then=NAME,NAME) play each after both resets,
+  // so that it starts from the state that its own run starts from
   task automatic play_next_case();
+    string names;
     string name;
-    if (!$value$plusargs("then=%s", name) || shared.failed)
+    int start;
+    if (!$value$plusargs("then=%s", names))
       return;
-    report_summary();
-    $display("then %s, after both resets", name);
-    between_reg_edges();
-    assert_resets(1'b1, 1'b1);
-    #(RESET_MIN_NS);
-    release_resets(1'b1, 1'b1);
-    repeat (24) @(posedge clk);
-    start_segment(name);
-    play_case();
+    start = 0;
+    for (int i = 0; i <= names.len(); i++) begin
+      if (i < names.len() && names[i] != ",")
+        continue;
+      if (shared.failed)
+        return;
+      name = names.substr(start, i - 1);
+      start = i + 1;
+      report_summary();
+      $display("then %s, after both resets", name);
+      between_reg_edges();
+      assert_resets(1'b1, 1'b1);
+      #(RESET_MIN_NS);
+      release_resets(1'b1, 1'b1);
+      repeat (24) @(posedge clk);
+      start_segment(name);
+      play_case();
+    end
   endtask
 
 endmodule
