@@ -61,7 +61,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=r5 +then=vectors_r8",
+      "+test=r5 +then=vectors_r8,requests",
       "+test=mixed +gaps=20 +bp=30 +seed=3",
       "+test=r4 +bp=10",
       "+test=r6 +gaps=5",

@@ -274,7 +274,16 @@ outcome does not depend on timing.
 
 The model has no timing, so an H record changes no expected output. It lets a
 scenario fill the staging buffer while the drain is held (``hold_plaintext``
-in ``tests/gen_cases.py``).
+in ``tests/gen_cases.py``). ``requests`` uses it to keep an MPDU on the
+plaintext stream while host requests wait behind it. A register request waits
+until every MPDU that was allocated before it has left the plaintext stream,
+so with the output held the requests pile up, and their order is the one in
+which they were written.
+
+``null_last_beat`` in ``tests/gen_cases.py`` ends the packet just written with
+a beat of null bytes (tkeep 00) that carries ``rx_tlast`` and, if asked, a
+flag in ``rx_tuser``. The packet must end at a beat boundary, and the model
+takes it without that beat, since a null beat holds no byte of any MPDU.
 
 ``write_inside`` in ``tests/gen_cases.py`` puts a write between two beats of
 one A-MPDU, and the model still takes it after the whole A-MPDU. The ``r7``
@@ -370,7 +379,8 @@ Plusarg                   Effect
 ``+min_landing_mpdus=N``  Fails unless some clean
                           stall had N MPDUs in flight with the last one
                           landing
-``+then=NAME``            After the case, both resets and then case NAME
+``+then=NAME,...``        After the case, for each NAME in turn, both
+                          resets and then case NAME
 ========================  ===================================================
 
 Throughput
@@ -982,6 +992,10 @@ Its records are part of the ``mixed`` case files, and it now meets the 20%
 gaps and 30% back-pressure of ``mixed`` instead of its own 5%
 back-pressure. Release 1.3 adds ``maxmpdu``, so ``vectors_r8`` is played at
 the end of ``r5``, as in the derivative's bench (see Derivative rxsec_s32).
+The ``requests`` case follows ``vectors_r8`` in the same run, again after both
+resets. That run has no gaps and no back-pressure, which the hole timer
+scenarios of ``requests`` need, because they place a timeout against a held
+output to within a few hundred cycles.
 
 .. list-table::
    :header-rows: 1
@@ -994,7 +1008,7 @@ the end of ``r5``, as in the derivative's bench (see Derivative rxsec_s32).
      - 40 CCMP-128 MPDUs of 1,500 payload bytes at full rate on three links,
        exact outputs, ``FIGURE ccmp_bytes_per_kcycle`` and ``FIGURE lanes``
      - R1, throughput limit, power activity
-   * - ``test=r5 +then=vectors_r8``
+   * - ``test=r5 +then=vectors_r8,requests``
      - FCS errors in the FCS, PN, SN and payload of 100- and 1,500-byte session
        MPDUs, in group frames and by the receive error flag, each followed by
        its good retry, which must pass. Last, 48 trials in which a GCMP
@@ -1005,8 +1019,10 @@ the end of ``r5``, as in the derivative's bench (see Derivative rxsec_s32).
        once as a replay, then the ``r8`` scenario on its own key map entries
        and contexts: group key install with a starting PN of 1,000 while a
        replayed broadcast frame with PN 500 waits at the parser, then PNs
-       1,001, 1,000 and 1,002
-     - R5, the lane request queue, bit-exact results, R8
+       1,001, 1,000 and 1,002. Then both resets and ``requests`` (see the
+       table below)
+     - R5, the lane request queue, bit-exact results, R8, the order of host
+       requests, session membership, cut and flagged MPDUs
    * - ``test=mixed +gaps=20 +bp=30``
      - Both ciphers, pairwise and group keys on three links, two sessions (one
        wrapping past SN 4,095), every MAC header shape, unprotected management
@@ -1148,6 +1164,94 @@ the end of ``r5``, as in the derivative's bench (see Derivative rxsec_s32).
        top-level runs and in the sweep over receive gaps
      - R3, tail target
 
+``requests`` checks the order of host requests that wait, the session
+membership of unprotected frames and the front end's handling of cut and
+flagged MPDUs. Its session MPDUs are CCMP-128 QoS data of TID 3 on link 1
+under context 4 (key ID 2). In each request scenario an unprotected MPDU
+outside every session waits on the held plaintext stream, and the writes
+follow it without a Q record, so the block carries them out only when the
+output opens. The scenario then waits 100 cycles, so that the parser has
+allocated that MPDU before the first write. The interface specification gives
+no bound for the allocation (see Case files), and the RTL allocates within a
+few cycles. The timer scenarios write ``HOLE_TIMEOUT`` = 2, so a timer fires
+2,048 cycles after its session first holds an MPDU without a release. Every
+scenario ends with nothing held, so no timer runs into the next one. The
+generator asserts each scenario's outcome on the model's output. The last
+column gives the first failed check of each scenario on the RTL of release
+2.0, each played alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 33 35
+
+   * - Scenario
+     - Expected
+     - Release 2.0
+   * - Session 1 holds SN 5 and 6 (WinStart 0), then ``BAR1`` = 100 and
+       ``BAR1`` = 40, then SN 60
+     - SN 5 and 6 flushed, ``SESSION1`` reads WinStart 100, SN 60 old
+     - ``SESSION1`` reads WinStart 40
+   * - ``SESSION1`` start at WinStart 100 (context 13, no key), an
+       unprotected SN 100, a second start at WinStart 500
+     - SN 100 in session 1 at once
+     - SN 100 without ``in_session``
+   * - Session 0 holds SN 102, 103 and 106 (WinStart 100), then ``BAR0`` =
+       104, a restart at WinStart 101 and SN 101
+     - 102 and 103 flushed by the move, 106 by the restart, SN 101 in
+       sequence
+     - SN 101 old
+   * - SN 201, 202 and 204 held, then ``INSTALL`` of context 4 and ``BAR0``
+       = 201
+     - All three flushed by the install
+     - SN 201 and 202 in sequence
+   * - SN 301, 302 and 304 held, then ``BAR0`` = 301 and the session's end
+     - SN 301 and 302 in sequence, 304 flushed
+     - SN 301 flushed
+   * - SN 402 and 403 held, ``INSTALL`` of context 4 300 cycles later, the
+       timer fires while the install waits
+     - Both flushed
+     - Both in sequence
+   * - SN 602 held, its timer fires, ``BAR0`` = 603 about 270 cycles later
+     - SN 602 in sequence, the request changes nothing
+     - SN 602 flushed
+   * - SN 702 held, a restart at WinStart 1000 1,400 cycles later, SN 1001
+       and 1002, the old timer fires, SN 1000 400 cycles after the output
+       opens
+     - SN 702 flushed, SN 1000 to 1002 in sequence
+     - SN 1001 ahead of 1000
+   * - SN 1102 and 1104 held, ``BAR0`` = 1102 waits while the timer fires,
+       SN 1103 400 cycles after the output opens
+     - SN 1102 to 1104 in sequence
+     - SN 1104 ahead of 1103
+   * - Entry {1, 0, 0} names context 4. SN 1201 waits, ``INSTALL`` of
+       context 4 with a new key, an unprotected QoS frame of TID 3 (SN
+       2200), SN 1202 under the new key. Again with the frame ahead of the
+       write (SN 1300 to 1302 and 2300)
+     - The frame at once outside the session, SN 1202 (1302) in sequence
+     - SN 1202 old. Ahead of the write, SN 2300 with ``in_session`` and
+       ``flushed``
+   * - Entries {0, 0, 0} = 0 and {1, 0, 0} = 0x05, session 0 (TID 2,
+       context 0) and session 1 (TID 3, context 5), no key, unprotected SN
+       105 of TID 2 on link 0 and SN 106 of TID 3 on link 1
+     - Both at once outside the sessions
+     - SN 106 where SN 105 is expected (105 is held in session 0)
+   * - A CCMP-128 data frame with a 24-byte MAC header (81 bytes) cut after
+       26 and 28 bytes, after 24 bytes with a null last beat, and after 24
+       bytes by the lost-data flag with the next subframe in the flagged
+       beat. A GCMP-256 QoS data frame cut after 33 bytes
+     - None decrypted, verdict 0x08, length L - 4
+     - Verdict 0x48 after 26 bytes, the null beat and the lost-data flag.
+       After 28 bytes and in the GCMP-256 frame, decrypted
+   * - The receive error flag on a last beat that holds only the delimiter
+       of a 90-byte MPDU behind a 44-byte one, and on a null last beat after
+       44 bytes of a 60-byte MPDU
+     - Verdict 0x08 on the cut MPDUs, ``CNT_FCS`` unchanged
+     - Verdict 0x0a
+   * - An extension frame (type 3, subtype 12) of 64 bytes with 0x7f74 in
+       bytes 22 and 23
+     - ``sn`` and ``fragment`` 0
+     - ``sn`` 2,039 and ``fragment`` 4
+
 The RTL of release 1.0 has no early replay check. On it ``m3_windows`` fails
 at its first replay, and ``r4`` at SN 257, which now waits behind a replay at
 WinStart (run m3-01). The other runs of release 1.1 pass.
@@ -1190,10 +1294,10 @@ configuration gives them to the clock gating bench in its
 
 Both benches have the same twelve runs, and only ``maxmpdu`` asks for another
 number of MPDUs in flight (see Throughput). The sign-off takes twelve runs, so
-``vectors_r8`` is played at the end of ``r5`` (``+test=r5
-+then=vectors_r8``). Both resets come between the two cases, so
-``vectors_r8`` starts from the state its own run starts from, and neither run
-has gaps or back-pressure, so nothing else about it changes.
+``vectors_r8`` and ``requests`` are played at the end of ``r5`` (``+test=r5
++then=vectors_r8,requests``). Both resets come before each of them, so each
+starts from the state its own run would start from, and the run has no gaps
+or back-pressure, so nothing else about them changes.
 
 Each check of the derivative's bench was seen to fail on a bad input, in
 Verilator (run maxmpdu-01). ``maxmpdu`` on rxsec with

@@ -1693,6 +1693,356 @@ def bar_race(traffic):
     return paths
 
 
+
+# Host requests that wait behind an MPDU on a held plaintext output, session membership of
+# unprotected frames, MPDUs cut in their CCMP or GCMP header, the receive error flag on a
+# beat without MPDU bytes, and an extension frame. Session MPDUs are CCMP-128 QoS data of
+# TID 3 on link 1 under context 4 (key ID 2). Each scenario clears what it holds, so that
+# no hole timer of an earlier one can fire in a later one.
+
+class Requests(Traffic):
+    """Frames of the requests case. Every agreement takes PNs from a base of its own above
+    all earlier ones, and PN = base + SN, so that the window releases rising PNs."""
+
+    def __init__(self, seed):
+        super().__init__(seed)
+        self.session_key = self.key()
+        self.gcmp_key = self.key(32)
+        self.base = 0
+
+    def agreement(self):
+        self.base += 5000
+        return self.base
+
+    def member(self, sn, base):
+        return self.ccmp(self.qos(sn, 40, tid=3), self.session_key, base + sn, key_id=2)
+
+    def members(self, sns, base):
+        return ampdu([self.member(sn, base) for sn in sns])
+
+    def unprotected(self, sn, tid=3):
+        return ampdu([add_fcs(self.qos(sn, 40, tid=tid))])
+
+    def rekey(self, case):
+        """The key and starting PN writes of a new key for context 4, ahead of its INSTALL."""
+        self.session_key = self.key()
+        for address, data in install_writes(4, self.session_key)[:-1]:
+            case.write(address, data)
+
+
+# An MPDU outside every session waits on the held plaintext output. The idle time lets
+# the parser allocate it, so that every request written after it waits for it.
+REQUEST_ALLOCATE_CYCLES = 100
+
+
+def hold_ahead(case, traffic, cycles):
+    hold_plaintext(case, cycles)
+    case.beats(ampdu([add_fcs(traffic.plain(9, 40))]), link=0)
+    case.idle(REQUEST_ALLOCATE_CYCLES)
+
+
+def null_last_beat(case, link, flags=0):
+    """Ends the packet just sent with a beat of null bytes (rx_tkeep 0) that carries rx_tlast
+    and the given rx_tuser flags. The packet must end at a beat boundary, and the model
+    takes it without that beat."""
+    fields = case.stimulus.pop().split()
+    assert fields[0] == "B" and fields[2] == "ff" and fields[4] == "1"
+    case.stimulus.append(" ".join(fields[:4] + ["0"]))
+    case.stimulus.append(f"B {0:016x} 00 {link | flags:x} 1")
+
+
+def request_setup(case, traffic):
+    case.write(keymap(1, 0, 2), 0x10 | 4)
+    case.write(keymap(2, 0, 1), 0x10 | 6)
+    case.install(4, traffic.session_key)
+    case.install(6, traffic.gcmp_key)
+
+
+def second_bar(case, traffic):
+    """BAR1 = 100 and then BAR1 = 40 wait behind the MPDU ahead. The first flushes SN 5
+    and 6, the second lies behind the new WinStart and changes nothing, so SN 60 is old."""
+    base = traffic.agreement()
+    case.write(SESSION0 + 1, session_word(3, 4, 0))
+    case.beats(traffic.members([5, 6], base), link=1)
+    case.quiesce()
+    hold_ahead(case, traffic, 600)
+    case.write(BAR0 + 1, 100, settle=False)
+    case.write(BAR0 + 1, 40, settle=False)
+    case.quiesce()
+    assert case.read(SESSION0 + 1) >> 9 == 100
+    first = len(case.block.descriptor_records)
+    case.beats(traffic.members([60], base), link=1)
+    assert [(d.sn, d.old) for d in case.block.descriptor_records[first:]] == [(60, 1)]
+
+
+def second_session_start(case, traffic):
+    """Two starts of session 1 wait behind the MPDU ahead, with an unprotected SN 100
+    between them. The first start (context 13, which has no key) takes it at WinStart."""
+    case.write(keymap(1, 0, 0), 0x10 | 13)
+    hold_ahead(case, traffic, 600)
+    case.write(SESSION0 + 1, session_word(3, 13, 100), settle=False)
+    first = len(case.block.descriptor_records)
+    case.beats(traffic.unprotected(100), link=1)
+    case.idle(REQUEST_ALLOCATE_CYCLES)
+    case.write(SESSION0 + 1, session_word(3, 13, 500), settle=False)
+    case.quiesce()
+    assert [(d.sn, d.in_session) for d in case.block.descriptor_records[first:]] == [(100, 1)]
+    case.read(SESSION0 + 1)
+    case.write(SESSION0 + 1, session_word(3, 13, 500, valid=0))
+
+
+def bar_then_restart(case, traffic):
+    """BAR0 = 104, then a restart at WinStart 101, both behind the MPDU ahead. The BAR
+    flushes SN 102 and 103, the restart SN 106, and SN 101 of the new agreement is in
+    sequence."""
+    base = traffic.agreement()
+    case.write(SESSION0, session_word(3, 4, 100))
+    case.beats(traffic.members([102, 103, 106], base), link=1)
+    case.quiesce()
+    hold_ahead(case, traffic, 600)
+    case.write(BAR0, 104, settle=False)
+    case.write(SESSION0, session_word(3, 4, 101), settle=False)
+    first = len(case.block.descriptor_records)
+    case.beats(traffic.members([101], traffic.agreement()), link=1)
+    case.quiesce()
+    assert [(d.sn, d.flushed, d.old) for d in case.block.descriptor_records[first - 3:]] == \
+        [(102, 1, 0), (103, 1, 0), (106, 1, 0), (101, 0, 0)]
+    case.read(SESSION0)
+
+
+def install_then_bar(case, traffic):
+    """INSTALL of context 4 and then BAR0 = 201 behind the MPDU ahead. The install's flush
+    comes first and releases every held MPDU flushed, and the BAR is then behind WinStart."""
+    base = traffic.agreement()
+    case.write(SESSION0, session_word(3, 4, 200))
+    case.beats(traffic.members([201, 202, 204], base), link=1)
+    case.quiesce()
+    for address, data in install_writes(4, traffic.session_key)[:-1]:
+        case.write(address, data)
+    hold_ahead(case, traffic, 600)
+    case.write(INSTALL, 4, settle=False)
+    case.write(BAR0, 201, settle=False)
+    case.quiesce()
+    assert [(d.sn, d.flushed) for d in case.block.descriptor_records[-3:]] == \
+        [(201, 1), (202, 1), (204, 1)]
+    case.read(SESSION0)
+
+
+def bar_then_session_end(case, traffic):
+    """BAR0 = 301 and then the end of session 0 behind the MPDU ahead. The BAR releases
+    SN 301 and 302 in sequence, and the end flushes SN 304."""
+    base = traffic.agreement()
+    case.write(SESSION0, session_word(3, 4, 300))
+    case.beats(traffic.members([301, 302, 304], base), link=1)
+    case.quiesce()
+    hold_ahead(case, traffic, 600)
+    case.write(BAR0, 301, settle=False)
+    case.write(SESSION0, session_word(3, 4, 300, valid=0), settle=False)
+    case.quiesce()
+    assert [(d.sn, d.flushed) for d in case.block.descriptor_records[-3:]] == \
+        [(301, 0), (302, 0), (304, 1)]
+    case.read(SESSION0)
+
+
+# Hole timeouts against requests that wait. HOLE_TIMEOUT = 2 fires 2,048 cycles after a
+# hold with no release, and each scenario places its timer against the held output.
+
+def install_before_timeout(case, traffic):
+    """Session 0 holds SN 402 and 403. An INSTALL of context 4 written 300 cycles into the
+    hold waits behind the MPDU ahead while the hole timer fires. The install came first,
+    so both leave flushed."""
+    base = traffic.agreement()
+    case.write(SESSION0, session_word(3, 4, 400))
+    for address, data in install_writes(4, traffic.session_key)[:-1]:
+        case.write(address, data)
+    case.write(HOLE_TIMEOUT, 2)
+    case.beats(traffic.members([402, 403], base), link=1)
+    case.quiesce()
+    hold_ahead(case, traffic, 2600)
+    case.idle(200)
+    case.write(INSTALL, 4, settle=False)
+    case.quiesce()
+    assert [(d.sn, d.flushed) for d in case.block.descriptor_records[-2:]] == [(402, 1), (403, 1)]
+
+
+def bar_after_timeout(case, traffic):
+    """Session 0 holds SN 602, and its hole timer fires behind the MPDU ahead. BAR0 = 603,
+    written 250 cycles later, comes after the timeout, which releases SN 602 in sequence,
+    and then changes nothing."""
+    base = traffic.agreement()
+    case.write(SESSION0, session_word(3, 4, 600))
+    case.beats(traffic.members([602], base), link=1)
+    case.quiesce()
+    hold_ahead(case, traffic, 3000)
+    case.idle(2200, hole_timeouts=1)
+    case.write(BAR0, 603, settle=False)
+    case.quiesce()
+    assert [(d.sn, d.flushed) for d in case.block.descriptor_records[-1:]] == [(602, 0)]
+    case.read(SESSION0)
+
+
+def timeout_behind_restart(case, traffic):
+    """Session 0 holds SN 702. 1,400 cycles later a restart at WinStart 1000 waits behind
+    the MPDU ahead, SN 1001 and 1002 of the new agreement arrive, and the old hole timer
+    fires 650 cycles later. The restart's flush of SN 702 restarts the timer, so the new
+    window holds SN 1001 and 1002 until SN 1000 arrives, 400 cycles after the output
+    opens."""
+    base = traffic.agreement()
+    case.write(SESSION0, session_word(3, 4, 700))
+    case.beats(traffic.members([702], base), link=1)
+    case.quiesce()
+    case.idle(1400)
+    hold_ahead(case, traffic, 1450)
+    case.write(SESSION0, session_word(3, 4, 1000), settle=False)
+    base = traffic.agreement()
+    first = len(case.block.descriptor_records)
+    case.beats(traffic.members([1001, 1002], base), link=1)
+    case.idle(1700)
+    case.beats(traffic.members([1000], base), link=1)
+    case.quiesce()
+    assert [(d.sn, d.flushed, d.old) for d in case.block.descriptor_records[first - 1:]] == \
+        [(702, 1, 0), (1000, 0, 0), (1001, 0, 0), (1002, 0, 0)]
+    case.read(SESSION0)
+
+
+def timeout_behind_bar(case, traffic):
+    """Session 0 holds SN 1102 and 1104. BAR0 = 1102 waits behind the MPDU ahead while the
+    timer of the hole at 1100 fires. The BAR's release of SN 1102 restarts the timer, so
+    SN 1104 stays held until SN 1103 arrives, 400 cycles after the output opens."""
+    base = traffic.agreement()
+    case.write(SESSION0, session_word(3, 4, 1100))
+    case.beats(traffic.members([1102, 1104], base), link=1)
+    case.quiesce()
+    case.idle(1500)
+    hold_ahead(case, traffic, 800)
+    case.write(BAR0, 1102, settle=False)
+    case.idle(1050)
+    first = len(case.block.descriptor_records)
+    case.beats(traffic.members([1103], base), link=1)
+    case.quiesce()
+    assert [(d.sn, d.old) for d in case.block.descriptor_records[first - 1:]] == \
+        [(1102, 0), (1103, 0), (1104, 0)]
+    case.read(SESSION0)
+    case.write(HOLE_TIMEOUT, 0)
+
+
+def unprotected_in_install(case, traffic, ahead_of_install):
+    """An unprotected QoS data frame of session 0's TID, on a link whose entry {link, 0, 0}
+    names context 4, completes while an install of context 4 waits for SN 1201. The
+    context has a key before and after the install, so the frame leaves at once outside
+    the session, and SN 1202 under the new key, which the parser holds until the install
+    ends, is in sequence. The frame arrives after the INSTALL write, or ahead of it."""
+    start = 1200 if not ahead_of_install else 1300
+    base = traffic.agreement()
+    case.write(keymap(1, 0, 0), 0x10 | 4)
+    case.write(SESSION0, session_word(3, 4, start))
+    case.beats(traffic.members([start], base), link=1)
+    case.quiesce()
+    waiting = traffic.members([start + 1], base)
+    traffic.rekey(case)
+    hold_plaintext(case, 600)
+    first = len(case.block.descriptor_records)
+    case.beats(waiting, link=1)
+    if ahead_of_install:
+        case.beats(traffic.unprotected(start + 1000), link=1)
+    case.idle(REQUEST_ALLOCATE_CYCLES)
+    case.write(INSTALL, 4, settle=False)
+    if not ahead_of_install:
+        case.beats(traffic.unprotected(start + 1000), link=1)
+    case.beats(traffic.members([start + 2], traffic.agreement()), link=1)
+    case.quiesce()
+    assert [(d.sn, d.in_session, d.old) for d in case.block.descriptor_records[first:]] == \
+        [(start + 1, 1, 0), (start + 1000, 0, 0), (start + 2, 1, 0)]
+    case.read(SESSION0)
+
+
+def keymap_entry_not_valid(case, traffic):
+    """No valid entry {link, 0, 0} on links 0 and 1, the entry of link 1 naming context 5.
+    Sessions 0 (TID 2, context 0) and 1 (TID 3, context 5) take neither unprotected frame,
+    although neither context has a key."""
+    case.write(SESSION0, session_word(3, 4, 1300, valid=0))
+    case.write(keymap(0, 0, 0), 0)
+    case.write(keymap(1, 0, 0), 0x05)
+    case.write(SESSION0, session_word(2, 0, 100))
+    case.write(SESSION0 + 1, session_word(3, 5, 100))
+    first = len(case.block.descriptor_records)
+    case.beats(traffic.unprotected(105, tid=2), link=0)
+    case.beats(traffic.unprotected(106, tid=3), link=1)
+    assert [(d.sn, d.in_session) for d in case.block.descriptor_records[first:]] == [(105, 0), (106, 0)]
+    case.read(SESSION0)
+    case.read(SESSION0 + 1)
+    case.write(SESSION0, session_word(2, 0, 100, valid=0))
+    case.write(SESSION0 + 1, session_word(3, 5, 100, valid=0))
+
+
+def cut_in_security_header(case, traffic):
+    """Protected data frames cut inside the word that holds the last byte of their CCMP or
+    GCMP header: a 24-byte MAC header (81 bytes announced) cut after 26 and 28 bytes, and
+    after 24 bytes with a last beat of null bytes, then cut there by the lost-data flag
+    with the next subframe in the flagged beat, and a GCMP-256 QoS data frame cut after
+    33 bytes. A padding delimiter puts each MPDU at byte 8 of its packet. None is
+    decrypted, and each has aborted alone."""
+    frame = traffic.ccmp(traffic.plain(30, 37), traffic.session_key, traffic.agreement(), key_id=2)
+    assert len(frame) == 81
+    packet = ampdu([Raw(delimiter(0)), frame])
+    first = len(case.block.descriptor_records)
+    case.beats(packet[:8 + 26], link=1)
+    case.beats(packet[:8 + 28], link=1)
+    case.beats(packet[:8 + 24], link=1)
+    null_last_beat(case, 1)
+    case.beats(packet[:8 + 24] + ampdu([add_fcs(traffic.plain(31, 20))]), link=1, lost_at=8 + 24)
+    gcmp = traffic.gcmp(traffic.qos(32, 40, tid=5), traffic.gcmp_key, 1, key_id=1)
+    case.beats(ampdu([Raw(delimiter(0)), gcmp])[:8 + 33], link=2)
+    verdicts = [(d.decrypted, d.verdict, d.length) for d in case.block.descriptor_records[first:]]
+    assert verdicts == [(0, 0x08, 77)] * 4 + [(0, 0x01, 44), (0, 0x08, len(gcmp) - 4)]
+
+
+def flag_without_bytes(case, traffic):
+    """The receive error flag on a last beat that holds only the delimiter of a 90-byte
+    MPDU behind a 44-byte one, and on a last beat of null bytes after the first 44 bytes
+    of a 60-byte MPDU. No MPDU has a byte in the flagged beat, so the cut ones are
+    aborted alone, and CNT_FCS stays."""
+    short = add_fcs(traffic.plain(40, 16))
+    assert len(short) == 44
+    packet = ampdu([short]) + delimiter(90)
+    case.beats(packet, link=0, error_at=len(packet) - 1)
+    longer = add_fcs(traffic.plain(41, 32))
+    assert len(longer) == 60
+    case.beats(ampdu([longer])[:48], link=0)
+    null_last_beat(case, 0, flags=4)
+    assert [d.verdict for d in case.block.descriptor_records[-3:]] == [0x01, 0x08, 0x08]
+    case.read(CNT_FCS)
+
+
+def extension_frame(case, traffic):
+    """An extension frame (type 3, subtype 12) with 0x7f74 where Sequence Control would be.
+    Its descriptor has sn and fragment 0."""
+    frame = (frame_control(3, 12) + bytes(2) + bytes.fromhex("020000000001" "0200000000aa" "0200000000aa")
+             + bytes([0x74, 0x7f]) + traffic.payload(36))
+    case.beats(ampdu([add_fcs(frame)]), link=2)
+    d = case.block.descriptor_records[-1]
+    assert (d.type, d.sn, d.fragment, d.length) == (3, 0, 0, 60)
+
+
+REQUEST_SCENARIOS = (second_bar, second_session_start, bar_then_restart, install_then_bar,
+                     bar_then_session_end, install_before_timeout, bar_after_timeout,
+                     timeout_behind_restart, timeout_behind_bar,
+                     lambda case, traffic: unprotected_in_install(case, traffic, False),
+                     lambda case, traffic: unprotected_in_install(case, traffic, True),
+                     keymap_entry_not_valid, cut_in_security_header, flag_without_bytes,
+                     extension_frame)
+
+
+def requests():
+    traffic = Requests(24)
+    case = CaseWriter("requests", lanes=LANES)
+    request_setup(case, traffic)
+    for scenario in REQUEST_SCENARIOS:
+        scenario(case, traffic)
+    read_counters(case)
+    return case.finish()
+
+
 # Lane-level tail test: key copy rows, staging words and jobs for one lane
 
 def lane_tail():
@@ -1744,7 +2094,7 @@ GENERATORS = {
     "r6": r6, "r7": r7, "order": order, "m3_windows": m3_windows,
     "interleave": interleave, "mld": mld, "resets": resets, "lane_tail": lane_tail,
     "tail_sweep": tail_sweep, "tail_gaps": lambda: tail_sweep("tail_gaps", settle=False),
-    "tail_late_mic": tail_late_mic,
+    "tail_late_mic": tail_late_mic, "requests": requests,
 }
 
 
