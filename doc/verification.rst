@@ -275,10 +275,10 @@ outcome does not depend on timing.
 The model has no timing, so an H record changes no expected output. It lets a
 scenario fill the staging buffer while the drain is held (``hold_plaintext``
 in ``tests/gen_cases.py``). ``requests`` uses it to keep an MPDU on the
-plaintext stream while host requests wait behind it. A register request waits
-until every MPDU that was allocated before it has left the plaintext stream,
-so with the output held the requests pile up, and their order is the one in
-which they were written.
+plaintext stream while host requests wait behind it. A ``BAR``, ``SESSION``
+or ``INSTALL`` write acts only when every MPDU that was allocated before it
+has left the plaintext stream, so with the output held several requests wait
+together, and the block must still carry them out in the order written.
 
 ``null_last_beat`` in ``tests/gen_cases.py`` ends the packet just written with
 a beat of null bytes (tkeep 00) that carries ``rx_tlast`` and, if asked, a
