@@ -1693,7 +1693,6 @@ def bar_race(traffic):
     return paths
 
 
-
 # Host requests that wait behind an MPDU on a held plaintext output, session membership of
 # unprotected frames, MPDUs cut in their CCMP or GCMP header, the receive error flag on a
 # beat without MPDU bytes, and an extension frame. Session MPDUs are CCMP-128 QoS data of
@@ -1956,6 +1955,14 @@ def unprotected_in_install(case, traffic, ahead_of_install):
     case.read(SESSION0)
 
 
+def unprotected_after_install(case, traffic):
+    unprotected_in_install(case, traffic, False)
+
+
+def unprotected_ahead_of_install(case, traffic):
+    unprotected_in_install(case, traffic, True)
+
+
 def keymap_entry_not_valid(case, traffic):
     """No valid entry {link, 0, 0} on links 0 and 1, the entry of link 1 naming context 5.
     Sessions 0 (TID 2, context 0) and 1 (TID 3, context 5) take neither unprotected frame,
@@ -2026,11 +2033,9 @@ def extension_frame(case, traffic):
 
 REQUEST_SCENARIOS = (second_bar, second_session_start, bar_then_restart, install_then_bar,
                      bar_then_session_end, install_before_timeout, bar_after_timeout,
-                     timeout_behind_restart, timeout_behind_bar,
-                     lambda case, traffic: unprotected_in_install(case, traffic, False),
-                     lambda case, traffic: unprotected_in_install(case, traffic, True),
-                     keymap_entry_not_valid, cut_in_security_header, flag_without_bytes,
-                     extension_frame)
+                     timeout_behind_restart, timeout_behind_bar, unprotected_after_install,
+                     unprotected_ahead_of_install, keymap_entry_not_valid,
+                     cut_in_security_header, flag_without_bytes, extension_frame)
 
 
 def requests():
