@@ -1252,6 +1252,12 @@ column gives the first failed check of each scenario on the RTL of release
      - ``sn`` and ``fragment`` 0
      - ``sn`` 2,039 and ``fragment`` 4
 
+On the RTL with these faults mended, every scenario passes in both simulators
+and both designs, alone and in the run, and so do the other eleven runs. The
+case takes about 25,000 cycles, 0.2 s in Verilator and 0.5 s in the
+four-state simulator. It adds seven cut MPDUs and 122 judged plaintext beats
+to the figures of the ``r5`` run and leaves its stall figures as they were.
+
 The RTL of release 1.0 has no early replay check. On it ``m3_windows`` fails
 at its first replay, and ``r4`` at SN 257, which now waits behind a replay at
 WinStart (run m3-01). The other runs of release 1.1 pass.
