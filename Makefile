@@ -25,7 +25,7 @@ FLOORPLAN_SCRIPT := flow/rxsec/floorplan.tcl
 export FLOW_SETTINGS := flow/rxsec/settings.tcl
 HANDOFF_VIEWS_DIR := views
 PREVIOUS_LEF := release/1.3/rxsec.lef
-else ifneq ($(filter 1.3 2.0,$(RELEASE)),)
+else ifneq ($(filter 1.3 2.0 2.1,$(RELEASE)),)
 override ECO :=
 FLOORPLAN_SCRIPT := flow/rxsec/floorplan.tcl
 export FLOW_SETTINGS := release/$(RELEASE)/settings.tcl
@@ -83,7 +83,7 @@ PATCH := rxsec_early_check
 PATCH_PREFIX := eco_early_check
 PATCH_SCOPE := --scope u_reorder
 ECO_SETTINGS :=
-else ifneq ($(filter 1.0 1.3 2.0,$(RELEASE)),)
+else ifneq ($(filter 1.0 1.3 2.0 2.1,$(RELEASE)),)
 override ECO :=
 else ifneq ($(RELEASE),)
 $(error RELEASE=$(RELEASE): no such release)
