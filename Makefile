@@ -41,6 +41,7 @@ BUILD ?= build/s32
 override ECO :=
 FLOORPLAN_SCRIPT := flow/s32/floorplan.tcl
 HANDOFF_VIEWS_DIR := views/rxsec_s32
+PREVIOUS_LEF := $(if $(RELEASE),,release/rxsec_s32/rxsec_s32.lef)
 # The derivative's first release, RELEASE=1.0, from its own copies of the RTL and settings
 ifneq ($(filter-out 1.0,$(RELEASE)),)
 $(error VARIANT=s32 RELEASE=$(RELEASE): no such release)
@@ -51,6 +52,8 @@ else
 $(error VARIANT=$(VARIANT): no such derivative)
 endif
 SETTINGS_FILES := flow/settings.tcl $(FLOW_SETTINGS)
+# The released LEF whose signal pins the floorplan keeps, where the settings name one
+PIN_LEF := $(if $(FLOW_SETTINGS),$(shell sed -n 's/^set frozen_pin_lef //p' $(FLOW_SETTINGS)))
 
 export BUILD_DIR := $(BUILD)
 export FLOW_HOME
@@ -103,7 +106,7 @@ all: gds
 # rest of it (the bench) enters no stage.
 synth_inputs := $(RTL_FILES) tools/synth.tcl tools/tools.mk $(SETTINGS_FILES) constraints/rxsec_func.sdc
 layout_inputs := $(SETTINGS_FILES) flow/common.tcl constraints/rxsec_func.sdc tools/tools.mk
-floorplan_inputs := $(FLOORPLAN_SCRIPT) flow/scan_swap.tcl $(layout_inputs)
+floorplan_inputs := $(FLOORPLAN_SCRIPT) flow/scan_swap.tcl flow/frozen_pins.tcl $(PIN_LEF) $(layout_inputs)
 pdn_inputs := flow/pdn.tcl $(layout_inputs)
 place_inputs := flow/place.tcl flow/scan_stitch.tcl $(layout_inputs)
 cts_inputs := flow/cts.tcl $(layout_inputs)

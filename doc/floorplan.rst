@@ -488,6 +488,12 @@ horizontal M4 tracks 0.48 um apart. Its 77 pins span 36.5 um centred on the uppe
 from y = 134.0 um, so they keep away from the inner corner where the staging buses turn
 into the arm.
 
+Release 1.0 placed these pins itself, the left and bottom ones with the pin placer in
+their regions. With release 1.1's netlist the placer put 330 of them elsewhere and
+reordered 297 (run s32-07), so from release 1.1 the floorplan takes every signal pin's
+layer and shape from release 1.0's LEF (``release/rxsec_s32/rxsec_s32.lef``), as
+``rxsec``'s takes release 1.3's, and ``make handoff`` compares the two LEFs pin by pin.
+
 Staging buses
 ~~~~~~~~~~~~~
 

@@ -172,55 +172,61 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # Pins
-# The register port stands on the notch's vertical edge, centred on the register block,
-# on horizontal M4 tracks. The rest are placed as in rxsec.
-set ports [lmap term [$block getBTerms] { $term getName }]
-proc ports_like {args} {
-  set found {}
-  foreach pattern $args {
-    lappend found {*}[lsearch -all -inline -glob $::ports $pattern]
+# From release 1.1 every signal pin keeps the layer and shape of the derivative's first
+# release (frozen_pin_lef). The first release placed them itself: the register port on
+# the notch's vertical edge, centred on the register block, on horizontal M4 tracks, and
+# the rest as in rxsec.
+if {[info exists frozen_pin_lef]} {
+  source flow/frozen_pins.tcl
+} else {
+  set ports [lmap term [$block getBTerms] { $term getName }]
+  proc ports_like {args} {
+    set found {}
+    foreach pattern $args {
+      lappend found {*}[lsearch -all -inline -glob $::ports $pattern]
+    }
+    return $found
   }
-  return $found
-}
 
-set register_ports [concat reg_req reg_we [lsort -dictionary [ports_like reg_addr*]] \
-  [lsort -dictionary [ports_like reg_wdata*]] reg_ack [lsort -dictionary [ports_like reg_rdata*]]]
-set pin_length 0.24
-set track_offset 0.012
-set track_pitch 0.048
-set pin_y [expr {$notch_y + ($upper_height - $register_pin_pitch * ([llength $register_ports] - 1)) / 2}]
-foreach port $register_ports {
-  set track_y [expr {$track_offset + $track_pitch * round(($pin_y - $track_offset) / $track_pitch)}]
-  place_pin -pin_name $port -layer $pin_layer_horizontal -pin_size [list $pin_length 0.024] \
-    -location [list [expr {$notch_x - $pin_length / 2}] $track_y]
-  set pin_y [expr {$pin_y + $register_pin_pitch}]
-}
-
-set left_scan {}
-set bottom_scan {}
-for {set k 0} {$k < 16} {incr k} {
-  if {$k < 8} {
-    lappend left_scan scan_in\[$k\] scan_out\[$k\]
-  } else {
-    lappend bottom_scan scan_in\[$k\] scan_out\[$k\]
+  set register_ports [concat reg_req reg_we [lsort -dictionary [ports_like reg_addr*]] \
+    [lsort -dictionary [ports_like reg_wdata*]] reg_ack [lsort -dictionary [ports_like reg_rdata*]]]
+  set pin_length 0.24
+  set track_offset 0.012
+  set track_pitch 0.048
+  set pin_y [expr {$notch_y + ($upper_height - $register_pin_pitch * ([llength $register_ports] - 1)) / 2}]
+  foreach port $register_ports {
+    set track_y [expr {$track_offset + $track_pitch * round(($pin_y - $track_offset) / $track_pitch)}]
+    place_pin -pin_name $port -layer $pin_layer_horizontal -pin_size [list $pin_length 0.024] \
+      -location [list [expr {$notch_x - $pin_length / 2}] $track_y]
+    set pin_y [expr {$pin_y + $register_pin_pitch}]
   }
-  set_io_pin_constraint -group -order -pin_names [list scan_in\[$k\] scan_out\[$k\]]
-}
-set left_top [expr {$upper_y - $macro_halo}]
-set_io_pin_constraint -region left:$core_margin-$left_top \
-  -pin_names [concat [ports_like rx_* clk rst_n reg_clk reg_rst_n scan_en] $left_scan]
-set_io_pin_constraint -region bottom:* -pin_names [concat [ports_like pt_* desc_*] $bottom_scan]
 
-# No bottom pin under an SRAM that stands on the bottom edge
-set excluded {}
-foreach inst $all_macros {
-  set box [$inst getBBox]
-  if {[$box yMin] == round($y0 * $dbu)} {
-    lappend excluded -exclude [format "bottom:%.3f-%.3f" \
-      [expr {[$box xMin] / double($dbu) - $macro_halo}] [expr {[$box xMax] / double($dbu) + $macro_halo}]]
+  set left_scan {}
+  set bottom_scan {}
+  for {set k 0} {$k < 16} {incr k} {
+    if {$k < 8} {
+      lappend left_scan scan_in\[$k\] scan_out\[$k\]
+    } else {
+      lappend bottom_scan scan_in\[$k\] scan_out\[$k\]
+    }
+    set_io_pin_constraint -group -order -pin_names [list scan_in\[$k\] scan_out\[$k\]]
   }
+  set left_top [expr {$upper_y - $macro_halo}]
+  set_io_pin_constraint -region left:$core_margin-$left_top \
+    -pin_names [concat [ports_like rx_* clk rst_n reg_clk reg_rst_n scan_en] $left_scan]
+  set_io_pin_constraint -region bottom:* -pin_names [concat [ports_like pt_* desc_*] $bottom_scan]
+
+  # No bottom pin under an SRAM that stands on the bottom edge
+  set excluded {}
+  foreach inst $all_macros {
+    set box [$inst getBBox]
+    if {[$box yMin] == round($y0 * $dbu)} {
+      lappend excluded -exclude [format "bottom:%.3f-%.3f" \
+        [expr {[$box xMin] / double($dbu) - $macro_halo}] [expr {[$box xMax] / double($dbu) + $macro_halo}]]
+    }
+  }
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 2 {*}$excluded
 }
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 2 {*}$excluded
 
 # Guides
 proc guide {name members left bottom right top} {

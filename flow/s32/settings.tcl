@@ -27,6 +27,12 @@ set ingress_width 10.8
 # tree is built, once its cells are placed.
 set guides_opened_for_clock_tree {registers}
 
+# Pins
+# Release 1.0's LEF gives every signal pin's layer and shape, so the chip keeps its view;
+# release 1.0 placed them itself, and with release 1.1's netlist the placer moved 330 of
+# them (run s32-07).
+set frozen_pin_lef release/rxsec_s32/rxsec_s32.lef
+
 # Routing
 # Laid out again with release 1.1's RTL, the routed design read +4.8 ps at SS, on a lane's
 # byte counts and on pt_tready into the drain, near the 15 ps aim of repair on global
