@@ -276,9 +276,10 @@ became of them:
      - While a key install runs, the context's installed flag is clear, so
        unprotected frames that the key map sends to that context join its
        session as if the context had no key, with no PN to check. (moderate)
-     - Open, and older than this release: the parser holds only protected
-       frames of the context. A session match that also requires no install
-       in progress would close it, and is not in this release.
+     - Fixed in release 2.1: a session's context counts as keyed while an
+       install of it runs, so such a frame leaves at once outside the
+       session. The ``requests`` case of the ``r5`` run sends one after and
+       one ahead of the ``INSTALL`` write, and fails on release 2.0's RTL.
    * - M3.6
      - The texts said both that an early failure would be a replay in
        release 1.0 and that a retransmission of one is now a replay where

@@ -16,7 +16,7 @@ synth-01,synthesis (lane count),,,,,,21369,,67558,synth-01-lanes.rst
 route-01,final (finish on the first route),8.0,0,5.4,0,161,,,,route-01.rst
 route-02,final,-7.6,-9,9.3,0,154,11690,65.8,77082,route-01.rst
 route-03,final,14.9,0,7.6,0,154,12002,66.7,79005,route-01.rst
-signoff-01,sign-off of route-03 (FAIL: drc, electrical, record),20.1,0,9.7,0,0,11852,66.7,79005,signoff-01.rst
+signoff-01,sign-off of route-03 (FAIL: drc and electrical and record),20.1,0,9.7,0,0,11852,66.7,79005,signoff-01.rst
 route-04,final,29.9,0,8.5,0,154,11898,66.4,78126,route-04.rst
 signoff-02,sign-off of route-04 (FAIL only on two stale pending rows),29.4,0,8.0,0,0,11749,66.4,78126,signoff-02.rst
 signoff-03,whole sign-off from a clean checkout of 06bae4f (PASS; layout equal to route-04),29.4,0,8.0,0,0,11749,66.4,78126,signoff-03.rst
@@ -85,3 +85,12 @@ so-r20-01,sign-off's timing and layout groups on r20-01 (--only timing and --onl
 signoff-13,rxsec 2.0 sign-off from a clean checkout of d7ef578 (PASS; recorded; layout r20-01),38.8,0,10.0,0,0,11998.2,67.3,80344,signoff-13.rst
 notch-06,notch case and router markers on release 2.0's lowered edge (same markers),,,,,154,,,,notch-pins.rst
 signoff-14,rxsec 2.0 release run from a clean checkout of 5ca5ae2 (PASS at the release bars; record 29 of 29; layout r20-01),38.8,0,10.0,0,0,11998.2,67.3,80344,signoff-14.rst
+r21-01,rxsec 2.1: the mended RTL laid out from synthesis with release 2.0's settings (flow figures),42.2,0,8.6,0,154,12157,67.4,80200,r21-layout.rst
+quick-r21,sign-off's slack and electrical groups on r21-01 (passed),48.6,0,8.2,,,,,80200,r21-layout.rst
+signoff-15,rxsec 2.1 sign-off from a clean checkout of 9b834a5 (PASS; recorded; layout r21-01),48.6,0,8.2,0,0,12007.9,67.4,80200,signoff-15.rst
+s32-07a,rxsec_s32 1.1: the mended RTL with release 1.0's settings (flow figures),4.8,0,11.2,0,154,13134,67.6,87583,r21-layout.rst
+s32-07,rxsec_s32 1.1: repair aimed at 30 ps at global route and 35 ps in the ECO; SDC after the parasitics (flow figures),32.5,0,10.4,0,154,13225,67.8,89910,r21-layout.rst
+quick-s32,sign-off's slack and electrical groups on s32-07 (passed),34.5,0,10.8,,,,,89910,r21-layout.rst
+signoff-s32-03,rxsec_s32 1.1 recorded sign-off from a clean checkout of dcbab79 (stopped: frozen failed on 330 moved pins of s32-07),,,,,,,,,r21-layout.rst
+s32-08,rxsec_s32 1.1: s32-07 with every signal pin from release 1.0's LEF (flow figures),27.8,0,10.3,0,154,13145,67.6,88350,r21-layout.rst
+quick-s32b,sign-off's slack and electrical and frozen groups on s32-08 (passed),29.2,0,11.3,,,,,88350,r21-layout.rst
