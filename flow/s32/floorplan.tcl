@@ -1,6 +1,8 @@
 # rxsec_s32 floorplan: rxsec's L with sixteen staging banks, the key SRAMs in the upper arm
 
-source flow/s32/settings.tcl
+# The settings file that FLOW_SETTINGS names (this release's or release 1.0's) comes in
+# through the common settings.
+source flow/settings.tcl
 source flow/common.tcl
 set_thread_count $threads
 
