@@ -5,6 +5,47 @@ Hinnoya-RXSEC is delivered as one flat hard macro, ``rxsec``, for the Wi-Fi 7
 client chipset's receive path. These notes are for the engineers who place it
 at chip level. The ports and registers are in the interface specification.
 
+Changes in release 2.1
+----------------------
+
+Release 2.1 mends eight faults of the reorder stage, the parser and the scanner
+(README, Release 2.1), covers the block's M8 supply metal in the LEF, and is laid out
+again from synthesis on release 2.0's outline and pins. For chip integration:
+
+* Function: one session's ``BAR``, ``SESSION`` and ``INSTALL`` requests act in the
+  order they were made, and up to eight requests can wait behind an MPDU on a held
+  output. A ninth such write waits for its ``reg_ack`` until one has run (interface
+  specification, Access protocol). The other mends change what a frame's descriptor
+  says, not when it leaves. Ports, registers, fields and reset values do not change.
+* LEF: the outline, pins and the M1 to M7 obstructions are release 2.0's. The M8 via
+  pads of the mesh are new obstructions, one a pad (Power below).
+* The layout is new: cells, clock tree and wires. The clock tree is shorter, so the
+  chip's tree must follow the new arrivals (Timing at the boundary below): ``clk``
+  252.4 ps at SS (308.4), ``reg_clk`` 141.2 ps (130.2).
+* The timing models are made from the new layout, so every arc changes. The largest
+  change of each group, taken at the new tables' points (``scripts/liberty_compare.py``
+  against release 2.0's models), is:
+
+  =================================  =======  =======  =======
+  Arcs                               SS (ps)  TT (ps)  FF (ps)
+  =================================  =======  =======  =======
+  ``rx_*``                           194.8    129.9    95.3
+  ``pt_*``                           175.0    204.2    217.2
+  ``desc_*``                         180.0    142.9    185.9
+  ``reg_*``, ``reg_clk`` included    88.4     98.3     109.6
+  ``scan_in``, ``scan_out``          329.3    196.8    127.7
+  ``clk``, ``rst_n``, others         57.2     42.0     34.0
+  =================================  =======  =======  =======
+
+  The largest changes are output transitions at the tables' largest loads
+  (``scan_out``, ``pt_tuser[7]``, ``desc_data``, ``rx_tready``) and the clock's
+  insertion in the ``clk`` group. The ``reg_clk`` minimum period at SS is 712.5 ps
+  (765.3 ps). The ``clk`` minimum period at SS reads 740.697 ps, the period itself:
+  the model writer's search for it does not settle below the period where paths pass
+  the scan lockup latches, and a model of the same layout written for an 800 ps period
+  gives 766.3 ps. The block's own least period at SS is 698.5 ps (the same session's
+  report), and sign-off reads +48.6 ps of setup at 740.7 ps (run signoff-15).
+
 Changes in release 2.0
 ----------------------
 
@@ -369,22 +410,22 @@ driver no weaker than ``BUFx4_ASAP7_75t_R``, and every output is timed into
 
 Budgets count from the mean arrival of the clock at the block's registers, so
 the chip-level tree should balance ``clk`` and ``reg_clk`` to these arrivals
-(the block's clock insertion delay, release 2.0, run signoff-13):
+(the block's clock insertion delay, release 2.1, run signoff-15):
 
 ===========  =========  =========  =========
 Clock        SS (ps)    TT (ps)    FF (ps)
 ===========  =========  =========  =========
-``clk``      308.4      231.4      188.4
-``reg_clk``  130.2      101.9      86.8
+``clk``      252.4      191.6      157.7
+``reg_clk``  141.2      106.5      87.2
 ===========  =========  =========  =========
 
+Release 2.0's were 308.4, 231.4 and 188.4 ps for ``clk`` and 130.2, 101.9 and
+86.8 ps for ``reg_clk`` (run signoff-13), so the chip's tree must follow the new
+arrivals, 56.0 ps earlier for ``clk`` and 11.0 ps later for ``reg_clk`` at SS.
 Release 1.3's were 314.0, 235.0 and 190.7 ps for ``clk`` and 138.9, 102.9 and
-83.0 ps for ``reg_clk`` (run signoff-11), so the chip's tree must follow the new
-arrivals, 5.6 ps and 8.7 ps earlier at SS. Release 1.2's were 317.8, 236.0 and
-190.1 ps for ``clk`` and 161.6, 123.5 and 103.0 ps for ``reg_clk`` (run
-signoff-05). The registers on port paths lie within 11.5 ps of the mean. The
-block met every budget, with +38.8 ps of setup at SS and +10.0 ps of hold at FF
-over the whole block (signoff-13). The port slack at each corner is in the
+83.0 ps for ``reg_clk`` (run signoff-11). The registers on port paths lie within
+13.1 ps of the mean. The block met every budget, with +48.6 ps of setup at SS and
++8.2 ps of hold at FF over the whole block (signoff-15). The port slack at each corner is in the
 wrapper check's table below.
 
 ``clk`` and ``reg_clk`` are asynchronous in functional mode, and the
@@ -442,11 +483,11 @@ straps, and on M8 between the straps and off the pad bands, which leaves about
 the notch.
 
 The static IR drop limit of 3% is the block's share. It was judged with a
-source at every M9 strap, because no bump map was given, and read 1.81% in
-release 2.0 (run signoff-13; 1.89% in release 1.3, 2.40% in release 1.2). The
+source at every M9 strap, because no bump map was given, and read 1.75% in
+release 2.1 (run signoff-15; 1.81% in release 2.0, 1.89% in release 1.3). The
 chip grid's own drop to those straps adds to that figure, so the chip must keep
 its share within the rest of the supply budget. Power in the
-workload was 97.5 mW at TT (97.5 mW in release 1.3, 97.6 mW in release 1.2).
+workload was 96.9 mW at TT (97.5 mW in releases 2.0 and 1.3).
 
 Hand-off views
 --------------
@@ -487,9 +528,9 @@ and fixed by hand. ``scripts/lef_check.py`` compares the LEF with the layout
 shape). On M8 and M9 it takes every shape of the DEF's special nets, wires and
 vias alike, and fails when one is neither under a pin nor under an obstruction,
 or when an obstruction there covers area that has no metal. It fails on the
-bad abstracts in ``tests/cases/handoff/`` (the released LEF among them, whose
-via pads are left open) and on the layout's own LEF with one pad's cover
-removed or stretched.
+bad abstracts in ``tests/cases/handoff/`` and on the layout's own LEF with
+every M8 cover dropped (as the abstracts up to release 2.0 were written), with
+one pad's cover removed and with one stretched.
 ``scripts/corner_check.py`` holds the LEF, the GDS and the DEF's outline to the
 corner of 40% of the width by 45% of the height, and ``scripts/lef_pins.py``
 holds every signal pin to release 1.3's LEF but the notch-edge pins, which may
@@ -498,8 +539,9 @@ their bad inputs.
 
 Each timing model is written in a session that holds one corner alone, because
 with several corners loaded the fast model took the slow corner's
-clock-to-output delay. The clock-to-output delay of ``pt_tvalid`` shows the
-spread that the three files keep: 491.5 ps at SS, 357.5 at TT and 281.2 at FF.
+clock-to-output delay. The clock-to-output delay of ``pt_tvalid`` at the
+tables' first point shows the spread that the three files keep: 430.6 ps at
+SS, 316.0 at TT and 251.3 at FF.
 The models are written from the functional SDC without its
 ``set_driving_cell`` line, since the model writer would otherwise count the
 clock port's driver into every arc. They cover the functional mode only, so
@@ -510,7 +552,7 @@ through an SRAM is an estimate, and each file says so. The cell area is that
 of the L, 37,640.2 um2 (37,753.6 um2 up to release 1.3).
 
 ``rxsec.v`` is the final netlist without fill and tap cells, and
-``rxsec_physical.v`` has the 373,845 fill and tap cells as well. The SPEF
+``rxsec_physical.v`` has the 373,591 fill and tap cells as well. The SPEF
 files are the flow's extraction of the final layout, one per corner. The kit
 has one set of extraction rules, so the three are the same. Each mode's SDC is
 read on the routed block with all three corners loaded and written out again,
@@ -520,15 +562,15 @@ clock, the one nearest the clock's mean arrival.
 Vt mix
 ~~~~~~
 
-From ``build/flow/handoff/vt_mix.rpt`` of release 2.0's final layout (run r20-01,
-rebuilt in signoff-13; logic cells only; leakage from the power analysis at each
+From ``build/flow/handoff/vt_mix.rpt`` of release 2.1's final layout (run r21-01,
+rebuilt in signoff-15; logic cells only; leakage from the power analysis at each
 corner with the block's parasitics):
 
 ======  ======  ======  =========  ==============  ==============  ==============
 Vt      Cells   Share   Area, um2  Leakage SS, uW  Leakage TT, uW  Leakage FF, uW
 ======  ======  ======  =========  ==============  ==============  ==============
-RVT     58,464  72.8%   9,411.6    97.91           7.18            5.31
-LVT     21,880  27.2%   2,586.6    220.21          22.59           12.25
+RVT     59,246  73.9%   9,530.5    99.55           7.29            5.40
+LVT     20,954  26.1%   2,477.4    209.78          21.53           11.68
 SLVT    0       0.0%    0.0        0.00            0.00            0.00
 SRAMs                              1,675.70        1,675.70        1,675.70
 ======  ======  ======  =========  ==============  ==============  ==============
@@ -536,11 +578,11 @@ SRAMs                              1,675.70        1,675.70        1,675.70
 The limits are met: SLVT at most 35% of cells, RVT at least 35%, and at most
 160,000 cells. No limit bounds leakage or LVT. The SRAMs' leakage is the same
 at every corner because they have a typical view only. As an opportunity, not
-taken, 15,875 LVT cells have at least 74.1 ps of setup slack at SS (10% of the
-period). Put back to RVT they would save about 14 uW at TT, against the block's
+taken, 16,497 LVT cells have at least 74.1 ps of setup slack at SS (10% of the
+period). Put back to RVT they would save about 14.5 uW at TT, against the block's
 97 mW in the workload, but cells on one path share their slack, so each swap
-must be timed again. The 963 LVT cells of the clock trees are left out.
-Release 1.3 had 25,570 LVT cells (31.4%), release 1.2 18,937 (24.2%).
+must be timed again. The 862 LVT cells of the clock trees are left out.
+Release 2.0 had 21,880 LVT cells (27.2%), release 1.3 25,570 (31.4%).
 
 Wrapper check
 ~~~~~~~~~~~~~
@@ -551,40 +593,38 @@ that corner (moved by the clock's arrival at sign-off's reference register),
 and compares the result with sign-off's port slack. It fails where a model is
 more than 5 ps optimistic against sign-off, and it fails as it should with the SS
 model in place of the FF one. Slack in ps, worst over the data ports, from the
-views of release 2.0's final layout against the sign-off of the same layout (run
-signoff-13):
+views of release 2.1's final layout against the sign-off of the same layout (run
+signoff-15):
 
 ======  ============  ========  ==========  =======  ==========
 Corner  Check         Sign-off  Flat, own   Model    Model less
                                 reading              sign-off
 ======  ============  ========  ==========  =======  ==========
-SS      input setup   58.0      48.8        48.8     -9.2
-SS      input hold    46.7      45.4        45.7     -1.0
-SS      output setup  95.4      72.5        73.6     -21.8
-SS      output hold   107.5     77.5        84.2     -23.3
-TT      input setup   155.2     152.2       152.4    -2.8
-TT      input hold    24.1      24.1        24.2     +0.1
-TT      output setup  170.5     145.9       154.8    -15.6
-TT      output hold   75.5      53.4        58.3     -17.2
-FF      input setup   208.0     205.6       205.8    -2.2
-FF      input hold    13.6      13.6        13.7     +0.1
-FF      output setup  212.6     194.2       201.0    -11.6
-FF      output hold   53.6      40.0        40.7     -12.9
+SS      input setup   65.5      62.1        62.1     -3.4
+SS      input hold    31.8      33.4        33.6     +1.7
+SS      output setup  103.0     74.9        86.3     -16.7
+SS      output hold   115.9     87.0        93.0     -22.9
+TT      input setup   162.2     159.3       159.3    -2.9
+TT      input hold    15.6      16.8        17.0     +1.4
+TT      output setup  178.6     158.2       166.1    -12.5
+TT      output hold   75.3      54.7        58.7     -16.6
+FF      input setup   211.0     210.6       210.6    -0.4
+FF      input hold    8.2       7.8         8.0      -0.2
+FF      output setup  221.5     203.9       210.0    -11.6
+FF      output hold   52.0      44.0        40.6     -11.4
 ======  ============  ========  ==========  =======  ==========
 
-The inputs agree within 3 ps at TT and FF, the models being slightly pessimistic
+The inputs agree within 3.4 ps, the models being slightly pessimistic in setup
 because a numeric budget gets none of the common-path credit between the
-reference register and the capturing one; at SS the model reads the worst input
-setup 9.2 ps below sign-off (``rx_tvalid`` in the model, ``desc_ready`` in
-sign-off), which was not traced further. At the outputs the models read 12 to
-23 ps less than sign-off. Most of that is how sign-off reads an output budget:
+reference register and the capturing one, and up to 1.7 ps optimistic in hold.
+At the outputs the models read 11 to 23 ps less than sign-off. Most of that is how sign-off reads an output budget:
 it takes the reference register's late arrival for setup and its early one for
 hold, which is the optimistic side for a register outside. Against the flat
 block read on the pessimistic side ("Flat, own reading") the models are at most
-8.9 ps optimistic at the outputs (TT output setup); that remainder was not
-traced. Every figure keeps at least 13 ps of margin.
-Release 1.3's models gave the same picture, with its worst input setup, +22.8 ps
-at SS, on the receive data into the scanner's input buffer.
+11.4 ps optimistic at the outputs (SS output setup); that remainder was not
+traced. Every figure keeps at least 8 ps of margin. Release 2.0's models gave the
+same picture, but for the worst input setup at SS, which they read 9.2 ps below
+sign-off.
 
 Derivative rxsec_s32
 --------------------
@@ -595,25 +635,28 @@ bytes. Its ports, pin names, clocks, modes, constraints, registers, descriptor
 and plaintext stream are those of ``rxsec``, and so is everything these notes
 say about sessions, resets, scan and the host's rules. It is a separate macro,
 laid out from synthesis (``make ... VARIANT=s32``), with its own views in
-``views/rxsec_s32/`` and ``build/s32/handoff/``. Its release is unchanged by
-``rxsec``'s release 1.3, whose start window of 64 words is set in ``rxsec``'s
-configuration package alone. What differs for chip integration:
+``views/rxsec_s32/`` and ``build/s32/handoff/``. Its release 1.1 takes the RTL
+mends and the LEF obstructions of ``rxsec``'s release 2.1 on release 1.0's outline,
+with every signal pin of release 1.0's LEF unchanged, and a new layout whose timing
+models change as ``rxsec``'s do; ``rxsec``'s start window of 64 words (release 1.3) is set in ``rxsec``'s
+configuration package alone. What differs for chip integration (release 2.1 and
+release 1.1):
 
 ==============================  ================================  ================================
 Item                            ``rxsec``                         ``rxsec_s32``
 ==============================  ================================  ================================
 Outline (bounding rectangle)    262.44 x 174.96 um                294.84 x 196.56 um
-Notch (top right)               104.98 x 77.76 um from            117.94 x 88.56 um from
-                                (157.46, 97.20)                   (176.90, 108.00)
-Area of the L                   37,753.6 um2                      47,509.3 um2
+Notch (top right)               104.98 x 78.84 um from            117.94 x 88.56 um from
+                                (157.46, 96.12)                   (176.90, 108.00)
+Area of the L                   37,640.2 um2                      47,509.3 um2
 SRAMs                           13 (9 of 256x64, 4 of 256x128)    21 (17 of 256x64, 4 of 256x128)
 Register port pins              notch's horizontal edge, M5       notch's vertical edge, M4,
                                                                   y = 134.0 to 170.5 um
 Other pins                      left and bottom edges             the same edges and order
-Scan chains                     16 of 867 or 868 flops            16 of 905 or 906 flops
-``clk`` minimum period in the   704.8 / 560.5 / 489.4 ps          714.4 / 571.3 / 500.7 ps
-models, SS / TT / FF
-``reg_clk`` minimum period,     779.6 / 569.7 / 453.7 ps          761.1 / 560.5 / 449.6 ps
+Scan chains                     16 of 872 or 873 flops            16 of 909 or 910 flops
+``clk`` minimum period in the   740.7 (see Changes in release     712.9 / 573.1 / 502.1 ps
+models, SS / TT / FF            2.1) / 548.5 / 484.5 ps
+``reg_clk`` minimum period,     712.5 / 519.4 / 411.1 ps          819.2 / 596.9 / 473.4 ps
 SS / TT / FF
 Receive stall bound (promise)   24,000 cycles (17.8 us)           24,000 cycles (17.8 us)
 Receive FIFOs for the bound     about 25.7 KB                     about 25.7 KB
@@ -629,10 +672,12 @@ because lane 1's key SRAM no longer covers it, so the register bus arrives
 from the notch side rather than from above. Both designs have the same
 receive stall bound, because in both the writer waits for room word by word
 and a stall ends once the oldest MPDUs have left (interface specification,
-Timing). In the recorded run signoff-s32-01 the derivative
-drew 120.7 mW in the workload at TT (82.1 mW of it the SRAMs' figures), and its
-static IR drop read 1.74% with a source at every M9 strap, against 97.5 mW and
-1.89% for ``rxsec`` 1.3. Its timing models carry no derate to be added at the chip,
+Timing). In the recorded run signoff-s32-05 of release 1.1 the derivative
+drew 120.6 mW in the workload at TT (82.1 mW of it the SRAMs' figures), and its
+static IR drop read 1.74% with a source at every M9 strap, against 96.9 mW and
+1.75% for ``rxsec`` 2.1 (signoff-15). Its clock's mean arrival at SS is 334.7 ps
+for ``clk`` and 163.2 ps for ``reg_clk``, and its port registers lie 35.2 ps from
+the mean. Its timing models carry no derate to be added at the chip,
 as ``rxsec``'s, and the wrapper check found none more than 5 ps optimistic
 against sign-off.
 
@@ -653,7 +698,7 @@ Open and weak points
 * The router marks each register pin on the notch edge, because it checks
   the pins against obstructions that its database lays over the notch.
   Sign-off's routing and DRC checks find nothing there (runs notch-01 and
-  notch-02, and r20-01 on release 2.0's lowered edge).
+  notch-02, r20-01 on release 2.0's lowered edge, and r21-01 and s32-08).
 * The SRAM views are typical-only, derated by 10%, so every path through an
   SRAM, in the block and in the models, is an estimate.
 * With CCMP-128 MPDUs of 11,454 bytes one lane of ``rxsec`` waits for words

@@ -114,5 +114,19 @@ Sign-off's slack, electrical and frozen groups on s32-08 (run quick-s32b, 12 min
 passed with +29.2 ps of setup at SS, +11.3 ps of hold at FF, and ports, pin shapes,
 pin order and outline unchanged against the rebuilt release 1.0.
 
+The second recorded run of the derivative (signoff-s32-04, clean checkout of 55cc8a3)
+stopped before sign-off, in the rebuild of release 1.0 beside the layout::
+
+    cd build/s32/release-1.0 && sha256sum --check --strict .../release/rxsec_s32/layout.sha256
+    final.def: FAILED
+    final.v: OK
+
+The derivative's floorplan script read ``flow/s32/settings.tcl`` itself rather than the
+file that ``FLOW_SETTINGS`` names, as every other stage does, so release 1.0's rebuild
+took the current settings' frozen pin LEF and wrote its pins ``FIXED`` where release
+1.0 has them ``PLACED`` (same places, same netlist). It now reads the common settings
+as ``rxsec``'s floorplan does. Release 1.0 then rebuilt to its digests, and s32-08
+rebuilt to the same hand-off views.
+
 Not run on these layouts before the recorded runs: sign-off's layout, IR and function
-groups, which the recorded runs signoff-15 and signoff-s32-04 judge.
+groups, which the recorded runs signoff-15 and signoff-s32-05 judge.

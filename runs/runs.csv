@@ -94,3 +94,5 @@ quick-s32,sign-off's slack and electrical groups on s32-07 (passed),34.5,0,10.8,
 signoff-s32-03,rxsec_s32 1.1 recorded sign-off from a clean checkout of dcbab79 (stopped: frozen failed on 330 moved pins of s32-07),,,,,,,,,r21-layout.rst
 s32-08,rxsec_s32 1.1: s32-07 with every signal pin from release 1.0's LEF (flow figures),27.8,0,10.3,0,154,13145,67.6,88350,r21-layout.rst
 quick-s32b,sign-off's slack and electrical and frozen groups on s32-08 (passed),29.2,0,11.3,,,,,88350,r21-layout.rst
+signoff-s32-04,rxsec_s32 1.1 recorded sign-off from a clean checkout of 55cc8a3 (stopped: release 1.0's rebuilt DEF missed its digest),,,,,,,,,r21-layout.rst
+signoff-s32-05,rxsec_s32 1.1 sign-off from a clean checkout of c3cb34a (PASS; recorded; layout s32-08),29.2,0,11.3,0,0,12932.6,67.6,88350,signoff-s32-05.rst

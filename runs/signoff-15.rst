@@ -116,4 +116,5 @@ FF      output hold   52.0      44.0         40.6     -11.4
 ======  ============  ========  ===========  =======  ==============
 
 Not run in this call: a release run at the release bars, and the derivative's own
-sign-off, which followed as signoff-s32-03 (stopped on its frozen check, see ``runs/r21-layout.rst``) and signoff-s32-04.
+sign-off, which followed as signoff-s32-03 and signoff-s32-04 (both stopped, see
+``runs/r21-layout.rst``) and signoff-s32-05.

@@ -32,22 +32,25 @@ rxsec_s32,bench_drain_beats_judged,0
 rxsec_s32,bench_drain_last_beat_wait,0
 rxsec_s32,bench_drain_packets_judged,0
 rxsec_s32,bench_lanes,2
+rxsec_s32,bench_rx_cut_mpdus,0
 rxsec_s32,bench_rx_stall_clean_cycles,1555
 rxsec_s32,bench_rx_stall_cycles,1555
+rxsec_s32,bench_rx_stall_fill_cycles,0
+rxsec_s32,bench_rx_stall_judged_cycles,29486
 rxsec_s32,bench_rx_stall_landing_mpdus,3
 rxsec_s32,bench_rx_stall_unexplained_cycles,3
 rxsec_s32,ccmp_bytes_per_kcycle_per_lane,769
 rxsec_s32,ccmp_max_mpdu_bytes_per_kcycle,1591
-rxsec_s32,cell_area_um2,12615.9
+rxsec_s32,cell_area_um2,12932.6
 rxsec_s32,core_area_um2,55849.6
 rxsec_s32,die_area_um2,57953.8
 rxsec_s32,excepted_endpoints,332
 rxsec_s32,exceptions,14
-rxsec_s32,hold_slack_ns,0.011027
+rxsec_s32,hold_slack_ns,0.011274
 rxsec_s32,max_delays_ns,0.7407
 rxsec_s32,period_ns,0.7407
-rxsec_s32,power_mw,120.665
-rxsec_s32,setup_slack_ns,0.030392
-rxsec_s32,synth_cells,73001
-rxsec_s32,timed_endpoints,62156
-rxsec_s32,wire_length_um,868003
+rxsec_s32,power_mw,120.618
+rxsec_s32,setup_slack_ns,0.029222
+rxsec_s32,synth_cells,74099
+rxsec_s32,timed_endpoints,62428
+rxsec_s32,wire_length_um,893338

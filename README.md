@@ -9,7 +9,7 @@ and descriptors to the RX DMA. It is one flat ASAP7 macro, `rxsec`, closed at
 
 ![Final placement of rxsec with the cells coloured by unit and no wires](doc/units.png)
 
-The picture (`make unit-picture`, from the final DEF of release 2.0, layout r20-01)
+The picture (`make unit-picture`, from the final DEF of release 2.1, layout r21-01)
 shows the L-shaped block
 with the notch at the top right. Lane 0 is light blue and lane 1 dark blue,
 each beside its key SRAM at the top edge. The eight staging banks (dark green)
@@ -30,49 +30,46 @@ AAD and nonce, as a functional ECO on release 1.1's. Release 1.3 starts an MPDU
 in staging before all of it fits, so that 11,454-byte MPDUs reach the three
 links' peak, and is laid out again from synthesis on release 1.2's outline and
 pins. Release 2.0 is release 1.3's RTL laid out on the requirements' outline, with
-the notch at 45% of the height and a new LEF (see the release sections below).
+the notch at 45% of the height and a new LEF. Release 2.1 mends eight faults of the
+reorder stage, the parser and the scanner, covers the block's M8 supply metal in the
+LEF, and is laid out again from synthesis on release 2.0's outline and pins (see the
+release sections below).
 
 ## Targets and results
 
-Release 2.0's figures are from the recorded run signoff-13, `make signoff` from
-a clean checkout of commit d7ef578, which gave SIGNOFF PASS
-(`runs/signoff-13.rst`), followed by the project's own scripts in the same make
-call, and equal to those of its release run signoff-14 (clean checkout of
-5ca5ae2, which adds the record). Release 1.3's figures are from the recorded run signoff-11, `make signoff`
-from a clean checkout of commit 6807d1a, which gave SIGNOFF PASS
-(`runs/signoff-11.rst`), followed by the project's own scripts in the same make
-call, and equal to those of its release run signoff-12 (clean checkout of
-41d5bc3, which adds the record). Release 1.2's figures are those of
-its recorded run signoff-07 (commit 4069788), equal to those of its release
-run signoff-08; its layout is release 1.1's with a functional ECO. Release
-1.1's figures are those of its release run signoff-06, release 1.0's those of
-signoff-04. The last column is the derivative `rxsec_s32`'s, from its recorded
-run signoff-s32-01 (commit 11dc339, see below), equal to those of its release
-run signoff-s32-02, with its own limits where they differ. Records are in `runs/`.
+Release 2.1's figures are from the recorded run signoff-15, `make signoff` from a clean
+checkout of commit 9b834a5, which gave SIGNOFF PASS (`runs/signoff-15.rst`), followed
+by the project's own scripts in the same make call. Release 2.0's are from its recorded
+run signoff-13 (commit d7ef578), equal to those of its release run signoff-14, and
+release 1.3's from signoff-11 (commit 6807d1a), equal to those of signoff-12. The
+derivative `rxsec_s32`'s release 1.1 figures are from its recorded run signoff-s32-05
+(clean checkout of commit c3cb34a), and its release 1.0's from signoff-s32-01 (commit
+11dc339), equal to those of signoff-s32-02, with its own limits where they differ.
+Releases 1.0 to 1.2 are in their records (signoff-04, signoff-06, signoff-07 and
+signoff-08). Records are in `runs/`.
 
-| Target | Limit | Release 2.0 | Release 1.3 | Release 1.2 | Release 1.1 | Release 1.0 | rxsec_s32 |
-|---|---|---|---|---|---|---|---|
-| Setup at SS, 5% OCV, 22 ps uncertainty | 0 ps or better | +38.8 ps | +22.8 ps | +7.4 ps | +25.2 ps | +29.4 ps | +30.4 ps |
-| Hold at FF / SS, 8 ps uncertainty | 0 ps or better | +10.0 / +30.9 ps | +10.0 / +30.2 ps | +9.3 / +29.6 ps | +8.1 / +29.6 ps | +8.0 / +29.6 ps | +11.0 / +32.9 ps |
-| Scan shift mode, setup at SS / hold at FF | 0 ps or better | +435.0 / +10.0 ps | +490.5 / +10.0 ps | +368.1 / +9.3 ps | +368.1 / +8.1 ps | +368.1 / +8.0 ps | +496.1 / +11.0 ps |
-| Port budgets (330 ps in, 370 ps out, 2.0 ns register port) | met | met, port registers 11.5 ps from the mean | met, port registers 11.2 ps from the mean | met, port registers 23.8 ps from the mean | met, 21.8 ps | met, 21.7 ps | met, 30.7 ps |
-| Die area of the bounding rectangle | at most 45,917 um2 | 45,916.5 um2 | 45,916.5 um2 | 45,916.5 um2 | 45,916.5 um2 | 45,916.5 um2 | 57,953.8 um2 (goal at most 57,954) |
-| Notch at the top right, width x height | at least 40% x 45% of the rectangle | 104.976 x 78.84 um (40.00% x 45.06%) | 104.976 x 77.76 um (40.00% x 44.44%) | 104.976 x 77.76 um | 104.976 x 77.76 um | 104.976 x 77.76 um | 117.936 x 88.56 um (40.00% x 45.05%) |
-| Starting utilization on the L | 64% | 64.8% (67.3% routed) | 64.6% (67.4% routed) | 64.0% (67.0% routed) | 64.0% (66.5% routed) | 64.0% (66.4% routed) | 64.5% (66.9% routed) |
-| Static IR drop | 3% | 1.81% (12.7 mV) | 1.89% (13.2 mV) | 2.40% (16.8 mV) | 2.37% (16.6 mV) | 2.37% (16.6 mV) | 1.74% (12.2 mV) |
-| SLVT share / RVT share | at most 35% / at least 35% | 0% / 72.8% (LVT 27.2%) | 0% / 68.6% (LVT 31.4%) | 0% / 75.5% (LVT 24.5%) | 0% / 75.8% (LVT 24.2%) | 0% / 75.8% | 0% / 70.5% (LVT 29.5%) |
-| CCMP-128 tail, last block to MIC verdict | 25 cycles | 23 cycles (27 with an install's four key copy writes in the window) | 23 cycles (27 with an install's four key copy writes in the window) | 23 cycles | 23 cycles | 23 cycles | 23 cycles |
-| Sustained CCMP-128 throughput a lane | 750 bytes per 1,000 cycles | 768 | 768 | 768 | 768 | 768 | 769 |
-| Signals | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 |
-| DRC, LVS, routing | no marker | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 |
-| Clock-pin slew at TT (sign-off's limit) | 60 ps | 31.8 ps | 31.6 ps | 49.6 ps | 46.6 ps | 46.6 ps | 32.0 ps |
-| Coverage, lines / branches (design's bench) | 90% / 90% | 98.9% / 98.9% | 98.9% / 98.9% | 98.9% / 98.8% | 98.9% / 98.6% | 98.9% / 98.6% | 98.9% / 98.9% |
-| Mutants caught by the design's bench, all / control logic | 26 of 30 / 14 of 20 | 29 / 18 (own bench alone 28 / 18) | 29 / 18 (own bench alone 28 / 18) | 28 / 19 (second draw 28 / 20; third draw 26 / 14, 28 / 15 with later tests) | 28 / 19 (second draw 24 / 19, 27 / 19 with later tests) | 28 / 19 | 26 / 18 (28 / 20 with later tests) |
-| Scan chains | balanced, all registers | 16 of 867 or 868 flops, every register | 16 of 867 or 868 flops, every register | 16 of 867 or 868 flops, every register | 16 of 852 or 853; 5 ECO registers off the chains | 16 of 852 or 853 | 16 of 905 or 906 flops, every register |
-| ECO: base cells moved / removed / resized, cells added | goals of each release | (laid out from synthesis) | (laid out from synthesis) | 2 / 0 / 5 (release 1.1's five registers made scan flops), 1,453 of at most 1,527 | 0 / 0 / 0, 128 of at most 200 | | (laid out from synthesis) |
-| Placed cells (plan: about 80,000) | | 80,344 with 13 SRAMs | 81,375 with 13 SRAMs | 79,707 with 13 SRAMs | 78,254 | 78,126 | 85,061 with 21 SRAMs (limit 170,000) |
-| Power in the workload at TT | | 97.5 mW | 97.5 mW | 97.6 mW | 96.9 mW | 96.9 mW | 120.7 mW |
-| CCMP-128 with 11,454-byte MPDUs, three links | at least 1,067 bytes per 1,000 cycles (release 1.3, rxsec_s32) | 1,387 | 1,387 | 795 | 795 | 795 | 1,591 |
+| Target | Limit | Release 2.1 | Release 2.0 | Release 1.3 | rxsec_s32 1.1 | rxsec_s32 1.0 |
+|---|---|---|---|---|---|---|
+| Setup at SS, 5% OCV, 22 ps uncertainty | 0 ps or better | +48.6 ps | +38.8 ps | +22.8 ps | +29.2 ps | +30.4 ps |
+| Hold at FF / SS, 8 ps uncertainty | 0 ps or better | +8.2 / +29.9 ps | +10.0 / +30.9 ps | +10.0 / +30.2 ps | +11.3 / +36.2 ps | +11.0 / +32.9 ps |
+| Scan shift mode, setup at SS / hold at FF | 0 ps or better | +419.8 / +8.2 ps | +435.0 / +10.0 ps | +490.5 / +10.0 ps | +445.9 / +11.3 ps | +496.1 / +11.0 ps |
+| Port budgets (330 ps in, 370 ps out, 2.0 ns register port) | met | met, port registers 13.1 ps from the mean | met, 11.5 ps | met, 11.2 ps | met, 35.2 ps (limit 37.0) | met, 30.7 ps |
+| Die area of the bounding rectangle | at most 45,917 um2 (rxsec_s32: goal at most 57,954) | 45,916.5 um2 | 45,916.5 um2 | 45,916.5 um2 | 57,953.8 um2 | 57,953.8 um2 |
+| Notch at the top right, width x height | at least 40% x 45% of the rectangle | 104.976 x 78.84 um (40.00% x 45.06%) | 104.976 x 78.84 um | 104.976 x 77.76 um (40.00% x 44.44%) | 117.936 x 88.56 um (40.00% x 45.05%) | 117.936 x 88.56 um |
+| Starting utilization on the L | 64% | 64.8% (67.4% routed) | 64.8% (67.3% routed) | 64.6% (67.4% routed) | 64.7% (67.6% routed) | 64.5% (66.9% routed) |
+| Static IR drop | 3% | 1.75% (12.2 mV) | 1.81% (12.7 mV) | 1.89% (13.2 mV) | 1.74% (12.2 mV) | 1.74% (12.2 mV) |
+| SLVT share / RVT share | at most 35% / at least 35% | 0% / 73.9% (LVT 26.1%) | 0% / 72.8% | 0% / 68.6% | 0% / 68.9% (LVT 31.1%) | 0% / 70.5% |
+| CCMP-128 tail, last block to MIC verdict | 25 cycles | 23 cycles (27 with an install's four key copy writes in the window) | 23 (27) | 23 (27) | 23 (27) | 23 |
+| Sustained CCMP-128 throughput a lane | 750 bytes per 1,000 cycles | 768 | 768 | 768 | 769 | 769 |
+| Signals | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 |
+| DRC, LVS, routing | no marker | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 |
+| Clock-pin slew at TT (sign-off's limit) | 60 ps | 31.9 ps | 31.8 ps | 31.6 ps | 36.1 ps | 32.0 ps |
+| Coverage, lines / branches (design's bench) | 90% / 90% | 99.4% / 99.0% | 98.9% / 98.9% | 98.9% / 98.9% | 99.4% / 99.0% | 98.9% / 98.9% |
+| Mutants caught by the design's bench, all / control logic | 26 of 30 / 14 of 20 | 29 / 19 (own bench alone 28 / 19; one control mutant proved equivalent) | 29 / 18 (own bench alone 28 / 18) | 29 / 18 (28 / 18) | 28 / 20 (two mutants proved equivalent) | 26 / 18 (28 / 20 with later tests) |
+| Scan chains | balanced, all registers | 16 of 872 or 873 flops, every register | 16 of 867 or 868 | 16 of 867 or 868 | 16 of 909 or 910 flops, every register | 16 of 905 or 906 |
+| Placed cells (plan: about 80,000) | | 80,200 with 13 SRAMs | 80,344 | 81,375 | 88,350 with 21 SRAMs (limit 170,000) | 85,061 with 21 SRAMs (limit 170,000) |
+| Power in the workload at TT | | 96.9 mW | 97.5 mW | 97.5 mW | 120.6 mW | 120.7 mW |
+| CCMP-128 with 11,454-byte MPDUs, three links | at least 1,067 bytes per 1,000 cycles | 1,387 | 1,387 | 1,387 | 1,591 | 1,591 |
 
 ## Release 1.0
 
@@ -337,6 +334,55 @@ took 32 minutes on a clean checkout of 516ac4b beside that run (Building and tes
 Release 2.0's RTL, settings and layout digests are kept in `release/2.0` (`make
 RELEASE=2.0 final`).
 
+## Release 2.1
+
+Release 2.1 mends eight faults that release 2.0's RTL shares with every earlier
+release and with `rxsec_s32`, for every lane count:
+
+| Fault in release 2.0 | Release 2.1 |
+|---|---|
+| A second `BAR` or `SESSION` write to a session replaced the first while it waited behind an MPDU | requests wait in a queue of eight in the order they were made; a write that finds it full waits for `reg_ack` |
+| One session's requests that fell due together ran in a fixed order (start or end, BAR, timeout, install flush) | they run in the order they were made, a hole timeout in the place where it fired |
+| A hole timeout that fired while a move waited acted on the moved window | a release from the window drops a timeout that has not acted |
+| An unprotected frame joined an encrypted session while its context was being installed (M3.5) | the context counts as keyed during an install |
+| An unprotected frame whose key map entry {link, 0, 0} was not valid was taken as context 0 | it belongs to no session |
+| A protected frame cut inside the last word of its CCMP or GCMP header was decrypted or got `unsupported` | the header is judged complete by the bytes received |
+| The receive error flag marked an MPDU with no byte in the flagged beat | only MPDUs with a byte in the beat |
+| Extension frames reported `sn` and `fragment` | 0, as for control frames |
+
+The specification and the interface specification give the rules. The `requests`
+case, played in the bench's `r5` run after `vectors_r8`, holds the plaintext output
+so that host requests wait behind an MPDU, and checks each fault's scenarios against
+the reference model; every scenario fails on release 2.0's RTL and passes on release
+2.1's, in both simulators and both designs (verification notes). The reference model
+had the error-flag fault too and was mended with the RTL.
+
+The LEF abstract now covers the block's M8 supply metal. The mesh joins its M6 straps
+to the M9 straps through via stacks, and each stack lands on an M8 pad, which was
+neither pin nor obstruction in the abstracts up to release 2.0, so a chip router could
+route into it. Every such pad is now an obstruction of its own, and the LEF check
+compares the abstract with the layout's supply shapes on M8 and M9 and fails on
+release 2.0's abstract (integration notes, Power, say where the chip may route). Pins,
+outline and ports are release 2.0's, and sign-off's frozen check holds them against
+the rebuilt release 2.0.
+
+The layout r21-01 is new, from synthesis with release 2.0's settings
+(`runs/r21-layout.rst`): 60 more registers in the reorder stage, +42.2 ps of setup at
+SS in the flow and +48.6 ps in sign-off's timing groups. The clock tree is shorter
+than release 2.0's, so the chip's tree must follow the new arrivals (integration
+notes, Changes in release 2.1).
+
+The recorded run signoff-15 was `make signoff` from a clean checkout of commit 9b834a5
+with an empty build folder and an empty HOME, and gave **SIGNOFF PASS** (29 checks
+passed; frozen held ports, pin shapes, pin order and outline to the rebuilt release 2.0),
+with releases 1.2, 1.3 and 2.0 rebuilt byte for byte beside the layout and the project's
+own scripts passing after sign-off, the derivative's release 1.0 rebuilt among them
+(`runs/signoff-15.rst`, 70 minutes in all). Its figures are in the targets table's first
+column: setup binds on a lane's address arithmetic and AES round at +48.6 ps, hold on
+the receive inputs into the scanner's input buffer at +8.2 ps. No release run at the
+release bars was made for release 2.1. Its RTL, settings and layout digests are kept
+in `release/2.1` (`make RELEASE=2.1 final` rebuilt them byte for byte).
+
 ## Derivative rxsec_s32
 
 `rxsec_s32` is `rxsec` with 32 KB of staging in sixteen 256x64 banks, for the
@@ -381,9 +427,30 @@ SIGNOFF_FLAGS=--release` from a clean checkout of commit 05ee961, which adds
 only the record to 11dc339, and gave **SIGNOFF PASS** at the release bars (30
 checks passed, the record among them), with every own script passing in the
 same make call and the layout byte for byte that of signoff-s32-01
-(`runs/signoff-s32-02.rst`). The commits after 05ee961 add the survivors'
-scenarios, pictures and documents; the derivative's RTL, flow and layout are
-those of 11dc339.
+(`runs/signoff-s32-02.rst`). That layout is the derivative's release 1.0, which `make
+check-release VARIANT=s32` rebuilds byte for byte from its own copies of the RTL and
+settings (`release/rxsec_s32`).
+
+Release 1.1 of the derivative takes release 2.1's RTL mends and LEF obstructions, and
+is laid out again from synthesis on release 1.0's outline, pins and floorplan (layout
+s32-08, `runs/r21-layout.rst`). With release 1.0's settings the mended RTL routed to
++4.8 ps at SS on unchanged lane and port paths; with rxsec's repair aims of release 1.3
+(30 ps at global route, 35 ps in the ECO) and the SDC read after the parasitics it
+routed to +32.5 ps. Release 1.0's floorplan had placed the left and bottom pins with the
+pin placer, which moved 330 of them with the new netlist, so that sign-off's frozen
+check stopped the first recorded run (signoff-s32-03), and a second one (signoff-s32-04)
+stopped in the rebuild of release 1.0, whose floorplan read the current settings rather
+than its own. The floorplan now takes every
+signal pin from release 1.0's LEF, as `rxsec`'s takes release 1.3's, and the layout with
+those pins routed to +27.8 ps at SS in the flow (88,350 cells).
+
+The recorded run signoff-s32-05 was `make signoff VARIANT=s32` from a clean checkout of
+commit c3cb34a with an empty build folder and HOME, and gave **SIGNOFF PASS** (29 checks
+passed; frozen held ports, pin shapes, pin order and outline to the rebuilt release 1.0),
+with release 1.0 rebuilt byte for byte beside the layout and every own script passing
+(`runs/signoff-s32-05.rst`, 72 minutes). Its figures are in the targets table. The port
+registers lie 35.2 ps from the clock's mean, within the limit of 37.0 ps but 4.5 ps
+further than release 1.0's. No release run at the release bars was made.
 
 ## What is closed and what is open
 
@@ -394,7 +461,8 @@ Closed:
   addresses and the early start among them). The testbench's 12 runs pass in
   Verilator and in the four-state simulator on both designs, among them
   `interleave`, in which the three links' A-MPDUs share the receive stream
-  subframe by subframe, `m3_windows`, `mld` and `maxmpdu`. Every run checks
+  subframe by subframe, `m3_windows`, `mld`, `maxmpdu` and, in the `r5` run,
+  `requests`, which holds release 2.1's mends to release 2.0's faults. Every run checks
   the cycle figures that the interface specification promises and the cause
   of every clean receive stall. A second bench shows that the lane and
   staging-bank clock gates gate.
@@ -402,22 +470,25 @@ Closed:
   and signoff-04, release 1.1 in signoff-05 and at the release bars in
   signoff-06, release 1.2 in signoff-07 and signoff-08, release 1.3 in
   signoff-11 and at the release bars in signoff-12, release 2.0 in signoff-13
-  and at the release bars in signoff-14, each with the project's own
+  and at the release bars in signoff-14, release 2.1 in signoff-15, each with the project's own
   scripts passing in the same make
   call (floorplan and layout checks, equivalence, Vt mix, tail, scan shift
   through 16 chains, four-state reset check, the timing models in a wrapper,
   from release 1.3 the rebuilds of release 1.2 and of the derivative's
-  release, and from release 2.0 that of release 1.3 and the corner check).
+  release, from release 2.0 that of release 1.3 and the corner check, and from
+  release 2.1 that of release 2.0).
 - The hand-off views: `make handoff` builds the GDS, the LEF abstract, Liberty
   at SS, TT and FF, the netlists, the SPEF, the SDC of each mode and the Vt-mix
   report. The LEF and Liberty are kept in `views/`, and sign-off holds them
   equal to a fresh build. Release 1.3's LEF is release 1.2's byte for byte;
-  release 2.0's differs from it only at the notch (integration notes).
+  release 2.0's differs from it only at the notch, and release 2.1's from release
+  2.0's only by the M8 obstructions over the mesh's via pads (integration notes).
 - The derivative `rxsec_s32`: the RTL with sixteen staging banks and its
-  allocation rule, its bench, its layout through GDS signed off in
-  signoff-s32-01 and at the release bars in signoff-s32-02 with the own
-  scripts, and its hand-off views, kept in `views/rxsec_s32/` and held equal to
-  a fresh build. Its RTL still synthesizes to its released netlist.
+  allocation rule, its bench, its release 1.0 signed off in signoff-s32-01 and
+  at the release bars in signoff-s32-02, its release 1.1 in signoff-s32-05,
+  each with the own scripts, and its hand-off views, kept in `views/rxsec_s32/`
+  and held equal to a fresh build. Release 1.0 rebuilds byte for byte from its
+  own sources.
 - The protocol models (`make model`) and the reference model's tests.
 
 Open:
@@ -426,17 +497,13 @@ Open:
   notch edge, because it checks them against obstructions that its database
   lays over the notch. Sign-off's routing and DRC checks find none, and the
   smallest case (`make notch-case`, `runs/notch-pins.rst`) shows the cause;
-  release 1.3's layout shows the same 154, and so does release 2.0's on the
-  lowered edge (run r20-01). The row `layout:router_notch` of
+  release 1.3's layout shows the same 154, and so do release 2.0's on the
+  lowered edge (run r20-01) and the layouts of release 2.1 and the derivative's
+  release 1.1 (runs r21-01, s32-08). The row `layout:router_notch` of
   `signoff/pending` holds it for the project's own layout check.
-- Sign-off's frozen check sorts each pin to the nearest side of the bounding
-  rectangle, so three of release 2.0's notch-edge pins (`reg_rdata[5]` to
-  `reg_rdata[7]`) count as moved to the right side although they keep their x
-  and order; they are excepted in `signoff/rxsec.toml`, and `scripts/lef_pins.py`
-  holds every pin instead. The flow's port timing still differs from
-  sign-off's by up to 13 ps on single paths (3 ps on average, on the
-  pessimistic side), because sign-off picks its reference register per corner
-  (run port-timing-01).
+- The flow's port timing still differs from sign-off's by up to 13 ps on
+  single paths (3 ps on average, on the pessimistic side), because sign-off
+  picks its reference register per corner (run port-timing-01).
 - Key copy writes of an install lengthen a CCMP-128 tail by a cycle each, up
   to 27 cycles. Holding them off while a lane finishes its last block was not
   done (M6.5). The tail monitor counts writes rather than the lane's stalls,
@@ -457,9 +524,7 @@ Open:
 - A captured frame that has not been released yet (its PN is above the
   counter) can still be sent again with another sequence number, which the
   MIC does not cover, and act on a window, as at the standard's receiver
-  (design review, M3.1). Unprotected frames that the key map sends to a
-  context while its key is being installed join that context's session
-  (M3.5, older than release 1.1).
+  (design review, M3.1).
 - A genuine MPDU fails the early replay check when a frame of its context and
   class was released outside its session first (session-start race,
   fragments, non-QoS data on TID 15), and then leaves a hole that only a hole
@@ -475,15 +540,35 @@ Open:
   memories' size in um (design review, M5.1); no capability field tells the
   two designs apart (M5.9); mutant survivors 11 (plaintext beats up to 6
   cycles later, which no promise bounds) and 20 (no port event moved),
-  measured and argued in `runs/mutants-r13-01.rst`. Its bench now prints
-  figures that its recorded run does not have, so a new sign-off of the
-  derivative would need a new record.
+  measured and argued in `runs/mutants-r13-01.rst`.
+- Release 2.1's tests: only the reorder stage's unit bench fills the request
+  queue (the `requests` case queues at most three requests), no case has two
+  sessions' moves fall due together, and the top-level cases cut only a
+  24-byte CCMP and a 26-byte GCMP header (the front end's unit bench cuts all six
+  header shapes). Several `requests` scenarios count on the parser allocating an
+  MPDU within 100 idle cycles, which the interface does not bound. Since every
+  install counts, an unprotected frame that arrives before the first install
+  of a keyless context but completes while it runs leaves outside the session.
+- The reference model gives 0 for header fields of an MPDU shorter than its MAC
+  header that fall on its FCS, where the block takes the FCS bytes (interface
+  specification, Details); no bench case sends such an MPDU. The bench judges
+  "all in staging" 32 cycles after an MPDU's last receive beat, which does not
+  rule out the parser waiting for room meanwhile (both found by reading the RTL
+  for the interface text).
+- The SS timing model of release 2.1 gives `clk` a minimum period of 740.697 ps,
+  the period itself, because the model writer's search does not settle below the
+  period on paths through the scan lockup latches (a model of the same layout
+  written for an 800 ps clock gives 766.3 ps); the block's own least period at SS
+  is 698.5 ps (integration notes, Changes in release 2.1). The derivative's port
+  registers lie 35.2 ps from the clock's mean against the limit of 37.0 ps, not
+  traced to single registers.
 - IR drop is fed at every M9 strap of the block's mesh, since no chip-level
   bump positions were given. The SRAM views are typical-only, derated.
-- Mutant survivors of releases 1.3 and 2.0, whose RTL is the same (signoff-11,
-  signoff-13): 19 (the second reorder SRAM's write enable), 92 (lane 1's GHASH input count at reset, reloaded by every job
-  before it is read) and 101 (bit 329 of the MPDU table), measured or argued in
-  `runs/mutants-r13-01.rst`.
+- Mutant survivors of release 2.1 (signoff-15): 19 (the second reorder SRAM's
+  write enable) and 100 (bit 329 of the MPDU table), the survivors 19 and 101 of
+  releases 1.3 and 2.0, measured or argued in `runs/mutants-r13-01.rst`; 18 (a
+  clock gate's test enable) is caught only by the clock-gate bench. Their survivor
+  92 (lane 1's GHASH input count at reset) is now proved equivalent.
 - The third mutant draw of release 1.2 (`--seed 3`, `runs/signoff-08.rst`)
   left five survivors open, listed in the verification notes.
 
@@ -505,13 +590,15 @@ netlist against the RTL, the Vt mix, the scan shift through every chain, the
 hand-off views with sign-off's check that they equal the kept ones, the LEF
 check, the pin comparison with release 1.3's LEF and the corner check on their
 bad inputs, the throughput runs, the notch case and the own checks on their bad
-inputs, then the derivative's design description and bench in sign-off and its
-synthesis against its released netlist. The rebuilds of releases 1.2 and 1.3
-and of the derivative's layout are left to `make signoff`. The checks run in two
+inputs, then the derivative's design description and bench in sign-off and the
+synthesis of its release 1.0 from its own sources against the released netlist.
+The rebuilds of releases 1.2, 1.3 and 2.0 and of the derivative's release 1.0
+layout are left to `make signoff`. The checks run in two
 groups side by side on four threads each, function and layout, and each group's
 output is printed whole when it ends. From an empty build folder with an empty
-HOME it took 32 minutes beside release 2.0's recorded run (clean checkout of
-516ac4b, passed), 29 minutes alone for release 1.3 (clean checkout of f395a79,
+HOME it took 21 minutes on a clean checkout of ed7fd1b (release 2.1) beside the
+derivative's layout and sign-off runs (passed), 32 minutes beside release 2.0's
+recorded run (clean checkout of 516ac4b, passed), 29 minutes alone for release 1.3 (clean checkout of f395a79,
 passed) and 37 beside release 1.3's release run, against 60 minutes for the same
 checks one after the other beside the same run (clean checkout of 41d5bc3). The
 aim is 30 minutes.
@@ -523,10 +610,10 @@ Other targets:
 | `make final`, `make gds` | `rxsec` from synthesis to the final layout and its stream, in `build/flow` |
 | `make place` (and `synth`, `floorplan`, `pdn`, `cts`, `route`) | the flow up to that stage, in `build/flow` |
 | `make grt` | the flow up to global routing with its timing repair, saved before detailed routing |
-| `make ... RELEASE=2.0` (or `1.3`, `1.2`, `1.1`, `1.0`) | that release from its own sources in `release/`: releases 1.3 and 2.0 from synthesis with their own settings, release 1.0 from synthesis and releases 1.1 and 1.2 each as its functional ECO on the one before, checked against each base's digests |
-| `make check-release` | releases 1.2 and 1.3 rebuilt in `build/flow/release-1.2` and `release-1.3` and held to their digests (`check-release-1.2`, `check-release-1.3` for one); with `VARIANT=s32`, the derivative's synthesis and layout held to its release's digests (`check-release-synth` for the synthesis alone) |
+| `make ... RELEASE=2.1` (or `2.0`, `1.3`, `1.2`, `1.1`, `1.0`) | that release from its own sources in `release/`: releases 1.3, 2.0 and 2.1 from synthesis with their own settings, release 1.0 from synthesis and releases 1.1 and 1.2 each as its functional ECO on the one before, checked against each base's digests |
+| `make check-release` | releases 1.2, 1.3 and 2.0 rebuilt in `build/flow/release-1.2`, `release-1.3` and `release-2.0` and held to their digests (`check-release-1.2` and so on for one); with `VARIANT=s32`, the derivative's release 1.0 rebuilt from `release/rxsec_s32` in `build/s32/release-1.0`, its synthesis and layout held to its digests (`check-release-synth` for the synthesis alone) |
 | `make ... VARIANT=s32` | the same targets for the derivative `rxsec_s32` (sixteen staging banks), from synthesis in `build/s32`, with `signoff/rxsec_s32.toml`; `early` runs sign-off's early checks on its placed design, and `handoff-views` copies its views into `views/rxsec_s32/` |
-| `make signoff` | rebuilds everything to GDS beside the rebuilds of releases 1.2 and 1.3, builds the hand-off views, runs the whole sign-off and then the project's own scripts (`SIGNOFF_FLAGS=--release` applies the release bars in place of writing the record) |
+| `make signoff` | rebuilds everything to GDS beside the rebuilds of the earlier releases (`check-release`), builds the hand-off views, runs the whole sign-off and then the project's own scripts (`SIGNOFF_FLAGS=--release` applies the release bars in place of writing the record) |
 | `make handoff`, `make handoff-check`, `make handoff-views` | the hand-off views with the LEF check, the pin comparison with release 1.3's LEF and the corner check; their check against a sign-off run and the bad inputs; the copy of the LEF and Liberty into `views/` |
 | `make unit-picture` | the picture above |
 | `make notch-case` | the router-marker case at the notch edge |
