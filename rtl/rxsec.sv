@@ -352,8 +352,6 @@ module rxsec
     .cmpl_desc              (cmpl_desc),
     .cmpl_session_candidate (cmpl_session_candidate),
     .cmpl_replay_class      (cmpl_replay_class),
-    .ctx_valid              (ctx_valid),
-    .hold_ctx               (hold_ctx),
     .sess_valid             (sess_valid),
     .sess_tid               (sess_tid),
     .sess_ctx               (sess_ctx),

@@ -877,8 +877,11 @@ module rxsec_header_parser
     entry.body_bytes = decide_body;
     entry.decrypt = decide_decrypt;
     entry.gcmp = decide_gcmp;
+    // An unprotected frame's key state is taken here, at its place among the requests:
+    // an INSTALL holds its context from the cycle in which it takes its place.
     entry.session_candidate = frame_qos && !frame_group && (fragment == 4'd0) && !frame_more_frag
-                              && (frame_protected || decide_zero_valid);
+                              && (frame_protected || (decide_zero_valid && !ctx_valid[decide_ctx]
+                                                      && !hold_ctx[decide_ctx]));
     entry.replay_class = frame_qos ? tid : 4'd15;
     entry.length_error = decide_length_error;
     entry.no_key = decide_no_key;

@@ -19,8 +19,6 @@ module rxsec_reorder
   input  logic                   cmpl_session_candidate,
   input  logic [3:0]             cmpl_replay_class,
 
-  input  logic [CONTEXTS-1:0]    ctx_valid,
-  input  logic [CONTEXTS-1:0]    hold_ctx,
   input  logic [SESSIONS-1:0]    sess_valid,
   input  logic [SESSIONS*4-1:0]  sess_tid,
   input  logic [SESSIONS*4-1:0]  sess_ctx,
@@ -307,24 +305,13 @@ module rxsec_reorder
   assign work_sn    = work_desc[SN_LSB +: 12];
   assign cmpl_ready = (state == ENG_IDLE) && !any_due;
 
-  // A session's context counts as keyed while an install of it runs. The
-  // flag is registered per session, a cycle behind the install and the
-  // session start, which no completion can follow that closely.
-  logic [SESSIONS-1:0] session_keyed;
-
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < SESSIONS; s++) begin
-      session_keyed[s] <= ctx_valid[session_ctx[s]] || hold_ctx[session_ctx[s]];
-    end
-  end
-
   // Session match of the completion in the work register
   always_comb begin
     for (int s = 0; s < SESSIONS; s++) begin
       match[s] = active[s] && work_candidate && work_desc[GOOD] &&
                  work_desc[TID_LSB +: 4] == session_tid[s] &&
                  work_desc[CTX_LSB +: 4] == session_ctx[s] &&
-                 (work_desc[DECRYPTED] || (!work_desc[PROTECTED] && !session_keyed[s]));
+                 (work_desc[DECRYPTED] || !work_desc[PROTECTED]);
       flush_match[s] = active[s] && session_ctx[s] == queue[0].ctx && held_count[s] != 7'd0;
     end
   end
