@@ -280,6 +280,9 @@ became of them:
        install of it runs, so such a frame leaves at once outside the
        session. The ``requests`` case of the ``r5`` run sends one after and
        one ahead of the ``INSTALL`` write, and fails on release 2.0's RTL.
+       From release 2.2 the key state is the one in the frame's allocation
+       cycle, its place among the requests, so a frame allocated before a
+       context's first install stays in the session.
    * - M3.6
      - The texts said both that an early failure would be a replay in
        release 1.0 and that a retransmission of one is now a replay where

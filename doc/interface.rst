@@ -412,7 +412,9 @@ TID, a key context and a window of 128 sequence numbers starting at its
 window start (WinStart). An MPDU belongs to a session when it is a unicast QoS
 data frame with the session's TID, is not a fragment (fragment number 0 and
 More Fragments clear), and is either decrypted under the session's context or
-unprotected while that context has no key.
+unprotected while that context has no key. An unprotected frame's key state is
+the one in the cycle in which the block allocates the frame, which is its place
+among the requests (Details).
 
 Only a session MPDU whose verdict is ``good`` takes part in the window. Any
 other MPDU, including every failed, aborted or unprotected frame of an
@@ -917,7 +919,10 @@ model follows them.
   verdict.
 * An unprotected frame belongs to a session only when key map entry
   {link, 0, 0} is valid, names the session's context, and that context has no
-  key and no install of it is running (a context's first install counts too).
+  key and no install of it is running (a context's first install counts too)
+  in the cycle in which the block allocates the frame, which is its place
+  among the requests. A frame allocated before an ``INSTALL`` takes its place
+  is judged without it, however late it completes.
   When two sessions match, the lowest-numbered one takes the MPDU.
 * ``in_session`` and ``session`` are set on every good session MPDU, including
   those released at once, duplicates, old ones and early replays. ``flushed``

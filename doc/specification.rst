@@ -283,7 +283,11 @@ and replay).
 ``body_bytes`` is the payload length for a decrypted MPDU and the MPDU length
 less the FCS otherwise. ``session_candidate`` marks a unicast QoS data frame
 with fragment number 0 and More Fragments clear, and an unprotected one only
-when its key map entry {link, 0, 0} is valid. ``replay_class`` is the TID of
+when its key map entry {link, 0, 0} is valid and that entry's context has no
+key and no install of it is running (``ctx_valid`` and ``hold_ctx`` clear) in
+the cycle in which the block allocates the frame, which is its place among the
+requests. The reorder stage takes the flag as it comes and reads no key state.
+``replay_class`` is the TID of
 a QoS data frame and 15 otherwise. For an unprotected frame ``ctx`` is the key
 map entry for key ID 0 (used for session matching only).
 
