@@ -9,7 +9,7 @@ include tools/tools.mk
 
 # rxsec from release 1.3 is laid out from synthesis with its own settings and floorplan
 # (flow/rxsec/): release 1.3 on release 1.2's outline and pins, release 2.0 with the notch
-# at 45% of the height. RELEASE=1.0, 1.1, 1.2, 1.3 or 2.0 builds that release's layout from
+# at 45% of the height. RELEASE=1.0, 1.1, 1.2, 1.3, 2.0, 2.1 or 2.2 builds that release's layout from
 # its own sources (see below). Derivatives: VARIANT=s32 builds rxsec_s32 (sixteen staging
 # banks) from synthesis, in a build folder of its own, with its own settings and
 # floorplan. The other stages are rxsec's.
@@ -25,7 +25,7 @@ FLOORPLAN_SCRIPT := flow/rxsec/floorplan.tcl
 export FLOW_SETTINGS := flow/rxsec/settings.tcl
 HANDOFF_VIEWS_DIR := views
 PREVIOUS_LEF := release/1.3/rxsec.lef
-else ifneq ($(filter 1.3 2.0 2.1,$(RELEASE)),)
+else ifneq ($(filter 1.3 2.0 2.1 2.2,$(RELEASE)),)
 override ECO :=
 FLOORPLAN_SCRIPT := flow/rxsec/floorplan.tcl
 export FLOW_SETTINGS := release/$(RELEASE)/settings.tcl
@@ -86,7 +86,7 @@ PATCH := rxsec_early_check
 PATCH_PREFIX := eco_early_check
 PATCH_SCOPE := --scope u_reorder
 ECO_SETTINGS :=
-else ifneq ($(filter 1.0 1.3 2.0 2.1,$(RELEASE)),)
+else ifneq ($(filter 1.0 1.3 2.0 2.1 2.2,$(RELEASE)),)
 override ECO :=
 else ifneq ($(RELEASE),)
 $(error RELEASE=$(RELEASE): no such release)
@@ -224,14 +224,14 @@ equivalence: $(BUILD)/final.odb
 	$(equivalence) 2>&1 | tee $(BUILD)/logs/equivalence.log
 
 # Released layouts rebuilt byte for byte from their own sources, each in a folder of its
-# own: releases 1.2, 1.3 and 2.0 of rxsec, and release 1.0 of rxsec_s32, whose synthesis
+# own: releases 1.2, 1.3, 2.0 and 2.1 of rxsec, and release 1.0 of rxsec_s32, whose synthesis
 # must also give its released netlist. Each rebuild runs its stages one at a time.
 ifeq ($(VARIANT),)
 $(BUILD)/release-%/final.odb: FORCE
 	$(MAKE) -j 1 final BUILD=$(BUILD)/release-$* RELEASE=$*
 check-release-%: $(BUILD)/release-%/final.odb
 	cd $(BUILD)/release-$* && sha256sum --check --strict $(CURDIR)/release/$*/layout.sha256
-check-release: check-release-1.2 check-release-1.3 check-release-2.0
+check-release: check-release-1.2 check-release-1.3 check-release-2.0 check-release-2.1
 else
 check-release-synth:
 	$(MAKE) -j 1 synth BUILD=$(BUILD)/release-1.0 RELEASE=1.0

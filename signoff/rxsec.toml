@@ -11,15 +11,14 @@ synth = "$build/synth/rxsec.v"
 def = "$build/$layout.def"
 gds = "$build/final.gds"
 
-# Release 2.1 keeps release 2.0's outline, ports and pins. The flow rebuilds release 2.0
+# Release 2.2 keeps release 2.0's outline, ports and pins. The flow rebuilds release 2.1
 # from its own sources and checks it against its digests before sign-off.
 [frozen]
-start = "$build/release-2.0/final.def"
+start = "$build/release-2.1/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = """Release 2.1 mends release 2.0's RTL and is laid out again from synthesis on \
-release 2.0's outline, ports and pins, which the chip's floorplan and wiring rest on. \
-Cells, clock tree and wires are a new layout, and the abstract gains obstructions on M8 \
-and M9 but no pin change."""
+reason = """Release 2.2 mends release 2.1's RTL and is laid out again from synthesis on \
+release 2.0's outline, ports and pins, which release 2.1 kept and the chip's floorplan and \
+wiring rest on. Cells, clock tree and wires are a new layout."""
 
 # CCMP-128 MPDUs of 11,454 bytes back to back on the three links (the bench's maxmpdu run):
 # plaintext payload bytes per 1,000 cycles of the whole block, at least the three links'

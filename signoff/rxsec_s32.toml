@@ -13,16 +13,15 @@ gds = "$build/final.gds"
 
 # The outline's goal (die_area_um2, frozen at RTL freeze) is in the locked limits
 
-# The derivative's release 1.1 keeps release 1.0's outline, ports and pins. The flow
+# The derivative's release 1.2 keeps release 1.0's outline, ports and pins. The flow
 # rebuilds release 1.0 from its own sources and checks it against its digests before
 # sign-off.
 [frozen]
 start = "$build/release-1.0/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = """Release 1.1 of rxsec_s32 mends release 1.0's RTL and is laid out again from \
-synthesis on release 1.0's outline, ports and pins, which the chip's floorplan and wiring \
-rest on. Cells, clock tree and wires are a new layout, and the abstract gains \
-obstructions on M8 and M9 but no pin change."""
+reason = """Release 1.2 of rxsec_s32 mends release 1.1's RTL and is laid out again from \
+synthesis on release 1.0's outline, ports and pins, which release 1.1 kept and the chip's \
+floorplan and wiring rest on. Cells, clock tree and wires are a new layout."""
 
 # Modes: functional first, then scan shift
 [[mode]]
