@@ -15,8 +15,6 @@ module reorder_tb;
   logic [127:0]           cmpl_desc = '0;
   logic                   cmpl_session_candidate = 1'b0;
   logic [3:0]             cmpl_replay_class = '0;
-  logic [CONTEXTS-1:0]    ctx_valid = '0;
-  logic [CONTEXTS-1:0]    hold_ctx = '0;
   logic [SESSIONS-1:0]    sess_valid = '0;
   logic [SESSIONS*4-1:0]  sess_tid = '0;
   logic [SESSIONS*4-1:0]  sess_ctx = '0;
@@ -58,8 +56,6 @@ module reorder_tb;
     .cmpl_desc              (cmpl_desc),
     .cmpl_session_candidate (cmpl_session_candidate),
     .cmpl_replay_class      (cmpl_replay_class),
-    .ctx_valid              (ctx_valid),
-    .hold_ctx               (hold_ctx),
     .sess_valid             (sess_valid),
     .sess_tid               (sess_tid),
     .sess_ctx               (sess_ctx),
@@ -117,6 +113,11 @@ module reorder_tb;
   localparam int DUPLICATE = 122;
   localparam int FLUSHED = 123;
   localparam int PROTECTED = 125;
+
+  // Contexts with a key, as the parser sees them at allocation. The parser clears the
+  // candidate flag of an unprotected frame whose context has a key or is being installed,
+  // so the reference match never reads this.
+  logic [CONTEXTS-1:0] keyed = '0;
 
   // Reference model
   logic         ref_active [SESSIONS];
@@ -248,8 +249,7 @@ module reorder_tb;
   function automatic void ref_complete(logic [127:0] d, logic candidate, logic [3:0] class_id);
     for (int s = 0; s < SESSIONS; s++) begin
       if (ref_active[s] && candidate && d[GOOD] && d[TID_LSB +: 4] == ref_tid[s] &&
-          d[CTX_LSB +: 4] == ref_ctx[s] &&
-          (d[DECRYPTED] || (!d[PROTECTED] && !ctx_valid[ref_ctx[s]] && !hold_ctx[ref_ctx[s]]))) begin
+          d[CTX_LSB +: 4] == ref_ctx[s] && (d[DECRYPTED] || !d[PROTECTED])) begin
         place(s, d, class_id);
         return;
       end
@@ -371,6 +371,18 @@ module reorder_tb;
       d[119:112] = 8'h02 << $urandom_range(5);
     end
     d[CTX_LSB +: 4] = 4'(8 + $urandom_range(7));
+
+    // Some unprotected frames take a session's TID and context, which keep their flag
+    // only where the context has no key
+    if (kind == 4 && $urandom_range(3) == 0) begin
+      int s;
+      s = $urandom_range(SESSIONS - 1);
+      d[TID_LSB +: 4] = ref_tid[s];
+      d[CTX_LSB +: 4] = ref_ctx[s];
+    end
+    if (kind == 4) begin
+      candidate = candidate && !keyed[d[CTX_LSB +: 4]];
+    end
     if (d[DECRYPTED]) begin
       next_pn[d[CTX_LSB +: 4]] = next_pn[d[CTX_LSB +: 4]] + 48'd1;
       d[47:0] = $urandom_range(7) == 0 ? next_pn[d[CTX_LSB +: 4]] - 48'd3 : next_pn[d[CTX_LSB +: 4]];
@@ -589,17 +601,7 @@ module reorder_tb;
     send_session(0, base + 12'd2000);
     // failed and unprotected frames of the session pass straight through
     send_session_failed(0);
-    begin
-      logic [127:0] d;
-      d = random_desc();
-      d[59:48] = base + 12'd20;
-      d[TID_LSB +: 4] = 4'd5;
-      d[CTX_LSB +: 4] = 4'd1;
-      d[DECRYPTED] = 1'b0;
-      d[PROTECTED] = 1'b0;
-      d[47:0] = '0;
-      send(d, 1'b1, 4'd5);
-    end
+    unprotected(0, base + 12'd20);
     // beyond the window: moves to SN - 127
     send_session(0, base + 12'd300);
     send_session(0, base + 12'd301);
@@ -613,18 +615,9 @@ module reorder_tb;
 
   task automatic scenario_unprotected_session();
     // an unprotected session while its context has no key
-    ctx_valid[2] = 1'b0;
     pulse_start(1, 12'd100, 4'd3, 4'd2);
     for (int i = 0; i < 6; i++) begin
-      logic [127:0] d;
-      d = random_desc();
-      d[59:48] = 12'd100 + 12'(5 - i);
-      d[TID_LSB +: 4] = 4'd3;
-      d[CTX_LSB +: 4] = 4'd2;
-      d[DECRYPTED] = 1'b0;
-      d[PROTECTED] = 1'b0;
-      d[47:0] = '0;
-      send(d, 1'b1, 4'd3);
+      unprotected(1, 12'd100 + 12'(5 - i));
     end
     drain_all();
     pulse_stop(1);
@@ -741,6 +734,7 @@ module reorder_tb;
     send(d, 1'b0, 4'd15);
   endtask
 
+  // An unprotected QoS frame with session s's TID, flagged as the parser would flag it
   task automatic unprotected(int s, logic [11:0] sn);
     logic [127:0] d;
     d = random_desc();
@@ -750,7 +744,7 @@ module reorder_tb;
     d[DECRYPTED] = 1'b0;
     d[PROTECTED] = 1'b0;
     d[47:0] = '0;
-    send(d, 1'b1, ref_tid[s]);
+    send(d, !keyed[ref_ctx[s]], ref_tid[s]);
   endtask
 
   task automatic wait_held(int s, int count);
@@ -878,22 +872,42 @@ module reorder_tb;
     pulse_stop(0);
     drain_all();
 
-    // The context counts as keyed while its install runs
+    // Allocated while context 4 is installed, the frame has no flag and leaves outside
     scenario = "unprotected frame during an install";
     pulse_start(0, 12'd100, 4'd3, 4'd4);
     send_session(0, 12'd100);
     drain_all();
-    ctx_valid[4] = 1'b0;
-    hold_ctx[4] = 1'b1;
     flush_begin(4'd4);
     unprotected(0, 12'd1100);
     drain_all();
-    ctx_valid[4] = 1'b1;
-    hold_ctx[4] = 1'b0;
     flush_end();
     send_session(0, 12'd101);
     drain_all();
     pulse_stop(0);
+    drain_all();
+
+    // SN 201 is allocated before the first install of context 5 and keeps its flag, so it
+    // is released in session when it completes during the install. SN 202, allocated
+    // during the install, has none and leaves outside.
+    scenario = "unprotected frame ahead of a first install";
+    pulse_start(1, 12'd200, 4'd3, 4'd5);
+    unprotected(1, 12'd200);
+    drain_all();
+    hold_ahead();
+    unprotected(1, 12'd201);
+    keyed[5] = 1'b1;
+    flush_begin(4'd5);
+    unprotected(1, 12'd202);
+    cmpl_hold = 1'b0;
+    flush_end();
+    send_session(1, 12'd202);
+    send_session(1, 12'd203);
+    drain_all();
+    if (sess_winstart[12 +: 12] != 12'd204) begin
+      $error("%s: WinStart %0d, expected 204", scenario, sess_winstart[12 +: 12]);
+      errors++;
+    end
+    pulse_stop(1);
     drain_all();
 
     scenario = "full request queue";
@@ -1084,7 +1098,8 @@ module reorder_tb;
         ref_counter[c][k] = '0;
       end
     end
-    ctx_valid = 16'hfffb;
+    // Contexts 2 and 5 have no key
+    keyed = 16'hffdb;
     for (int s = 0; s < SESSIONS; s++) begin
       seen_events[s] = 0;
       seen_events[s + 4] = 0;
