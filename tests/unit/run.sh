@@ -28,6 +28,7 @@ runs=(
   "frontend/header_cut   tests/unit/frontend/frontend.f        tb_frontend      +case=header_cut"
   "frontend/error_flag   tests/unit/frontend/frontend.f        tb_frontend      +case=error_flag"
   "frontend/frame_type   tests/unit/frontend/frontend.f        tb_frontend      +case=frame_type"
+  "frontend/key_state    tests/unit/frontend/frontend.f        tb_frontend      +case=key_state"
   "staging/full          tests/unit/frontend/staging.f         tb_staging"
   "staging/half_ingress  tests/unit/frontend/staging.f         tb_staging       +ingress=50"
   "staging/lanes_busy    tests/unit/frontend/staging.f         tb_staging       +lanes=100"

@@ -184,22 +184,52 @@ module tb_frontend;
     if (mpdu + 1 != mpdu_count) fail("MPDU count in settings does not match the records");
   end
 
-  // Reset and hold
-  int cycle = 0;
+  // Reset and hold. A timed hold (H record) covers the cycles from timed_start to
+  // timed_end, counted from a receive beat's handshake.
+  int          cycle = 0;
+  logic [15:0] timed_mask = '0;
+  int          timed_start = 0;
+  int          timed_end = 0;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if (cycle == 8) rst <= 1'b0;
-    hold_ctx <= (cycle < hold_cycles) ? hold_mask : 16'h0;
+    hold_ctx <= ((cycle < hold_cycles) ? hold_mask : 16'h0)
+                | ((cycle + 1 >= timed_start && cycle + 1 < timed_end) ? timed_mask : 16'h0);
     if (ctx_inc_valid && hold_ctx[ctx_inc_id] && (cycle < hold_cycles)) begin
       fail($sformatf("context %0d allocated while held", ctx_inc_id));
     end
     if (rst && rx_tready) fail("rx_tready high in reset");
   end
 
+  // Key state at each allocation. An entry is written in its allocation cycle and seen
+  // valid from the next, so the hold of the cycle before a tag turns valid is the one
+  // the parser met. The holds one cycle earlier and later tell which edge of a timed
+  // hold lay next to the allocation.
+  logic [TAGS-1:0] valid_before = '0;
+  logic [15:0]     hold_at = '0;
+  logic [15:0]     hold_before = '0;
+  logic [15:0]     allocation_hold [MAX_MPDUS];
+  logic [15:0]     allocation_hold_before [MAX_MPDUS];
+  logic [15:0]     allocation_hold_after [MAX_MPDUS];
+
+  always @(posedge clk) begin
+    valid_before <= info_valid;
+    hold_at <= hold_ctx;
+    hold_before <= hold_at;
+    for (int t = 0; t < TAGS; t++) begin
+      if (info_valid[t] && !valid_before[t] && int'(info[t].arrival) < MAX_MPDUS) begin
+        allocation_hold[info[t].arrival] <= hold_at;
+        allocation_hold_before[info[t].arrival] <= hold_before;
+        allocation_hold_after[info[t].arrival] <= hold_ctx;
+      end
+    end
+  end
+
   // Receive stream
   logic stimulus_done = 1'b0;
   int   beats_sent = 0;
+  int   timed_holds = 0;
   int   busy_cycles = 0;
   logic in_packet = 1'b0;
   int   random_gaps = 0;
@@ -214,6 +244,10 @@ module tb_frontend;
     logic        last;
     int          idle;
     string       header;
+    logic [15:0] pending_mask;
+    int          pending_offset;
+    int          pending_cycles;
+    logic        pending = 1'b0;
     if (!$value$plusargs("gaps=%d", random_gaps)) random_gaps = 0;
     rx_tvalid = 1'b0;
     rx_tdata = '0;
@@ -241,6 +275,10 @@ module tb_frontend;
       if (kind == "I") begin
         count = $fscanf(file, "%h\n", idle);
         repeat (idle) @(negedge clk);
+      end else if (kind == "H") begin
+        count = $fscanf(file, "%h %h %h\n", pending_mask, pending_offset, pending_cycles);
+        if (count != 3) fail("bad hold record");
+        pending = 1'b1;
       end else if (kind == "B") begin
         count = $fscanf(file, "%h %h %h %h\n", data, keep, user, last);
         if (count != 4) fail("bad beat record");
@@ -257,6 +295,14 @@ module tb_frontend;
         while (!rx_tready) begin
           @(negedge clk);
           #0.25;
+        end
+        // The beat is taken at the next edge, which starts cycle + 1
+        if (pending) begin
+          timed_mask = pending_mask;
+          timed_start = cycle + 1 + pending_offset;
+          timed_end = timed_start + pending_cycles;
+          timed_holds++;
+          pending = 1'b0;
         end
         beats_sent++;
         @(negedge clk);
@@ -377,6 +423,30 @@ module tb_frontend;
     end
   end
 
+  // An unprotected frame keeps the candidate flag only if its context was not held in
+  // its allocation cycle. Each edge of a timed hold next to an allocation is counted.
+  int hold_starts_at = 0;
+  int hold_starts_after = 0;
+  int hold_ends_at = 0;
+  int hold_ends_before = 0;
+
+  function automatic logic [63:0] expected_candidate(int mpdu);
+    logic [3:0] ctx;
+    logic       held_before;
+    logic       held_at;
+    logic       held_after;
+    if (exp_field[mpdu][23] != 0 || exp_field[mpdu][20] == 0) return exp_field[mpdu][20];
+    ctx = exp_field[mpdu][15][3:0];
+    held_before = allocation_hold_before[mpdu][ctx];
+    held_at = allocation_hold[mpdu][ctx];
+    held_after = allocation_hold_after[mpdu][ctx];
+    hold_starts_at += int'(!held_before && held_at);
+    hold_starts_after += int'(!held_at && held_after);
+    hold_ends_at += int'(held_at && !held_after);
+    hold_ends_before += int'(held_before && !held_at);
+    return held_at ? 64'd0 : 64'd1;
+  endfunction
+
   // Drain: check each MPDU in arrival order, then free it
   int drained = 0;
 
@@ -431,8 +501,11 @@ module tb_frontend;
         got[23] = entry.protected_frame;
         got[24] = entry.frame_type;
         for (int f = 0; f < FIELDS; f++) begin
-          if (got[f] !== exp_field[drained][f]) begin
-            fail($sformatf("MPDU %0d field %0d is %h expected %h", drained, f, got[f], exp_field[drained][f]));
+          logic [63:0] want;
+          want = exp_field[drained][f];
+          if (f == 20) want = expected_candidate(drained);
+          if (got[f] !== want) begin
+            fail($sformatf("MPDU %0d field %0d is %h expected %h", drained, f, got[f], want));
           end
         end
         if (entry.arrival !== 16'(drained)) fail($sformatf("MPDU %0d arrival %0d", drained, entry.arrival));
@@ -483,6 +556,13 @@ module tb_frontend;
     repeat (50) @(posedge clk);
     if (drained != mpdu_count) fail($sformatf("drained %0d of %0d MPDUs", drained, mpdu_count));
     if (info_valid != '0) fail("table entries left after the last MPDU");
+    if (timed_holds != 0) begin
+      $display("HOLDS %0d timed: next to an allocation, %0d started in its cycle, %0d in the next, %0d ended in it, %0d in the one before",
+               timed_holds, hold_starts_at, hold_starts_after, hold_ends_at, hold_ends_before);
+      if (hold_starts_at == 0 || hold_starts_after == 0 || hold_ends_at == 0 || hold_ends_before == 0) begin
+        fail("the timed holds missed an edge next to an allocation");
+      end
+    end
     if (min_rate != 0) begin
       $display("RATE %0d beats in %0d offered cycles (%0d per mille)", taken, offered, taken * 1000 / offered);
       if (taken * 1000 < min_rate * offered) fail("receive stream below the expected rate");
