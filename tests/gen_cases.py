@@ -15,7 +15,7 @@ sys.path.insert(0, str(ROOT))
 
 from model.rxsec_model import (AP_MLD_HI, AP_MLD_LO, BAR0, CNT_ABORT, CNT_FCS,  # noqa: E402
                                CNT_GOOD, CNT_LENGTH, CNT_MIC, CNT_MPDU, CNT_REPLAY, CNT_WINDOW,
-                               CONTEXT0, GOOD, HOLE_TIMEOUT, INSTALL, KEYMAP0, MIC_ERROR,
+                               CONTEXT0, GCMP, GOOD, HOLE_TIMEOUT, INSTALL, KEYMAP0, MIC_ERROR,
                                OWN_MLD_HI, OWN_MLD_LO, SESSION0, START_PN_HI, START_PN_LO,
                                STATUS, CaseWriter, Raw, ack_frame, add_fcs, ampdu, build_aad,
                                ccmp_nonce, data_frame, delimiter, frame_control,
@@ -2031,19 +2031,93 @@ def extension_frame(case, traffic):
     assert (d.type, d.sn, d.fragment, d.length) == (3, 0, 0, 60)
 
 
+def release_first_beat(case, beats_before, descriptors_before, cycles):
+    """Opens the held plaintext stream until the first beat of the MPDU just sent has been
+    accepted, then holds it again for that many cycles. A second beat may slip out with
+    the first, since the bench sets the hold in the same time step as it sees the beat."""
+    hold_plaintext(case, 0)
+    case.stimulus.append(f"Q {beats_before + 1:08x} {descriptors_before:08x}")
+    hold_plaintext(case, cycles)
+
+
+def unprotected_ahead_of_first_install(case, traffic, session, context, link, key_id, start,
+                                       gcmp, release_after):
+    """Session on TID 3 of a context with no key, which entries {link, 0, 0} and {link, 0,
+    key_id} name. An unprotected SN start leaves in session at d = 0. Unprotected SN start
+    + 1 (86 bytes) then has its first plaintext beat accepted before the key writes and
+    the first INSTALL of the context, so it comes before the install and belongs to the
+    session, although the output holds its other beats until release_after cycles after
+    the INSTALL write's reg_ack. It leaves in sequence, and SN start + 2 under the new key
+    follows it in sequence."""
+    key = traffic.key(32 if gcmp else 16)
+    case.write(keymap(link, 0, 0), 0x10 | context)
+    case.write(keymap(link, 0, key_id), 0x10 | context)
+    case.write(SESSION0 + session, session_word(3, context, start))
+    first = len(case.block.descriptor_records)
+    case.beats(traffic.unprotected(start), link=link)
+    assert [(d.sn, d.in_session, d.session) for d in case.block.descriptor_records[first:]] == \
+        [(start, 1, session)]
+    assert case.read(SESSION0 + session) >> 9 == (start + 1) % 4096
+
+    hold_plaintext(case, 3000)
+    beats_before = case.block.plaintext_beats
+    descriptors_before = len(case.block.descriptors)
+    waiting = add_fcs(traffic.qos(start + 1, 56, tid=3))
+    assert len(waiting) == 86
+    case.beats(ampdu([waiting]), link=link)
+    case.idle(REQUEST_ALLOCATE_CYCLES)
+    release_first_beat(case, beats_before, descriptors_before, 3000)
+    case.idle(100)
+    for address, data in install_writes(context, key):
+        case.write(address, data, settle=False)
+    hold_plaintext(case, release_after)
+    case.quiesce()
+    d = case.block.descriptor_records[-1]
+    assert (d.sn, d.in_session, d.session, d.flushed, d.old) == (start + 1, 1, session, 0, 0)
+    assert case.read(SESSION0 + session) >> 9 == (start + 2) % 4096
+
+    # The install may outlast the plaintext hold, so STATUS is read well after it
+    case.idle(600)
+    assert case.read(STATUS) == 0
+    protect = traffic.gcmp if gcmp else traffic.ccmp
+    case.beats(ampdu([protect(traffic.qos(start + 2, 40, tid=3), key, 1, key_id=key_id)]), link=link)
+    d = case.block.descriptor_records[-1]
+    assert (d.sn, d.in_session, d.session, d.decrypted, d.verdict) == \
+        (start + 2, 1, session, 1, GOOD | (GCMP if gcmp else 0))
+    assert case.read(SESSION0 + session) >> 9 == (start + 3) % 4096
+    case.write(SESSION0 + session, session_word(3, context, start, valid=0))
+
+
+def completion_in_first_install(case, traffic):
+    """Context 5 on link 1 (key ID 2), session 0 from WinStart 100, CCMP-128. The output
+    opens about 20 cycles after the INSTALL write's reg_ack, and SN 101 completes while the
+    install still runs."""
+    unprotected_ahead_of_first_install(case, traffic, 0, 5, 1, 2, 100, False, 20)
+    case.write(keymap(1, 0, 2), 0x10 | 4)
+
+
+def completion_after_first_install(case, traffic):
+    """Context 7 on link 2 (key ID 3), session 2 from WinStart 1100, GCMP-256. SN 1101
+    leaves 2,000 cycles after the INSTALL write's reg_ack, long after the install ended."""
+    unprotected_ahead_of_first_install(case, traffic, 2, 7, 2, 3, 1100, True, 2000)
+
+
 REQUEST_SCENARIOS = (second_bar, second_session_start, bar_then_restart, install_then_bar,
                      bar_then_session_end, install_before_timeout, bar_after_timeout,
                      timeout_behind_restart, timeout_behind_bar, unprotected_after_install,
                      unprotected_ahead_of_install, keymap_entry_not_valid,
-                     cut_in_security_header, flag_without_bytes, extension_frame)
+                     cut_in_security_header, flag_without_bytes, extension_frame,
+                     completion_in_first_install, completion_after_first_install)
 
 
-def requests():
+def requests(alone=None, directory=None):
+    """The requests case, or with alone the set-up and that one scenario."""
     traffic = Requests(24)
-    case = CaseWriter("requests", lanes=LANES)
+    case = CaseWriter("requests", lanes=LANES, directory=directory)
     request_setup(case, traffic)
     for scenario in REQUEST_SCENARIOS:
-        scenario(case, traffic)
+        if alone is None or scenario.__name__ == alone:
+            scenario(case, traffic)
     read_counters(case)
     return case.finish()
 
@@ -2106,7 +2180,18 @@ GENERATORS = {
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("names", nargs="*", help="cases to write (default: all)")
+    parser.add_argument("--alone", metavar="SCENARIO",
+                        help="write the requests case with its set-up and this scenario only")
+    parser.add_argument("--directory", help="folder for the case written with --alone")
     arguments = parser.parse_args()
+    if arguments.alone:
+        if arguments.alone not in {scenario.__name__ for scenario in REQUEST_SCENARIOS}:
+            parser.error(f"no requests scenario {arguments.alone}")
+        if not arguments.directory:
+            parser.error("--alone needs --directory, so that tests/cases keeps the whole case")
+        paths = requests(arguments.alone, arguments.directory)
+        print(f"requests ({arguments.alone} alone): {', '.join(str(path) for path in paths)}")
+        return
     names = arguments.names or list(GENERATORS)
     failed = []
     for name in names:
