@@ -114,14 +114,15 @@ Block                         Reorder (hold, duplicate, old, beyond-window
                               checked before its flush, old and duplicate
                               kept, unprotected session MPDUs), scanner and
                               parser statuses, plaintext beats and descriptor
-                              fields
+                              fields, header fields of MPDUs shorter than
+                              their MAC header
 Case files                    Record formats and Q totals of a small case
 ============================  ================================================
 
 Every test compares against its expected figures through the ``expect``
 fixture of ``model/conftest.py``. ``python3 -m pytest -q model --flip``
 inverts the lowest bit of each expected figure, and every test must then
-fail. The run gave 61 passed without the option and 61 failed with it.
+fail. The run gave 62 passed without the option and 62 failed with it.
 
 Model decisions
 ~~~~~~~~~~~~~~~
@@ -158,8 +159,9 @@ Cut MPDU, classification               Header bytes not received read as 0.
                                        decrypted and has no status bit but
                                        ``aborted``, and ``fcs_error`` if a
                                        flagged beat came before the cut.
-Frame shorter than its header          Header fields beyond the MPDU (FCS
-                                       excluded) read as 0.
+Frame shorter than its header          Header fields take the FCS bytes where
+                                       they lie on the FCS, and read as 0
+                                       past the MPDU's last byte.
 Order of parser checks                 Shorter than MAC header, 8 bytes and
                                        FCS:
                                        ``length_error``. Then Extended IV

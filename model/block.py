@@ -356,7 +356,8 @@ class Block:
         body_length = length - 4
         received_body = min(len(received), body_length)
         frame = bytes(received[:body_length]) + bytes(body_length - received_body)
-        view = frame + bytes(64)
+        # Header fields that lie on the FCS take its bytes, and those past the end read 0
+        view = bytes(received) + bytes(length - len(received) + 64)
 
         ftype = (view[0] >> 2) & 3
         subtype = view[0] >> 4

@@ -320,6 +320,23 @@ def test_plaintext_and_descriptor_fields(expect):
         (0x123456789A, 77, 6, 2, 1, 1, 49, 2, 1)
 
 
+def test_header_fields_on_the_fcs(expect):
+    block = Block()
+    header = data_frame(STA, AP, AP, seq=0x123, tid=5)
+    four_address = data_frame(STA, AP, AP, "02:00:00:00:00:5a", to_ds=1, from_ds=1, seq=0x456, tid=5)
+    # TID on FCS byte 0; Sequence Control and TID on the FCS; Sequence Control across the
+    # last byte; a four-address TID on FCS byte 3
+    mpdus = [add_fcs(header[:24]), add_fcs(header[:21]), add_fcs(header[:19]),
+             add_fcs(four_address[:27])]
+    assert [len(m) for m in mpdus] == [28, 25, 23, 31]
+    assert mpdus[0][24:].hex() == "b3254d58"
+    block.receive(ampdu(mpdus))
+    fields = [(d.sn, d.fragment, d.tid, d.verdict) for d in block.descriptor_records]
+    assert fields == expect([(0x123, 0, 3, GOOD), (0xEB4, 4, 10, GOOD), (4, 12, 0, GOOD),
+                             (0x456, 0, 7, GOOD)])
+    assert [p.data for p in block.plaintext] == [m[:-4] for m in mpdus]
+
+
 def test_capability_and_reserved(expect):
     block = Block(lanes=3)
     assert block.reg_read(CAPABILITY) == expect(0x52581043)
