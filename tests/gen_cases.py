@@ -2102,12 +2102,43 @@ def completion_after_first_install(case, traffic):
     unprotected_ahead_of_first_install(case, traffic, 2, 7, 2, 3, 1100, True, 2000)
 
 
+def padded(mpdu, fill=0xA5):
+    """A subframe whose pad bytes are not zero, so that no byte past the MPDU reads 0 by chance."""
+    data = delimiter(len(mpdu)) + mpdu
+    return Raw(data + bytes([fill]) * (-len(data) % 4))
+
+
+def header_on_fcs(case, traffic):
+    """Unprotected QoS data MPDUs shorter than their MAC header, with good FCSs, on link 0
+    (no valid entry {0, 0, 0}, so outside every session). A header field on the FCS takes
+    the FCS bytes, and one past the last byte reads 0, whatever the pad bytes hold: 28
+    bytes (TID on FCS byte 0), 25 bytes (Sequence Control and TID on the FCS), 23 bytes
+    (Sequence Control across the last byte, no TID) and a four-address MPDU of 31 bytes
+    (TID on FCS byte 3)."""
+    header = traffic.qos(0x5A7, 0, tid=3)
+    four_address = data_frame(STATION, ACCESS_POINT, SOURCE, ACCESS_POINT, seq=0x6B8, tid=3,
+                              to_ds=1, from_ds=1)
+    mpdus = [add_fcs(header[:24]), add_fcs(header[:21]), add_fcs(header[:19]),
+             add_fcs(four_address[:27])]
+    first = len(case.block.descriptor_records)
+    case.beats(ampdu([padded(m) for m in mpdus] + [add_fcs(traffic.qos(0x5A8, 20, tid=3))]), link=0)
+    fields = [(d.sn, d.fragment, d.tid, d.verdict, d.length)
+              for d in case.block.descriptor_records[first:first + 4]]
+    m28, m25, m23, m31 = mpdus
+    assert fields == [(0x5A7, 0, m28[24] & 0xF, GOOD, 24),
+                      (int.from_bytes(m25[22:24], "little") >> 4, m25[22] & 0xF, m25[24] & 0xF, GOOD, 21),
+                      (m23[22] >> 4, m23[22] & 0xF, 0, GOOD, 19),
+                      (0x6B8, 0, m31[30] & 0xF, GOOD, 27)]
+    assert all(d.in_session == 0 for d in case.block.descriptor_records[first:])
+
+
 REQUEST_SCENARIOS = (second_bar, second_session_start, bar_then_restart, install_then_bar,
                      bar_then_session_end, install_before_timeout, bar_after_timeout,
                      timeout_behind_restart, timeout_behind_bar, unprotected_after_install,
                      unprotected_ahead_of_install, keymap_entry_not_valid,
                      cut_in_security_header, flag_without_bytes, extension_frame,
-                     completion_in_first_install, completion_after_first_install)
+                     completion_in_first_install, completion_after_first_install,
+                     header_on_fcs)
 
 
 def requests(alone=None, directory=None):
