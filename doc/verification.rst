@@ -279,10 +279,13 @@ outcome does not depend on timing.
 The model has no timing, so an H record changes no expected output. It lets a
 scenario fill the staging buffer while the drain is held (``hold_plaintext``
 in ``tests/gen_cases.py``). ``requests`` uses it to keep an MPDU on the
-plaintext stream while host requests wait behind it. A ``BAR``, ``SESSION``
-or ``INSTALL`` write acts only when every MPDU that was allocated before it
-has left the plaintext stream, so with the output held several requests wait
-together, and the block must still carry them out in the order written.
+plaintext stream while host requests wait behind it. An H record of 0 cycles
+followed by a Q record for one more beat lets a held MPDU's first beat out
+before a write, and the next H record holds the stream again
+(``release_first_beat``). A ``BAR``, ``SESSION`` or ``INSTALL`` write acts
+only when every MPDU that was allocated before it has left the plaintext
+stream, so with the output held several requests wait together, and the block
+must still carry them out in the order written.
 
 ``null_last_beat`` in ``tests/gen_cases.py`` ends the packet just written with
 a beat of null bytes (tkeep 00) that carries ``rx_tlast`` and, if asked, a
@@ -983,6 +986,68 @@ the four-state runs 48 s, measured while a sign-off run shared the machine.
 The two cases that end the reset run take ``resets`` from 243 us to 286 us of
 simulated time, and from 3.3 s to about 4 s in Verilator (run resets-r13-01).
 
+Unit benches
+~~~~~~~~~~~~
+
+``tests/unit/run.sh`` builds each unit bench in Verilator and runs it there
+and in the four-state simulator, 20 runs in each.
+
+=====================  ========================================================
+Bench                  Checks
+=====================  ========================================================
+``tb_frontend``        Scanner, parser and staging against the cases of
+                       ``tests/unit/frontend/gen_frontend_cases.py``: each
+                       MPDU's table entry, lane job and staging words. Cases
+                       ``mixed`` (also with 30% gaps), ``truncate``, ``hold``,
+                       ``stream_plain``, ``stream_qos``, ``header_cut``,
+                       ``error_flag``, ``frame_type`` and ``key_state``
+``tb_staging``         Staging grants against the priority rules and reads
+                       against a reference copy, in three loads
+``tb`` (lane)          Lane jobs with a behavioural staging port and key writes
+``drain_tb``           The drain on random MPDUs, and its beat rate in a stream
+``reorder_tb``         Reorder and replay check against a reference of the
+                       window and replay rules, directed scenarios and random
+                       rounds
+``tb_key_schedule``    Round keys and the GHASH subkey
+``tb_regs``            Register map, key install and the register port
+                       crossing under resets, also with a synchronizer model
+                       that takes a change a cycle late at random
+=====================  ========================================================
+
+The parser takes an unprotected frame's key state at its allocation
+(interface specification, Details). Its ``session_candidate`` is set only
+where entry {link, 0, 0} is valid and names a context that is neither
+installed nor held in the allocation cycle. The front-end generator gives the
+flag from the entry and the installed contexts, and the bench clears it where
+a hold of the frame's context stood in the allocation cycle, which it takes
+as the cycle before the frame's tag turns valid. ``key_state`` maps
+{link, 0, 0} to installed context 1 on link 0, keyless context 3 on link 1, a
+not valid entry on link 2 and keyless context 4 on link 3. It sends 24 frames
+on link 3, each with a hold of context 4 for three cycles that starts 0 to 23
+cycles after the frame's first beat is accepted (an H record of the stimulus),
+and fails unless some hold started in an allocation cycle, some in the cycle
+after one, some ended in one and some in the cycle before one. A last hold of
+300 cycles lets the frames of other contexts through. On the parser of
+release 2.1, which set the flag from the entry alone, ``key_state`` fails at
+MPDU 0 (the flag set on installed context 1) and ``mixed`` at MPDU 9. With the
+hold taken a cycle late from a register, or a cycle early at the parser's
+decision, ``key_state`` fails at MPDU 25, and with every hold placed after the
+allocations the edge check fails.
+
+The reorder stage no longer reads the key state, so its bench matches an
+unprotected completion on the candidate flag alone. Its stimulus sets the flag
+as the parser would, from the contexts that it counts as keyed (all but 2 and
+5). An unprotected frame of a keyed session context leaves outside the window,
+and so does one allocated during an install of context 4. SN 201 of a session
+on context 5, allocated ahead of the context's first install and completed
+while the install's flush waits, must be released in session, with WinStart at
+204 after SN 202 and 203 under the new key. The random rounds send some
+unprotected frames with a session's TID and context. Given the bench's key
+state, the reorder of release 2.1, which read it at completion, fails that case
+at descriptor 209 (SN 201 without ``in_session``), and a reorder that ignores
+the flag of unprotected frames fails at the window scenario's unprotected
+frame.
+
 Test plan
 ---------
 
@@ -1026,7 +1091,8 @@ output to within a few hundred cycles.
        1,001, 1,000 and 1,002. Then both resets and ``requests`` (see the
        table below)
      - R5, the lane request queue, bit-exact results, R8, the order of host
-       requests, session membership, cut and flagged MPDUs
+       requests, session membership, cut and flagged MPDUs, header fields on
+       the FCS
    * - ``test=mixed +gaps=20 +bp=30``
      - Both ciphers, pairwise and group keys on three links, two sessions (one
        wrapping past SN 4,095), every MAC header shape, unprotected management
@@ -1169,20 +1235,37 @@ output to within a few hundred cycles.
      - R3, tail target
 
 ``requests`` checks the order of host requests that wait, the session
-membership of unprotected frames and the front end's handling of cut and
-flagged MPDUs. Its session MPDUs are CCMP-128 QoS data of TID 3 on link 1
-under context 4 (key ID 2). In each request scenario an unprotected MPDU
-outside every session waits on the held plaintext stream, and the writes
-follow it without a Q record, so the block carries them out only when the
-output opens. The scenario then waits 100 cycles, so that the parser has
-allocated that MPDU before the first write. The interface specification gives
-no bound for the allocation (see Case files), and the RTL allocates within a
-few cycles. The timer scenarios write ``HOLE_TIMEOUT`` = 2, so a timer fires
-2,048 cycles after its session first holds an MPDU without a release. Every
-scenario ends with nothing held, so no timer runs into the next one. The
-generator asserts each scenario's outcome on the model's output. The last
-column gives the first failed check of each scenario on the RTL of release
-2.0, each played alone.
+membership of unprotected frames, the front end's handling of cut and
+flagged MPDUs, and the header fields of MPDUs shorter than their MAC header.
+Up to the two first-install scenarios, its session MPDUs are CCMP-128 QoS
+data of TID 3 on link 1 under context 4 (key ID 2). In each of those request
+scenarios an unprotected MPDU outside every session waits on the held
+plaintext stream, and the writes follow it without a Q record, so the block
+carries them out only when the output opens. The scenario then waits 100
+cycles, so that the parser has allocated that MPDU before the first write.
+The interface specification gives no bound for the allocation (see Case
+files), and the RTL allocates within a few cycles. The timer scenarios write
+``HOLE_TIMEOUT`` = 2, so a timer fires 2,048 cycles after its session first
+holds an MPDU without a release. Every scenario ends with nothing held, so no
+timer runs into the next one. The generator asserts each scenario's outcome
+on the model's output.
+
+The two first-install scenarios need no such wait. Their session MPDU itself
+waits on the held output, which lets its first beat out before the key writes
+and the ``INSTALL`` write, so the bounds of the interface specification
+(Details) place it before the install. On the RTL it completes 45 cycles after
+the ``INSTALL`` write's ``reg_ack`` rises and 43 cycles before the CCMP-128
+install ends, and in the second scenario about 1,900 cycles after the
+GCMP-256 install ended. Both then read ``STATUS`` 600 cycles after the MPDU's
+descriptor, which rests on the installs taking 115 and 151 cycles on the RTL.
+The interface specification gives no bound for an install.
+
+The last column gives the first failed check of each scenario played alone
+(``tests/gen_cases.py --alone SCENARIO --directory DIR`` writes such a case).
+The scenarios up to the extension frame were played on the RTL of release
+2.0, the two first-install scenarios on that of release 2.1, and the short
+MPDUs with case files from the model that read header fields past the MPDU
+without its FCS.
 
 .. list-table::
    :header-rows: 1
@@ -1190,7 +1273,7 @@ column gives the first failed check of each scenario on the RTL of release
 
    * - Scenario
      - Expected
-     - Release 2.0
+     - First failure
    * - Session 1 holds SN 5 and 6 (WinStart 0), then ``BAR1`` = 100 and
        ``BAR1`` = 40, then SN 60
      - SN 5 and 6 flushed, ``SESSION1`` reads WinStart 100, SN 60 old
@@ -1255,12 +1338,32 @@ column gives the first failed check of each scenario on the RTL of release
        bytes 22 and 23
      - ``sn`` and ``fragment`` 0
      - ``sn`` 2,039 and ``fragment`` 4
+   * - Session 0 (TID 3) on context 5, which has no key, entries {1, 0, 0}
+       and {1, 0, 2} naming it, WinStart 100. An unprotected SN 100, then SN
+       101 (86 bytes) with its first plaintext beat out before the key writes
+       and the first ``INSTALL`` of context 5 (CCMP-128) and its other beats
+       held until about 20 cycles after that write's ``reg_ack``. Last, SN 102
+       under the new key
+     - SN 100 to 102 in session 0 in sequence, WinStart 103
+     - SN 101 without ``in_session``
+   * - As above on context 7 (GCMP-256) on link 2, key ID 3, with session 2
+       and SN 1100 to 1102. SN 1101 is held until 2,000 cycles after the
+       ``reg_ack``
+     - SN 1100 to 1102 in session 2 in sequence
+     - SN 1101 without ``in_session``
+   * - Unprotected QoS data MPDUs with good FCSs on link 0 (no valid entry
+       {0, 0, 0}), each followed by pad bytes of 0xA5: 28 bytes, 25 bytes,
+       23 bytes and a four-address MPDU of 31 bytes
+     - TID, SN and fragment taken from the FCS bytes where they lie on the
+       FCS, and 0 past the last byte
+     - ``tid`` 1 on the 28-byte MPDU, where the model gave 0
 
 On the RTL with these faults mended, every scenario passes in both simulators
 and both designs, alone and in the run, and so do the other eleven runs. The
-case takes about 25,000 cycles, 0.2 s in Verilator and 0.5 s in the
-four-state simulator. It adds seven cut MPDUs and 122 judged plaintext beats
-to the figures of the ``r5`` run and leaves its stall figures as they were.
+case takes about 31,000 cycles (25,000 before the first-install and short
+MPDU scenarios), 0.2 s in Verilator and 0.5 s in the four-state simulator. It
+adds seven cut MPDUs and 144 judged plaintext beats to the figures of the
+``r5`` run and leaves its stall figures as they were.
 
 The RTL of release 1.0 has no early replay check. On it ``m3_windows`` fails
 at its first replay, and ``r4`` at SN 257, which now waits behind a replay at
