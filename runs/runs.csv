@@ -96,3 +96,11 @@ s32-08,rxsec_s32 1.1: s32-07 with every signal pin from release 1.0's LEF (flow 
 quick-s32b,sign-off's slack and electrical and frozen groups on s32-08 (passed),29.2,0,11.3,,,,,88350,r21-layout.rst
 signoff-s32-04,rxsec_s32 1.1 recorded sign-off from a clean checkout of 55cc8a3 (stopped: release 1.0's rebuilt DEF missed its digest),,,,,,,,,r21-layout.rst
 signoff-s32-05,rxsec_s32 1.1 sign-off from a clean checkout of c3cb34a (PASS; recorded; layout s32-08),29.2,0,11.3,0,0,12932.6,67.6,88350,signoff-s32-05.rst
+r22-01,rxsec 2.2: mended RTL from synthesis with release 2.1's settings (flow figures),31.7,0,9.5,0,154,12268,67.7,81375,r22-layout.rst
+quick-r22,sign-off's slack and electrical groups on r22-01 (passed),33.4,0,9.1,,,,,81375,r22-layout.rst
+quick-r22f,sign-off's frozen group on r22-01 against the rebuilt release 2.1 (passed 4 of 4),,,,,,,,,r22-layout.rst
+s32-09,rxsec_s32 1.2: mended RTL from synthesis with release 1.1's settings (flow figures),16.8,0,12.4,0,154,13231,67.8,89369,r22-layout.rst
+quick-s32-09,sign-off's slack and electrical groups on s32-09 (passed),19.5,0,12.4,,,,,89369,r22-layout.rst
+quick-s32-09f,sign-off's frozen group on s32-09 against the rebuilt release 1.0 (passed 4 of 4),,,,,,,,,r22-layout.rst
+signoff-16,rxsec 2.2 sign-off from a clean checkout of d02991e (PASS; recorded; layout r22-01),33.4,0,9.1,0,0,12118.4,67.7,81375,signoff-16.rst
+ci-22,make ci (.ci/run) on a clean checkout of d02991e with an empty HOME (passed in 21 minutes),,,,,,,,,signoff-16.rst

@@ -13,19 +13,19 @@ rxsec,bench_rx_stall_judged_cycles,29540
 rxsec,bench_rx_stall_landing_mpdus,2
 rxsec,bench_rx_stall_unexplained_cycles,3
 rxsec,ccmp_bytes_per_kcycle_per_lane,768
-rxsec,cell_area_um2,12007.9
+rxsec,cell_area_um2,12118.4
 rxsec,core_area_um2,44045.6
 rxsec,die_area_um2,45916.5
 rxsec,excepted_endpoints,332
 rxsec,exceptions,14
-rxsec,hold_slack_ns,0.008164
+rxsec,hold_slack_ns,0.009118
 rxsec,max_delays_ns,0.7407
 rxsec,period_ns,0.7407
-rxsec,power_mw,96.9475
-rxsec,setup_slack_ns,0.048561
-rxsec,synth_cells,70714
-rxsec,timed_endpoints,58804
-rxsec,wire_length_um,699481
+rxsec,power_mw,97.0608
+rxsec,setup_slack_ns,0.033429
+rxsec,synth_cells,70980
+rxsec,timed_endpoints,58788
+rxsec,wire_length_um,701316
 rxsec_s32,bench_ccmp_bytes_per_kcycle,1538
 rxsec_s32,bench_ccmp_max_mpdu_bytes_per_kcycle,1591
 rxsec_s32,bench_drain_beats_judged,0
