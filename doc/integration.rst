@@ -5,6 +5,43 @@ Hinnoya-RXSEC is delivered as one flat hard macro, ``rxsec``, for the Wi-Fi 7
 client chipset's receive path. These notes are for the engineers who place it
 at chip level. The ports and registers are in the interface specification.
 
+Changes in release 2.2
+----------------------
+
+Release 2.2 mends the session membership of unprotected frames across a context's
+first key install (README, Release 2.2) and is laid out again from synthesis on
+release 2.1's outline and pins. For chip integration:
+
+* Function: an unprotected frame's key state is the one in its allocation cycle,
+  which is its place among the requests, so a frame allocated before a keyless
+  context's first ``INSTALL`` belongs to the session however late it leaves (interface
+  specification, Details). Ports, registers, fields and reset values do not change.
+* LEF: release 2.1's, byte for byte.
+* The layout is new: cells, clock tree and wires. The ``clk`` tree is longer, so the
+  chip's tree must follow the new arrivals (Timing at the boundary below): ``clk``
+  314.6 ps at SS (release 2.1: 252.4), ``reg_clk`` 140.6 ps (141.2).
+* The timing models are made from the new layout, so every arc changes. The largest
+  change of each group, taken at the new tables' points (``scripts/liberty_compare.py``
+  against release 2.1's models), is:
+
+  =================================  =======  =======  =======
+  Arcs                               SS (ps)  TT (ps)  FF (ps)
+  =================================  =======  =======  =======
+  ``rx_*``                           197.5    132.9    98.6
+  ``pt_*``                           173.1    110.7    90.5
+  ``desc_*``                         148.0    113.0    126.2
+  ``reg_*``, ``reg_clk`` included    168.5    109.6    93.5
+  ``scan_in``, ``scan_out``          414.2    231.1    186.0
+  ``clk``, ``rst_n``, others         57.0     41.3     37.3
+  =================================  =======  =======  =======
+
+  The largest changes are output transitions at the tables' largest loads
+  (``scan_out``, ``rx_tready``, ``pt_tdata``, ``desc_data``), the setup constraint of
+  ``reg_rst_n`` and the clock's insertion in the ``clk`` group. The ``reg_clk``
+  minimum period at SS is 749.6 ps (712.5 ps). The ``clk`` minimum period at SS
+  reads 740.697 ps, the period itself, for the reason given under release 2.1, and
+  sign-off reads +33.4 ps of setup at 740.7 ps (run signoff-16).
+
 Changes in release 2.1
 ----------------------
 
@@ -410,22 +447,22 @@ driver no weaker than ``BUFx4_ASAP7_75t_R``, and every output is timed into
 
 Budgets count from the mean arrival of the clock at the block's registers, so
 the chip-level tree should balance ``clk`` and ``reg_clk`` to these arrivals
-(the block's clock insertion delay, release 2.1, run signoff-15):
+(the block's clock insertion delay, release 2.2, run signoff-16):
 
 ===========  =========  =========  =========
 Clock        SS (ps)    TT (ps)    FF (ps)
 ===========  =========  =========  =========
-``clk``      252.4      191.6      157.7
-``reg_clk``  141.2      106.5      87.2
+``clk``      314.6      236.7      193.1
+``reg_clk``  140.6      103.4      83.3
 ===========  =========  =========  =========
 
+Release 2.1's were 252.4, 191.6 and 157.7 ps for ``clk`` and 141.2, 106.5 and
+87.2 ps for ``reg_clk`` (run signoff-15), so the chip's tree must follow the new
+arrivals, 62.2 ps later for ``clk`` and 0.6 ps earlier for ``reg_clk`` at SS.
 Release 2.0's were 308.4, 231.4 and 188.4 ps for ``clk`` and 130.2, 101.9 and
-86.8 ps for ``reg_clk`` (run signoff-13), so the chip's tree must follow the new
-arrivals, 56.0 ps earlier for ``clk`` and 11.0 ps later for ``reg_clk`` at SS.
-Release 1.3's were 314.0, 235.0 and 190.7 ps for ``clk`` and 138.9, 102.9 and
-83.0 ps for ``reg_clk`` (run signoff-11). The registers on port paths lie within
-13.1 ps of the mean. The block met every budget, with +48.6 ps of setup at SS and
-+8.2 ps of hold at FF over the whole block (signoff-15). The port slack at each corner is in the
+86.8 ps for ``reg_clk`` (run signoff-13). The registers on port paths lie within
+21.8 ps of the mean. The block met every budget, with +33.4 ps of setup at SS and
++9.1 ps of hold at FF over the whole block (signoff-16). The port slack at each corner is in the
 wrapper check's table below.
 
 ``clk`` and ``reg_clk`` are asynchronous in functional mode, and the
@@ -483,11 +520,11 @@ straps, and on M8 between the straps and off the pad bands, which leaves about
 the notch.
 
 The static IR drop limit of 3% is the block's share. It was judged with a
-source at every M9 strap, because no bump map was given, and read 1.75% in
-release 2.1 (run signoff-15; 1.81% in release 2.0, 1.89% in release 1.3). The
+source at every M9 strap, because no bump map was given, and read 1.81% in
+release 2.2 (run signoff-16; 1.75% in release 2.1, 1.81% in release 2.0). The
 chip grid's own drop to those straps adds to that figure, so the chip must keep
 its share within the rest of the supply budget. Power in the
-workload was 96.9 mW at TT (97.5 mW in releases 2.0 and 1.3).
+workload was 97.1 mW at TT (96.9 mW in release 2.1, 97.5 mW in release 2.0).
 
 Hand-off views
 --------------
@@ -562,15 +599,15 @@ clock, the one nearest the clock's mean arrival.
 Vt mix
 ~~~~~~
 
-From ``build/flow/handoff/vt_mix.rpt`` of release 2.1's final layout (run r21-01,
-rebuilt in signoff-15; logic cells only; leakage from the power analysis at each
+From ``build/flow/handoff/vt_mix.rpt`` of release 2.2's final layout (run r22-01,
+rebuilt in signoff-16; logic cells only; leakage from the power analysis at each
 corner with the block's parasitics):
 
 ======  ======  ======  =========  ==============  ==============  ==============
 Vt      Cells   Share   Area, um2  Leakage SS, uW  Leakage TT, uW  Leakage FF, uW
 ======  ======  ======  =========  ==============  ==============  ==============
-RVT     59,246  73.9%   9,530.5    99.55           7.29            5.40
-LVT     20,954  26.1%   2,477.4    209.78          21.53           11.68
+RVT     58,298  71.6%   9,311.4    97.31           7.13            5.29
+LVT     23,077  28.4%   2,807.0    238.91          24.47           13.25
 SLVT    0       0.0%    0.0        0.00            0.00            0.00
 SRAMs                              1,675.70        1,675.70        1,675.70
 ======  ======  ======  =========  ==============  ==============  ==============
@@ -578,11 +615,11 @@ SRAMs                              1,675.70        1,675.70        1,675.70
 The limits are met: SLVT at most 35% of cells, RVT at least 35%, and at most
 160,000 cells. No limit bounds leakage or LVT. The SRAMs' leakage is the same
 at every corner because they have a typical view only. As an opportunity, not
-taken, 16,497 LVT cells have at least 74.1 ps of setup slack at SS (10% of the
-period). Put back to RVT they would save about 14.5 uW at TT, against the block's
+taken, 17,330 LVT cells have at least 74.1 ps of setup slack at SS (10% of the
+period). Put back to RVT they would save about 15.6 uW at TT, against the block's
 97 mW in the workload, but cells on one path share their slack, so each swap
-must be timed again. The 862 LVT cells of the clock trees are left out.
-Release 2.0 had 21,880 LVT cells (27.2%), release 1.3 25,570 (31.4%).
+must be timed again. The 920 LVT cells of the clock trees are left out.
+Release 2.1 had 20,954 LVT cells (26.1%), release 2.0 21,880 (27.2%).
 
 Wrapper check
 ~~~~~~~~~~~~~
@@ -593,38 +630,39 @@ that corner (moved by the clock's arrival at sign-off's reference register),
 and compares the result with sign-off's port slack. It fails where a model is
 more than 5 ps optimistic against sign-off, and it fails as it should with the SS
 model in place of the FF one. Slack in ps, worst over the data ports, from the
-views of release 2.1's final layout against the sign-off of the same layout (run
-signoff-15):
+views of release 2.2's final layout against the sign-off of the same layout (run
+signoff-16):
 
 ======  ============  ========  ==========  =======  ==========
 Corner  Check         Sign-off  Flat, own   Model    Model less
                                 reading              sign-off
 ======  ============  ========  ==========  =======  ==========
-SS      input setup   65.5      62.1        62.1     -3.4
-SS      input hold    31.8      33.4        33.6     +1.7
-SS      output setup  103.0     74.9        86.3     -16.7
-SS      output hold   115.9     87.0        93.0     -22.9
-TT      input setup   162.2     159.3       159.3    -2.9
-TT      input hold    15.6      16.8        17.0     +1.4
-TT      output setup  178.6     158.2       166.1    -12.5
-TT      output hold   75.3      54.7        58.7     -16.6
-FF      input setup   211.0     210.6       210.6    -0.4
-FF      input hold    8.2       7.8         8.0      -0.2
-FF      output setup  221.5     203.9       210.0    -11.6
-FF      output hold   52.0      44.0        40.6     -11.4
+SS      input setup   52.1      39.9        40.3     -11.8
+SS      input hold    39.8      39.8        37.4     -2.4
+SS      output setup  125.1     91.3        100.7    -24.4
+SS      output hold   112.0     79.4        84.6     -27.4
+TT      input setup   155.0     153.4       153.8    -1.2
+TT      input hold    22.2      22.1        19.2     -3.1
+TT      output setup  190.3     170.1       170.9    -19.4
+TT      output hold   75.1      55.6        58.2     -16.9
+FF      input setup   206.6     204.8       205.2    -1.4
+FF      input hold    13.3      14.1        11.3     -2.0
+FF      output setup  226.0     208.6       213.4    -12.6
+FF      output hold   51.6      37.9        39.7     -11.9
 ======  ============  ========  ==========  =======  ==========
 
-The inputs agree within 3.4 ps, the models being slightly pessimistic in setup
-because a numeric budget gets none of the common-path credit between the
-reference register and the capturing one, and up to 1.7 ps optimistic in hold.
-At the outputs the models read 11 to 23 ps less than sign-off. Most of that is how sign-off reads an output budget:
-it takes the reference register's late arrival for setup and its early one for
-hold, which is the optimistic side for a register outside. Against the flat
-block read on the pessimistic side ("Flat, own reading") the models are at most
-11.4 ps optimistic at the outputs (SS output setup); that remainder was not
-traced. Every figure keeps at least 8 ps of margin. Release 2.0's models gave the
-same picture, but for the worst input setup at SS, which they read 9.2 ps below
-sign-off.
+Every model is pessimistic against sign-off. The inputs agree within 3.1 ps but for
+the worst input setup at SS, which the model reads 11.8 ps below sign-off (the flat
+block read on the pessimistic side gives the same), because a numeric budget gets
+none of the common-path credit between the reference register and the capturing one.
+At the outputs the models read 12 to 27 ps less than sign-off. Most of that is how
+sign-off reads an output budget: it takes the reference register's late arrival for
+setup and its early one for hold, which is the optimistic side for a register
+outside. Against the flat block read on the pessimistic side ("Flat, own reading")
+the models are at most 9.4 ps optimistic at the outputs (SS output setup); that
+remainder was not traced. Every figure keeps at least 11 ps of margin. Release
+2.1's models were within 3.4 ps at the inputs and up to 1.7 ps optimistic in input
+hold (run signoff-15).
 
 Derivative rxsec_s32
 --------------------
@@ -637,10 +675,11 @@ say about sessions, resets, scan and the host's rules. It is a separate macro,
 laid out from synthesis (``make ... VARIANT=s32``), with its own views in
 ``views/rxsec_s32/`` and ``build/s32/handoff/``. Its release 1.1 takes the RTL
 mends and the LEF obstructions of ``rxsec``'s release 2.1 on release 1.0's outline,
-with every signal pin of release 1.0's LEF unchanged, and a new layout whose timing
+with every signal pin of release 1.0's LEF unchanged, and its release 1.2 the mend of
+``rxsec``'s release 2.2 with release 1.1's LEF, each with a new layout whose timing
 models change as ``rxsec``'s do; ``rxsec``'s start window of 64 words (release 1.3) is set in ``rxsec``'s
-configuration package alone. What differs for chip integration (release 2.1 and
-release 1.1):
+configuration package alone. What differs for chip integration (release 2.2 and
+release 1.2):
 
 ==============================  ================================  ================================
 Item                            ``rxsec``                         ``rxsec_s32``
@@ -653,10 +692,10 @@ SRAMs                           13 (9 of 256x64, 4 of 256x128)    21 (17 of 256x
 Register port pins              notch's horizontal edge, M5       notch's vertical edge, M4,
                                                                   y = 134.0 to 170.5 um
 Other pins                      left and bottom edges             the same edges and order
-Scan chains                     16 of 872 or 873 flops            16 of 909 or 910 flops
-``clk`` minimum period in the   740.7 (see Changes in release     712.9 / 573.1 / 502.1 ps
-models, SS / TT / FF            2.1) / 548.5 / 484.5 ps
-``reg_clk`` minimum period,     712.5 / 519.4 / 411.1 ps          819.2 / 596.9 / 473.4 ps
+Scan chains                     16 of 871 or 872 flops            16 of 909 or 910 flops
+``clk`` minimum period in the   740.7 (see Changes in release     723.9 / 583.1 / 512.0 ps
+models, SS / TT / FF            2.1) / 577.2 / 506.6 ps
+``reg_clk`` minimum period,     749.6 / 551.2 / 440.6 ps          780.3 / 563.8 / 443.3 ps
 SS / TT / FF
 Receive stall bound (promise)   24,000 cycles (17.8 us)           24,000 cycles (17.8 us)
 Receive FIFOs for the bound     about 25.7 KB                     about 25.7 KB
@@ -672,12 +711,12 @@ because lane 1's key SRAM no longer covers it, so the register bus arrives
 from the notch side rather than from above. Both designs have the same
 receive stall bound, because in both the writer waits for room word by word
 and a stall ends once the oldest MPDUs have left (interface specification,
-Timing). In the recorded run signoff-s32-05 of release 1.1 the derivative
-drew 120.6 mW in the workload at TT (82.1 mW of it the SRAMs' figures), and its
-static IR drop read 1.74% with a source at every M9 strap, against 96.9 mW and
-1.75% for ``rxsec`` 2.1 (signoff-15). Its clock's mean arrival at SS is 334.7 ps
-for ``clk`` and 163.2 ps for ``reg_clk``, and its port registers lie 35.2 ps from
-the mean. Its timing models carry no derate to be added at the chip,
+Timing). In the recorded run signoff-s32-06 of release 1.2 the derivative
+drew 121.2 mW in the workload at TT, and its static IR drop read 1.74% with a
+source at every M9 strap, against 97.1 mW and 1.81% for ``rxsec`` 2.2
+(signoff-16). Its clock's mean arrival at SS is 358.9 ps for ``clk`` and
+153.6 ps for ``reg_clk`` (release 1.1: 334.7 and 163.2 ps), and its port
+registers lie 29.2 ps from the mean. Its timing models carry no derate to be added at the chip,
 as ``rxsec``'s, and the wrapper check found none more than 5 ps optimistic
 against sign-off.
 

@@ -104,3 +104,4 @@ quick-s32-09,sign-off's slack and electrical groups on s32-09 (passed),19.5,0,12
 quick-s32-09f,sign-off's frozen group on s32-09 against the rebuilt release 1.0 (passed 4 of 4),,,,,,,,,r22-layout.rst
 signoff-16,rxsec 2.2 sign-off from a clean checkout of d02991e (PASS; recorded; layout r22-01),33.4,0,9.1,0,0,12118.4,67.7,81375,signoff-16.rst
 ci-22,make ci (.ci/run) on a clean checkout of d02991e with an empty HOME (passed in 21 minutes),,,,,,,,,signoff-16.rst
+signoff-s32-06,rxsec_s32 1.2 sign-off from a clean checkout of d02991e (PASS; recorded; layout s32-09),19.5,0,12.4,0,0,13018.4,67.8,89369,signoff-s32-06.rst

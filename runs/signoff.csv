@@ -41,16 +41,16 @@ rxsec_s32,bench_rx_stall_landing_mpdus,3
 rxsec_s32,bench_rx_stall_unexplained_cycles,3
 rxsec_s32,ccmp_bytes_per_kcycle_per_lane,769
 rxsec_s32,ccmp_max_mpdu_bytes_per_kcycle,1591
-rxsec_s32,cell_area_um2,12932.6
+rxsec_s32,cell_area_um2,13018.4
 rxsec_s32,core_area_um2,55849.6
 rxsec_s32,die_area_um2,57953.8
 rxsec_s32,excepted_endpoints,332
 rxsec_s32,exceptions,14
-rxsec_s32,hold_slack_ns,0.011274
+rxsec_s32,hold_slack_ns,0.012428
 rxsec_s32,max_delays_ns,0.7407
 rxsec_s32,period_ns,0.7407
-rxsec_s32,power_mw,120.618
-rxsec_s32,setup_slack_ns,0.029222
-rxsec_s32,synth_cells,74099
-rxsec_s32,timed_endpoints,62428
-rxsec_s32,wire_length_um,893338
+rxsec_s32,power_mw,121.194
+rxsec_s32,setup_slack_ns,0.019472
+rxsec_s32,synth_cells,73793
+rxsec_s32,timed_endpoints,62412
+rxsec_s32,wire_length_um,898215

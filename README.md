@@ -9,7 +9,7 @@ and descriptors to the RX DMA. It is one flat ASAP7 macro, `rxsec`, closed at
 
 ![Final placement of rxsec with the cells coloured by unit and no wires](doc/units.png)
 
-The picture (`make unit-picture`, from the final DEF of release 2.1, layout r21-01)
+The picture (`make unit-picture`, from the final DEF of release 2.2, layout r22-01)
 shows the L-shaped block
 with the notch at the top right. Lane 0 is light blue and lane 1 dark blue,
 each beside its key SRAM at the top edge. The eight staging banks (dark green)
@@ -32,43 +32,45 @@ links' peak, and is laid out again from synthesis on release 1.2's outline and
 pins. Release 2.0 is release 1.3's RTL laid out on the requirements' outline, with
 the notch at 45% of the height and a new LEF. Release 2.1 mends eight faults of the
 reorder stage, the parser and the scanner, covers the block's M8 supply metal in the
-LEF, and is laid out again from synthesis on release 2.0's outline and pins (see the
+LEF, and is laid out again from synthesis on release 2.0's outline and pins. Release
+2.2 takes an unprotected frame's session membership from its context's key state at
+the frame's allocation, and is laid out again on the same outline and pins (see the
 release sections below).
 
 ## Targets and results
 
-Release 2.1's figures are from the recorded run signoff-15, `make signoff` from a clean
-checkout of commit 9b834a5, which gave SIGNOFF PASS (`runs/signoff-15.rst`), followed
-by the project's own scripts in the same make call. Release 2.0's are from its recorded
-run signoff-13 (commit d7ef578), equal to those of its release run signoff-14, and
-release 1.3's from signoff-11 (commit 6807d1a), equal to those of signoff-12. The
-derivative `rxsec_s32`'s release 1.1 figures are from its recorded run signoff-s32-05
-(clean checkout of commit c3cb34a), and its release 1.0's from signoff-s32-01 (commit
-11dc339), equal to those of signoff-s32-02, with its own limits where they differ.
-Releases 1.0 to 1.2 are in their records (signoff-04, signoff-06, signoff-07 and
-signoff-08). Records are in `runs/`.
+Release 2.2's figures are from the recorded run signoff-16, `make signoff` from a clean
+checkout of commit d02991e, which gave SIGNOFF PASS (`runs/signoff-16.rst`), followed
+by the project's own scripts in the same make call. Release 2.1's are from its recorded
+run signoff-15 (commit 9b834a5), and release 2.0's from signoff-13 (commit d7ef578),
+equal to those of its release run signoff-14. The derivative `rxsec_s32`'s release 1.2
+figures are from its recorded run signoff-s32-06 (clean checkout of commit d02991e) and
+its release 1.1's from signoff-s32-05 (commit c3cb34a), with its own limits where they
+differ. Releases 1.0 to 1.3 and the derivative's release 1.0 are in their records
+(signoff-04, signoff-06, signoff-07, signoff-08, signoff-11 and signoff-s32-01).
+Records are in `runs/`.
 
-| Target | Limit | Release 2.1 | Release 2.0 | Release 1.3 | rxsec_s32 1.1 | rxsec_s32 1.0 |
-|---|---|---|---|---|---|---|
-| Setup at SS, 5% OCV, 22 ps uncertainty | 0 ps or better | +48.6 ps | +38.8 ps | +22.8 ps | +29.2 ps | +30.4 ps |
-| Hold at FF / SS, 8 ps uncertainty | 0 ps or better | +8.2 / +29.9 ps | +10.0 / +30.9 ps | +10.0 / +30.2 ps | +11.3 / +36.2 ps | +11.0 / +32.9 ps |
-| Scan shift mode, setup at SS / hold at FF | 0 ps or better | +419.8 / +8.2 ps | +435.0 / +10.0 ps | +490.5 / +10.0 ps | +445.9 / +11.3 ps | +496.1 / +11.0 ps |
-| Port budgets (330 ps in, 370 ps out, 2.0 ns register port) | met | met, port registers 13.1 ps from the mean | met, 11.5 ps | met, 11.2 ps | met, 35.2 ps (limit 37.0) | met, 30.7 ps |
+| Target | Limit | Release 2.2 | Release 2.1 | Release 2.0 | rxsec_s32 1.2 | rxsec_s32 1.1 |
+| --- | --- | --- | --- | --- | --- | --- |
+| Setup at SS, 5% OCV, 22 ps uncertainty | 0 ps or better | +33.4 ps | +48.6 ps | +38.8 ps | +19.5 ps | +29.2 ps |
+| Hold at FF / SS, 8 ps uncertainty | 0 ps or better | +9.1 / +29.8 ps | +8.2 / +29.9 ps | +10.0 / +30.9 ps | +12.4 / +36.6 ps | +11.3 / +36.2 ps |
+| Scan shift mode, setup at SS / hold at FF | 0 ps or better | +488.3 / +9.1 ps | +419.8 / +8.2 ps | +435.0 / +10.0 ps | +462.6 / +12.4 ps | +445.9 / +11.3 ps |
+| Port budgets (330 ps in, 370 ps out, 2.0 ns register port) | met | met, port registers 21.8 ps from the mean | met, port registers 13.1 ps from the mean | met, 11.5 ps | met, 29.2 ps (limit 37.0) | met, 35.2 ps (limit 37.0) |
 | Die area of the bounding rectangle | at most 45,917 um2 (rxsec_s32: goal at most 57,954) | 45,916.5 um2 | 45,916.5 um2 | 45,916.5 um2 | 57,953.8 um2 | 57,953.8 um2 |
-| Notch at the top right, width x height | at least 40% x 45% of the rectangle | 104.976 x 78.84 um (40.00% x 45.06%) | 104.976 x 78.84 um | 104.976 x 77.76 um (40.00% x 44.44%) | 117.936 x 88.56 um (40.00% x 45.05%) | 117.936 x 88.56 um |
-| Starting utilization on the L | 64% | 64.8% (67.4% routed) | 64.8% (67.3% routed) | 64.6% (67.4% routed) | 64.7% (67.6% routed) | 64.5% (66.9% routed) |
-| Static IR drop | 3% | 1.75% (12.2 mV) | 1.81% (12.7 mV) | 1.89% (13.2 mV) | 1.74% (12.2 mV) | 1.74% (12.2 mV) |
-| SLVT share / RVT share | at most 35% / at least 35% | 0% / 73.9% (LVT 26.1%) | 0% / 72.8% | 0% / 68.6% | 0% / 68.9% (LVT 31.1%) | 0% / 70.5% |
-| CCMP-128 tail, last block to MIC verdict | 25 cycles | 23 cycles (27 with an install's four key copy writes in the window) | 23 (27) | 23 (27) | 23 (27) | 23 |
+| Notch at the top right, width x height | at least 40% x 45% of the rectangle | 104.976 x 78.84 um (40.00% x 45.06%) | 104.976 x 78.84 um (40.00% x 45.06%) | 104.976 x 78.84 um | 117.936 x 88.56 um (40.00% x 45.05%) | 117.936 x 88.56 um (40.00% x 45.05%) |
+| Starting utilization on the L | 64% | 64.8% (67.7% routed) | 64.8% (67.4% routed) | 64.8% (67.3% routed) | 64.7% (67.8% routed) | 64.7% (67.6% routed) |
+| Static IR drop | 3% | 1.81% (12.7 mV) | 1.75% (12.2 mV) | 1.81% (12.7 mV) | 1.74% (12.2 mV) | 1.74% (12.2 mV) |
+| SLVT share / RVT share | at most 35% / at least 35% | 0% / 71.6% (LVT 28.4%) | 0% / 73.9% (LVT 26.1%) | 0% / 72.8% | 0% / 69.0% (LVT 31.0%) | 0% / 68.9% (LVT 31.1%) |
+| CCMP-128 tail, last block to MIC verdict | 25 cycles | 23 cycles (27 with an install's four key copy writes in the window) | 23 cycles (27 with an install's four key copy writes in the window) | 23 (27) | 23 (27) | 23 (27) |
 | Sustained CCMP-128 throughput a lane | 750 bytes per 1,000 cycles | 768 | 768 | 768 | 769 | 769 |
 | Signals | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 |
 | DRC, LVS, routing | no marker | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 |
-| Clock-pin slew at TT (sign-off's limit) | 60 ps | 31.9 ps | 31.8 ps | 31.6 ps | 36.1 ps | 32.0 ps |
-| Coverage, lines / branches (design's bench) | 90% / 90% | 99.4% / 99.0% | 98.9% / 98.9% | 98.9% / 98.9% | 99.4% / 99.0% | 98.9% / 98.9% |
-| Mutants caught by the design's bench, all / control logic | 26 of 30 / 14 of 20 | 29 / 19 (own bench alone 28 / 19; one control mutant proved equivalent) | 29 / 18 (own bench alone 28 / 18) | 29 / 18 (28 / 18) | 28 / 20 (two mutants proved equivalent) | 26 / 18 (28 / 20 with later tests) |
-| Scan chains | balanced, all registers | 16 of 872 or 873 flops, every register | 16 of 867 or 868 | 16 of 867 or 868 | 16 of 909 or 910 flops, every register | 16 of 905 or 906 |
-| Placed cells (plan: about 80,000) | | 80,200 with 13 SRAMs | 80,344 | 81,375 | 88,350 with 21 SRAMs (limit 170,000) | 85,061 with 21 SRAMs (limit 170,000) |
-| Power in the workload at TT | | 96.9 mW | 97.5 mW | 97.5 mW | 120.6 mW | 120.7 mW |
+| Clock-pin slew at TT (sign-off's limit) | 60 ps | 32.3 ps | 31.9 ps | 31.8 ps | 31.6 ps | 36.1 ps |
+| Coverage, lines / branches (design's bench) | 90% / 90% | 99.4% / 99.0% | 99.4% / 99.0% | 98.9% / 98.9% | 99.4% / 99.0% | 99.4% / 99.0% |
+| Mutants caught by the design's bench, all / control logic | 26 of 30 / 14 of 20 | 29 / 19 (one control mutant proved equivalent) | 29 / 19 (own bench alone 28 / 19; one control mutant proved equivalent) | 29 / 18 (own bench alone 28 / 18) | 28 / 20 (two mutants proved equivalent) | 28 / 20 (two mutants proved equivalent) |
+| Scan chains | balanced, all registers | 16 of 871 or 872 flops, every register | 16 of 872 or 873 flops, every register | 16 of 867 or 868 | 16 of 909 or 910 flops, every register | 16 of 909 or 910 flops, every register |
+| Placed cells (plan: about 80,000) |  | 81,375 with 13 SRAMs | 80,200 with 13 SRAMs | 80,344 | 89,369 with 21 SRAMs (limit 170,000) | 88,350 with 21 SRAMs (limit 170,000) |
+| Power in the workload at TT |  | 97.1 mW | 96.9 mW | 97.5 mW | 121.2 mW | 120.6 mW |
 | CCMP-128 with 11,454-byte MPDUs, three links | at least 1,067 bytes per 1,000 cycles | 1,387 | 1,387 | 1,387 | 1,591 | 1,591 |
 
 ## Release 1.0
@@ -383,6 +385,47 @@ the receive inputs into the scanner's input buffer at +8.2 ps. No release run at
 release bars was made for release 2.1. Its RTL, settings and layout digests are kept
 in `release/2.1` (`make RELEASE=2.1 final` rebuilt them byte for byte).
 
+## Release 2.2
+
+Release 2.1 judged an unprotected frame's session membership by its context's key
+state when the frame's completion reached the reorder stage. The interface orders a
+key install against the MPDUs by allocation, so a frame that the block allocated
+before a keyless context's first `INSTALL` must belong to the session, but it left
+outside it when it completed during or after the install, and the session's window
+then stopped at its sequence number until a `BAR` write or a hole timeout. Release
+2.2 mends this in `rxsec` and `rxsec_s32`, for every lane count. The parser clears
+an unprotected frame's `session_candidate` when its {link, 0, 0} context is installed
+or held in the allocation cycle, which is the frame's place among the requests, and
+the reorder stage no longer reads the key state (interface specification, Reorder
+and replay and Details; specification, MPDU table).
+
+The `requests` case gains two scenarios in which an unprotected frame of a keyless
+session context waits on the held plaintext stream while the context's first install
+is written, and leaves during the install (CCMP-128) or after it (GCMP-256). Both
+fail on release 2.1's RTL (the frame leaves without `in_session`) and pass on release
+2.2's, in both simulators and both designs, and the front end's and the reorder
+stage's unit benches check the flag at allocation (verification notes). The reference
+model now gives the FCS bytes for header fields of an MPDU shorter than its MAC
+header that lie on its FCS, as the interface states and the block does, and a third
+new scenario sends such MPDUs.
+
+The layout r22-01 is new, from synthesis with release 2.1's settings
+(`runs/r22-layout.rst`): 4 registers fewer, 266 cells more in synthesis, +31.7 ps of
+setup at SS in the flow. Its clock tree is longer than release 2.1's and close to
+release 2.0's, so the chip's tree must follow the new arrivals (integration notes,
+Changes in release 2.2).
+
+The recorded run signoff-16 was `make signoff` from a clean checkout of commit d02991e
+with an empty build folder and an empty HOME, and gave **SIGNOFF PASS** (29 checks
+passed; frozen held ports, pin shapes, pin order and outline to the rebuilt release
+2.1), with releases 1.2, 1.3, 2.0 and 2.1 rebuilt byte for byte beside the layout and
+the project's own scripts passing after sign-off, the derivative's release 1.0 rebuilt
+among them (`runs/signoff-16.rst`, 70 minutes in all). Its figures are in the targets
+table's first column: setup binds on the early replay check's read of the PN SRAM at
++33.4 ps, hold on scan-chain hops at +9.1 ps. No release run at the release bars was
+made for release 2.2. Its RTL, settings and layout digests are kept in `release/2.2`,
+and the layout of the same commit matched them in signoff-16.
+
 ## Derivative rxsec_s32
 
 `rxsec_s32` is `rxsec` with 32 KB of staging in sixteen 256x64 banks, for the
@@ -452,6 +495,20 @@ with release 1.0 rebuilt byte for byte beside the layout and every own script pa
 registers lie 35.2 ps from the clock's mean, within the limit of 37.0 ps but 4.5 ps
 further than release 1.0's. No release run at the release bars was made.
 
+Release 1.2 of the derivative takes release 2.2's mend, and is laid out again from
+synthesis with release 1.1's settings, pins and floorplan (layout s32-09,
+`runs/r22-layout.rst`): +16.8 ps of setup at SS in the flow, on the scanner's queue
+logic and the receive inputs, which the mend did not touch. The recorded run
+signoff-s32-06 was `make signoff VARIANT=s32` from a clean checkout of commit d02991e
+with an empty build folder and HOME, and gave **SIGNOFF PASS** (29 checks passed;
+frozen held ports, pin shapes, pin order and outline to the rebuilt release 1.0), with
+release 1.0 rebuilt byte for byte beside the layout and every own script passing
+(`runs/signoff-s32-06.rst`, 67 minutes). Its figures are in the targets table: setup
+binds on the receive inputs into the scanner's input buffer at +19.5 ps, and the port
+registers lie 29.2 ps from the clock's mean. No release run at the release bars was
+made. Release 1.1 is not kept in `release/` for rebuilding; it builds from commit
+20d3121.
+
 ## What is closed and what is open
 
 Closed:
@@ -462,7 +519,7 @@ Closed:
   Verilator and in the four-state simulator on both designs, among them
   `interleave`, in which the three links' A-MPDUs share the receive stream
   subframe by subframe, `m3_windows`, `mld`, `maxmpdu` and, in the `r5` run,
-  `requests`, which holds release 2.1's mends to release 2.0's faults. Every run checks
+  `requests`, which holds the mends of releases 2.1 and 2.2. Every run checks
   the cycle figures that the interface specification promises and the cause
   of every clean receive stall. A second bench shows that the lane and
   staging-bank clock gates gate.
@@ -470,22 +527,25 @@ Closed:
   and signoff-04, release 1.1 in signoff-05 and at the release bars in
   signoff-06, release 1.2 in signoff-07 and signoff-08, release 1.3 in
   signoff-11 and at the release bars in signoff-12, release 2.0 in signoff-13
-  and at the release bars in signoff-14, release 2.1 in signoff-15, each with the project's own
+  and at the release bars in signoff-14, release 2.1 in signoff-15, release 2.2 in
+  signoff-16, each with the project's own
   scripts passing in the same make
   call (floorplan and layout checks, equivalence, Vt mix, tail, scan shift
   through 16 chains, four-state reset check, the timing models in a wrapper,
   from release 1.3 the rebuilds of release 1.2 and of the derivative's
   release, from release 2.0 that of release 1.3 and the corner check, and from
-  release 2.1 that of release 2.0).
+  release 2.1 that of release 2.0, from release 2.2 that of release 2.1).
 - The hand-off views: `make handoff` builds the GDS, the LEF abstract, Liberty
   at SS, TT and FF, the netlists, the SPEF, the SDC of each mode and the Vt-mix
   report. The LEF and Liberty are kept in `views/`, and sign-off holds them
   equal to a fresh build. Release 1.3's LEF is release 1.2's byte for byte;
   release 2.0's differs from it only at the notch, and release 2.1's from release
   2.0's only by the M8 obstructions over the mesh's via pads (integration notes).
+  Release 2.2's LEF is release 2.1's byte for byte.
 - The derivative `rxsec_s32`: the RTL with sixteen staging banks and its
   allocation rule, its bench, its release 1.0 signed off in signoff-s32-01 and
-  at the release bars in signoff-s32-02, its release 1.1 in signoff-s32-05,
+  at the release bars in signoff-s32-02, its release 1.1 in signoff-s32-05, its
+  release 1.2 in signoff-s32-06,
   each with the own scripts, and its hand-off views, kept in `views/rxsec_s32/`
   and held equal to a fresh build. Release 1.0 rebuilds byte for byte from its
   own sources.
@@ -498,8 +558,8 @@ Open:
   lays over the notch. Sign-off's routing and DRC checks find none, and the
   smallest case (`make notch-case`, `runs/notch-pins.rst`) shows the cause;
   release 1.3's layout shows the same 154, and so do release 2.0's on the
-  lowered edge (run r20-01) and the layouts of release 2.1 and the derivative's
-  release 1.1 (runs r21-01, s32-08). The row `layout:router_notch` of
+  lowered edge (run r20-01) and the layouts of releases 2.1 and 2.2 and the
+  derivative's releases 1.1 and 1.2 (runs r21-01, s32-08, r22-01, s32-09). The row `layout:router_notch` of
   `signoff/pending` holds it for the project's own layout check.
 - The flow's port timing still differs from sign-off's by up to 13 ps on
   single paths (3 ps on average, on the pessimistic side), because sign-off
@@ -541,30 +601,35 @@ Open:
   two designs apart (M5.9); mutant survivors 11 (plaintext beats up to 6
   cycles later, which no promise bounds) and 20 (no port event moved),
   measured and argued in `runs/mutants-r13-01.rst`.
-- Release 2.1's tests: only the reorder stage's unit bench fills the request
-  queue (the `requests` case queues at most three requests), no case has two
-  sessions' moves fall due together, and the top-level cases cut only a
+- The tests of releases 2.1 and 2.2: only the reorder stage's unit bench fills the
+  request queue (the `requests` case queues at most three requests), no case has
+  two sessions' moves fall due together, and the top-level cases cut only a
   24-byte CCMP and a 26-byte GCMP header (the front end's unit bench cuts all six
   header shapes). Several `requests` scenarios count on the parser allocating an
-  MPDU within 100 idle cycles, which the interface does not bound. Since every
-  install counts, an unprotected frame that arrives before the first install
-  of a keyless context but completes while it runs leaves outside the session.
-- The reference model gives 0 for header fields of an MPDU shorter than its MAC
-  header that fall on its FCS, where the block takes the FCS bytes (interface
-  specification, Details); no bench case sends such an MPDU. The bench judges
-  "all in staging" 32 cycles after an MPDU's last receive beat, which does not
-  rule out the parser waiting for room meanwhile (both found by reading the RTL
-  for the interface text).
-- The SS timing model of release 2.1 gives `clk` a minimum period of 740.697 ps,
-  the period itself, because the model writer's search does not settle below the
-  period on paths through the scan lockup latches (a model of the same layout
-  written for an 800 ps clock gives 766.3 ps); the block's own least period at SS
-  is 698.5 ps (integration notes, Changes in release 2.1). The derivative's port
-  registers lie 35.2 ps from the clock's mean against the limit of 37.0 ps, not
-  traced to single registers.
+  MPDU within 100 idle cycles, which the interface does not bound. The two
+  first-install scenarios read `STATUS` 600 cycles after the frame leaves, which
+  counts on installs of 115 (CCMP-128) and 151 (GCMP-256) cycles, also unbounded
+  by the interface, and the bench does not check that the first one's frame
+  leaves while the install runs (a probe saw it leave 43 cycles before the end).
+  The front end's unit bench reads the allocation cycle from the MPDU table, an
+  internal interface. The bench judges "all in staging" 32 cycles after an MPDU's
+  last receive beat, which does not rule out the parser waiting for room
+  meanwhile.
+- The SS timing models of releases 2.1 and 2.2 give `clk` a minimum period of
+  740.697 ps, the period itself, because the model writer's search does not settle
+  below the period on paths through the scan lockup latches (for release 2.1, a
+  model of the same layout written for an 800 ps clock gave 766.3 ps and the
+  block's own least period at SS was 698.5 ps); sign-off reads +33.4 ps of setup at
+  740.7 ps on release 2.2 (integration notes, Changes in release 2.1). The port
+  registers lie 21.8 ps (rxsec 2.2) and 29.2 ps (rxsec_s32 1.2) from the clock's
+  mean against the limit of 37.0 ps, traced only to the register farthest out.
+- The clock tree's insertion moves between layouts of the same settings: `clk`
+  arrives at 314.6 ps on average at SS in release 2.2, 252.4 ps in release 2.1 and
+  308.4 ps in release 2.0, so the chip's tree must follow each release (integration
+  notes). The flow does not aim the tree at a fixed insertion.
 - IR drop is fed at every M9 strap of the block's mesh, since no chip-level
   bump positions were given. The SRAM views are typical-only, derated.
-- Mutant survivors of release 2.1 (signoff-15): 19 (the second reorder SRAM's
+- Mutant survivors of releases 2.1 and 2.2 (signoff-15, signoff-16): 19 (the second reorder SRAM's
   write enable) and 100 (bit 329 of the MPDU table), the survivors 19 and 101 of
   releases 1.3 and 2.0, measured or argued in `runs/mutants-r13-01.rst`; 18 (a
   clock gate's test enable) is caught only by the clock-gate bench. Their survivor
@@ -592,11 +657,13 @@ check, the pin comparison with release 1.3's LEF and the corner check on their
 bad inputs, the throughput runs, the notch case and the own checks on their bad
 inputs, then the derivative's design description and bench in sign-off and the
 synthesis of its release 1.0 from its own sources against the released netlist.
-The rebuilds of releases 1.2, 1.3 and 2.0 and of the derivative's release 1.0
+The rebuilds of releases 1.2, 1.3, 2.0 and 2.1 and of the derivative's release 1.0
 layout are left to `make signoff`. The checks run in two
 groups side by side on four threads each, function and layout, and each group's
 output is printed whole when it ends. From an empty build folder with an empty
-HOME it took 21 minutes on a clean checkout of ed7fd1b (release 2.1) beside the
+HOME it took 21 minutes on a clean checkout of d02991e (release 2.2) beside release
+2.2's recorded run and the derivative's sign-off (passed), 21 minutes on a clean
+checkout of ed7fd1b (release 2.1) beside the
 derivative's layout and sign-off runs (passed), 32 minutes beside release 2.0's
 recorded run (clean checkout of 516ac4b, passed), 29 minutes alone for release 1.3 (clean checkout of f395a79,
 passed) and 37 beside release 1.3's release run, against 60 minutes for the same
@@ -610,8 +677,8 @@ Other targets:
 | `make final`, `make gds` | `rxsec` from synthesis to the final layout and its stream, in `build/flow` |
 | `make place` (and `synth`, `floorplan`, `pdn`, `cts`, `route`) | the flow up to that stage, in `build/flow` |
 | `make grt` | the flow up to global routing with its timing repair, saved before detailed routing |
-| `make ... RELEASE=2.1` (or `2.0`, `1.3`, `1.2`, `1.1`, `1.0`) | that release from its own sources in `release/`: releases 1.3, 2.0 and 2.1 from synthesis with their own settings, release 1.0 from synthesis and releases 1.1 and 1.2 each as its functional ECO on the one before, checked against each base's digests |
-| `make check-release` | releases 1.2, 1.3 and 2.0 rebuilt in `build/flow/release-1.2`, `release-1.3` and `release-2.0` and held to their digests (`check-release-1.2` and so on for one); with `VARIANT=s32`, the derivative's release 1.0 rebuilt from `release/rxsec_s32` in `build/s32/release-1.0`, its synthesis and layout held to its digests (`check-release-synth` for the synthesis alone) |
+| `make ... RELEASE=2.2` (or `2.1`, `2.0`, `1.3`, `1.2`, `1.1`, `1.0`) | that release from its own sources in `release/`: releases 1.3 to 2.2 from synthesis with their own settings, release 1.0 from synthesis and releases 1.1 and 1.2 each as its functional ECO on the one before, checked against each base's digests |
+| `make check-release` | releases 1.2, 1.3, 2.0 and 2.1 rebuilt in `build/flow/release-1.2` to `release-2.1` and held to their digests (`check-release-1.2` and so on for one); with `VARIANT=s32`, the derivative's release 1.0 rebuilt from `release/rxsec_s32` in `build/s32/release-1.0`, its synthesis and layout held to its digests (`check-release-synth` for the synthesis alone) |
 | `make ... VARIANT=s32` | the same targets for the derivative `rxsec_s32` (sixteen staging banks), from synthesis in `build/s32`, with `signoff/rxsec_s32.toml`; `early` runs sign-off's early checks on its placed design, and `handoff-views` copies its views into `views/rxsec_s32/` |
 | `make signoff` | rebuilds everything to GDS beside the rebuilds of the earlier releases (`check-release`), builds the hand-off views, runs the whole sign-off and then the project's own scripts (`SIGNOFF_FLAGS=--release` applies the release bars in place of writing the record) |
 | `make handoff`, `make handoff-check`, `make handoff-views` | the hand-off views with the LEF check, the pin comparison with release 1.3's LEF and the corner check; their check against a sign-off run and the bad inputs; the copy of the LEF and Liberty into `views/` |
